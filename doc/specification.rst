@@ -1,0 +1,272 @@
+False-event filter specification
+================================
+
+The false-event filter (``fef_top``) is the event filter of a geostationary
+lightning imager's on-board processor. It takes candidate events from the
+threshold stage on four lanes, drops radiation hits, jitter artefacts and
+isolated events, and sends the rest to the downlink formatter as one 64-bit
+stream. It is one flat sky130hd block, hardened as the level ``fef``, with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The ports, records and registers
+are given in the interface description (doc/interface.rst). This document
+gives the behaviour, the floorplan and the clocking.
+
+Focal plane and lanes
+---------------------
+
+The focal plane is 1,040 rows by 1,000 columns at 1,000 frames per second.
+Lane ``i`` carries the events of columns ``250*i`` to ``250*i + 249``. Every
+lane carries the same row scan in raster order, so on one lane the pair
+(frame, row) never decreases. A frame tag is 3 bits and wraps from 7 to 0.
+
+Raster order
+   Positions are pairs (frame, row). Frames are compared by their difference
+   modulo 8, read as a signed number from -4 to +3, and rows by value within
+   one frame. ``(f, r) + k rows`` is the position ``k`` rows later, and it
+   moves into frame ``f + 1`` past row 1039. Every comparison of positions
+   below is in this order.
+
+Normal operation
+----------------
+
+An event accepted on a lane passes through three stages.
+
+1. The lane tests (radiation hit and jitter) drop the event or let it pass.
+   Both tests are computed on every event. A hit drop takes precedence over a
+   jitter drop when both apply, and only one counter counts the event.
+2. A passing event is packed into a 64-bit stored record, written to the
+   lane's frame-delay queue and inserted into the lane's window. These are
+   the live record and its live copy.
+3. About one frame later the queue replays the record twice. The first
+   replay (replay A) inserts it into the window as a candidate, and the
+   candidate is judged once the raster has passed far enough. The second
+   replay (replay B), about one frame after that, inserts it once more as a
+   neighbour for the candidates of the following frame. A judged candidate
+   that passes is sent to the output merge.
+
+At the stated load (one event offered on each lane every two cycles, half of
+them passing the lane tests) the queue and window see 0.75 operations per
+cycle on each lane and the merge receives at most one record per cycle.
+
+Radiation-hit test
+------------------
+
+Let ``p[k]`` be the nine signed 12-bit patch amplitudes, ``p[4]`` the centre,
+``S`` the signed sum of the other eight and ``K`` the unsigned 8-bit hit
+multiple register (four integer and four fraction bits). The event is dropped
+as a radiation hit when ``16 * p[4] > K * S``. A patch whose neighbours sum to
+zero or less and whose centre is positive is always a hit.
+
+Jitter test
+-----------
+
+Let ``gx`` and ``gy`` be the signed 10-bit gradient, ``mx`` and ``my`` the
+signed 12-bit motion vector of the event's frame, ``D = gx*mx + gy*my`` and
+``F`` the unsigned 16-bit jitter fraction register (eight integer and eight
+fraction bits). The event is dropped as jitter when
+``256 * |D| >= F * p[4]``. Note that a centre amplitude of zero or less is
+then always dropped as jitter.
+
+The block keeps one motion vector for each of the eight frame tags, with a
+valid bit. A vector accepted on the attitude port is visible to every event
+accepted in the same cycle or later. An event whose frame has no valid vector
+is not jitter-tested. It is marked ``no vector`` in its stored record, takes
+part in the matcher as a neighbour, and at its release it passes unfiltered
+with cause ``no vector`` instead of being judged. When the newest position
+enters frame ``g``, the vector of tag ``g + 4`` (the one four frames old) is
+invalidated.
+
+Positions
+---------
+
+Each lane keeps a position, the point of the raster up to which its window
+has seen every live record. The position never decreases. Each cycle it moves
+to the greatest of its own value and the following bound:
+
+- the (frame, row) of the oldest event between the lane input register and
+  the live insertion into the window, when there is one,
+- else the (frame, row) of the event at the lane input while ``valid`` is
+  high,
+- else, for an idle lane, the block's newest position less ``MAX_LAG_ROWS``
+  (2) rows, or the frame floor if that is later.
+
+The newest position is the greatest (frame, row) of any event accepted on
+any lane. The frame floor is ``(f, 0)`` after a vector for frame ``f`` has
+been accepted. The interface requires that an event offered on any lane is at
+most ``MAX_LAG_ROWS`` rows behind the newest position, and that the vector
+for frame ``f + 1`` is offered only after every lane's last frame-``f`` event
+has been accepted. An attitude vector of a new frame therefore moves idle
+lanes to row 0 of that frame, so that a quiet frame still lets its
+predecessor be released.
+
+An event that is behind its lane's position when it is accepted is late. A
+late event still takes the lane tests. If it passes them, it goes straight
+to the merge unfiltered with cause ``late``, and it is recorded as refused.
+
+Frame-delay queue
+-----------------
+
+Each lane has a circular buffer of 512 stored records in two macros, addressed
+together on their read-write port 0. There are one write pointer and two read
+pointers. Replay A and replay B each read every record once, in the order in
+which it was written, and never skip one. Replay B never passes replay A,
+and a queue entry is free again once replay B has read it.
+
+The queue takes at most ``FRAME_SHARE`` (128) records of one frame. A record
+that finds its frame's share used, or no free entry, is refused by the queue.
+It passes unfiltered with cause ``queue full``, goes straight to the merge and
+is recorded as refused. It is not inserted into the window.
+
+Writes take priority over reads on the port, and the replays use the free
+cycles, replay A before replay B. Read data appears after the falling edge
+and is captured at the next rising edge, one cycle after the read was issued.
+
+Replay A inserts the record ``(f, x)`` into the window once the lane position
+has reached ``(f + 1, x) - 2 rows``, and replay B once it has reached
+``(f + 2, x) - 2 rows``. Each replay reads ahead into a small buffer, so
+that the next record's position is known.
+
+Window
+------
+
+Each lane's window holds ``WINDOW_DEPTH`` entries (default 32, allowed 12 to
+40). An entry holds a valid bit, its target frame, row, column, centre
+amplitude, a candidate bit, a judged bit, the ``no vector`` bit and an
+evictable bit. The target frame is the frame of the candidates that the copy
+serves:
+
+========= ==================== ============================
+Copy       Inserted by          Target frame
+========= ==================== ============================
+live       the lane pipeline    record frame - 1
+A          replay A             record frame (a candidate)
+B          replay B             record frame + 1
+========= ==================== ============================
+
+So each record meets each candidate frame through exactly one copy, and a
+candidate is never counted twice.
+
+The window accepts one insertion per cycle. The live copy has priority, then
+replay A, then replay B. A copy that finds the window full is refused. A
+refused live or B copy is recorded as refused. A refused A copy is also a
+candidate that can't be judged, so it passes unfiltered with cause
+``window full`` and is recorded as refused.
+
+In the same cycle as an insertion, at most one evictable entry leaves the
+window, the one nearest the bottom, and the entries above it move down by
+one. The new entry goes into the first free slot after that move. Entries
+therefore stay in order of insertion.
+
+Judging a candidate
+-------------------
+
+Each lane presents its oldest unjudged candidate. A frame-``n`` candidate at
+row ``r`` in lane ``i`` is released when, for each existing lane ``j`` of
+``i - 1``, ``i`` and ``i + 1``:
+
+- lane ``j``'s position is beyond ``(n + 1, r + 2)``,
+- replay A of lane ``j`` has inserted every record up to ``(n, r + 2)``, so
+  its next record is beyond that point (or it has caught up with the write
+  pointer and lane ``j``'s position is beyond it),
+- replay B of lane ``j`` has inserted every record up to ``(n - 1, r + 2)``
+  in the same sense.
+
+The released candidate is compared with every entry of the windows of lanes
+``i - 1``, ``i`` and ``i + 1``. An entry counts as a neighbour when it is
+valid, its target frame equals the candidate's frame, ``|row - r| <= 2``,
+``|column - c| <= 2`` and it is not the same pixel (row and column both
+equal). The three counts are added. Each lane's window has three compare
+arrays beside it, for its own candidate and those of its two adjacent lanes,
+so that only the candidate (about 40 bits) and the count (7 bits) cross
+between lane regions.
+
+The outcome, in this order:
+
+1. a ``no vector`` candidate passes unfiltered with cause ``no vector``,
+2. a count of at least ``N`` (the neighbour register) passes as coherent,
+3. a candidate within two rows of a refusal range (below) in frame ``n - 1``,
+   ``n`` or ``n + 1`` of lane ``i - 1``, ``i`` or ``i + 1`` passes unfiltered
+   with cause ``refused neighbour``,
+4. otherwise it is dropped as incoherent.
+
+So no candidate is ever dropped for want of a neighbour that the block
+refused.
+
+Eviction
+--------
+
+An entry with target frame ``t`` and row ``x`` can be needed only by
+candidates ``(t, x - 2)`` to ``(t, x + 2)``. Each lane has a judged frontier:
+the position of its oldest candidate not yet decided (judging counts as not
+decided until the outcome is known), or, with none in the window, replay A's
+progress. The entry becomes evictable once the judged frontiers of lanes
+``j - 1``, ``j`` and ``j + 1`` are all beyond ``(t, x + 2)``. Once evictable,
+an entry stays evictable.
+
+Refusal ranges
+--------------
+
+A record that the block refuses (late, refused by the queue, or any copy
+refused by the window) is missing as a neighbour. Each lane keeps, for each
+of the eight frame tags, one row range (valid, first row, last row). A
+refusal of a record ``(f, x)`` widens the range of tag ``f`` to include
+``x``. When the lane's position enters a frame ``g``, the range of tag ``g``
+is cleared first, so a range never outlives its frame. The range is a
+superset of the refused rows, so it can only add unfiltered passes, never
+remove a rightful one.
+
+Output merge and buffer
+-----------------------
+
+Each lane offers two kinds of record to the merge: direct passes (late and
+queue full), from a two-entry buffer, and judged or refused candidates. The
+merge writes at most one record per cycle into the output buffer, a 512 x 64
+FIFO in two macros (write on port 0, read on port 1). Direct passes take
+priority over candidates, so that a frame whose queue share is full keeps the
+lanes moving while the previous frame's releases wait in the windows.
+Within each kind, lanes are served round-robin. A full output buffer holds
+the merge, which is the only way the output backs up into the lanes.
+
+The output stream keeps the order in which the merge wrote. Within one lane,
+candidates leave in raster order. Between lanes, and between direct passes
+and candidates, the order is free.
+
+Registers and counters
+----------------------
+
+The AXI4-Lite slave runs on ``axi_aclk``. The registers and the counters live
+in the core domain. Each access crosses by a four-phase request and
+acknowledge handshake whose request and acknowledge are each passed through
+a two-flop synchronizer on the receiving clock, while the address and data
+registers, which have no reset, stay stable. Every counter counts one event
+of one lane and one cause, wraps at 2^32, and is cleared by ``rst_n``. The
+register map is in the interface description.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain. Each is
+asserted asynchronously and released through a two-flop synchronizer on its
+own clock. In ``test_mode`` the synchronizers are bypassed.
+
+========== ======================================= ===================================
+Reset       Clears                                   The other domain meanwhile
+========== ======================================= ===================================
+rst_n       lanes, queues, windows, matcher, merge,  AXI slave answers an access in
+            output buffer pointers, vectors,         flight with SLVERR and accepts no
+            thresholds (to defaults), counters       new one until the core is out of
+                                                     reset
+axi_aresetn AXI handshake state and responses        core keeps filtering; an access
+                                                     already taken by the core
+                                                     completes there, all or nothing
+========== ======================================= ===================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``laneN_ready`` and ``att_ready`` are low and ``out_valid`` is low while the
+core is in reset, and the AXI ready signals are low while either domain is in
+reset. The minimum reset lengths are given in the interface description.
+
+Floorplan and clocking
+----------------------
+
+The floorplan and the power grid are derived in doc/floorplan.rst and
+doc/power_grid.rst, and the SRAM read timing in doc/sram_read_access.rst.
