@@ -1,0 +1,37 @@
+# Tool commands for synthesis and layout
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+TOOL_THREADS ?= 8
+
+SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>&1 | head -n 1)
+LAYOUT_TOOL_VERSION := $(shell $(LAYPNR) --version 2>&1 | head -n 1)
+
+# Synthesize
+# The script reads its inputs from the environment.
+define run_synthesis
+	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) WINDOW_DEPTH=$(WINDOW_DEPTH) SYNTH_THREADS=$(TOOL_THREADS) \
+	SDC_FILE=$(SDC) SIGNOFF_MODE=func RTL_FILES="$(RTL_FILES)" \
+	$(GATESYN) tools/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -n 20 $(LOGS)/synth.log; exit 1; }
+endef
+
+# Count cells and area
+# Buffers, delay cells and tie cells are counted apart, and the macros stay out of the
+# standard-cell area.
+define report_synthesis
+	awk '$$3 ~ /^sky130_fd_sc_hd__/ { cells += $$1; area += $$2; \
+	        if ($$3 ~ /__(buf|clkbuf|dlygate|dlymetal|conb)_/) { extra += $$1 } } \
+	     $$3 ~ /^sky130_sram_/ { macros += $$1; macro_area += $$2 } \
+	     END { printf "standard cells %d\nbuffers and ties %d\ncells without buffers and ties %d\nstandard-cell area um2 %.1f\nmacros %d\nmacro area um2 %.1f\n", \
+	           cells, extra, cells - extra, area, macros, macro_area }' $(SYNTH_DIR)/cells.rpt > $(SYNTH_DIR)/summary.txt
+	grep -h "registers\|worst slack\|total negative" $(SYNTH_DIR)/results.rpt >> $(SYNTH_DIR)/summary.txt
+	cat $(SYNTH_DIR)/summary.txt
+endef
+
+# Run one layout stage script
+# The stage reads its inputs from the environment, and the previous stage's database where
+# one is named, and writes its log.
+define run_layout_stage
+	$(LAYOUT_ENV) $(if $(2),FLOW_DB=$(2)) $(LAYPNR) -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+	grep -h "^flow:\|^scan:\|^sram drivers:\|^Total \|GRT-9011" $(LOGS)/$(1).log || true
+endef
