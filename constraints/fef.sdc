@@ -1,0 +1,145 @@
+# False-event filter constraints
+
+# Select the mode
+# The layout flow reads func timing with scan_en left free, so that repair also sees the
+# shift paths' hold at the functional clock.
+if {[info exists ::SIGNOFF_MODE]} {
+    set fef_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set fef_mode $::env(SIGNOFF_MODE)
+} else {
+    set fef_mode func
+}
+if {$fef_mode ni {func shift layout}} {
+    error "fef.sdc: unknown mode $fef_mode"
+}
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+if {$fef_mode eq "shift"} {
+    create_clock -name core_clk -period 40.0 -waveform {0.0 20.0} [get_ports clk]
+} else {
+    create_clock -name core_clk -period 9.615 [get_ports clk]
+}
+set_clock_uncertainty -setup 0.3 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# axi_clk
+# In func the AXI clock is the chip's divide-by-two of the core clock, described here as a
+# generated clock so that every path between the domains is timed as a synchronous path. The
+# integration window allows axi_aclk to rise 0.0 to 1.0 ns after clk at the block's pins, and
+# timing is closed at both ends of it. The tester drives both clock ports in phase in shift.
+if {$fef_mode eq "shift"} {
+    create_clock -name axi_clk -period 40.0 -waveform {0.0 20.0} [get_ports axi_aclk]
+} else {
+    create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_aclk]
+    set_clock_latency -source -min 0.0 [get_clocks axi_clk]
+    set_clock_latency -source -max 1.0 [get_clocks axi_clk]
+}
+set_clock_uncertainty -setup 0.3 [get_clocks axi_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
+
+# Test controls
+# Both controls are static in each mode, so their ports are held by case analysis.
+if {$fef_mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$fef_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# On-chip variation on cells and nets
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SRAM macros
+# The macro has only a typical view, so its cell delays carry 10% each way.
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram_master]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram_master]
+
+# Slew limit
+# The macros' 0.04 ns limit on their address and mask pins comes from the kit's own view in
+# sign-off and is met by a strong driver beside each pin, so it is not repeated here.
+set_max_transition 1.0 [current_design]
+
+# Port budgets from the mean clock arrival at the registers
+set core_outside [at_mean_arrival core_clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+if {$fef_mode eq "shift"} {
+    # Shift budgets
+    # The tester strobes every port at a quarter of the 40 ns shift period, AXI ports against
+    # their own clock, so that no port is left untimed while the chains shift.
+    set core_inputs [get_ports {lane*_valid lane*_data[*] out_ready att_valid att_frame[*] att_motion_x[*] att_motion_y[*] scan_in[*]}]
+    set core_outputs [get_ports {lane*_ready out_valid out_data[*] att_ready scan_out[*]}]
+    set_input_delay {*}$core_outside -max 10.0 $core_inputs
+    set_input_delay {*}$core_outside -min 0.0 $core_inputs
+    set_output_delay {*}$core_outside -max 10.0 $core_outputs
+    set_output_delay {*}$core_outside -min 0.0 $core_outputs
+    set_input_delay {*}$axi_outside -max 10.0 [get_ports -filter "direction == input" s_axi_*]
+    set_input_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == input" s_axi_*]
+    set_output_delay {*}$axi_outside -max 10.0 [get_ports -filter "direction == output" s_axi_*]
+    set_output_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == output" s_axi_*]
+} else {
+    # Event lanes
+    set_input_delay {*}$core_outside -max 4.0 [get_ports {lane*_valid lane*_data[*]}]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports {lane*_valid lane*_data[*]}]
+    set_output_delay {*}$core_outside -max 4.0 [get_ports lane*_ready]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports lane*_ready]
+
+    # Filtered stream
+    set_input_delay {*}$core_outside -max 5.0 [get_ports out_ready]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports out_ready]
+    set_output_delay {*}$core_outside -max 5.0 [get_ports {out_valid out_data[*]}]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports {out_valid out_data[*]}]
+
+    # Attitude
+    set_input_delay {*}$core_outside -max 4.8 [get_ports {att_valid att_frame[*] att_motion_x[*] att_motion_y[*]}]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports {att_valid att_frame[*] att_motion_x[*] att_motion_y[*]}]
+    set_output_delay {*}$core_outside -max 4.8 [get_ports att_ready]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports att_ready]
+
+    # AXI4-Lite
+    set_input_delay {*}$axi_outside -max 8.5 [get_ports -filter "direction == input" s_axi_*]
+    set_input_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == input" s_axi_*]
+    set_output_delay {*}$axi_outside -max 8.5 [get_ports -filter "direction == output" s_axi_*]
+    set_output_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == output" s_axi_*]
+
+    # Scan ports
+    # The tester ignores the scan ports outside shift. They keep half the core period, so that
+    # no endpoint is left unconstrained in func.
+    set_input_delay {*}$core_outside -max 4.8 [get_ports scan_in[*]]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in[*]]
+    set_output_delay {*}$core_outside -max 4.8 [get_ports scan_out[*]]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
+}
+
+# Scan enable while the layout is built
+# Left free, scan_en is timed like the scan ports, so that its buffer tree is repaired too.
+if {$fef_mode eq "layout"} {
+    set_input_delay {*}$core_outside -max 4.8 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}
+
+# Asynchronous resets
+# rst_n and axi_aresetn are asserted asynchronously and released through synchronizers, so
+# they have no clocked budget. A delay bound replaces it and hold is not checked. In shift
+# the synchronizers are bypassed and each reset reaches every register of its domain, which
+# takes the larger bound.
+if {$fef_mode eq "shift"} {
+    set reset_bound 20.0
+} else {
+    set reset_bound 4.0
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n axi_aresetn}]
+set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

@@ -1,0 +1,3 @@
+# Engineering change
+
+error "eco: no change is defined for this design yet"

@@ -1,0 +1,63 @@
+# Layout settings of the false-event filter
+
+set design_top fef_top
+set flow_threads 8
+
+# Views
+set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $pdk_ref/sky130_sram_macros/lef/$sram_master.lef
+set site unithd
+set row_height 2.72
+set site_width 0.46
+
+# Floorplan
+# Utilization is the synthesized cell area over the placeable core, which is the core less
+# each macro with its halo and less the keep-out.
+set target_utilization 0.53
+set outline_aspect 1.3
+set die_margin 10.0
+set macro_halo 15.0
+set macro_channel 30.0
+set edge_channel 30.0
+set write_channel 60.0
+set keepout_size 300.0
+
+# Register block
+# The AXI slave, its reset synchronizer, the thresholds and the counters stand in a strip of
+# rows along the north edge, above the north row, at the core's own density.
+set register_block {u_regs.* u_axi_reset_sync.*}
+set register_inputs {s_axi_* axi_* test_mode scan_en}
+
+# Freeze the outline
+# At RTL freeze the base netlist's cell area is written here, so that the group-energy
+# revision keeps the same outline. Empty means the synthesized netlist sizes the core.
+set frozen_cell_area ""
+
+# Pins
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set pin_depth 2.0
+set pin_least_pitch 0.92
+set lane_pin_pitch 1.36
+
+# Layers
+set signal_layers met1-met4
+set top_signal_layer met4
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 110.0
+set strap5_width 3.2
+set strap5_pitch 60.0
+
+# Placement
+set place_density 0.60
+set sram_driver_chain {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+set sram_driver_pins {addr0 addr1 wmask0 din0}
+set sram_driver_reach 14.0
+set scan_chains 16

@@ -1,0 +1,47 @@
+# Session set-up
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(FLOW_BUILD)
+set_thread_count $flow_threads
+
+# Read views
+# The flow reads a copy of the SRAM view without the 0.04 ns pin limit, which repair can't
+# meet and stalls on. The limit stands in the constraints, where the pin drivers meet it.
+read_liberty $slow_lib
+read_liberty $::env(FLOW_SRAM_LIB)
+if {[info exists ::env(FLOW_DB)]} {
+    read_db $::env(FLOW_DB)
+} else {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_verilog $::env(SYNTH_NETLIST)
+    link_design $design_top
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read constraints
+# Stages after the clock tree set clock_tree_built first, so that port budgets follow it.
+set ::SIGNOFF_MODE layout
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+if {[llength [$block getTrackGrids]]} {
+    set_routing_layers -signal $signal_layers
+}
+
+# Find the SRAM macros
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+    }
+}
+
+# Write the stage's database and DEF
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    puts "flow: saved $build/$name.odb and $name.def"
+}

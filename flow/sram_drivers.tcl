@@ -1,0 +1,174 @@
+# SRAM pin drivers
+
+# Collect the free sites of the rows
+# Each row keeps its span and the spans already taken, in database units.
+proc row_occupancy {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    return [list $rows $taken]
+}
+
+# Find a free place for a cell beside a point
+# Rows within reach of the point are searched site by site, and the site whose cell centre
+# lies nearest to the point wins.
+proc nearest_free_site {occupancy width height px py reach} {
+    upvar 1 $occupancy state
+    lassign $state rows taken
+    set best {}
+    set best_distance [expr {$reach + 1}]
+    dict for {y segments} $rows {
+        set dy [expr {abs($y + $height / 2 - $py)}]
+        if {$dy > $reach} {
+            continue
+        }
+        set window_x0 [expr {$px - $reach - $width}]
+        set window_x1 [expr {$px + $reach + $width}]
+        set near {}
+        if {[dict exists $taken $y]} {
+            foreach span [dict get $taken $y] {
+                if {[lindex $span 0] < $window_x1 && [lindex $span 1] > $window_x0} {
+                    lappend near $span
+                }
+            }
+        }
+        foreach segment $segments {
+            lassign $segment x0 x1 orient site
+            set first [expr {max($x0, $x0 + (($px - $reach - $width - $x0) / $site) * $site)}]
+            for {set x $first} {$x + $width <= $x1 && $x <= $px + $reach} {incr x $site} {
+                set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                if {$distance >= $best_distance} {
+                    continue
+                }
+                set free 1
+                foreach span $near {
+                    if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [list $x $y $orient]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    if {[llength $best]} {
+        dict lappend taken [lindex $best 1] [list [lindex $best 0] [expr {[lindex $best 0] + $width}]]
+        set state [list $rows $taken]
+    }
+    return [list $best $best_distance]
+}
+
+# Drive each listed SRAM input from a strong inverter beside its pin
+# The kit's view limits the slew at the address and mask pins to 0.04 ns, measured from 10 to
+# 90%, which is 0.030 ns in the cells' 20 to 80% terms. Only a clkinv_16 a few microns from
+# the pin, fed from another clkinv_16, comes under that at the slow corner. A buffer shields
+# the pair from a slow net upstream, and the two inverters keep the polarity. Pins on tied
+# nets carry no transition and are left alone.
+proc insert_sram_drivers {srams chain pin_names reach_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set power [$block findNet VPWR]
+    set ground [$block findNet VGND]
+    set reach [expr {round($reach_um * $dbu)}]
+    set occupancy [row_occupancy]
+
+    # Collect the driven pins in order along each macro's edges
+    set pins {}
+    foreach sram $srams {
+        foreach iterm [$sram getITerms] {
+            set net [$iterm getNet]
+            if {[lindex [split [[$iterm getMTerm] getName] {[}] 0] ni $pin_names || $net eq "NULL"} {
+                continue
+            }
+            set tied 0
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] && [string match *conb* [[[$load getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {!$tied} {
+                set box [$iterm getBBox]
+                lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    set pins [lsort -integer -index 2 [lsort -integer -index 1 $pins]]
+
+    # Place the stages from the pin outwards
+    # The stage at the pin comes first for every pin, so that the nearest sites go to it. Each
+    # earlier stage stands as near as it can to the one that it drives.
+    set farthest 0
+    set targets {}
+    set stage [llength $chain]
+    foreach master_name [lreverse $chain] {
+        incr stage -1
+        set master [[ord::get_db] findMaster $master_name]
+        set limit [expr {$stage == [llength $chain] - 1 ? $reach : 3 * $reach}]
+        set index 0
+        foreach entry $pins {
+            lassign $entry iterm px py
+            if {[dict exists $targets $index]} {
+                lassign [dict get $targets $index] px py
+            }
+            lassign [nearest_free_site occupancy [$master getWidth] [$master getHeight] $px $py $limit] place distance
+            if {![llength $place]} {
+                error "sram drivers: no free site for $master_name within [expr {$limit / double($dbu)}] um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            lassign $place x y orient
+            set inst [odb::dbInst_create $block $master "sram_driver_${index}_$stage"]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            foreach {supply supply_net} [list VPWR $power VPB $power VGND $ground VNB $ground] {
+                [$inst findITerm $supply] connect $supply_net
+            }
+            dict set targets $index [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+            if {$stage == [llength $chain] - 1} {
+                set farthest [expr {max($farthest, $distance)}]
+            }
+            incr index
+        }
+    }
+
+    # Wire each chain in front of its pin
+    set index 0
+    foreach entry $pins {
+        set iterm [lindex $entry 0]
+        set net [$iterm getNet]
+        $iterm disconnect
+        for {set stage 0} {$stage < [llength $chain]} {incr stage} {
+            set inst [$block findInst "sram_driver_${index}_$stage"]
+            foreach term [$inst getITerms] {
+                set mterm [$term getMTerm]
+                if {[$mterm getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[$mterm getIoType] eq "INPUT"} {
+                    $term connect $net
+                } else {
+                    set net [odb::dbNet_create $block "sram_driver_${index}_$stage"]
+                    $term connect $net
+                }
+            }
+        }
+        $iterm connect $net
+        set_dont_touch [get_cells "sram_driver_${index}_*"]
+        incr index
+    }
+    puts [format "sram drivers: %d pins driven, farthest last stage %.2f um from its pin, centre to centre" $index [expr {$farthest / double($dbu)}]]
+    return $index
+}
