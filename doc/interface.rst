@@ -164,8 +164,12 @@ axi_aresetn            4 cycles of axi_aclk
 These cover the two-flop reset synchronizers, the four-phase handshake
 between the clocks and the output buffer's read pipeline. While ``rst_n`` is
 low, or for two cycles of ``clk`` after it rises, every lane's ready,
-``att_ready`` and ``out_valid`` are low. While either reset is active, and
-until the core-reset flag has cleared in the AXI domain, ``awready``,
-``wready`` and ``arready`` are low. An access that has been accepted when
-``rst_n`` falls is answered with SLVERR. An access accepted after both resets
-have ended is served normally.
+``att_ready`` and ``out_valid`` are low. While ``axi_aresetn`` is low, and
+from the third rising edge of ``axi_aclk`` after ``rst_n`` falls until the
+core-reset flag has cleared in the AXI domain, ``awready``, ``wready`` and
+``arready`` are low. An access that has not been answered when the flag
+rises is answered with SLVERR and leaves the registers alone. An access
+accepted after both resets have ended is served normally.
+
+The AXI slave raises a ready one cycle after it sees the valid, takes AW
+and W together once both are valid, and serves one access at a time.

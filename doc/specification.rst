@@ -151,10 +151,13 @@ refused live or B copy is recorded as refused. A refused A copy is also a
 candidate that can't be judged, so it passes unfiltered with cause
 ``window full`` and is recorded as refused.
 
-In the same cycle as an insertion, at most one evictable entry leaves the
-window, the one nearest the bottom, and the entries above it move down by
-one. The new entry goes into the first free slot after that move. Entries
-therefore stay in order of insertion.
+In every cycle, at most one evictable entry leaves the window, the one
+nearest the bottom, and the entries above it move down by one. An insertion
+in the same cycle is written into the first free slot, which moves down with
+the others. Entries therefore stay in order of insertion. A copy is refused
+only when every entry is valid and none is evictable. Note that the insertion
+request never enters the one-cycle loop, which is only the evictable bits, a
+prefix OR over them and a two-way shift multiplexer per entry.
 
 Judging a candidate
 -------------------
@@ -191,6 +194,17 @@ The outcome, in this order:
 So no candidate is ever dropped for want of a neighbour that the block
 refused.
 
+Pipeline latencies
+------------------
+
+The matcher uses positions and replay progress three cycles after they
+change, so releases come up to three cycles later than the rules above
+allow, never earlier. A change of a judged frontier reaches the evictable
+bits three cycles later. A refusal reaches the ranges two cycles after the
+commit stage, and ranges are read in the third judging stage. Judging takes
+the head candidate, a broadcast cycle, a compare cycle, a count cycle and an
+outcome cycle, and a new candidate can start in every cycle.
+
 Eviction
 --------
 
@@ -210,9 +224,17 @@ refused by the window) is missing as a neighbour. Each lane keeps, for each
 of the eight frame tags, one row range (valid, first row, last row). A
 refusal of a record ``(f, x)`` widens the range of tag ``f`` to include
 ``x``. When the lane's position enters a frame ``g``, the range of tag ``g``
-is cleared first, so a range never outlives its frame. The range is a
-superset of the refused rows, so it can only add unfiltered passes, never
-remove a rightful one.
+is cleared first, so a range never outlives its frame. A refusal can come
+before the position has entered its frame (the first event of a new frame
+refused at the commit stage, for example). Such an early refusal clears the
+range and starts it afresh, and the later entry of the position into that
+frame then leaves the range alone. The range is a superset of the refused
+rows, so it can only add unfiltered passes, never remove a rightful one.
+
+Note that one range per frame is coarse. A few refusals spread over a frame
+make the range cover most of it, and the candidates of the neighbouring
+frames then pass unfiltered with cause ``refused neighbour`` although only a
+few of them lost a neighbour.
 
 Output merge and buffer
 -----------------------
@@ -227,8 +249,10 @@ Within each kind, lanes are served round-robin. A full output buffer holds
 the merge, which is the only way the output backs up into the lanes.
 
 The output stream keeps the order in which the merge wrote. Within one lane,
-candidates leave in raster order. Between lanes, and between direct passes
-and candidates, the order is free.
+judged candidates leave in raster order. A candidate that the window refuses
+leaves when it is refused, so it can overtake older candidates of its lane
+that are still waiting for release. Between lanes, between direct passes and
+candidates, and between refused and judged candidates, the order is free.
 
 Registers and counters
 ----------------------
@@ -262,8 +286,19 @@ axi_aresetn AXI handshake state and responses        core keeps filtering; an ac
 
 No port accepts a transfer while the logic behind it is in reset:
 ``laneN_ready`` and ``att_ready`` are low and ``out_valid`` is low while the
-core is in reset, and the AXI ready signals are low while either domain is in
-reset. The minimum reset lengths are given in the interface description.
+core is in reset, and the AXI ready signals are low while the AXI domain is
+in reset or sees the core in reset. The AXI domain sees the core reset
+through a two-flop synchronizer, as the core-reset flag, which rises at the
+second or third rising edge of ``axi_aclk`` after ``rst_n`` falls. The AXI
+ready and response signals come from flops and are never cleared
+asynchronously by ``rst_n``, because a ready that fell between the master's
+sampling edge and the slave's would leave the two sides disagreeing about a
+transfer. So in that gap of at most three ``axi_aclk`` edges an access can
+still be accepted. It never reaches the registers and is answered with
+SLVERR once the flag is set. An access whose response was given before the
+flag rose keeps its normal response, and a write that it made is then
+cleared by the reset like every other register. The minimum reset lengths
+are given in the interface description.
 
 Floorplan and clocking
 ----------------------

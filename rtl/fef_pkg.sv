@@ -63,4 +63,53 @@ package fef_pkg;
   localparam int CNT_ENERGY = 9;
   localparam int CAUSES = 10;
 
+  // raster positions
+  typedef struct packed {
+    logic [FRAME_W-1:0] frame;
+    logic [ROW_W-1:0]   row;
+  } pos_t;
+
+  // Frame tags wrap, so they are compared by their difference modulo 8, read from -4 to +3.
+  function automatic logic frame_after(
+    input logic [FRAME_W-1:0] frame_a,
+    input logic [FRAME_W-1:0] frame_b
+  );
+    logic [FRAME_W-1:0] diff;
+    diff = frame_a - frame_b;
+    return (diff != '0) && !diff[FRAME_W-1];
+  endfunction
+
+  // (frame_a, row_a) strictly later than (frame_b, row_b)
+  function automatic logic pos_after(
+    input logic [FRAME_W-1:0] frame_a,
+    input logic [ROW_W-1:0]   row_a,
+    input logic [FRAME_W-1:0] frame_b,
+    input logic [ROW_W-1:0]   row_b
+  );
+    if (frame_a == frame_b)
+      return row_a > row_b;
+    return frame_after(frame_a, frame_b);
+  endfunction
+
+  // Move a position by a few rows, across the frame edge where needed.
+  function automatic pos_t pos_add_rows(
+    input logic [FRAME_W-1:0] frame,
+    input logic [ROW_W-1:0]   row,
+    input int                 rows
+  );
+    int   sum;
+    pos_t result;
+    sum = int'(row) + rows;
+    result.frame = frame;
+    if (sum >= ROWS_PER_FRAME) begin
+      result.frame = frame + 1'b1;
+      sum = sum - ROWS_PER_FRAME;
+    end else if (sum < 0) begin
+      result.frame = frame - 1'b1;
+      sum = sum + ROWS_PER_FRAME;
+    end
+    result.row = ROW_W'(sum);
+    return result;
+  endfunction
+
 endpackage

@@ -1,0 +1,54 @@
+// Radiation-hit test
+
+module fef_hit_test
+  import fef_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 scan_en,
+
+  // first cycle, from the input register
+  input  logic                 load,
+  input  logic [9*AMP_W-1:0]   patch,
+  input  logic [7:0]           hit_mult,
+
+  // second cycle, against the centre held by the lane
+  input  logic [AMP_W-1:0]     centre,
+  output logic                 hit
+);
+
+  localparam int SUM_W = AMP_W + 3;
+  localparam int PRODUCT_W = SUM_W + 9;
+
+  logic signed [SUM_W-1:0]     neighbour_sum;
+  logic signed [PRODUCT_W-1:0] product;
+  logic signed [PRODUCT_W-1:0] product_q;
+  logic                        stage_clk;
+
+  // Add the eight neighbours
+  always_comb begin
+    neighbour_sum = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (k != 4) begin
+        neighbour_sum = neighbour_sum + SUM_W'($signed(patch[k*AMP_W +: AMP_W]));
+      end
+    end
+  end
+
+  // Scale by the hit multiple
+  assign product = $signed({1'b0, hit_mult}) * neighbour_sum;
+
+  fef_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    product_q <= product;
+  end
+
+  // Compare 16 times the centre with the product
+  assign hit = PRODUCT_W'($signed({centre, 4'b0000})) > product_q;
+
+endmodule

@@ -1,0 +1,165 @@
+// Lane positions
+
+module fef_position
+  import fef_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  // lane bounds: the oldest event in each lane's pipeline, and the event at its input
+  input  logic [LANES-1:0]               oldest_valid,
+  input  logic [LANES-1:0][FRAME_W-1:0]  oldest_frame,
+  input  logic [LANES-1:0][ROW_W-1:0]    oldest_row,
+  input  logic [LANES-1:0]               input_valid,
+  input  logic [LANES-1:0][FRAME_W-1:0]  input_frame,
+  input  logic [LANES-1:0][ROW_W-1:0]    input_row,
+  input  logic [LANES-1:0]               accept_valid,
+  input  logic [LANES-1:0][FRAME_W-1:0]  accept_frame,
+  input  logic [LANES-1:0][ROW_W-1:0]    accept_row,
+
+  // accepted motion vector
+  input  logic                           vector_accept,
+  input  logic [FRAME_W-1:0]             vector_frame,
+
+  // positions
+  output logic [LANES-1:0]               pos_valid,
+  output logic [LANES-1:0][FRAME_W-1:0]  pos_frame,
+  output logic [LANES-1:0][ROW_W-1:0]    pos_row,
+
+  // motion vectors to forget
+  output logic [7:0]                     vector_clear
+);
+
+  localparam int POS_W = FRAME_W + ROW_W;
+
+  typedef struct packed {
+    logic               valid;
+    logic [FRAME_W-1:0] frame;
+    logic [ROW_W-1:0]   row;
+  } position_t;
+
+  // Pick the later of two positions, either of which may be absent
+  function automatic position_t later(input position_t first, input position_t second);
+    if (!first.valid) begin
+      return second;
+    end else if (second.valid && pos_after(second.frame, second.row, first.frame, first.row)) begin
+      return second;
+    end else begin
+      return first;
+    end
+  endfunction
+
+  position_t newest;
+  position_t newest_next;
+  position_t accept_pair [2];
+  position_t accept_latest;
+  position_t floor_pos;
+  position_t held_back;
+  position_t held_back_q;
+  position_t idle_bound;
+  position_t lane_pos [LANES];
+  logic [FRAME_W-1:0] frames_entered;
+  logic               previous_valid;
+  logic [FRAME_W-1:0] previous_frame;
+
+  // Take the newest accepted position
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      accept_pair[pair] = later(
+        '{valid: accept_valid[2*pair], frame: accept_frame[2*pair], row: accept_row[2*pair]},
+        '{valid: accept_valid[2*pair+1], frame: accept_frame[2*pair+1], row: accept_row[2*pair+1]});
+    end
+    accept_latest = later(accept_pair[0], accept_pair[1]);
+    newest_next = later(newest, accept_latest);
+  end
+
+  fef_register_bank #(.WIDTH(POS_W + 1), .USE_RESET(1'b1)) u_newest (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+    .enable (newest_next != newest), .d (newest_next), .q (newest)
+  );
+
+  // Forget the vectors four frames old once the newest position enters a frame
+  // A quiet frame can be skipped, so every tag passed over is cleared. The step is taken
+  // from the registered newest position, a cycle after it moves.
+  assign frames_entered = previous_valid ? newest.frame - previous_frame : FRAME_W'(1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_valid <= 1'b0;
+      previous_frame <= '0;
+      vector_clear <= '0;
+    end else begin
+      previous_valid <= newest.valid;
+      previous_frame <= newest.frame;
+      vector_clear <= '0;
+      for (int step = 0; step < 4; step++) begin
+        if (newest.valid && (frames_entered > FRAME_W'(step)) && (frames_entered < FRAME_W'(4))) begin
+          vector_clear[newest.frame + FRAME_W'(4) - FRAME_W'(step)] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Raise the frame floor when a vector is accepted
+  fef_register_bank #(.WIDTH(POS_W + 1), .USE_RESET(1'b1)) u_floor (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+    .enable (vector_accept), .d (later(floor_pos, '{valid: 1'b1, frame: vector_frame, row: '0})), .q (floor_pos)
+  );
+
+  // Hold idle lanes two rows behind the newest position, or at the frame floor
+  always_comb begin
+    held_back = newest;
+    {held_back.frame, held_back.row} = pos_add_rows(newest.frame, newest.row, -MAX_LAG_ROWS);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_back_q <= '0;
+      idle_bound <= '0;
+    end else begin
+      held_back_q <= held_back;
+      idle_bound <= later(held_back_q, floor_pos);
+    end
+  end
+
+  // Move each lane to the later of its position and its bound
+  // The three bounds are compared with the position side by side, so that the lane input
+  // reaches the compare without passing the selection first.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    position_t current;
+    logic      oldest_later;
+    logic      input_later;
+    logic      idle_later;
+    logic      move;
+    position_t bound;
+
+    assign current = lane_pos[lane];
+    assign oldest_later = !current.valid || pos_after(oldest_frame[lane], oldest_row[lane], current.frame, current.row);
+    assign input_later = !current.valid || pos_after(input_frame[lane], input_row[lane], current.frame, current.row);
+    assign idle_later = idle_bound.valid && (!current.valid || pos_after(idle_bound.frame, idle_bound.row, current.frame, current.row));
+
+    always_comb begin
+      if (oldest_valid[lane]) begin
+        move = oldest_later;
+        bound = '{valid: 1'b1, frame: oldest_frame[lane], row: oldest_row[lane]};
+      end else if (input_valid[lane]) begin
+        move = input_later;
+        bound = '{valid: 1'b1, frame: input_frame[lane], row: input_row[lane]};
+      end else begin
+        move = idle_later;
+        bound = idle_bound;
+      end
+    end
+
+    fef_register_bank #(.WIDTH(POS_W + 1), .USE_RESET(1'b1)) u_pos (
+      .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+      .enable (move), .d (bound), .q (lane_pos[lane])
+    );
+
+    assign pos_valid[lane] = lane_pos[lane].valid;
+    assign pos_frame[lane] = lane_pos[lane].frame;
+    assign pos_row[lane] = lane_pos[lane].row;
+  end
+
+endmodule

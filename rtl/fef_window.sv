@@ -1,0 +1,232 @@
+// Coherency window of one lane
+
+module fef_window
+  import fef_pkg::*;
+#(
+  parameter int DEPTH = 32
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  // insertions
+  input  logic                              live_valid,
+  input  logic [REC_W-1:0]                  live_rec,
+  input  logic                              a_valid,
+  input  logic [REC_W-1:0]                  a_rec,
+  output logic                              a_take,
+  input  logic                              b_valid,
+  input  logic [REC_W-1:0]                  b_rec,
+  output logic                              b_take,
+
+  // refused copies
+  input  logic                              refuse_ok,
+  output logic                              a_refused,
+  output logic                              refuse_valid,
+  output logic [FRAME_W-1:0]                refuse_frame,
+  output logic [ROW_W-1:0]                  refuse_row,
+
+  // eviction
+  input  pos_t                              evict_limit,
+
+  // oldest unjudged candidate
+  output logic                              next_valid,
+  output logic [FRAME_W-1:0]                next_frame,
+  output logic [ROW_W-1:0]                  next_row,
+  output logic [COL_W-1:0]                  next_col,
+  output logic [AMP_W-1:0]                  next_amp,
+  output logic                              next_no_vector,
+  input  logic                              next_take,
+
+  // entries for the compare arrays
+  output logic [DEPTH-1:0]                  entry_valid,
+  output logic [DEPTH-1:0][FRAME_W-1:0]     entry_frame,
+  output logic [DEPTH-1:0][ROW_W-1:0]       entry_row,
+  output logic [DEPTH-1:0][COL_W-1:0]       entry_col
+);
+
+  typedef struct packed {
+    logic [FRAME_W-1:0] frame;
+    logic [ROW_W-1:0]   row;
+    logic [COL_W-1:0]   col;
+    logic [AMP_W-1:0]   amp;
+    logic               candidate;
+    logic               no_vector;
+  } entry_t;
+
+  // Kogge-Stone prefix OR, bit k is the OR of bits 0 to k
+  function automatic logic [DEPTH-1:0] prefix_or(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] result;
+    result = bits;
+    for (int span = 1; span < DEPTH; span = span * 2)
+      result = result | (result << span);
+    return result;
+  endfunction
+
+  // entry state
+  entry_t           entry_q [DEPTH];
+  logic [DEPTH-1:0] valid_q;
+  logic [DEPTH-1:0] evictable_q;
+  logic [DEPTH-1:0] judged_q;
+
+  // insertion request
+  logic             request;
+  logic             room;
+  logic             evict_any;
+  entry_t           new_entry;
+  logic [REC_W-1:0] new_rec;
+
+  // shift and insert masks
+  logic [DEPTH:0]   free_at;
+  logic [DEPTH:0]   write_at;
+  logic [DEPTH-1:0] shift;
+  logic [DEPTH-1:0] take_new;
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_clk;
+  entry_t           entry_d [DEPTH];
+
+  // flag updates
+  logic [DEPTH-1:0] evictable_now;
+  logic [DEPTH-1:0] judged_now;
+  logic [DEPTH:0]   valid_up;
+  logic [DEPTH:0]   evictable_up;
+  logic [DEPTH:0]   judged_up;
+
+  // candidate search
+  logic [DEPTH-1:0] pending;
+  logic [DEPTH-1:0] next_onehot;
+  entry_t           next_entry;
+
+  // arbitrate the insertion slot
+  assign request = live_valid | a_valid | b_valid;
+  assign evict_any = |evictable_q;
+  assign room = ~valid_q[DEPTH-1] | evict_any;
+  assign a_take = a_valid & ~live_valid & (room | refuse_ok);
+  assign b_take = b_valid & ~live_valid & ~a_valid;
+  assign a_refused = a_take & ~room;
+
+  // select the copy
+  always_comb begin
+    new_rec = b_rec;
+    new_entry.frame = b_rec[REC_FRAME_LSB +: FRAME_W] + 1'b1;
+    new_entry.candidate = 1'b0;
+    if (live_valid) begin
+      new_rec = live_rec;
+      new_entry.frame = live_rec[REC_FRAME_LSB +: FRAME_W] - 1'b1;
+    end else if (a_valid) begin
+      new_rec = a_rec;
+      new_entry.frame = a_rec[REC_FRAME_LSB +: FRAME_W];
+      new_entry.candidate = 1'b1;
+    end
+    new_entry.row = new_rec[REC_ROW_LSB +: ROW_W];
+    new_entry.col = new_rec[REC_COL_LSB +: COL_W];
+    new_entry.amp = new_rec[REC_AMP_LSB +: AMP_W];
+    new_entry.no_vector = new_rec[REC_NOVEC_BIT];
+  end
+
+  // report a refused copy
+  assign refuse_valid = ~room & (live_valid | a_refused | b_take);
+  assign refuse_frame = new_rec[REC_FRAME_LSB +: FRAME_W];
+  assign refuse_row = new_rec[REC_ROW_LSB +: ROW_W];
+
+  // The valid entries form a run from slot 0. The new entry is written into the first free
+  // slot, slot DEPTH standing for a full window, and then moves down with the entries above
+  // the evicted one. So the eviction decides only the shift, the insertion slot comes
+  // straight from the registered valid bits, and a full window without an evictable entry
+  // writes nothing.
+  assign free_at = {valid_q, 1'b1} & ~{1'b0, valid_q};
+  assign write_at = request ? free_at : '0;
+
+  // entries at and above the lowest evictable one move down
+  assign shift = prefix_or(evictable_q);
+  assign take_new = ~shift | write_at[DEPTH:1];
+  assign entry_enable = shift | write_at[DEPTH-1:0];
+
+  // move or insert
+  always_comb begin
+    for (int k = 0; k < DEPTH - 1; k++)
+      entry_d[k] = take_new[k] ? new_entry : entry_q[k+1];
+    entry_d[DEPTH-1] = new_entry;
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    fef_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[k])
+    );
+
+    entry_t stored;
+
+    always_ff @(posedge entry_clk[k])
+      stored <= entry_d[k];
+
+    assign entry_q[k] = stored;
+  end
+
+  // Evaluate the frontier against the registered entries. The result is stored and moves
+  // with its entry, which keeps the row compare out of the eviction loop.
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      evictable_now[k] = valid_q[k] & (evictable_q[k] |
+        pos_after(evict_limit.frame, evict_limit.row, entry_q[k].frame, entry_q[k].row));
+      judged_now[k] = valid_q[k] & (judged_q[k] | (next_take & next_onehot[k]));
+    end
+  end
+  assign valid_up = {1'b0, valid_q} | write_at;
+  assign evictable_up = {1'b0, evictable_now};
+  assign judged_up = {1'b0, judged_now};
+
+  // Flags of a free slot are zero, so a new entry starts with them cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      evictable_q <= '0;
+      judged_q <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (shift[k]) begin
+          valid_q[k] <= valid_up[k+1];
+          evictable_q[k] <= evictable_up[k+1];
+          judged_q[k] <= judged_up[k+1];
+        end else begin
+          valid_q[k] <= valid_up[k];
+          evictable_q[k] <= evictable_now[k];
+          judged_q[k] <= judged_now[k];
+        end
+      end
+    end
+  end
+
+  // find the oldest unjudged candidate
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++)
+      pending[k] = valid_q[k] & entry_q[k].candidate & ~judged_q[k];
+  end
+  assign next_onehot = pending & ~(prefix_or(pending) << 1);
+
+  always_comb begin
+    next_entry = '0;
+    for (int k = 0; k < DEPTH; k++)
+      next_entry = next_entry | (next_onehot[k] ? entry_q[k] : '0);
+  end
+
+  assign next_valid = |pending;
+  assign next_frame = next_entry.frame;
+  assign next_row = next_entry.row;
+  assign next_col = next_entry.col;
+  assign next_amp = next_entry.amp;
+  assign next_no_vector = next_entry.no_vector;
+
+  // entries out
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_frame[k] = entry_q[k].frame;
+      entry_row[k] = entry_q[k].row;
+      entry_col[k] = entry_q[k].col;
+    end
+  end
+  assign entry_valid = valid_q;
+
+endmodule
