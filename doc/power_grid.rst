@@ -29,14 +29,14 @@ drop 3% of it, which is 54 mV.
 The ten macros draw 6 mW each, 60 mW in all. The logic is estimated from its
 switched capacitance at 104 MHz and 1.8 V:
 
-=========================================================  =========
-Part                                                       Power
-=========================================================  =========
-Data: 86,000 cells, 6 fF each, 15% activity                26 mW
+==========================================================  =========
+Part                                                        Power
+==========================================================  =========
+Data: 86,000 cells, 6 fF each, 15% activity                 26 mW
 Clock: 10,000 registers, 10 fF each with the tree, ungated  34 mW
-Internal power, taken equal to the data switching          26 mW
-Logic in all, rounded up                                   100 mW
-=========================================================  =========
+Internal power, taken equal to the data switching           26 mW
+Logic in all, rounded up                                    100 mW
+==========================================================  =========
 
 With the macros this is 160 mW, or 89 mA. The grid is sized for 100 mA on each
 rail, which leaves room for the group-energy revision and for the estimate.
@@ -44,10 +44,10 @@ rail, which leaves room for the group-energy revision and for the estimate.
 Strap width and pitch
 ---------------------
 
-A met5 strap of one net runs the die width ``L`` (2613 um) and serves a stripe
-of the core as high as its pitch ``p``. If the current ``I`` is drawn evenly
-over the core height ``H`` (1988 um) and the strap is fed at both ends, the
-largest drop is at its middle:
+A met5 strap of one net runs the die width ``L`` (2517.63 um) and serves a
+stripe of the core as high as its pitch ``p``. If the current ``I`` is drawn
+evenly over the core height ``H`` (1914.88 um) and the strap is fed at both
+ends, the largest drop is at its middle:
 
 .. math::
 
@@ -59,10 +59,16 @@ width of 3.2 um and a pitch of 60 um this is 8.8 mV, a sixth of the budget.
 The straps take 11% of met5, which carries no signals.
 
 The straps in the top 300 um end at the keep-out, so they are fed from the west
-only. A strap fed at one end drops four times as much as one fed at both, which
-gives up to 31 mV over their 2300 um before the met4 straps share their load
-with the straps below. These straps carry the north row's macros. The width
-keeps this case within the budget.
+only. Such a strap, ``L_1`` long (2207.46 um), carries the current of its own
+length and drops
+
+.. math::
+
+   \Delta V_1 = \frac{I \, p}{H} \cdot \frac{L_1}{L} \cdot \frac{R_\square L_1}{2 \, w}
+
+which is 27 mV before the met4 straps share its load with the straps below.
+These straps carry the register strip and the upper half of the north row's
+macros. The width keeps this case within the budget.
 
 The met4 straps are short paths between met5 crossings 60 um apart. With the
 current density of 19 nA/um\ :sup:`2` spread over 110 um, a 1.6 um strap drops
@@ -82,14 +88,15 @@ after the grid is built, in the form of the sign-off configuration:
 .. code-block:: toml
 
    [power]
-   sources.VPWR = [["met5", 1.60, 70.88], ["met5", 2611.50, 70.88], ...]
-   sources.VGND = [["met5", 1.60, 40.88], ["met5", 2611.50, 40.88], ...]
+   sources.VPWR = [["met5", 1.60, 1870.88], ["met5", 1.60, 1810.88], ...]
+   sources.VGND = [["met5", 1.60, 1900.88], ["met5", 1.60, 1840.88], ...]
 
 Each point lies on a strap, half a strap width in from the die edge. For the
-planned outline each net has 61 points: 33 at the west ends, and 28 at the east
-ends of the straps below the keep-out. The list is made from the layout, so it
-must be copied into the sign-off configuration again whenever the outline
-changes.
+outline of the placement run place-strip (die 2517.63 x 1936.64 um), ``VPWR``
+has 57 points and ``VGND`` 59: one at the west end of every strap, and one at
+the east end of each strap below the keep-out. The list is made from the
+layout, so it must be copied into the sign-off configuration again whenever
+the outline changes.
 
 Remaining checks
 ----------------

@@ -69,15 +69,6 @@ if {[llength $srams] != 10} {
     error "floorplan: the netlist holds [llength $srams] instances of $sram_master, where ten are planned"
 }
 
-# Collect the register block
-# The netlist is flat, so only registers and clock gates keep their hierarchical names. A
-# cell joins the block when every input comes from the block, from an AXI port, from a static
-# test control or from a reset, which takes in the counters' adders and the read multiplexer
-# but leaves the logic that makes the counted pulses with its lane.
-set member [dict create]
-set inside_nets [dict create]
-set reset_nets [dict create]
-set pending {}
 # Single signal input of a buffer or inverter, or none
 proc single_input {inst} {
     set master [$inst getMaster]
@@ -95,19 +86,22 @@ proc single_input {inst} {
 # A reset net reaches an asynchronous reset or set pin, and every net before or after it
 # through buffers and inverters counts too, such as the inverted reset that opens the clock
 # gates of the register banks during reset.
+set reset_nets [dict create]
+set pending {}
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {RESET_B SET_B} && [$iterm getNet] ne "NULL"} {
-            set net [$iterm getNet]
-            while {![dict exists $reset_nets [$net getName]]} {
-                dict set reset_nets [$net getName] 1
-                lappend pending $net
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL" || [set input [single_input [$driver getInst]]] eq "NULL" || [$input getNet] eq "NULL"} {
-                    break
-                }
-                set net [$input getNet]
+        if {[[$iterm getMTerm] getName] ni {RESET_B SET_B} || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {![dict exists $reset_nets [$net getName]]} {
+            dict set reset_nets [$net getName] 1
+            lappend pending $net
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [set input [single_input [$driver getInst]]] eq "NULL" || [$input getNet] eq "NULL"} {
+                break
             }
+            set net [$input getNet]
         }
     }
 }
@@ -127,11 +121,19 @@ while {[llength $pending]} {
     }
 }
 
+# Collect the register block
+# The netlist is flat, so only registers and clock gates keep their hierarchical names. A
+# cell joins the block when every input comes from the block, from an AXI port, from a static
+# test control or from a reset, which takes in the counters' adders and the read multiplexer
+# but leaves the logic that makes the counted pulses with its lane.
+set member [dict create]
+set inside_nets [dict create]
 set register_insts {}
 foreach inst [$block getInsts] {
     foreach pattern $register_block {
         if {[string match $pattern [$inst getName]]} {
             lappend register_insts $inst
+            dict set member [$inst getName] 1
             break
         }
     }
@@ -145,7 +147,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 foreach inst $register_insts {
-    dict set member [$inst getName] 1
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
             dict set inside_nets [[$iterm getNet] getName] 1
@@ -193,23 +194,21 @@ while {[llength $pending]} {
     }
 }
 
-# Leave out the cells that only drive the rest
+# Leave out the threshold banks and the cells that only drive the rest
 # A buffer or decoder of a threshold that feeds the lanes alone stands with its loads.
-set pending [lrange $register_insts 0 end]
+foreach inst $register_insts {
+    foreach pattern $register_apart {
+        if {[string match $pattern [$inst getName]]} {
+            dict unset member [$inst getName]
+        }
+    }
+}
+set pending [lmap inst $register_insts {expr {[dict exists $member [$inst getName]] ? $inst : [continue]}}]
 while {[llength $pending]} {
     set inst [lindex $pending end]
     set pending [lreplace $pending end end]
     set name [$inst getName]
     if {![dict exists $member $name] || [[$inst getMaster] isSequential]} {
-        continue
-    }
-    set seed 0
-    foreach pattern $register_block {
-        if {[string match $pattern $name]} {
-            set seed 1
-        }
-    }
-    if {$seed} {
         continue
     }
     set feeds_block 0
@@ -222,7 +221,7 @@ while {[llength $pending]} {
                 set feeds_block 1
             }
         }
-        foreach bterm [[$iterm getNet] getBTerms] {
+        if {[llength [[$iterm getNet] getBTerms]]} {
             set feeds_block 1
         }
     }
@@ -249,35 +248,41 @@ foreach inst $register_insts {
 }
 
 # Count the signals between the strip and the band
-# These are the nets between the register block and the rest, and the attitude port, whose
-# pins stand over the strip. Clocks, resets, scan_en and tie nets are left out, since they
-# reach the block through their own trees and cells.
+# These are the nets between the register block and the rest, and those of the attitude
+# port, whose pins stand over the strip. Clock, reset, scan-enable and tie nets are left
+# out, since they reach the block through their own trees and cells.
 set crossing 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $reset_nets [$net getName]] || [$net getName] in {clk axi_aclk scan_en}} {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $reset_nets [$net getName]]} {
         continue
     }
     set inner 0
     set outer 0
-    set tied 0
+    set global 0
     foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK SCE} || ([$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]])} {
+            set global 1
+        }
         if {[dict exists $member [[$iterm getInst] getName]]} {
             incr inner
         } else {
             incr outer
         }
-        if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
-            set tied 1
-        }
     }
     foreach bterm [$net getBTerms] {
-        if {[regexp {^(s_axi_|axi_|att_)} [$bterm getName]]} {
+        set north 0
+        foreach pattern $north_ports {
+            if {[string match $pattern [$bterm getName]]} {
+                set north 1
+            }
+        }
+        if {$north} {
             incr inner
         } else {
             incr outer
         }
     }
-    if {$inner && $outer && !$tied} {
+    if {$inner && $outer && !$global} {
         incr crossing
     }
 }
@@ -341,8 +346,8 @@ set lower_y [snap_row [expr {$band_low + $outer_channel}] down]
 set upper_channel [expr {$band_high - $upper_y - $macro_height}]
 set lower_channel [expr {$lower_y - $band_low}]
 if {min($upper_channel, $lower_channel) < $macro_channel} {
-    error [format "floorplan: the band between the rows is %.1f um high under a %.1f um register strip, and the east block needs %.1f um with its channels; the band cannot hold the east block" \
-        [expr {$band_high - $band_low}] $strip $band_need]
+    error [format "floorplan: the band between the rows is %.1f um high under a %.1f um register strip and leaves %.1f and %.1f um outer channels beside the east block, under %.1f um; the band cannot hold the east block" \
+        [expr {$band_high - $band_low}] $strip $upper_channel $lower_channel $macro_channel]
 }
 puts [format "flow: north strip %.2f um, corridor %.2f um, band %.2f um for %.2f um of east block, channels %.2f and %.2f um" \
     $strip $corridor [expr {$band_high - $band_low}] $band_need $upper_channel $lower_channel]
@@ -381,7 +386,7 @@ foreach {pattern x y orientation} $plan {
 # to the keep-out, over the register block.
 set north_x0 [expr {[lindex $row_x 1] + $macro_width / 2}]
 set north_x1 $keepout_x0
-set north_count [llength [get_ports {att_* axi_* s_axi_*}]]
+set north_count [llength [get_ports $north_ports]]
 if {($north_x1 - $north_x0) / $north_count < $pin_least_pitch} {
     error [format "floorplan: %.1f um of north edge over the strip for %d pins" [expr {$north_x1 - $north_x0}] $north_count]
 }
@@ -432,18 +437,20 @@ foreach box $macro_boxes {
 }
 
 # Fence the register block into the strip and the corridor
-# No other cell may enter the fence, so the strip stays free for the block.
-set strip_y0 [expr {$north_y + $macro_height}]
-set region [odb::dbRegion_create $block register_strip]
-$region setRegionType EXCLUSIVE
-foreach box [list \
-    [list $core_x0 $strip_y0 $keepout_x0 $core_y1] \
-    [list [expr {[lindex $row_x 2] + $macro_width}] [expr {$core_y1 - $keepout_size}] $keepout_x0 $strip_y0]] {
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-}
-set group [odb::dbGroup_create $region register_block]
-foreach inst $register_insts {
-    $group addInst $inst
+# No other cell may enter the fence.
+if {$register_fence} {
+    set strip_y0 [expr {$north_y + $macro_height}]
+    set region [odb::dbRegion_create $block register_strip]
+    $region setRegionType EXCLUSIVE
+    foreach box [list \
+        [list $core_x0 $strip_y0 $keepout_x0 $core_y1] \
+        [list [expr {[lindex $row_x 2] + $macro_width}] [expr {$core_y1 - $keepout_size}] $keepout_x0 $strip_y0]] {
+        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    }
+    set group [odb::dbGroup_create $region register_block]
+    foreach inst $register_insts {
+        $group addInst $inst
+    }
 }
 
 # Place the pins
@@ -508,14 +515,14 @@ set out_ports [list {*}[lreverse [lrange $out_data 32 63]] out_ready out_valid {
 spread_pins $out_ports east [expr {$lower_y + $macro_halo}] [expr {$upper_y + $macro_height - $macro_halo}]
 
 # Attitude and AXI pins on the north edge over the register block
-set north_ports [list att_valid att_ready {*}[bus_ports att_frame 3] {*}[bus_ports att_motion_x 12] {*}[bus_ports att_motion_y 12] \
+set north_pins [list att_valid att_ready {*}[bus_ports att_frame 3] {*}[bus_ports att_motion_x 12] {*}[bus_ports att_motion_y 12] \
     axi_aclk axi_aresetn \
     s_axi_awvalid s_axi_awready {*}[bus_ports s_axi_awaddr 8] \
     s_axi_wvalid s_axi_wready {*}[bus_ports s_axi_wdata 32] {*}[bus_ports s_axi_wstrb 4] \
     s_axi_bvalid s_axi_bready {*}[bus_ports s_axi_bresp 2] \
     s_axi_arvalid s_axi_arready {*}[bus_ports s_axi_araddr 8] \
     s_axi_rvalid s_axi_rready {*}[bus_ports s_axi_rdata 32] {*}[bus_ports s_axi_rresp 2]]
-spread_pins $north_ports north $north_x0 $north_x1
+spread_pins $north_pins north $north_x0 $north_x1
 
 # Clock pin in the south-row channel nearest the middle of the edge
 set middle [expr {($core_x0 + $core_x1) / 2}]

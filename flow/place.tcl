@@ -66,31 +66,67 @@ close $out
 puts [format "flow: movable cells in the macro halos: %d tie cells, %d buffers and inverters, %d others" \
     [dict get $in_halo ties] [dict get $in_halo buffers] [dict get $in_halo others]]
 
-# Count the cells in the register fence
-set region [$block findRegion register_strip]
-set fence [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-set members_out 0
-set others_in 0
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock] || [string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set inside 0
-    foreach area $fence {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            set inside 1
-        }
-    }
-    set group [$inst getGroup]
-    if {$group ne "NULL" && !$inside} {
-        incr members_out
-    } elseif {$group eq "NULL" && $inside} {
-        incr others_in
+# Count the nets between the strip and the band
+# These pass the channels of the north row or the corridor beside the keep-out. Clock, reset
+# and scan-enable nets are left out, since their trees come later.
+set row_top 0
+foreach sram $srams {
+    set row_top [expr {max($row_top, [[$sram getBBox] yMax])}]
+}
+set row_bottom $row_top
+foreach sram $srams {
+    if {[[$sram getBBox] yMax] == $row_top} {
+        set row_bottom [expr {min($row_bottom, [[$sram getBBox] yMin])}]
     }
 }
-puts "flow: register fence holds [llength [[$block findGroup register_block] getInsts]] cells of the block, $members_out outside it and $others_in other cells inside"
+set crossing 0
+set register_cells 0
+set register_in_strip 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set above 0
+    set below 0
+    set global 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B SCE}} {
+            set global 1
+            break
+        }
+        set box [$iterm getBBox]
+        if {[$box yMin] >= $row_top} {
+            set above 1
+        } elseif {[$box yMax] <= $row_bottom} {
+            set below 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[[$bterm getBBox] yMin] >= $row_top} {
+            set above 1
+        } elseif {[[$bterm getBBox] yMax] <= $row_bottom} {
+            set below 1
+        }
+    }
+    if {$above && $below && !$global} {
+        incr crossing
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach pattern $register_block {
+        if {[string match $pattern [$inst getName]]} {
+            incr register_cells
+            if {[[$inst getBBox] yMin] >= $row_top} {
+                incr register_in_strip
+            }
+            break
+        }
+    }
+}
+puts "flow: $crossing nets between the strip and the band, $register_in_strip of $register_cells registers of the register block in the strip"
 
 # Report timing at the slow corner
 estimate_parasitics -placement

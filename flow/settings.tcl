@@ -27,10 +27,17 @@ set write_channel 60.0
 set keepout_size 300.0
 
 # Register block
-# The AXI slave, its reset synchronizer, the thresholds and the counters stand in a strip of
-# rows along the north edge, above the north row, at the core's own density.
+# The AXI slave, its reset synchronizer and the counters stand in a strip of rows along the
+# north edge, above the north row, at the core's own density. The threshold banks feed the
+# lanes' arithmetic in the same cycle, so they stand with the lanes.
 set register_block {u_regs.* u_axi_reset_sync.*}
 set register_inputs {s_axi_* axi_* test_mode scan_en}
+set register_apart {u_regs.u_neighbour_min.* u_regs.u_hit_mult.* u_regs.u_jitter_frac.*}
+
+# Fence the register block into the strip
+# A fence cost the router more overflow than it gained in timing, because the band then
+# has to take the cells that the strip's spare room would hold, so it is off.
+set register_fence 0
 
 # Freeze the outline
 # At RTL freeze the base netlist's cell area is written here, so that the group-energy
@@ -43,6 +50,7 @@ set pin_layer_horizontal met3
 set pin_depth 2.0
 set pin_least_pitch 0.92
 set lane_pin_pitch 1.36
+set north_ports {att_* axi_* s_axi_*}
 
 # Layers
 set signal_layers met1-met4
@@ -59,5 +67,8 @@ set strap5_pitch 60.0
 set place_density 0.60
 set sram_driver_chain {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
 set sram_driver_pins {addr0 addr1 wmask0 din0}
-set sram_driver_reach 14.0
 set scan_chains 16
+
+# Reach of the last SRAM pin driver, centre to centre
+# Taps stand near the pins in every other row, so the last stage can't always stand closer.
+set sram_driver_reach 14.0

@@ -74,8 +74,8 @@ proc nearest_free_site {occupancy width height px py reach} {
 
 # Drive each listed SRAM input from a strong inverter beside its pin
 # The kit's view limits the slew at the address and mask pins to 0.04 ns, measured from 10 to
-# 90%, which is 0.030 ns in the cells' 20 to 80% terms. Only a clkinv_16 a few microns from
-# the pin, fed from another clkinv_16, comes under that at the slow corner. A buffer shields
+# 90%, which is 0.030 ns in the cells' 20 to 80% terms. Only a clkinv_16 close to the pin,
+# fed from another clkinv_16, comes under that at the slow corner. A buffer shields
 # the pair from a slow net upstream, and the two inverters keep the polarity. Pins on tied
 # nets carry no transition and are left alone.
 proc insert_sram_drivers {srams chain pin_names reach_um} {
