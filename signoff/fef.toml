@@ -1,0 +1,38 @@
+# Sign-off configuration of the level fef
+include = ["signoff/fef.limits.toml", "signoff/fef.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/fef_top.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fef.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fef.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan ports stand in the RTL from the start, and the chains are stitched by location after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so that the tester drives the resets directly"

@@ -1,0 +1,2356 @@
+// False-event filter testbench
+
+module fef_tb;
+
+  import fef_model_pkg::*;
+
+  // kinds of generated event
+  localparam int KIND_PASS = 0;
+  localparam int KIND_HIT = 1;
+  localparam int KIND_JITTER = 2;
+  localparam int KIND_ANY = 3;
+
+  // output ready modes
+  localparam int OUT_HIGH = 0;
+  localparam int OUT_RANDOM = 1;
+  localparam int OUT_LOW = 2;
+
+  localparam int NO_RASTER = 32'h7fff_ffff;
+
+  typedef struct {
+    logic [151:0] data;
+    int frame;
+    int row;
+    int column;
+    int not_before;
+    int gap;
+    bit late;
+    int wait_newest;
+  } offer_t;
+
+  typedef struct {
+    int frame;
+    bit send;
+    int motion_x;
+    int motion_y;
+  } frame_t;
+
+  typedef struct {
+    bit write;
+    logic [7:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int address_delay;
+    int data_delay;
+    int response_delay;
+  } axi_request_t;
+
+  typedef struct {
+    bit aborted;
+    bit expect_error;
+    bit either;
+    bit accept_in_reset;
+    logic [1:0] resp;
+    logic [31:0] data;
+    longint start_cycle;
+    longint accept_cycle;
+    longint end_cycle;
+  } axi_result_t;
+
+  typedef struct {
+    int lane_low;
+    int lane_high;
+    int frame_low;
+    int frame_high;
+    int row_low;
+    int row_high;
+  } region_t;
+
+  // run control
+  real period_ns;
+  real axi_delay_ns;
+  string test_name;
+  int seed;
+  int neighbours_arg;
+  bit trace;
+  longint watchdog_cycles;
+  int unsigned random_state;
+  fef_model model;
+
+  // clocks and resets
+  logic clk;
+  logic axi_aclk;
+  logic rst_n;
+  logic axi_aresetn;
+  longint cycle;
+  bit checks_on;
+  int since_core_release;
+  int core_reset_falls;
+  longint core_fall_cycle;
+
+  // design ports
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic lane_valid [LANES];
+  logic lane_ready [LANES];
+  logic [151:0] lane_data [LANES];
+  logic out_valid;
+  logic out_ready;
+  logic [63:0] out_data;
+  logic att_valid;
+  logic att_ready;
+  logic [2:0] att_frame;
+  logic [11:0] att_motion_x;
+  logic [11:0] att_motion_y;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [7:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [7:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  // traffic plan and driver state
+  offer_t lane_queue [LANES][$];
+  frame_t frame_queue [$];
+  longint open_at [int];
+  bit frame_vector [int];
+  int frame_motion_x [int];
+  int frame_motion_y [int];
+  bit planned_pixel [longint];
+  region_t reserved [$];
+  int lane_wait [LANES];
+  int vector_gap;
+  longint last_vector_cycle;
+  frame_t att_offer;
+  offer_t lane_offer [LANES];
+  int newest_raster;
+  int gen_hit_mult;
+  int gen_jitter_frac;
+  int last_frame;
+  int row_pace;
+
+  // output side
+  int out_mode;
+  int out_ready_percent;
+  longint last_out_cycle;
+  bit out_hold;
+  logic [63:0] out_hold_data;
+  bit flushed;
+  int out_count;
+
+  // throughput figures
+  longint first_offer [LANES][int];
+  longint accept_cycles [LANES][$];
+  int accept_frames [LANES][$];
+  int stall_cycles;
+  int rows_of [int];
+
+  // AXI master state
+  axi_request_t write_queue [$];
+  axi_request_t read_queue [$];
+  axi_result_t write_results [$];
+  axi_result_t read_results [$];
+  bit write_busy;
+  bit read_busy;
+  axi_request_t write_request;
+  axi_request_t read_request;
+  axi_result_t write_result;
+  axi_result_t read_result;
+  bit aw_done;
+  bit w_done;
+  int aw_wait;
+  int w_wait;
+  int b_wait;
+  bit b_seen;
+  bit write_started;
+  int write_accept_falls;
+  bit write_accept_in_reset;
+  int ar_wait;
+  int r_wait;
+  bit r_seen;
+  bit read_started;
+  int read_accept_falls;
+  bit read_accept_in_reset;
+  longint axi_edges;
+  int responses [string];
+  longint fall_axi_edge;
+  int core_low_edges;
+  bit axi_low_previous;
+  bit b_hold;
+  logic [1:0] b_hold_resp;
+  bit r_hold;
+  logic [33:0] r_hold_value;
+
+  // register shadow
+  logic [31:0] shadow [int];
+
+  fef_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lane0_valid(lane_valid[0]),
+    .lane0_ready(lane_ready[0]),
+    .lane0_data(lane_data[0]),
+    .lane1_valid(lane_valid[1]),
+    .lane1_ready(lane_ready[1]),
+    .lane1_data(lane_data[1]),
+    .lane2_valid(lane_valid[2]),
+    .lane2_ready(lane_ready[2]),
+    .lane2_data(lane_data[2]),
+    .lane3_valid(lane_valid[3]),
+    .lane3_ready(lane_ready[3]),
+    .lane3_data(lane_data[3]),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .att_valid(att_valid),
+    .att_ready(att_ready),
+    .att_frame(att_frame),
+    .att_motion_x(att_motion_x),
+    .att_motion_y(att_motion_y),
+    .axi_aclk(axi_aclk),
+    .axi_aresetn(axi_aresetn),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // random numbers
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // uniform in 0 to limit - 1
+  function automatic int pick(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(next_random() % limit);
+  endfunction
+
+  // uniform in -limit to limit
+  function automatic int pick_signed(int limit);
+    return pick(2 * limit + 1) - limit;
+  endfunction
+
+  // pick one of two words; a conditional operator would pad the shorter one
+  function automatic string choose(bit condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
+  function automatic void fail(string text, string kind = "");
+    model.cycle = cycle;
+    model.error(text, kind);
+  endfunction
+
+  // clock counter and watchdog
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      $display("ERROR watchdog: test %s still running at cycle %0d", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_falls++;
+    core_fall_cycle = cycle;
+    fall_axi_edge = axi_edges + 1;
+    if (model != null) begin
+      model.core_reset();
+    end
+  end
+
+  // lanes, attitude and output
+
+  function automatic int first_pending(int lane);
+    for (int i = 0; i < lane_queue[lane].size(); i++) begin
+      if (!lane_queue[lane][i].late) begin
+        return raster(lane_queue[lane][i].frame, lane_queue[lane][i].row);
+      end
+    end
+    return NO_RASTER;
+  endfunction
+
+  function automatic bit lanes_before(int frame);
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_queue[l].size() > 0 && lane_queue[l][0].frame < frame) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit may_offer(int lane, offer_t offer, int pending [LANES]);
+    int position;
+    if (!open_at.exists(offer.frame)) begin
+      return 0;
+    end
+    if (cycle < open_at[offer.frame] + offer.not_before) begin
+      return 0;
+    end
+    if (offer.wait_newest >= 0 && newest_raster < offer.wait_newest) begin
+      return 0;
+    end
+    if (offer.late) begin
+      return 1;
+    end
+    position = raster(offer.frame, offer.row);
+    for (int l = 0; l < LANES; l++) begin
+      if (pending[l] != NO_RASTER && pending[l] < position - MAX_LAG_ROWS) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  always @(posedge clk) begin : core_side
+    bit lane_fire [LANES];
+    bit att_fire;
+    bit out_fire;
+    bit in_reset_window;
+    int pending [LANES];
+    offer_t head;
+    frame_t next_frame;
+
+    model.cycle = cycle;
+
+    // reset window: ports stay closed while rst_n is low and for two cycles after
+    if (!rst_n) begin
+      since_core_release = 0;
+    end else if (since_core_release < 1000000) begin
+      since_core_release++;
+    end
+    in_reset_window = !rst_n || since_core_release <= 3;
+    if (checks_on && in_reset_window) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_ready[l] !== 1'b0) begin
+          fail($sformatf("lane%0d_ready is %b in or just after core reset", l, lane_ready[l]));
+        end
+      end
+      if (att_ready !== 1'b0) begin
+        fail($sformatf("att_ready is %b in or just after core reset", att_ready));
+      end
+      if (out_valid !== 1'b0) begin
+        fail($sformatf("out_valid is %b in or just after core reset", out_valid));
+      end
+    end
+    if (checks_on && rst_n && since_core_release > 5 && att_ready !== 1'b1) begin
+      fail("att_ready low while the core is out of reset");
+    end
+
+    // sample handshakes
+    att_fire = att_valid && att_ready === 1'b1;
+    out_fire = out_valid === 1'b1 && out_ready;
+    for (int l = 0; l < LANES; l++) begin
+      lane_fire[l] = lane_valid[l] && lane_ready[l] === 1'b1;
+    end
+
+    // attitude vector taken
+    if (att_fire) begin
+      model.accept_vector(int'(att_frame), int'($signed(att_motion_x)), int'($signed(att_motion_y)));
+      last_vector_cycle = cycle;
+      if (!open_at.exists(att_offer.frame)) begin
+        open_at[att_offer.frame] = cycle;
+      end
+      att_valid <= 1'b0;
+    end
+
+    // lane events taken
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_fire[l]) begin
+        void'(model.accept_event(l, lane_offer[l].frame, lane_offer[l].data, lane_offer[l].late, cycle));
+        if (raster(lane_offer[l].frame, lane_offer[l].row) > newest_raster || newest_raster == NO_RASTER) begin
+          newest_raster = raster(lane_offer[l].frame, lane_offer[l].row);
+        end
+        accept_cycles[l].push_back(cycle);
+        accept_frames[l].push_back(lane_offer[l].frame);
+        void'(lane_queue[l].pop_front());
+        lane_valid[l] <= 1'b0;
+      end
+    end
+
+    // output record taken, and the link held stable while it waits
+    if (checks_on && out_hold && rst_n && since_core_release > 3) begin
+      if (out_valid !== 1'b1 || out_data !== out_hold_data) begin
+        fail($sformatf("out_valid or out_data changed before the transfer (%b %h, held %h)", out_valid, out_data, out_hold_data), "output held");
+      end
+    end
+    if (out_fire) begin
+      if (flushed) begin
+        fail($sformatf("record %h after the flush was settled", out_data), "record after flush");
+      end
+      if (trace) begin
+        $display("cycle %0d: record %h lane %0d frame tag %0d row %0d column %0d cause %0d count %0d", cycle, out_data, out_data[37:36], out_data[2:0],
+          out_data[13:3], out_data[23:14], out_data[40:38], out_data[47:41]);
+      end
+      model.check_record(out_data, cycle);
+      last_out_cycle = cycle;
+      out_count++;
+    end
+    out_hold = out_valid === 1'b1 && !out_ready;
+    out_hold_data = out_data;
+    if (out_valid === 1'b1) begin
+      last_out_cycle = cycle;
+    end
+
+    // next output ready
+    case (out_mode)
+      OUT_HIGH: out_ready <= 1'b1;
+      OUT_RANDOM: out_ready <= pick(100) < out_ready_percent;
+      default: out_ready <= 1'b0;
+    endcase
+
+    // next attitude vector: only after every lane's events of earlier frames
+    if (!att_valid || att_fire) begin
+      if (frame_queue.size() > 0 && !lanes_before(frame_queue[0].frame)) begin
+        if (cycle >= last_vector_cycle + vector_gap) begin
+          next_frame = frame_queue.pop_front();
+          if (next_frame.send) begin
+            att_offer = next_frame;
+            att_valid <= 1'b1;
+            att_frame <= 3'(next_frame.frame);
+            att_motion_x <= 12'(next_frame.motion_x);
+            att_motion_y <= 12'(next_frame.motion_y);
+            if (rst_n && since_core_release > 8 && !open_at.exists(next_frame.frame)) begin
+              open_at[next_frame.frame] = cycle;
+            end
+          end else if (!open_at.exists(next_frame.frame)) begin
+            open_at[next_frame.frame] = cycle;
+          end
+        end
+      end
+    end
+
+    // next lane events
+    for (int l = 0; l < LANES; l++) begin
+      pending[l] = first_pending(l);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_valid[l] && !lane_fire[l]) begin
+        continue;
+      end
+      if (lane_queue[l].size() == 0) begin
+        lane_wait[l] = 0;
+        continue;
+      end
+      head = lane_queue[l][0];
+      if (!may_offer(l, head, pending)) begin
+        lane_wait[l] = 0;
+        continue;
+      end
+      if (lane_wait[l] < head.gap) begin
+        lane_wait[l]++;
+        continue;
+      end
+      lane_wait[l] = 0;
+      lane_offer[l] = head;
+      lane_valid[l] <= 1'b1;
+      lane_data[l] <= head.data;
+      if (!first_offer[l].exists(head.frame)) begin
+        first_offer[l][head.frame] = cycle;
+      end
+    end
+
+    // lanes held back by a full output
+    if (lane_valid[0] && !lane_ready[0] && lane_valid[1] && !lane_ready[1] && lane_valid[2] && !lane_ready[2] && lane_valid[3] && !lane_ready[3]) begin
+      stall_cycles++;
+    end else begin
+      stall_cycles = 0;
+    end
+  end
+
+  // AXI master
+
+  function automatic logic [1:0] expected_resp(bit expect_error);
+    return expect_error ? 2'b10 : 2'b00;
+  endfunction
+
+  // The core-reset flag rises at the second or third AXI edge after rst_n falls. A response that
+  // rose at the first edge is normal, one from the fourth on is SLVERR, and one between may be either.
+  // The response is first seen at this edge, so it rose at the one before.
+  function automatic void expect_after_fall(bit accept_in_reset, int accept_falls, output bit expect_error, output bit either);
+    longint rise_edge;
+    rise_edge = axi_edges - fall_axi_edge;
+    expect_error = accept_in_reset;
+    either = 0;
+    if (!accept_in_reset && core_reset_falls != accept_falls) begin
+      expect_error = rise_edge >= 3;
+      either = rise_edge == 1 || rise_edge == 2;
+    end
+  endfunction
+
+  always @(posedge axi_aclk or negedge axi_aresetn) begin : axi_master
+    if (!axi_aresetn) begin
+      if (write_busy) begin
+        write_result.aborted = 1;
+        write_result.end_cycle = cycle;
+        write_results.push_back(write_result);
+        write_busy = 0;
+      end
+      if (read_busy) begin
+        read_result.aborted = 1;
+        read_result.end_cycle = cycle;
+        read_results.push_back(read_result);
+        read_busy = 0;
+      end
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_rready <= 1'b0;
+    end else begin
+
+      // responses only for accesses in flight
+      if (checks_on && s_axi_bvalid === 1'b1 && !(write_busy && write_started)) begin
+        fail("BVALID with no write taken");
+      end
+      if (checks_on && s_axi_rvalid === 1'b1 && !(read_busy && read_started)) begin
+        fail("RVALID with no read taken");
+      end
+
+      // write address and data
+      if (write_busy) begin
+        if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+          aw_done = 1;
+          s_axi_awvalid <= 1'b0;
+        end
+        if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+          w_done = 1;
+          s_axi_wvalid <= 1'b0;
+        end
+        if (aw_done && w_done && !write_started) begin
+          write_started = 1;
+          write_accept_falls = core_reset_falls;
+          write_accept_in_reset = !rst_n;
+          write_result.accept_in_reset = !rst_n;
+          write_result.accept_cycle = cycle;
+        end
+        if (!aw_done && !s_axi_awvalid) begin
+          if (aw_wait > 0) begin
+            aw_wait--;
+          end else begin
+            s_axi_awvalid <= 1'b1;
+            s_axi_awaddr <= write_request.address;
+          end
+        end
+        if (!w_done && !s_axi_wvalid) begin
+          if (w_wait > 0) begin
+            w_wait--;
+          end else begin
+            s_axi_wvalid <= 1'b1;
+            s_axi_wdata <= write_request.data;
+            s_axi_wstrb <= write_request.strobe;
+          end
+        end
+
+        // write response
+        if (s_axi_bvalid === 1'b1 && !b_seen) begin
+          b_seen = 1;
+          expect_after_fall(write_accept_in_reset, write_accept_falls, write_result.expect_error, write_result.either);
+        end
+        if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+          write_result.resp = s_axi_bresp;
+          write_result.end_cycle = cycle;
+          write_results.push_back(write_result);
+          write_busy = 0;
+
+          s_axi_bready <= 1'b0;
+        end else if (b_seen) begin
+          if (b_wait > 0) begin
+            b_wait--;
+          end else begin
+            s_axi_bready <= 1'b1;
+          end
+        end
+      end
+      if (!write_busy && write_queue.size() > 0) begin
+        write_request = write_queue.pop_front();
+        write_busy = 1;
+        aw_done = 0;
+        w_done = 0;
+        b_seen = 0;
+        write_started = 0;
+        write_accept_in_reset = 0;
+        write_result.aborted = 0;
+        write_result.expect_error = 0;
+        write_result.either = 0;
+        write_result.accept_in_reset = 0;
+        write_result.resp = 2'b00;
+        write_result.data = 0;
+        write_result.start_cycle = cycle;
+        write_result.accept_cycle = 0;
+        aw_wait = write_request.address_delay;
+        w_wait = write_request.data_delay;
+        b_wait = write_request.response_delay;
+        if (aw_wait == 0) begin
+          s_axi_awvalid <= 1'b1;
+          s_axi_awaddr <= write_request.address;
+        end else begin
+          aw_wait--;
+        end
+        if (w_wait == 0) begin
+          s_axi_wvalid <= 1'b1;
+          s_axi_wdata <= write_request.data;
+          s_axi_wstrb <= write_request.strobe;
+        end else begin
+          w_wait--;
+        end
+        s_axi_bready <= b_wait == 0;
+      end
+
+      // read address
+      if (read_busy) begin
+        if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+          s_axi_arvalid <= 1'b0;
+          read_started = 1;
+          read_accept_falls = core_reset_falls;
+          read_accept_in_reset = !rst_n;
+          read_result.accept_in_reset = !rst_n;
+          read_result.accept_cycle = cycle;
+        end
+        if (!read_started && !s_axi_arvalid) begin
+          if (ar_wait > 0) begin
+            ar_wait--;
+          end else begin
+            s_axi_arvalid <= 1'b1;
+            s_axi_araddr <= read_request.address;
+          end
+        end
+
+        // read data
+        if (s_axi_rvalid === 1'b1 && !r_seen) begin
+          r_seen = 1;
+          expect_after_fall(read_accept_in_reset, read_accept_falls, read_result.expect_error, read_result.either);
+        end
+        if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+          read_result.resp = s_axi_rresp;
+          read_result.data = s_axi_rdata;
+          read_result.end_cycle = cycle;
+          read_results.push_back(read_result);
+          read_busy = 0;
+
+          s_axi_rready <= 1'b0;
+        end else if (r_seen) begin
+          if (r_wait > 0) begin
+            r_wait--;
+          end else begin
+            s_axi_rready <= 1'b1;
+          end
+        end
+      end
+      if (!read_busy && read_queue.size() > 0) begin
+        read_request = read_queue.pop_front();
+        read_busy = 1;
+        r_seen = 0;
+        read_started = 0;
+        read_accept_in_reset = 0;
+        read_result.aborted = 0;
+        read_result.expect_error = 0;
+        read_result.either = 0;
+        read_result.accept_in_reset = 0;
+        read_result.resp = 2'b00;
+        read_result.data = 0;
+        read_result.start_cycle = cycle;
+        read_result.accept_cycle = 0;
+        ar_wait = read_request.address_delay;
+        r_wait = read_request.response_delay;
+        if (ar_wait == 0) begin
+          s_axi_arvalid <= 1'b1;
+          s_axi_araddr <= read_request.address;
+        end else begin
+          ar_wait--;
+        end
+        s_axi_rready <= r_wait == 0;
+      end
+      axi_edges++;
+    end
+  end
+
+  // AXI slave rules at every edge
+  always @(posedge axi_aclk) begin : axi_checks
+    core_low_edges = rst_n ? 0 : core_low_edges + 1;
+    if (checks_on) begin
+
+      // closed while the AXI reset is on, and from the third edge after rst_n falls
+      if (!axi_aresetn || (!rst_n && core_low_edges >= 4)) begin
+        if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) begin
+          fail($sformatf("AXI ready high in reset (aw %b w %b ar %b, rst_n %b axi_aresetn %b)", s_axi_awready, s_axi_wready, s_axi_arready, rst_n, axi_aresetn));
+        end
+      end
+      if (!axi_aresetn && axi_low_previous && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)) begin
+        fail("AXI response valid during AXI reset");
+      end
+
+      // responses held until taken
+      if (axi_aresetn && !axi_low_previous) begin
+        if (b_hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_hold_resp)) begin
+          fail("BVALID or BRESP changed before BREADY");
+        end
+        if (r_hold && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_hold_value)) begin
+          fail("RVALID, RRESP or RDATA changed before RREADY");
+        end
+      end
+    end
+    b_hold = s_axi_bvalid === 1'b1 && !s_axi_bready && axi_aresetn;
+    b_hold_resp = s_axi_bresp;
+    r_hold = s_axi_rvalid === 1'b1 && !s_axi_rready && axi_aresetn;
+    r_hold_value = {s_axi_rresp, s_axi_rdata};
+    axi_low_previous = !axi_aresetn;
+  end
+
+  // Test sequences are class methods, so the simulator keeps each one as a single routine instead of copying it into every caller.
+  class fef_test;
+
+    // AXI tasks
+
+    task axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe, output axi_result_t result,
+                             input int address_delay = 0, input int data_delay = 0, input int response_delay = 0);
+      axi_request_t request;
+      longint start;
+      request.write = 1;
+      request.address = address;
+      request.data = data;
+      request.strobe = strobe;
+      request.address_delay = address_delay;
+      request.data_delay = data_delay;
+      request.response_delay = response_delay;
+      write_queue.push_back(request);
+      start = cycle;
+      while (write_results.size() == 0) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("AXI write to %h never ended", address));
+          result.aborted = 1;
+          return;
+        end
+      end
+      result = write_results.pop_front();
+      count_response("write", result);
+      check_response("write", address, result);
+      if (!result.aborted && result.resp == 2'b00) begin
+        update_shadow(address, data, strobe);
+      end
+    endtask
+
+    task axi_read(input logic [7:0] address, output axi_result_t result, input int address_delay = 0, input int response_delay = 0);
+      axi_request_t request;
+      longint start;
+      request.write = 0;
+      request.address = address;
+      request.data = 0;
+      request.strobe = 0;
+      request.address_delay = address_delay;
+      request.data_delay = 0;
+      request.response_delay = response_delay;
+      read_queue.push_back(request);
+      start = cycle;
+      while (read_results.size() == 0) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("AXI read of %h never ended", address));
+          result.aborted = 1;
+          return;
+        end
+      end
+      result = read_results.pop_front();
+      count_response("read", result);
+      check_response("read", address, result);
+    endtask
+
+    function void count_response(string kind, axi_result_t result);
+      string key;
+      key = result.aborted ? $sformatf("%s aborted", kind) : $sformatf("%s %s", kind, choose(result.resp == 2'b10, "SLVERR", choose(result.resp == 2'b00, "OKAY", "other")));
+      if (!responses.exists(key)) begin
+        responses[key] = 0;
+      end
+      responses[key]++;
+    endfunction
+
+    function void check_response(string kind, logic [7:0] address, axi_result_t result);
+      string taken;
+      taken = choose(result.accept_in_reset, "in core reset", "out of reset");
+      if (result.aborted) begin
+        return;
+      end
+      if (result.either) begin
+        if (result.resp != 2'b00 && result.resp != 2'b10) begin
+          fail($sformatf("AXI %s of %h: response %0d", kind, address, result.resp));
+        end
+      end else if (result.resp != expected_resp(result.expect_error)) begin
+        fail($sformatf("AXI %s of %h: response %0d, expected %0d (taken at cycle %0d %s, answered at cycle %0d, rst_n last fell at cycle %0d)", kind, address,
+          result.resp, expected_resp(result.expect_error), result.accept_cycle, taken, result.end_cycle, core_fall_cycle),
+          $sformatf("AXI %s response", kind));
+      end
+    endfunction
+
+    // register widths
+    function logic [31:0] register_mask(logic [7:0] address);
+      if (address == ADDRESS_NEIGHBOURS) return 32'h7f;
+      if (address == ADDRESS_HIT_MULT) return 32'hff;
+      if (address == ADDRESS_JITTER_FRAC) return 32'hffff;
+      if (address >= 8'h20 && address <= 8'hbf && address[1:0] == 0 && ((address - 8'h20) % 8'h28) != 8'h24) return 32'hffffffff;
+      return 32'h0;
+    endfunction
+
+    function logic [31:0] strobe_mask(logic [3:0] strobe);
+      return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    endfunction
+
+    function void update_shadow(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+      logic [31:0] mask;
+      mask = register_mask(address) & strobe_mask(strobe);
+      if (!shadow.exists(int'(address))) begin
+        shadow[int'(address)] = 0;
+      end
+      shadow[int'(address)] = (shadow[int'(address)] & ~mask) | (data & mask);
+      if (address == ADDRESS_NEIGHBOURS) begin
+        model.neighbours = int'(shadow[int'(address)]);
+      end
+      if (address == ADDRESS_HIT_MULT) begin
+        model.hit_mult = int'(shadow[int'(address)]);
+        gen_hit_mult = model.hit_mult;
+      end
+      if (address == ADDRESS_JITTER_FRAC) begin
+        model.jitter_frac = int'(shadow[int'(address)]);
+        gen_jitter_frac = model.jitter_frac;
+      end
+      if (address >= 8'h20 && address <= 8'hbf) begin
+        model.counters_dirty = 1;
+      end
+    endfunction
+
+    function void reset_shadow();
+      shadow.delete();
+      shadow[int'(ADDRESS_ID)] = ID_VALUE;
+      shadow[int'(ADDRESS_NEIGHBOURS)] = DEFAULT_NEIGHBOURS;
+      shadow[int'(ADDRESS_HIT_MULT)] = DEFAULT_HIT_MULT;
+      shadow[int'(ADDRESS_JITTER_FRAC)] = DEFAULT_JITTER_FRAC;
+      gen_hit_mult = DEFAULT_HIT_MULT;
+      gen_jitter_frac = DEFAULT_JITTER_FRAC;
+    endfunction
+
+    task write_ok(logic [7:0] address, logic [31:0] data, logic [3:0] strobe = 4'hf);
+      axi_result_t result;
+      axi_write(address, data, strobe, result);
+      if (result.aborted || result.resp != 2'b00) begin
+        fail($sformatf("AXI write of %h to %h failed (aborted %0d resp %0d)", data, address, result.aborted, result.resp));
+      end
+    endtask
+
+    task read_ok(logic [7:0] address, output logic [31:0] data);
+      axi_result_t result;
+      axi_read(address, result);
+      data = result.data;
+      if (result.aborted || result.resp != 2'b00) begin
+        fail($sformatf("AXI read of %h failed (aborted %0d resp %0d)", address, result.aborted, result.resp));
+      end
+    endtask
+
+    task read_expect(logic [7:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      read_ok(address, data);
+      if (data !== expected) begin
+        fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+      end
+    endtask
+
+    task configure(int neighbours, int hit_mult, int jitter_frac);
+      write_ok(ADDRESS_NEIGHBOURS, 32'(neighbours));
+      write_ok(ADDRESS_HIT_MULT, 32'(hit_mult));
+      write_ok(ADDRESS_JITTER_FRAC, 32'(jitter_frac));
+    endtask
+
+    // resets
+
+    // Resets are asserted and released between clock edges, as an outside source would.
+    task core_reset(int cycles, real offset = 0.3);
+      @(posedge clk);
+      #(period_ns * offset);
+      rst_n = 1'b0;
+      repeat (cycles) @(posedge clk);
+      #(period_ns * 0.6);
+      rst_n = 1'b1;
+      reset_shadow();
+    endtask
+
+    task axi_reset(int cycles, real offset = 0.3);
+      @(posedge axi_aclk);
+      #(period_ns * offset);
+      axi_aresetn = 1'b0;
+      repeat (cycles) @(posedge axi_aclk);
+      #(period_ns * 0.6);
+      axi_aresetn = 1'b1;
+    endtask
+
+    task both_resets(int core_cycles, int axi_cycles);
+      fork
+        core_reset(core_cycles);
+        axi_reset(axi_cycles);
+      join
+    endtask
+
+    // wait until the AXI slave takes accesses again
+    task wait_axi_open();
+      longint start;
+      start = cycle;
+      while (!(rst_n && axi_aresetn && since_core_release > 3)) begin
+        @(posedge clk);
+      end
+      repeat (2) @(posedge axi_aclk);
+    endtask
+
+    // traffic generation
+
+    function int classify(int frame, int gx, int gy, int patch [9]);
+      if (is_hit(patch, gen_hit_mult)) begin
+        return TEST_HIT;
+      end
+      if (!frame_vector.exists(frame) || !frame_vector[frame]) begin
+        return TEST_NO_VECTOR;
+      end
+      if (is_jitter(patch[4], gx, gy, frame_motion_x[frame], frame_motion_y[frame], gen_jitter_frac)) begin
+        return TEST_JITTER;
+      end
+      return TEST_PASS;
+    endfunction
+
+    function logic [151:0] make_event(int frame, int row, int column, int kind);
+      int patch [9];
+      int gx;
+      int gy;
+      int centre;
+      int want;
+      int result;
+      want = kind;
+      if (kind == KIND_ANY) begin
+        want = pick(10) < 6 ? KIND_PASS : (pick(2) == 0 ? KIND_HIT : KIND_JITTER);
+      end
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        centre = 100 + pick(1900);
+        gx = 0;
+        gy = 0;
+        for (int k = 0; k < 9; k++) begin
+          patch[k] = centre / 4 + pick(3 * centre / 4);
+        end
+        case (want)
+          KIND_HIT: begin
+            for (int k = 0; k < 9; k++) begin
+              patch[k] = pick_signed(centre / 16);
+            end
+          end
+          KIND_JITTER: begin
+            if (attempt % 3 == 2) begin
+              centre = -pick(600);
+            end else begin
+              gx = pick_signed(511);
+              gy = pick_signed(511);
+            end
+          end
+          default: begin
+            if (attempt < 200) begin
+              gx = pick_signed(3);
+              gy = pick_signed(3);
+            end
+          end
+        endcase
+        patch[4] = centre;
+        result = classify(frame, gx, gy, patch);
+        if ((want == KIND_PASS && (result == TEST_PASS || result == TEST_NO_VECTOR)) ||
+            (want == KIND_HIT && result == TEST_HIT) ||
+            (want == KIND_JITTER && (result == TEST_JITTER || (result == TEST_NO_VECTOR && attempt > 20)))) begin
+          return pack_event(frame, row, column, gx, gy, patch);
+        end
+      end
+      fail($sformatf("bench could not build an event of kind %0d for frame %0d", want, frame));
+      return pack_event(frame, row, column, 0, 0, patch);
+    endfunction
+
+    // Events exactly at a test threshold: 0 and 1 sit on the hit limit, 2 and 3 on the jitter limit.
+    function bit make_boundary(int frame, int row, int column, int which, output logic [151:0] data);
+      int patch [9];
+      int centre;
+      int gx;
+      int motion;
+      longint scaled;
+      data = '0;
+      if (which < 2) begin
+        for (int m = 1; m < 1024; m++) begin
+          if (gen_hit_mult * m >= 200 && gen_hit_mult * m < 2000) begin
+            for (int k = 0; k < 9; k++) begin
+              patch[k] = 2 * m;
+            end
+            patch[4] = gen_hit_mult * m + which;
+            data = pack_event(frame, row, column, 0, 0, patch);
+            return 1;
+          end
+        end
+        return 0;
+      end
+      if (!frame_vector.exists(frame) || !frame_vector[frame] || frame_motion_x[frame] == 0 || gen_jitter_frac == 0) begin
+        return 0;
+      end
+      motion = frame_motion_x[frame] < 0 ? -frame_motion_x[frame] : frame_motion_x[frame];
+      for (gx = 1; gx < 512; gx++) begin
+        scaled = 256 * longint'(gx) * motion;
+        if (scaled % gen_jitter_frac == 0 && scaled / gen_jitter_frac >= 200 && scaled / gen_jitter_frac < 2000) begin
+          centre = int'(scaled / gen_jitter_frac) + (which == 3 ? 1 : 0);
+          for (int k = 0; k < 9; k++) begin
+            patch[k] = centre;
+          end
+          patch[4] = centre;
+          if (is_hit(patch, gen_hit_mult)) begin
+            return 0;
+          end
+          data = pack_event(frame, row, column, gx, 0, patch);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function longint pixel_key(int frame, int row, int column);
+      return (longint'(frame + 16) * 2048 + row) * 1024 + column;
+    endfunction
+
+    function bit is_reserved(int lane, int frame, int row);
+      foreach (reserved[i]) begin
+        if (lane >= reserved[i].lane_low && lane <= reserved[i].lane_high && frame >= reserved[i].frame_low && frame <= reserved[i].frame_high &&
+            row >= reserved[i].row_low && row <= reserved[i].row_high) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void reserve(int column_low, int column_high, int frame_low, int frame_high, int row_low, int row_high);
+      region_t region;
+      region.lane_low = column_low / LANE_COLUMNS - 1;
+      region.lane_high = column_high / LANE_COLUMNS + 1;
+      region.frame_low = frame_low - 1;
+      region.frame_high = frame_high + 1;
+      region.row_low = row_low - 30;
+      region.row_high = row_high + 30;
+      reserved.push_back(region);
+    endfunction
+
+    // place an event in its lane's queue in raster order
+    function bit plan_data(int frame, int row, int column, logic [151:0] data, int gap = 0, bit late = 0, int wait_newest = -1, int not_before = 0);
+      offer_t offer;
+      int lane;
+      int index;
+      longint key;
+      if (row < 0 || row >= ROWS || column < 0 || column >= COLUMNS) begin
+        return 0;
+      end
+      key = pixel_key(frame, row, column);
+      if (planned_pixel.exists(key)) begin
+        return 0;
+      end
+      planned_pixel[key] = 1;
+      lane = column / LANE_COLUMNS;
+      offer.data = data;
+      offer.frame = frame;
+      offer.row = row;
+      offer.column = column;
+      offer.not_before = not_before > 0 ? not_before : row * row_pace;
+      offer.gap = gap;
+      offer.late = late;
+      offer.wait_newest = wait_newest;
+      index = lane_queue[lane].size();
+      while (index > 0 && raster(lane_queue[lane][index - 1].frame, lane_queue[lane][index - 1].row) > raster(frame, row)) begin
+        index--;
+      end
+      lane_queue[lane].insert(index, offer);
+      return 1;
+    endfunction
+
+    function bit plan_event(int frame, int row, int column, int kind, int gap = 0, bit late = 0, int wait_newest = -1, int not_before = 0);
+      if (planned_pixel.exists(pixel_key(frame, row, column))) begin
+        return 0;
+      end
+      return plan_data(frame, row, column, make_event(frame, row, column, kind), gap, late, wait_newest, not_before);
+    endfunction
+
+    function void plan_frame(int frame, bit send, int motion_x = 9999, int motion_y = 9999);
+      frame_t entry;
+      if (frame_vector.exists(frame)) begin
+        return;
+      end
+      entry.frame = frame;
+      entry.send = send;
+      entry.motion_x = motion_x == 9999 ? pick_signed(300) : motion_x;
+      entry.motion_y = motion_y == 9999 ? pick_signed(300) : motion_y;
+      frame_queue.push_back(entry);
+      frame_vector[frame] = send;
+      frame_motion_x[frame] = entry.motion_x;
+      frame_motion_y[frame] = entry.motion_y;
+      if (frame > last_frame) begin
+        last_frame = frame;
+      end
+    endfunction
+
+    // 3x3 flash seen in consecutive frames
+    function void plan_flash(int first_frame, int frames, int row, int column, int kind = KIND_PASS);
+      reserve(column - 1, column + 3, first_frame, first_frame + frames - 1, row, row + 2);
+      for (int f = first_frame; f < first_frame + frames; f++) begin
+        for (int r = row; r < row + 3; r++) begin
+          for (int c = column; c < column + 3; c++) begin
+            void'(plan_event(f, r, c, kind));
+          end
+        end
+      end
+    endfunction
+
+    // small random group around a point
+    function void plan_clump(int first_frame, int frames, int row, int column, int size);
+      reserve(column - 1, column + 3, first_frame, first_frame + frames - 1, row, row + 2);
+      for (int i = 0; i < size; i++) begin
+        void'(plan_event(first_frame + pick(frames), row + pick(3), column + pick(3), pick(8) == 0 ? KIND_ANY : KIND_PASS));
+      end
+    endfunction
+
+    // isolated events spread over a frame, away from reserved regions
+    function void plan_sparse(int frame, int per_lane, int kind = KIND_ANY);
+      int stride;
+      int row;
+      int column;
+      stride = ROWS / (per_lane + 1);
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < per_lane; k++) begin
+          row = k * stride + pick(stride - 6);
+          column = l * LANE_COLUMNS + pick(LANE_COLUMNS);
+          if (!is_reserved(l, frame, row)) begin
+            void'(plan_event(frame, row, column, kind));
+          end
+        end
+      end
+    endfunction
+
+    // A failing event every fourth row, rotating over the lanes, moves every lane position down the
+    // frame with time as real traffic does. Without it a position waits for the next passing event,
+    // and a window keeps a flash until then.
+    function void plan_clock(int frame, int row_low = 0, int row_high = ROWS - 1);
+      int lane;
+      for (int r = row_low - row_low % 4; r <= row_high; r += 4) begin
+        lane = (r / 4) % LANES;
+        void'(plan_event(frame, r, lane * LANE_COLUMNS + 100 + (r / 4) % 50, KIND_HIT));
+      end
+    endfunction
+
+    function void plan_boundaries(int frame, int row_base);
+      logic [151:0] data;
+      for (int which = 0; which < 4; which++) begin
+        if (make_boundary(frame, row_base + 8 * which, 40 + 250 * which, which, data)) begin
+          void'(plan_data(frame, row_base + 8 * which, 40 + 250 * which, data));
+        end
+      end
+    endfunction
+
+    function void clear_plan();
+      for (int l = 0; l < LANES; l++) begin
+        lane_queue[l].delete();
+      end
+      frame_queue.delete();
+      open_at.delete();
+      planned_pixel.delete();
+      reserved.delete();
+      frame_vector.delete();
+      frame_motion_x.delete();
+      frame_motion_y.delete();
+      last_frame = -1;
+    endfunction
+
+    // running and settling
+
+    function bit traffic_busy();
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_queue[l].size() > 0 || lane_valid[l]) begin
+          return 1;
+        end
+      end
+      return frame_queue.size() > 0 || att_valid;
+    endfunction
+
+    task run_traffic(int limit = 200000);
+      longint start;
+      start = cycle;
+      while (traffic_busy()) begin
+        @(posedge clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("traffic still queued after %0d cycles (lane queues %0d %0d %0d %0d, frames %0d)", limit,
+            lane_queue[0].size(), lane_queue[1].size(), lane_queue[2].size(), lane_queue[3].size(), frame_queue.size()));
+          clear_plan();
+          return;
+        end
+      end
+    endtask
+
+    task wait_output_quiet(int quiet = 600, int limit = 60000);
+      longint start;
+      start = cycle;
+      while (cycle - last_out_cycle < quiet || out_valid === 1'b1) begin
+        @(posedge clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("output still busy after %0d cycles", limit));
+          return;
+        end
+      end
+    endtask
+
+    // Release every candidate: the next frame carries failing events on every lane so that the
+    // positions move down it row by row, as real traffic does, and two quiet frames follow for the
+    // second replay. Quiet frames alone would make a whole frame's replay eligible at once.
+    task flush();
+      int sweep;
+      int saved_gap;
+      sweep = last_frame + 1;
+      plan_frame(sweep, 1);
+      for (int r = 0; r < ROWS; r += 4) begin
+        for (int l = 0; l < LANES; l++) begin
+          void'(plan_event(sweep, r, l * LANE_COLUMNS + (r / 4) % LANE_COLUMNS, KIND_HIT, 0, 0, -1, 2 * r + 1));
+        end
+      end
+      saved_gap = vector_gap;
+      vector_gap = 400;
+      plan_frame(sweep + 1, 1);
+      plan_frame(sweep + 2, 1);
+      run_traffic();
+      vector_gap = saved_gap;
+      if (out_mode == OUT_LOW) begin
+        out_mode = OUT_HIGH;
+      end
+      wait_output_quiet();
+    endtask
+
+    task compare_counters(int expected [LANES][COUNTER_CAUSES]);
+      logic [31:0] value;
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < COUNTER_CAUSES; c++) begin
+          read_ok(counter_address(l, c), value);
+          if (value !== 32'(expected[l][c])) begin
+            fail($sformatf("counter lane %0d cause %0d reads %0d, expected %0d", l, c, value, expected[l][c]));
+          end
+        end
+      end
+    endtask
+
+    task settle(string phase, bit read_counters = 1);
+      int expected [LANES][COUNTER_CAUSES];
+      int accepted;
+      int passing;
+      int seen;
+      model.finish_epoch(expected, 1);
+      flushed = 1;
+      model.totals(accepted, passing, seen);
+      $display("cycle %0d: %s settled: %0d events accepted, %0d passed the lane tests, %0d records, errors so far %0d",
+        cycle, phase, accepted, passing, seen, model.errors);
+      for (int l = 0; l < LANES; l++) begin
+        $display("  lane %0d: hit %0d jitter %0d incoherent %0d coherent %0d window %0d queue %0d late %0d vector %0d refused %0d", l,
+          expected[l][0], expected[l][1], expected[l][2], expected[l][3], expected[l][4], expected[l][5], expected[l][6], expected[l][7], expected[l][8]);
+      end
+      if (read_counters && !model.counters_dirty) begin
+        compare_counters(expected);
+      end
+    endtask
+
+    // start a phase from a fresh core reset
+    task new_phase(string phase, bit exact, int neighbours, int hit_mult = DEFAULT_HIT_MULT, int jitter_frac = DEFAULT_JITTER_FRAC);
+      $display("cycle %0d: phase %s, N %0d, K %h, F %h, %s outcomes", cycle, phase, neighbours, hit_mult, jitter_frac, choose(exact, "exact", "bounded"));
+      clear_plan();
+      core_reset(8);
+      flushed = 0;
+      model.exact = exact;
+      model.backpressure = 0;
+      newest_raster = NO_RASTER;
+      row_pace = exact ? 2 : 0;
+      vector_gap = exact ? 300 : 0;
+      wait_axi_open();
+      configure(neighbours, hit_mult, jitter_frac);
+    endtask
+
+    // light traffic: every outcome exact
+
+    task build_light(int first, int frames, int sparse, int clumps, int flashes);
+      int row;
+      int column;
+      int frame;
+      int boundary_columns [7] = '{249, 250, 499, 500, 749, 750, 0};
+      for (int f = first; f < first + frames; f++) begin
+        plan_frame(f, 1);
+      end
+
+      // flashes, some across lane boundaries
+      for (int i = 0; i < flashes; i++) begin
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          row = 20 + 100 * (i % 10) + pick(60);
+          column = i % 2 == 0 ? boundary_columns[pick(6)] - 1 - pick(2) : pick(997);
+          frame = first + pick(frames - 2);
+          if (!is_reserved(column / LANE_COLUMNS, frame + 1, row) && !is_reserved((column + 2) / LANE_COLUMNS, frame + 1, row + 2)) begin
+            plan_flash(frame, 3, row, column);
+            break;
+          end
+        end
+      end
+
+      // small groups near the neighbour limit
+      for (int i = 0; i < clumps; i++) begin
+        row = pick(1037);
+        column = pick(997);
+        if (!is_reserved(column / LANE_COLUMNS, first, row)) begin
+          plan_clump(first + pick(frames - 1), 2, row, column, 2 + pick(5));
+        end
+      end
+
+      // pairs across lane boundaries, in one frame and in adjacent frames
+      for (int b = 1; b < LANES; b++) begin
+        row = 30 + pick(900);
+        column = 250 * b;
+        if (!is_reserved(b, first + 1, row) && !is_reserved(b - 1, first + 1, row)) begin
+          reserve(column - 2, column + 2, first + 1, first + 2, row, row + 2);
+          void'(plan_event(first + 1, row, column - 1, KIND_PASS));
+          void'(plan_event(first + 1 + pick(2), row + pick(3), column + pick(2), KIND_PASS));
+        end
+      end
+
+      // edges of the focal plane
+      void'(plan_event(first + 1, 0, 0, KIND_PASS));
+      void'(plan_event(first + 1, 1, 1, KIND_PASS));
+      void'(plan_event(first + 1, ROWS - 1, COLUMNS - 1, KIND_PASS));
+      void'(plan_event(first + 2, ROWS - 2, COLUMNS - 2, KIND_PASS));
+
+      // isolated events and threshold cases
+      for (int f = first; f < first + frames; f++) begin
+        plan_sparse(f, sparse);
+        plan_boundaries(f, 200 + 40 * (f - first));
+        plan_clock(f);
+      end
+    endtask
+
+    task test_light();
+      int neighbours;
+      neighbours = neighbours_arg >= 0 ? neighbours_arg : DEFAULT_NEIGHBOURS;
+      out_mode = OUT_RANDOM;
+      out_ready_percent = 70;
+      if (neighbours == 1) begin
+        new_phase("light, review cases", 1, 1, 'h30, 'h80);
+        plan_review_cases();
+      end else begin
+        new_phase("light", 1, neighbours);
+      end
+      build_light(0, 6, 12, 30, 8);
+      run_traffic();
+      flush();
+      settle("light");
+
+      // the same traffic density with a second seed-driven plan and the output always ready
+      out_mode = OUT_HIGH;
+      new_phase("light, output always ready", 1, neighbours);
+      build_light(0, 5, 16, 20, 6);
+      run_traffic();
+      flush();
+      settle("light, output always ready");
+    endtask
+
+    // Review cases: an idle lane one event behind, a lane held back at a row boundary, unequal lane densities.
+    function void plan_review_cases();
+      plan_frame(0, 1);
+      plan_frame(1, 1);
+      plan_frame(2, 1);
+      plan_frame(3, 1);
+      reserve(0, 999, 1, 2, 0, 20);
+      reserve(0, 999, 1, 2, 295, 310);
+      reserve(0, 999, 0, 3, 600, 680);
+
+      // idle lane: candidate lane 0 (1, 10, 249), neighbour lane 1 (2, 12, 250) offered after lane 0 reaches row 14
+      void'(plan_event(1, 10, 249, KIND_PASS));
+      void'(plan_event(2, 12, 30, KIND_PASS));
+      void'(plan_event(2, 13, 40, KIND_PASS));
+      void'(plan_event(2, 14, 50, KIND_PASS));
+      void'(plan_event(2, 12, 250, KIND_PASS, 10, 0, raster(2, 14)));
+
+      // lane 1 four cycles late at a row boundary: candidate (1, 300, 498), neighbour (2, 302, 499)
+      void'(plan_event(1, 300, 498, KIND_PASS));
+      for (int r = 300; r <= 304; r++) begin
+        void'(plan_event(2, r, 100 + 10 * (r - 300), KIND_ANY));
+        void'(plan_event(2, r, 600 + 10 * (r - 300), KIND_ANY));
+        void'(plan_event(2, r, 850 + 10 * (r - 300), KIND_ANY));
+      end
+      void'(plan_event(2, 301, 400, KIND_PASS));
+      void'(plan_event(2, 302, 499, KIND_PASS, 4));
+      void'(plan_event(2, 303, 420, KIND_PASS));
+
+      // unequal densities: lane 2 carries two events a row, the others one, offered back to back
+      for (int f = 0; f < 4; f++) begin
+        for (int r = 600; r < 680; r++) begin
+          if (r % 2 == f % 2) begin
+            void'(plan_event(f, r, 30 + (r * 37 + f * 11) % 200, KIND_ANY));
+            void'(plan_event(f, r, 280 + (r * 41 + f * 13) % 200, KIND_ANY));
+            void'(plan_event(f, r, 780 + (r * 43 + f * 19) % 200, KIND_ANY));
+          end
+          void'(plan_event(f, r, 510 + (r * 29 + f * 7) % 230, pick(8) == 0 ? KIND_PASS : KIND_HIT));
+          void'(plan_event(f, r, 515 + (r * 53 + f * 17) % 230, pick(8) == 0 ? KIND_PASS : KIND_JITTER));
+        end
+      end
+    endfunction
+
+    // flashes before a dark frame and before a sparse frame, at N = 6
+
+    task test_flash();
+      out_mode = OUT_RANDOM;
+      out_ready_percent = 80;
+      new_phase("flash, N 6", 1, 6);
+      for (int f = 0; f < 8; f++) begin
+        plan_frame(f, 1);
+      end
+
+      // flash before a dark frame (frame 3 has no event)
+      plan_flash(0, 3, 100, 20);
+      plan_flash(0, 3, 300, 248);
+      plan_flash(0, 3, 600, 748);
+      plan_flash(0, 3, 800, 499);
+
+      // groups at the limit: a 2x2 in two frames has six neighbours, a 2x3 in one frame five
+      reserve(400, 404, 0, 2, 400, 402);
+      for (int f = 0; f < 2; f++) begin
+        void'(plan_event(f, 400, 400, KIND_PASS));
+        void'(plan_event(f, 400, 401, KIND_PASS));
+        void'(plan_event(f, 401, 400, KIND_PASS));
+        void'(plan_event(f, 401, 401, KIND_PASS));
+      end
+      reserve(900, 904, 1, 1, 200, 202);
+      for (int r = 200; r < 202; r++) begin
+        for (int c = 900; c < 903; c++) begin
+          void'(plan_event(1, r, c, KIND_PASS));
+        end
+      end
+
+      // flash before a frame with a single event at row 900
+      plan_flash(4, 3, 500, 620);
+      plan_flash(4, 3, 50, 124);
+      void'(plan_event(7, 900, 10, KIND_PASS));
+      for (int f = 0; f < 7; f++) begin
+        if (f != 2 && f != 3 && f != 6) begin
+          plan_sparse(f, 6, KIND_PASS);
+        end
+        if (f != 3) begin
+          plan_clock(f);
+        end
+      end
+      run_traffic();
+      flush();
+      settle("flash, N 6");
+
+      // an adjacent pair across a quiet frame, at N = 1
+      new_phase("pairs across a quiet frame, N 1", 1, 1);
+      plan_frame(0, 1);
+      plan_frame(1, 1);
+      plan_frame(2, 1);
+      plan_frame(3, 1);
+      void'(plan_event(0, 500, 10, KIND_PASS));
+      void'(plan_event(0, 500, 11, KIND_PASS));
+      void'(plan_event(0, 700, 249, KIND_PASS));
+      void'(plan_event(0, 701, 250, KIND_PASS));
+      void'(plan_event(2, 30, 600, KIND_PASS));
+      void'(plan_event(2, 32, 602, KIND_PASS));
+      void'(plan_event(2, 1039, 999, KIND_PASS));
+      void'(plan_event(3, 1, 999, KIND_PASS));
+      run_traffic();
+      flush();
+      settle("pairs across a quiet frame");
+    endtask
+
+    // refusals: queue share, late events, a full window
+
+    // Lane 0 fills frame 1's queue share before a flash, so the flash's middle frame is refused.
+    function void plan_share_case();
+      for (int f = 0; f < 4; f++) begin
+        plan_frame(f, 1);
+      end
+      for (int r = 0; r < FRAME_SHARE; r++) begin
+        void'(plan_event(1, r, 5 + (r * 7) % 240, KIND_PASS));
+      end
+      plan_flash(0, 3, 200, 100);
+      void'(plan_event(1, 400, 60, KIND_PASS));
+      void'(plan_event(1, 401, 70, KIND_HIT));
+
+      // probes around the refusal range of lane 0 frame 1 (rows 200 to 400)
+      void'(plan_event(2, 201, 400, KIND_PASS));
+      void'(plan_event(1, 201, 600, KIND_PASS));
+      void'(plan_event(0, 198, 300, KIND_PASS));
+      void'(plan_event(0, 195, 310, KIND_PASS));
+      void'(plan_event(0, 404, 50, KIND_PASS));
+      void'(plan_event(0, 402, 230, KIND_PASS));
+      void'(plan_event(2, 300, 249, KIND_PASS));
+      void'(plan_event(2, 300, 870, KIND_PASS));
+
+      // Late events in frame 2: lane 1 sends rows 590 and 591 after lane 0 has reached row 600.
+      void'(plan_event(2, 589, 301, KIND_PASS));
+      void'(plan_event(2, 600, 10, KIND_PASS));
+      void'(plan_event(2, 601, 12, KIND_PASS));
+      void'(plan_event(2, 590, 300, KIND_PASS, 12, 1, raster(2, 600)));
+      void'(plan_event(2, 591, 320, KIND_HIT, 0, 1, raster(2, 600)));
+      void'(plan_event(2, 602, 330, KIND_PASS));
+      void'(plan_event(3, 591, 302, KIND_PASS));
+      void'(plan_event(3, 592, 420, KIND_PASS));
+      void'(plan_event(3, 590, 510, KIND_PASS));
+      void'(plan_event(3, 590, 800, KIND_PASS));
+      for (int f = 0; f < 4; f++) begin
+        plan_clock(f, 0, 570);
+        plan_clock(f, 620, ROWS - 1);
+      end
+    endfunction
+
+    // Lane 0 is flooded beyond its window around a flash.
+    function void plan_window_case();
+      for (int f = 0; f < 4; f++) begin
+        plan_frame(f, 1);
+      end
+      plan_flash(0, 3, 302, 120);
+      plan_flash(0, 3, 302, 250);
+      for (int f = 0; f < 3; f++) begin
+        for (int r = 298; r < 308; r++) begin
+          for (int k = 0; k < 14 + 2 * f; k++) begin
+            void'(plan_event(f, r, pick(LANE_COLUMNS), KIND_PASS));
+          end
+        end
+        plan_sparse(f, 8, KIND_PASS);
+      end
+    endfunction
+
+    task test_refusals();
+      out_mode = OUT_HIGH;
+      new_phase("queue share and late events, N 1", 1, 1);
+      plan_share_case();
+      run_traffic();
+      flush();
+      settle("queue share and late events, N 1");
+
+      new_phase("queue share and late events, N 3", 1, 3);
+      plan_share_case();
+      run_traffic();
+      flush();
+      settle("queue share and late events, N 3");
+
+      new_phase("full window, N 3", 0, 3);
+      plan_window_case();
+      run_traffic();
+      flush();
+      settle("full window, N 3");
+
+      new_phase("full window, N 1", 0, 1);
+      plan_window_case();
+      run_traffic();
+      flush();
+      settle("full window, N 1");
+    endtask
+
+    // motion vectors: missing, offered as reset ends, offered during a reset
+
+    task test_vectors();
+      out_mode = OUT_RANDOM;
+      out_ready_percent = 85;
+
+      // vector offered in the first cycle after rst_n rises
+      $display("cycle %0d: phase vector as reset ends", cycle);
+      clear_plan();
+      flushed = 0;
+      model.exact = 1;
+      model.backpressure = 0;
+      newest_raster = NO_RASTER;
+      row_pace = 2;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      repeat (8) @(posedge clk);
+      #(period_ns * 0.6);
+      rst_n = 1'b1;
+      reset_shadow();
+      @(posedge clk);
+      plan_frame(0, 1, 57, -33);
+      plan_frame(1, 0);
+      plan_frame(2, 1, -81, 12);
+      for (int f = 0; f < 3; f++) begin
+        plan_flash(f, 1, 100 + 200 * f, 300);
+        plan_sparse(f, 10, KIND_ANY);
+        for (int k = 0; k < 12; k++) begin
+          void'(plan_event(f, 40 + 60 * k, 600 + 7 * k, KIND_JITTER));
+        end
+      end
+      plan_flash(0, 3, 900, 700);
+
+      // reset in the middle of frame 2 with the vector offered again while rst_n is low
+      while (!open_at.exists(2)) begin
+        @(posedge clk);
+      end
+      while (newest_raster < raster(2, 500)) begin
+        @(posedge clk);
+      end
+      $display("cycle %0d: core reset in frame 2, vector offered during it", cycle);
+      @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b0;
+      @(posedge clk);
+      frame_queue.push_front('{frame: 2, send: 1, motion_x: frame_motion_x[2], motion_y: frame_motion_y[2]});
+      plan_frame(3, 1, 5, 140);
+      plan_frame(4, 0);
+      plan_frame(5, 1, -200, -3);
+      for (int f = 3; f < 6; f++) begin
+        plan_sparse(f, 10, KIND_ANY);
+        for (int k = 0; k < 12; k++) begin
+          void'(plan_event(f, 40 + 60 * k, 600 + 7 * k, KIND_JITTER));
+        end
+      end
+      plan_flash(3, 3, 450, 100);
+      repeat (8) @(posedge clk);
+      #(period_ns * 0.6);
+      rst_n = 1'b1;
+      reset_shadow();
+      run_traffic();
+      flush();
+      settle("vectors");
+    endtask
+
+    // resets alone, together, at minimum length and in mid-traffic
+
+    // Offer a lane event, a vector and AXI accesses from the first cycle after a reset ends.
+    task access_after_reset(string what, int frame);
+      axi_result_t read_result_local;
+      axi_result_t write_result_local;
+      plan_frame(frame, 1);
+      void'(plan_event(frame, 10, 20, KIND_PASS));
+      void'(plan_event(frame, 10, 520, KIND_PASS));
+      if (!open_at.exists(frame)) begin
+        open_at[frame] = cycle;
+      end
+      fork
+        axi_read(ADDRESS_NEIGHBOURS, read_result_local);
+        axi_write(ADDRESS_HIT_MULT, 32'h31, 4'hf, write_result_local);
+      join
+      if (read_result_local.aborted || read_result_local.resp != 0 || read_result_local.data != shadow[int'(ADDRESS_NEIGHBOURS)]) begin
+        fail($sformatf("%s: first read gives resp %0d data %h, expected %h", what, read_result_local.resp, read_result_local.data, shadow[int'(ADDRESS_NEIGHBOURS)]));
+      end
+      if (write_result_local.aborted || write_result_local.resp != 0) begin
+        fail($sformatf("%s: first write gives resp %0d", what, write_result_local.resp));
+      end
+      read_expect(ADDRESS_HIT_MULT, 32'h31, what);
+      write_ok(ADDRESS_HIT_MULT, DEFAULT_HIT_MULT);
+      run_traffic();
+    endtask
+
+    task test_resets();
+      axi_result_t result;
+      logic [31:0] value;
+      out_mode = OUT_RANDOM;
+      out_ready_percent = 75;
+
+      // AXI reset alone in mid-traffic, with a read in flight: the core goes on filtering
+      new_phase("AXI reset in traffic", 1, 3);
+      build_light(0, 4, 10, 12, 3);
+      while (!open_at.exists(1)) begin
+        @(posedge clk);
+      end
+      fork
+        begin
+          axi_read(counter_address(1, COUNT_HIT), result, 0, 3);
+          if (!result.aborted && result.resp != 0) begin
+            fail("read cut by an AXI reset answered with an error");
+          end
+        end
+        begin
+          repeat (3) @(posedge axi_aclk);
+          axi_reset(4);
+        end
+      join
+      axi_read(ADDRESS_NEIGHBOURS, result);
+      if (result.aborted || result.resp != 0 || result.data != 3) begin
+        fail($sformatf("read in the first cycle after the AXI reset: resp %0d data %h", result.resp, result.data));
+      end
+      run_traffic();
+      flush();
+      settle("AXI reset in traffic");
+
+      // core reset alone in mid-traffic, with a write in flight and lanes waiting
+      new_phase("core reset in traffic", 1, 3);
+      build_light(0, 4, 10, 12, 3);
+      while (newest_raster < raster(1, 400)) begin
+        @(posedge clk);
+      end
+      fork
+        begin
+          axi_write(ADDRESS_JITTER_FRAC, 32'h0123, 4'hf, result, 0, 0, 0);
+        end
+        begin
+          repeat (2) @(posedge axi_aclk);
+          core_reset(8, 0.45);
+        end
+      join
+      if (!result.aborted && result.resp == 0 && result.accept_cycle > core_fall_cycle && !result.accept_in_reset) begin
+        read_expect(ADDRESS_JITTER_FRAC, 32'h0123, "write taken after core reset");
+        write_ok(ADDRESS_JITTER_FRAC, DEFAULT_JITTER_FRAC);
+      end else begin
+        read_expect(ADDRESS_JITTER_FRAC, DEFAULT_JITTER_FRAC, "after core reset");
+      end
+      run_traffic();
+      flush();
+      settle("core reset in traffic");
+
+      // each reset alone at minimum length, then accesses in its first cycle
+      $display("cycle %0d: phase minimum resets", cycle);
+      clear_plan();
+      flushed = 0;
+      model.exact = 1;
+      newest_raster = NO_RASTER;
+      core_reset(8);
+      access_after_reset("core reset of 8 cycles", 0);
+      axi_reset(4);
+      access_after_reset("AXI reset of 4 cycles", 1);
+      both_resets(8, 4);
+      newest_raster = NO_RASTER;
+      clear_plan();
+      access_after_reset("both resets at minimum length", 0);
+
+      // staggered: the AXI reset ends while the core is still in reset, then the reverse
+      fork
+        core_reset(12);
+        begin
+          repeat (2) @(posedge clk);
+          axi_reset(4);
+        end
+      join
+      clear_plan();
+      newest_raster = NO_RASTER;
+      access_after_reset("AXI reset inside core reset", 0);
+      fork
+        axi_reset(9);
+        begin
+          repeat (3) @(posedge clk);
+          core_reset(8);
+        end
+      join
+      clear_plan();
+      newest_raster = NO_RASTER;
+      access_after_reset("core reset inside AXI reset", 0);
+      run_traffic();
+
+      // traffic after all of it, exact
+      new_phase("traffic after resets", 1, 2);
+      build_light(0, 4, 10, 16, 3);
+      run_traffic();
+      flush();
+      settle("traffic after resets");
+      read_ok(ADDRESS_ID, value);
+      if (value != ID_VALUE) begin
+        fail($sformatf("ID reads %h", value));
+      end
+    endtask
+
+    // a reset in each cycle of a register access between the clocks
+
+    task crossing_case(bit core, bit write, int offset);
+      axi_result_t result;
+      logic [7:0] address;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] value;
+      address = core ? ADDRESS_JITTER_FRAC : counter_address(3, COUNT_REFUSED);
+      old_value = core ? 32'h00001234 : 32'h11111111 * (offset % 15 + 1);
+      new_value = core ? 32'h0000abcd : ~old_value;
+      write_ok(address, old_value);
+      fork
+        begin
+          if (write) begin
+            axi_write(address, new_value, 4'hf, result);
+          end else begin
+            axi_read(address, result);
+          end
+        end
+        begin
+          @(posedge axi_aclk);
+          repeat (offset) @(posedge clk);
+          #(period_ns * (0.15 + 0.1 * (offset % 7)));
+          if (core) begin
+            rst_n = 1'b0;
+            repeat (8) @(posedge clk);
+            #(period_ns * 0.5);
+            rst_n = 1'b1;
+          end else begin
+            axi_aresetn = 1'b0;
+            repeat (4) @(posedge axi_aclk);
+            #(period_ns * 0.5);
+            axi_aresetn = 1'b1;
+          end
+        end
+      join
+      if (core) begin
+        reset_shadow();
+      end
+      wait_axi_open();
+
+      // read-back: all old or all new, or the default after a core reset
+      read_ok(address, value);
+      if (core) begin
+        if (write && !result.aborted && result.resp == 0 && result.accept_cycle > core_fall_cycle && !result.accept_in_reset) begin
+          if (value !== new_value) begin
+            fail($sformatf("core reset at offset %0d before a write was taken: JITTER_FRAC reads %h, expected %h", offset, value, new_value));
+          end
+          update_shadow(address, new_value, 4'hf);
+        end else if (value !== 32'(DEFAULT_JITTER_FRAC)) begin
+          fail($sformatf("core reset at offset %0d of a %s: JITTER_FRAC reads %h", offset, choose(write, "write", "read"), value));
+        end
+      end else if (write) begin
+        if (value !== old_value && value !== new_value) begin
+          fail($sformatf("AXI reset at offset %0d of a write: counter reads %h, neither %h nor %h", offset, value, old_value, new_value));
+        end
+        if (!result.aborted && result.resp == 0 && value !== new_value) begin
+          fail($sformatf("AXI reset at offset %0d: write answered OKAY but counter reads %h", offset, value));
+        end
+      end else begin
+        if (value !== old_value) begin
+          fail($sformatf("AXI reset at offset %0d of a read: counter changed to %h", offset, value));
+        end
+        if (!result.aborted && result.resp == 0 && result.data !== old_value) begin
+          fail($sformatf("AXI reset at offset %0d: read answered %h, expected %h", offset, result.data, old_value));
+        end
+      end
+      if (!core || !write) begin
+        if (!result.aborted && result.resp == 0 && !write && result.data !== old_value && !(core && result.data === 32'(DEFAULT_JITTER_FRAC))) begin
+          fail($sformatf("%s reset at offset %0d: read answered OKAY with %h", choose(core, "core", "AXI"), offset, result.data));
+        end
+      end
+    endtask
+
+    task test_crossing();
+      out_mode = OUT_HIGH;
+      new_phase("resets across register accesses", 1, 3);
+      for (int core = 1; core >= 0; core--) begin
+        for (int write = 1; write >= 0; write--) begin
+          $display("cycle %0d: %s reset swept over a register %s", cycle, choose(core, "core", "AXI"), choose(write, "write", "read"));
+          responses.delete();
+          for (int offset = 0; offset < 36; offset++) begin
+            crossing_case(core, write, offset);
+          end
+          foreach (responses[key]) begin
+            $display("  %0d responses: %s", responses[key], key);
+          end
+        end
+      end
+
+      // the block still filters exactly afterwards
+      new_phase("traffic after the sweep", 1, 3);
+      build_light(0, 4, 8, 10, 2);
+      run_traffic();
+      flush();
+      settle("traffic after the sweep");
+    endtask
+
+    // frame-tag wrap, quiet, sparse and missing-vector frames, then a long output stall
+
+    task test_wrap();
+      out_mode = OUT_RANDOM;
+      out_ready_percent = 60;
+      new_phase("frame-tag wrap", 1, 2);
+      for (int f = 0; f < 13; f++) begin
+        plan_frame(f, f != 9);
+      end
+
+      // frame 9 has no vector: tag 1 was last sent for frame 1 and lapsed when frame 5 began
+      plan_flash(8, 3, 700, 498);
+      plan_flash(0, 3, 40, 10);
+      for (int f = 0; f < 13; f++) begin
+        if (f == 3 || f == 7) begin
+          continue;
+        end
+        if (f == 4 || f == 11) begin
+          void'(plan_event(f, 520, 333, KIND_PASS));
+          continue;
+        end
+        if (f != 2 && f != 6 && f != 10) begin
+          plan_sparse(f, 6, KIND_ANY);
+        end
+        plan_clock(f);
+        if (f < 12) begin
+          plan_clump(f, (f == 2 || f == 3 || f == 6 || f == 10) ? 1 : 2, 100 + 70 * (f % 12), 60 + 80 * (f % 12), 5);
+        end
+      end
+      run_traffic();
+      flush();
+      settle("frame-tag wrap");
+
+      // long output stall with heavy traffic: the output buffer fills and holds the lanes
+      new_phase("output stall", 0, 3);
+      out_mode = OUT_LOW;
+      for (int f = 0; f < 3; f++) begin
+        plan_frame(f, 1);
+        for (int r = 100; r < 106; r++) begin
+          for (int l = 0; l < LANES; l++) begin
+            for (int k = 0; k < 45; k++) begin
+              void'(plan_event(f, r, l * LANE_COLUMNS + pick(LANE_COLUMNS), k % 2 == 0 ? KIND_PASS : KIND_ANY));
+            end
+          end
+        end
+      end
+      model.backpressure = 1;
+      while (stall_cycles < 200 && traffic_busy() && cycle < watchdog_cycles - 1000) begin
+        @(posedge clk);
+      end
+      $display("cycle %0d: lanes held by the full output for %0d cycles, %0d records so far", cycle, stall_cycles, out_count);
+      repeat (2000) @(posedge clk);
+      out_mode = OUT_RANDOM;
+      out_ready_percent = 50;
+      run_traffic();
+      flush();
+      settle("output stall");
+    endtask
+
+    // AXI registers
+
+    task test_axi();
+      axi_result_t result;
+      axi_result_t other;
+      logic [31:0] value;
+      logic [31:0] old_value;
+      logic [7:0] address;
+      out_mode = OUT_HIGH;
+      new_phase("registers", 1, 3);
+
+      // reset values and the ID
+      read_expect(ADDRESS_ID, ID_VALUE, "reset value");
+      read_expect(ADDRESS_NEIGHBOURS, 3, "reset value");
+      read_expect(ADDRESS_HIT_MULT, 'h20, "reset value");
+      read_expect(ADDRESS_JITTER_FRAC, 'h100, "reset value");
+      read_expect(ADDRESS_ENERGY_MIN, 0, "reset value");
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < COUNTER_CAUSES; c++) begin
+          read_expect(counter_address(l, c), 0, "counter reset value");
+        end
+      end
+
+      // every register written and read back, with every byte strobe
+      for (int a = 0; a < 256; a += 4) begin
+        address = 8'(a);
+        value = {next_random()};
+        write_ok(address, value);
+        read_expect(address, shadow.exists(a) ? shadow[a] : 0, "write and read back");
+        write_ok(address, ~value, 4'(1 + pick(15)));
+        read_expect(address, shadow.exists(a) ? shadow[a] : 0, "strobed write");
+        write_ok(address, 32'hffffffff);
+        read_expect(address, shadow.exists(a) ? shadow[a] : 0, "all ones");
+      end
+      read_expect(ADDRESS_ID, ID_VALUE, "ID after writes");
+
+      // address and data offered apart, in both orders, and held responses
+      write_ok(ADDRESS_NEIGHBOURS, 5);
+      axi_write(ADDRESS_NEIGHBOURS, 32'h44, 4'hf, result, 5, 0, 4);
+      read_expect(ADDRESS_NEIGHBOURS, 32'h44, "data before address");
+      axi_write(ADDRESS_HIT_MULT, 32'h2a, 4'hf, result, 0, 6, 0);
+      read_expect(ADDRESS_HIT_MULT, 32'h2a, "address before data");
+      axi_read(ADDRESS_HIT_MULT, result, 3, 7);
+      if (result.data != 32'h2a) begin
+        fail($sformatf("held read response gives %h", result.data));
+      end
+
+      // read and write offered together: the read is served first
+      for (int i = 0; i < 6; i++) begin
+        address = i % 2 == 0 ? ADDRESS_JITTER_FRAC : counter_address(i % 4, i);
+        old_value = shadow.exists(int'(address)) ? shadow[int'(address)] : 0;
+        value = {next_random()};
+        fork
+          axi_read(address, result, 0, i % 3);
+          axi_write(address, value, 4'hf, other, 0, 0, i % 2);
+        join
+        if (result.data !== old_value) begin
+          fail($sformatf("read offered with a write to %h returns %h, expected the old %h", address, result.data, old_value));
+        end
+        read_expect(address, shadow[int'(address)], "after read and write together");
+      end
+      configure(3, DEFAULT_HIT_MULT, DEFAULT_JITTER_FRAC);
+
+      // counter writes and reads while the counter is counting
+      test_counter_race();
+
+      // a fresh core reset clears the counters and thresholds
+      new_phase("registers after reset", 1, 2, 'h28, 'h90);
+      read_expect(ADDRESS_NEIGHBOURS, 2, "configured");
+      read_expect(counter_address(2, COUNT_HIT), 0, "counter after reset");
+      build_light(0, 4, 10, 16, 3);
+      run_traffic();
+      flush();
+      settle("registers after reset");
+    endtask
+
+    // Lane 0 sends a steady stream of hits while its hit counter is written and read.
+    task test_counter_race();
+      longint write_start [8];
+      longint write_end [8];
+      logic [31:0] written [8];
+      logic [31:0] value;
+      logic [31:0] previous;
+      longint lower;
+      longint upper;
+      axi_result_t result;
+      $display("cycle %0d: counter written and read while it counts", cycle);
+      plan_frame(0, 1);
+      for (int r = 0; r < 1000; r++) begin
+        void'(plan_event(0, r, 10 + r % 200, KIND_HIT, 1));
+      end
+      while (!open_at.exists(0)) begin
+        @(posedge clk);
+      end
+      repeat (50) @(posedge clk);
+      previous = 0;
+      for (int i = 0; i < 8; i++) begin
+        written[i] = 32'ha5000000 + 32'(i * 4096);
+        write_start[i] = cycle;
+        axi_write(counter_address(0, COUNT_HIT), written[i], 4'hf, result);
+        write_end[i] = cycle;
+        repeat (pick(40)) @(posedge clk);
+        previous = 0;
+        for (int k = 0; k < 3; k++) begin
+          axi_read(counter_address(0, COUNT_HIT), result);
+          if (result.data < previous || result.data[31:24] != 8'ha5) begin
+            fail($sformatf("hit counter read %h after %h while counting", result.data, previous));
+          end
+          previous = result.data;
+        end
+      end
+      run_traffic();
+      repeat (100) @(posedge clk);
+      read_ok(counter_address(0, COUNT_HIT), value);
+
+      // hits accepted after the last write ended all count; ones accepted well before it started do not
+      lower = 0;
+      upper = 0;
+      for (int i = 0; i < accept_cycles[0].size(); i++) begin
+        if (accept_cycles[0][i] > write_end[7]) begin
+          lower++;
+        end
+        if (accept_cycles[0][i] > write_start[7] - 40) begin
+          upper++;
+        end
+      end
+      if (longint'(value) < longint'(written[7]) + lower || longint'(value) > longint'(written[7]) + upper) begin
+        fail($sformatf("hit counter ends at %h, expected %h plus %0d to %0d", value, written[7], lower, upper));
+      end
+      $display("cycle %0d: hit counter %h, written %h, %0d to %0d hits after the write", cycle, value, written[7], lower, upper);
+    endtask
+
+    // sustained workload
+
+    // Each lane offers 50 events in every 100-cycle burst row, every second one failing the lane tests.
+    function void plan_burst(int frame, int first_row, int rows, int per_row = 50);
+      int columns [LANE_COLUMNS];
+      int swap;
+      int index;
+      for (int l = 0; l < LANES; l++) begin
+        for (int r = first_row; r < first_row + rows; r++) begin
+          for (int c = 0; c < LANE_COLUMNS; c++) begin
+            columns[c] = c;
+          end
+          for (int c = 0; c < per_row; c++) begin
+            index = c + pick(LANE_COLUMNS - c);
+            swap = columns[c];
+            columns[c] = columns[index];
+            columns[index] = swap;
+          end
+          for (int c = 0; c < per_row; c++) begin
+            void'(plan_data(frame, r, l * LANE_COLUMNS + columns[c],
+              make_event(frame, r, l * LANE_COLUMNS + columns[c], c % 2 == 0 ? KIND_PASS : (c % 4 == 1 ? KIND_HIT : KIND_JITTER)),
+              0, 0, -1, c == 0 ? (r - first_row) * 100 : 0));
+          end
+        end
+      end
+    endfunction
+
+    // lowest accepted events per 1,000 cycles over the lanes and the given frames
+    function int lane_figure(int first_frame, int last);
+      int lowest;
+      int count;
+      longint start;
+      longint span;
+      lowest = 1000000;
+      for (int f = first_frame; f <= last; f++) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (!first_offer[l].exists(f)) begin
+            fail($sformatf("lane %0d never offered frame %0d", l, f));
+            return 0;
+          end
+          // Count from the first acceptance, or two cycles after the first offer if later, so the phase of ready cuts no event.
+          start = first_offer[l][f] + 2;
+          for (int i = 0; i < accept_cycles[l].size(); i++) begin
+            if (accept_frames[l][i] == f && accept_cycles[l][i] < start) begin
+              start = accept_cycles[l][i];
+            end
+          end
+          span = rows_of[f] * 100;
+          count = 0;
+          for (int i = 0; i < accept_cycles[l].size(); i++) begin
+            if (accept_frames[l][i] == f && accept_cycles[l][i] >= start && accept_cycles[l][i] < start + span) begin
+              count++;
+            end
+          end
+          $display("  frame %0d lane %0d: %0d events accepted in %0d cycles", f, l, count, span);
+          if (count * 1000 / span < lowest) begin
+            lowest = int'(count * 1000 / span);
+          end
+        end
+      end
+      return lowest;
+    endfunction
+
+    task test_workload();
+      int lowest;
+      int window_records;
+      int longest;
+      int run;
+      longint workload_start;
+      out_mode = OUT_HIGH;
+      new_phase("sustained workload", 0, 3);
+      workload_start = cycle;
+
+      // frames within their share, then one that stores 125 records a lane before a frame beyond its share
+      for (int f = 0; f < 5; f++) begin
+        plan_frame(f, 1);
+        rows_of[f] = 5;
+        plan_burst(f, f < 4 ? 100 : 106, 5);
+      end
+      plan_frame(5, 1);
+      rows_of[5] = 12;
+      plan_burst(5, 100, 12);
+      $display("cycle %0d: workload of six frames planned", cycle);
+
+      // longest stretch in which the output sent a record every cycle
+      longest = 0;
+      run = 0;
+      while (traffic_busy()) begin
+        @(posedge clk);
+        if (out_valid === 1'b1 && out_ready) begin
+          run++;
+          if (run > longest) begin
+            longest = run;
+          end
+        end else begin
+          run = 0;
+        end
+      end
+      $display("FIGURE workload_start_ns %0d", longint'(workload_start * period_ns));
+      $display("FIGURE workload_end_ns %0d", longint'(cycle * period_ns));
+      $display("cycle %0d: workload sent, longest unbroken output run %0d cycles", cycle, longest);
+      lowest = lane_figure(1, 5);
+      $display("FIGURE lane_events_per_kcycle %0d", lowest);
+      if (lowest < 500) begin
+        fail($sformatf("lanes accepted %0d events per 1,000 cycles, below 500", lowest));
+      end
+
+      // Fill the output buffer with out_ready low until the lanes stall, then measure the drain.
+      model.backpressure = 1;
+      out_mode = OUT_LOW;
+      plan_frame(6, 1);
+      plan_burst(6, 100, 14);
+      while (stall_cycles < 40 && cycle < watchdog_cycles - 5000) begin
+        @(posedge clk);
+      end
+      if (stall_cycles < 40) begin
+        fail("the lanes never stalled behind a full output buffer");
+      end
+      out_mode = OUT_HIGH;
+      @(posedge clk);
+      window_records = 0;
+      repeat (400) begin
+        @(posedge clk);
+        if (out_valid === 1'b1 && out_ready) begin
+          window_records++;
+        end
+      end
+      $display("FIGURE out_records_per_kcycle %0d", window_records * 1000 / 400);
+      if (window_records < 400) begin
+        fail($sformatf("output sent %0d records in 400 cycles from a full buffer", window_records));
+      end
+      run_traffic();
+      flush();
+      settle("sustained workload");
+    endtask
+
+  endclass
+
+  // main
+
+  fef_test test;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 9.615;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "light";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("neighbours=%d", neighbours_arg)) begin
+      neighbours_arg = -1;
+    end
+    trace = $test$plusargs("trace");
+    axi_delay_ns = 0.5;
+    if ($test$plusargs("axi_late")) begin
+      axi_delay_ns = 1.0;
+    end
+    if ($test$plusargs("axi_early")) begin
+      axi_delay_ns = 0.05;
+    end
+    random_state = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    watchdog_cycles = 400000;
+    model = new;
+    test = new;
+
+    // bench state
+    cycle = 0;
+    checks_on = 0;
+    since_core_release = 0;
+    core_reset_falls = 0;
+    core_fall_cycle = 0;
+    clk = 1'b0;
+    axi_aclk = 1'b0;
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_valid[l] = 1'b0;
+      lane_data[l] = '0;
+      lane_wait[l] = 0;
+    end
+    att_valid = 1'b0;
+    att_frame = '0;
+    att_motion_x = '0;
+    att_motion_y = '0;
+    vector_gap = 0;
+    last_vector_cycle = 0;
+    out_ready = 1'b0;
+    out_mode = OUT_HIGH;
+    out_ready_percent = 100;
+    last_out_cycle = 0;
+    out_hold = 0;
+    out_hold_data = '0;
+    out_count = 0;
+    flushed = 0;
+    stall_cycles = 0;
+    newest_raster = NO_RASTER;
+    last_frame = -1;
+    row_pace = 0;
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_bready = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_rready = 1'b0;
+    write_busy = 0;
+    read_busy = 0;
+
+    axi_edges = 0;
+    fall_axi_edge = 0;
+    core_low_edges = 0;
+    axi_low_previous = 0;
+    b_hold = 0;
+    r_hold = 0;
+    b_hold_resp = '0;
+    r_hold_value = '0;
+    test.reset_shadow();
+    $display("test %s seed %0d period %0.3f ns, AXI clock %0.2f ns after the core clock", test_name, seed, period_ns, axi_delay_ns);
+
+    // clocks: axi_aclk rises on every other rising edge of clk, a little after it
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+      forever begin
+        @(posedge clk);
+        #(axi_delay_ns);
+        axi_aclk = 1'b1;
+        @(posedge clk);
+        #(axi_delay_ns);
+        axi_aclk = 1'b0;
+      end
+    join_none
+
+    // power-on reset of both domains
+    #1;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    repeat (3) @(posedge clk);
+    checks_on = 1;
+    repeat (10) @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    test.wait_axi_open();
+
+    case (test_name)
+      "workload": test.test_workload();
+      "light": test.test_light();
+      "flash": test.test_flash();
+      "refusals": test.test_refusals();
+      "vectors": test.test_vectors();
+      "resets": test.test_resets();
+      "crossing": test.test_crossing();
+      "wrap": test.test_wrap();
+      "axi": test.test_axi();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    model.error_summary();
+    $display("test %s: %0d records checked, %0d errors", test_name, model.records, model.errors);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
