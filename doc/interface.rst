@@ -144,7 +144,9 @@ register write and an event in the tests          the event uses the old or the 
                                                   never a mix; events accepted after
                                                   BVALID rises use the new value
 queue write and replay read, one cycle            the write is served, the read waits
-window live, A and B insertions, one cycle        live, then A, then B; one per cycle
+window live, A and B insertions, one cycle        live, then A, then B; one per cycle;
+                                                  at a full window A waits for the
+                                                  candidate output and B is refused
 window insertion and eviction, one cycle          both take effect
 a vector and an event of its frame, one cycle     the event uses the vector
 direct passes and candidates at the merge         direct passes first, each kind round-robin

@@ -146,7 +146,10 @@ So each record meets each candidate frame through exactly one copy, and a
 candidate is never counted twice.
 
 The window accepts one insertion per cycle. The live copy has priority, then
-replay A, then replay B. A copy that finds the window full is refused. A
+replay A, then replay B, which takes every cycle in which replay A is not
+taken. A copy that finds the window full is refused. A refused A copy needs
+the candidate output, so while the window is full replay A waits for a cycle
+in which that output can take it, and replay B goes ahead meanwhile. A
 refused live or B copy is recorded as refused. A refused A copy is also a
 candidate that can't be judged, so it passes unfiltered with cause
 ``window full`` and is recorded as refused.
@@ -197,13 +200,28 @@ refused.
 Pipeline latencies
 ------------------
 
-The matcher uses positions and replay progress three cycles after they
-change, so releases come up to three cycles later than the rules above
-allow, never earlier. A change of a judged frontier reaches the evictable
-bits three cycles later. A refusal reaches the ranges two cycles after the
-commit stage, and ranges are read in the third judging stage. Judging takes
-the head candidate, a broadcast cycle, a compare cycle, a count cycle and an
-outcome cycle, and a new candidate can start in every cycle.
+Each lane test takes three cycles. The hit test forms ``S``, then ``K*S``,
+then compares. The jitter test looks up the vector in its first cycle (so the
+same-cycle vector rule holds), forms the products and ``F*p[4]`` in the
+second, and sums and compares in the third. Each lane reads ``K`` and ``F``
+from its own copy of the registers, one cycle after the register is written.
+From the input handshake to the live insertion and the queue write is five
+cycles.
+
+The position bound of the lane input is the event that was at the input in
+the previous cycle, and the newest position moves one cycle after the event
+that sets it. The matcher uses positions and replay progress three cycles
+after they change, so releases come up to three cycles later than the rules
+above allow, never earlier. A change of a judged frontier reaches the
+evictable bits four cycles later, and the frontier holds while candidates
+wait behind an empty head. A refusal reaches the ranges two cycles after the
+commit stage. The window chooses its oldest unjudged candidate in one cycle
+and loads it into the head in the next. Judging then takes a broadcast
+cycle, a receive cycle, a compare cycle, a count cycle, a sum cycle and an
+outcome cycle, six cycles from the head to the output register, and a new
+candidate can start in every cycle. Ranges are read in the third judging
+stage. The merge takes three to four cycles from a handshake to the output
+buffer write, and it is held when fewer than three buffer entries are free.
 
 Eviction
 --------

@@ -90,6 +90,17 @@ module fef_axi_regs
     return merged;
   endfunction
 
+  // Add one with a prefix AND for the carries
+  // The counters stand in one clock-gated bank each, and a ripple incrementer across 32 bits
+  // does not fit the core period at the slow corner.
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [31:0] ones;
+    ones = value;
+    for (int span = 1; span < 32; span = span * 2)
+      ones = ones & ((ones << span) | 32'((64'd1 << span) - 1));
+    return value ^ {ones[30:0], 1'b1};
+  endfunction
+
   // Accesses are whole words, so the byte offset is ignored.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] unused_offset;
@@ -269,7 +280,7 @@ module fef_axi_regs
       fef_register_bank #(.WIDTH(32), .USE_RESET(1'b1)) u_counter (
         .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
         .enable (counter_write || pulse_q[lane][cause]),
-        .d (counter_write ? merge_bytes(counter[lane][cause], hold_wdata, hold_wstrb) : counter[lane][cause] + 1'b1),
+        .d (counter_write ? merge_bytes(counter[lane][cause], hold_wdata, hold_wstrb) : increment(counter[lane][cause])),
         .q (counter[lane][cause])
       );
     end

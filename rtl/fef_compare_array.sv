@@ -28,7 +28,6 @@ module fef_compare_array
 
   localparam int ROW_BLOCK_W = ROW_W - 1;
   localparam int COL_BLOCK_W = COL_W - 1;
-  localparam int GROUPS = (DEPTH + 3) / 4;
 
   // bits to hold a count up to DEPTH
   function automatic int count_bits(input int largest);
@@ -68,9 +67,7 @@ module fef_compare_array
   logic [FRAME_W-1:0] frame_q;
 
   logic [DEPTH-1:0]          match;
-  logic [4*GROUPS-1:0]       match_padded;
-  logic [GROUPS-1:0][2:0]    group_count;
-  logic [GROUPS-1:0][2:0]    group_count_q;
+  logic [DEPTH-1:0]          match_q;
   logic [TOTAL_W-1:0]        total;
   logic [TOTAL_W-1:0]        total_q;
   logic receive_clk;
@@ -138,15 +135,9 @@ module fef_compare_array
     end
   end
 
-  // Count the matches of every four entries before the register, which splits the count
-  // evenly between the two stages.
-  assign match_padded = (4*GROUPS)'(match);
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++)
-      group_count[g] = 3'(match_padded[4*g]) + 3'(match_padded[4*g+1]) +
-                       3'(match_padded[4*g+2]) + 3'(match_padded[4*g+3]);
-  end
-
+  // Register the match bits
+  // The entries and the candidate span both arrive over long wires, so the compare has its
+  // cycle alone and the count follows in the next.
   fef_clock_gate u_match_gate (
     .clk         (clk),
     .enable      (match_enable),
@@ -155,13 +146,19 @@ module fef_compare_array
   );
 
   always_ff @(posedge match_clk)
-    group_count_q <= group_count;
+    match_q <= match;
 
-  // add the groups
+  // Count the matches as a tree of pairwise sums
+  // A chain of adders in the order of the entries would not fit the cycle.
   always_comb begin
-    total = '0;
-    for (int g = 0; g < GROUPS; g++)
-      total = total + TOTAL_W'(group_count_q[g]);
+    logic [TOTAL_W-1:0] sums [DEPTH];
+    for (int k = 0; k < DEPTH; k++)
+      sums[k] = TOTAL_W'(match_q[k]);
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      for (int k = 0; k + span < DEPTH; k = k + 2 * span)
+        sums[k] = sums[k] + sums[k+span];
+    end
+    total = sums[0];
   end
 
   fef_clock_gate u_count_gate (

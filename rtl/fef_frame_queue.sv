@@ -62,6 +62,9 @@ module fef_frame_queue
   logic [31:0]             dout_lo;
   logic [31:0]             dout_hi;
 
+  // lane position two rows further on
+  pos_t                    ahead;
+
   // frame share
   logic                    share_valid;
   logic [FRAME_W-1:0]      share_frame;
@@ -169,42 +172,56 @@ module fef_frame_queue
   assign b_held = b_count + 2'((issue_valid && issue_is_b)) + 2'((capture_valid && capture_is_b));
 
   // Replay buffers
+  // They pace their records against the lane position moved two rows on, which is
+  // registered here once for both.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= '0;
+    end else begin
+      ahead <= pos_add_rows(pos_frame, pos_row, 2);
+    end
+  end
+
   fef_replay_buffer #(
     .FRAMES_LATER (1)
   ) u_replay_a (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .pos_frame  (pos_frame),
-    .pos_row    (pos_row),
-    .push       (capture_valid && !capture_is_b),
-    .push_rec   (capture_rec),
-    .drained    ((a_ptr == write_ptr) && !a_in_flight),
-    .count      (a_count),
-    .offer      (a_valid),
-    .offer_rec  (a_rec),
-    .take       (a_take),
-    .prog_frame (a_prog_frame),
-    .prog_row   (a_prog_row)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .pos_frame   (pos_frame),
+    .pos_row     (pos_row),
+    .ahead_frame (ahead.frame),
+    .ahead_row   (ahead.row),
+    .push        (capture_valid && !capture_is_b),
+    .push_rec    (capture_rec),
+    .drained     ((a_ptr == write_ptr) && !a_in_flight),
+    .count       (a_count),
+    .offer       (a_valid),
+    .offer_rec   (a_rec),
+    .take        (a_take),
+    .prog_frame  (a_prog_frame),
+    .prog_row    (a_prog_row)
   );
 
   fef_replay_buffer #(
     .FRAMES_LATER (2)
   ) u_replay_b (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .pos_frame  (pos_frame),
-    .pos_row    (pos_row),
-    .push       (capture_valid && capture_is_b),
-    .push_rec   (capture_rec),
-    .drained    ((b_ptr == write_ptr) && !b_in_flight),
-    .count      (b_count),
-    .offer      (b_valid),
-    .offer_rec  (b_rec),
-    .take       (b_take),
-    .prog_frame (b_prog_frame),
-    .prog_row   (b_prog_row)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .pos_frame   (pos_frame),
+    .pos_row     (pos_row),
+    .ahead_frame (ahead.frame),
+    .ahead_row   (ahead.row),
+    .push        (capture_valid && capture_is_b),
+    .push_rec    (capture_rec),
+    .drained     ((b_ptr == write_ptr) && !b_in_flight),
+    .count       (b_count),
+    .offer       (b_valid),
+    .offer_rec   (b_rec),
+    .take        (b_take),
+    .prog_frame  (b_prog_frame),
+    .prog_row    (b_prog_row)
   );
 
   // Count the records of the frame being written

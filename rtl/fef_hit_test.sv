@@ -9,9 +9,12 @@ module fef_hit_test
   // first cycle, from the input register
   input  logic                 load,
   input  logic [9*AMP_W-1:0]   patch,
+
+  // second cycle
+  input  logic                 scale,
   input  logic [7:0]           hit_mult,
 
-  // second cycle, against the centre held by the lane
+  // third cycle, against the centre held by the lane
   input  logic [AMP_W-1:0]     centre,
   output logic                 hit
 );
@@ -20,9 +23,11 @@ module fef_hit_test
   localparam int PRODUCT_W = SUM_W + 9;
 
   logic signed [SUM_W-1:0]     neighbour_sum;
+  logic signed [SUM_W-1:0]     neighbour_sum_q;
   logic signed [PRODUCT_W-1:0] product;
   logic signed [PRODUCT_W-1:0] product_q;
-  logic                        stage_clk;
+  logic                        sum_clk;
+  logic                        product_clk;
 
   // Add the eight neighbours
   always_comb begin
@@ -34,17 +39,28 @@ module fef_hit_test
     end
   end
 
-  // Scale by the hit multiple
-  assign product = $signed({1'b0, hit_mult}) * neighbour_sum;
-
-  fef_clock_gate u_stage_gate (
+  fef_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (load),
     .test_enable (scan_en),
-    .gated_clk   (stage_clk)
+    .gated_clk   (sum_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
+  always_ff @(posedge sum_clk) begin
+    neighbour_sum_q <= neighbour_sum;
+  end
+
+  // Scale by the hit multiple
+  assign product = $signed({1'b0, hit_mult}) * neighbour_sum_q;
+
+  fef_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (scale),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_q <= product;
   end
 

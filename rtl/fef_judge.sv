@@ -11,7 +11,7 @@ module fef_judge
   input  logic                               scan_en,
   input  logic [COUNT_W-1:0]                 neighbour_min,
 
-  // oldest unjudged candidate of the own window
+  // head candidate of the own window
   input  logic                               next_valid,
   input  logic [FRAME_W-1:0]                 next_frame,
   input  logic [ROW_W-1:0]                   next_row,
@@ -19,6 +19,7 @@ module fef_judge
   input  logic [AMP_W-1:0]                   next_amp,
   input  logic                               next_no_vector,
   output logic                               next_take,
+  input  logic                               waiting,
 
   // release limit of lanes i-1 to i+1
   input  pos_t                               release_limit,
@@ -73,10 +74,8 @@ module fef_judge
   logic advance;
   logic released;
   logic launch;
-  logic head_load;
 
   // stages
-  logic  head_valid;
   cand_t head;
   logic  s1_valid;
   cand_t s1;
@@ -86,11 +85,17 @@ module fef_judge
   cand_t s3;
   logic  s4_valid;
   cand_t s4;
+  logic  s5_valid;
+  cand_t s5;
+  logic [ROW_W:0] row_low;
+  logic [ROW_W:0] row_high;
   logic  refused_near;
   logic  s4_refused;
+  logic  s5_refused;
 
   // outcome
   logic [COUNT_W-1:0]      total;
+  logic [COUNT_W-1:0]      total_q;
   logic                    coherent;
   logic                    pass;
   logic [2:0]              cause;
@@ -113,11 +118,11 @@ module fef_judge
   logic [REC_LANE_LSB-1:0] skid_fields_q;
 
   // gated clocks
-  logic head_clk;
   logic s1_clk;
   logic s2_clk;
   logic s3_clk;
   logic s4_clk;
+  logic s5_clk;
   logic out_clk;
   logic skid_clk;
   logic advance_clk;
@@ -127,29 +132,19 @@ module fef_judge
   // pipeline enables, which reach the arrays in the adjacent lanes.
   assign advance = ~skid_valid;
 
+  // The head register stands in the window.
+  assign head.frame = next_frame;
+  assign head.row = next_row;
+  assign head.col = next_col;
+  assign head.amp = next_amp;
+  assign head.no_vector = next_no_vector;
+
   // release condition
   assign released = pos_after(release_limit.frame, release_limit.row, head.frame, head.row);
 
-  // launch and refill the head
-  assign launch = head_valid & released & advance;
-  assign head_load = next_valid & (~head_valid | launch);
-  assign next_take = head_load;
-
-  // head
-  fef_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head.frame <= next_frame;
-    head.row <= next_row;
-    head.col <= next_col;
-    head.amp <= next_amp;
-    head.no_vector <= next_no_vector;
-  end
+  // launch, which frees the head
+  assign launch = next_valid & released & advance;
+  assign next_take = launch;
 
   // stage 1, broadcast to the compare arrays
   fef_clock_gate u_s1_gate (
@@ -180,7 +175,8 @@ module fef_judge
 
   assign match_enable = advance & s2_valid;
 
-  // stage 3, match counts of four entries in the arrays
+  // stage 3, match bits in the arrays
+  // The row span of the refusal check is formed here, a cycle ahead of its compare.
   fef_clock_gate u_s3_gate (
     .clk         (clk),
     .enable      (match_enable),
@@ -188,8 +184,11 @@ module fef_judge
     .gated_clk   (s3_clk)
   );
 
-  always_ff @(posedge s3_clk)
+  always_ff @(posedge s3_clk) begin
     s3 <= s2;
+    row_low <= {1'b0, s2.row} - (ROW_W+1)'(2);
+    row_high <= {1'b0, s2.row} + (ROW_W+1)'(2);
+  end
 
   assign count_enable = advance & s3_valid;
 
@@ -206,14 +205,21 @@ module fef_judge
     s4_refused <= refused_near;
   end
 
-  // stage valids
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      head_valid <= 1'b0;
-    else
-      head_valid <= head_load | (head_valid & ~launch);
+  // stage 5, the three counts added
+  fef_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (advance & s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5 <= s4;
+    s5_refused <= s4_refused;
+    total_q <= total;
   end
 
+  // stage valids
   fef_clock_gate u_advance_gate (
     .clk         (clk),
     .enable      (advance),
@@ -227,27 +233,25 @@ module fef_judge
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
       s1_valid <= launch;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
     end
   end
 
   // add the three counts
   assign total = counts[0] + counts[1] + counts[2];
-  assign coherent = total >= neighbour_min;
+  assign coherent = total_q >= neighbour_min;
 
   // Check the refusal ranges in stage 3. Every refusal that the candidate needs has reached
   // its range at least one cycle earlier. Each range is compared before the frame selects
   // it, which keeps the tag multiplexer out of the compare.
   always_comb begin
-    logic [ROW_W:0] row_low;
-    logic [ROW_W:0] row_high;
     logic [2:0][7:0] near;
-    row_low = {1'b0, s3.row} - (ROW_W+1)'(2);
-    row_high = {1'b0, s3.row} + (ROW_W+1)'(2);
     for (int j = 0; j < 3; j++) begin
       for (int tag = 0; tag < 8; tag++) begin
         near[j][tag] = PRESENT[j] && range_valid[j][tag] &&
@@ -266,29 +270,29 @@ module fef_judge
   always_comb begin
     pass = 1'b1;
     cause = CAUSE_COHERENT;
-    if (s4.no_vector)
+    if (s5.no_vector)
       cause = CAUSE_NO_VECTOR;
     else if (coherent)
       cause = CAUSE_COHERENT;
-    else if (s4_refused)
+    else if (s5_refused)
       cause = CAUSE_REFUSED;
     else
       pass = 1'b0;
   end
 
   // output record
-  assign refuse_ok = advance & ~s4_valid;
-  assign decided = advance & (s4_valid | a_refused);
-  assign push = advance & ((s4_valid & pass) | a_refused);
+  assign refuse_ok = advance & ~s5_valid;
+  assign decided = advance & (s5_valid | a_refused);
+  assign push = advance & ((s5_valid & pass) | a_refused);
   assign pop = cand_valid & cand_ready;
 
   always_comb begin
     out_count_d = '0;
-    if (s4_valid) begin
-      out_fields_d = {s4.amp, s4.col, s4.row, s4.frame};
+    if (s5_valid) begin
+      out_fields_d = {s5.amp, s5.col, s5.row, s5.frame};
       out_cause_d = {cause[2], cause[0]};
-      if (!s4.no_vector)
-        out_count_d = total;
+      if (!s5.no_vector)
+        out_count_d = total_q;
     end else begin
       out_fields_d = a_rec;
       out_cause_d = {CAUSE_WINDOW_FULL[2], CAUSE_WINDOW_FULL[0]};
@@ -356,22 +360,26 @@ module fef_judge
       count_no_vector <= 1'b0;
       count_refused <= 1'b0;
     end else begin
-      count_incoherent <= advance & s4_valid & ~pass;
-      count_coherent <= advance & s4_valid & pass & (cause == CAUSE_COHERENT);
+      count_incoherent <= advance & s5_valid & ~pass;
+      count_coherent <= advance & s5_valid & pass & (cause == CAUSE_COHERENT);
       count_window_full <= advance & a_refused;
-      count_no_vector <= advance & s4_valid & (cause == CAUSE_NO_VECTOR);
-      count_refused <= advance & s4_valid & (cause == CAUSE_REFUSED);
+      count_no_vector <= advance & s5_valid & (cause == CAUSE_NO_VECTOR);
+      count_refused <= advance & s5_valid & (cause == CAUSE_REFUSED);
     end
   end
 
   // Track the oldest undecided candidate. A candidate stays undecided until it has left
-  // stage 4, so no entry that it needs can be evicted while it is compared. Evictable marks
-  // are never taken back, so the frontier must not run ahead even for one cycle. A candidate
-  // waits in the window with an empty head for one cycle only, and in that cycle the A
-  // progress, registered, still lies at or before it.
+  // stage 5, so no entry that it needs can be evicted while it is compared. Evictable marks
+  // are never taken back, so the frontier must not run ahead even for one cycle. While
+  // candidates wait in the window behind an empty head, the frontier holds, because the A
+  // progress may already lie beyond them. Candidates arrive in raster order, so a held
+  // frontier lies at or before every one of them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frontier <= '0;
+    end else if (s5_valid) begin
+      frontier.frame <= s5.frame;
+      frontier.row <= s5.row;
     end else if (s4_valid) begin
       frontier.frame <= s4.frame;
       frontier.row <= s4.row;
@@ -384,10 +392,10 @@ module fef_judge
     end else if (s1_valid) begin
       frontier.frame <= s1.frame;
       frontier.row <= s1.row;
-    end else if (head_valid) begin
+    end else if (next_valid) begin
       frontier.frame <= head.frame;
       frontier.row <= head.row;
-    end else begin
+    end else if (!waiting) begin
       frontier <= a_prog;
     end
   end

@@ -78,6 +78,10 @@ module fef_lane
   logic               hold;
   logic               accept;
 
+  // lane copies of the thresholds
+  logic [7:0]         lane_hit_mult;
+  logic [15:0]        lane_jitter_frac;
+
   // input register
   logic               s0_valid;
   logic [IN_W-1:0]    s0_data;
@@ -93,14 +97,19 @@ module fef_lane
   logic               s2_valid;
   event_t             s2_event;
   logic               s2_late;
-  logic               s2_hit;
-  logic               s2_jitter;
-  logic               s2_no_vector;
+
+  // third test stage
+  logic               s3_valid;
+  event_t             s3_event;
+  logic               s3_late;
+  logic               s3_hit;
+  logic               s3_jitter;
+  logic               s3_no_vector;
   logic               hit;
   logic               jitter;
   logic               no_vector;
-  logic               s2_pass;
-  logic               s2_direct;
+  logic               s3_pass;
+  logic               s3_direct;
   logic               queue_refuse;
 
   // commit stage
@@ -143,14 +152,24 @@ module fef_lane
   // Mark an event behind the lane position as late
   assign s0_late = pos_valid && pos_after(pos_frame, pos_row, s0_event.frame, s0_event.row);
 
+  // Copy the thresholds into the lane
+  // The registers stand with the AXI slave and feed four lanes, so each lane reads them a
+  // cycle late from its own copy, which keeps the long wires out of the multipliers. A
+  // write reaches the copies long before the write response.
+  always_ff @(posedge clk) begin
+    lane_hit_mult <= hit_mult;
+    lane_jitter_frac <= jitter_frac;
+  end
+
   // Tests
   fef_hit_test u_hit_test (
     .clk      (clk),
     .scan_en  (scan_en),
     .load     (advance && s0_valid),
     .patch    (s0_data[IN_PATCH_LSB +: 9*AMP_W]),
-    .hit_mult (hit_mult),
-    .centre   (s1_event.amp),
+    .scale    (advance && s1_valid),
+    .hit_mult (lane_hit_mult),
+    .centre   (s2_event.amp),
     .hit      (hit)
   );
 
@@ -161,11 +180,12 @@ module fef_lane
     .frame        (s0_event.frame),
     .gradient_x   (s0_data[IN_GRADX_LSB +: GRAD_W]),
     .gradient_y   (s0_data[IN_GRADY_LSB +: GRAD_W]),
-    .centre       (s0_event.amp),
-    .jitter_frac  (jitter_frac),
     .vector_valid (vector_valid),
     .vector_x     (vector_x),
     .vector_y     (vector_y),
+    .scale        (advance && s1_valid),
+    .centre       (s1_event.amp),
+    .jitter_frac  (lane_jitter_frac),
     .jitter       (jitter),
     .no_vector    (no_vector)
   );
@@ -175,25 +195,30 @@ module fef_lane
     .enable (advance && s0_valid), .d ({s0_late, s0_event}), .q ({s1_late, s1_event})
   );
 
-  fef_register_bank #(.WIDTH(EVENT_W + 4)) u_stage2 (
+  fef_register_bank #(.WIDTH(EVENT_W + 1)) u_stage2 (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (advance && s1_valid),
-    .d ({no_vector, jitter, hit, s1_late, s1_event}),
-    .q ({s2_no_vector, s2_jitter, s2_hit, s2_late, s2_event})
+    .enable (advance && s1_valid), .d ({s1_late, s1_event}), .q ({s2_late, s2_event})
+  );
+
+  fef_register_bank #(.WIDTH(EVENT_W + 4)) u_stage3 (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+    .enable (advance && s2_valid),
+    .d ({no_vector, jitter, hit, s2_late, s2_event}),
+    .q ({s3_no_vector, s3_jitter, s3_hit, s3_late, s3_event})
   );
 
   // Pass or drop, and choose between the queue and a direct pass
   // A hit drop takes precedence over a jitter drop.
-  assign s2_pass = !s2_hit && !s2_jitter;
-  assign s2_direct = s2_late || queue_refuse;
+  assign s3_pass = !s3_hit && !s3_jitter;
+  assign s3_direct = s3_late || queue_refuse;
 
-  assign commit_valid_next = advance ? (s2_valid && s2_pass) : commit_valid;
-  assign commit_direct_next = advance ? s2_direct : commit_direct;
+  assign commit_valid_next = advance ? (s3_valid && s3_pass) : commit_valid;
+  assign commit_direct_next = advance ? s3_direct : commit_direct;
 
   fef_register_bank #(.WIDTH(EVENT_W + 3)) u_commit (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (advance && s2_valid && s2_pass),
-    .d ({s2_no_vector, s2_late, s2_direct, s2_event}),
+    .enable (advance && s3_valid && s3_pass),
+    .d ({s3_no_vector, s3_late, s3_direct, s3_event}),
     .q ({commit_no_vector, commit_late, commit_direct, commit_event})
   );
 
@@ -203,12 +228,14 @@ module fef_lane
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
       commit_valid <= 1'b0;
     end else begin
       if (advance) begin
         s0_valid <= accept;
         s1_valid <= s0_valid;
         s2_valid <= s1_valid;
+        s3_valid <= s2_valid;
       end
       commit_valid <= commit_valid_next;
     end
@@ -234,7 +261,7 @@ module fef_lane
     .pos_row      (pos_row),
     .write_valid  (live_valid),
     .write_rec    (live_rec),
-    .check_frame  (s2_event.frame),
+    .check_frame  (s3_event.frame),
     .check_refuse (queue_refuse),
     .a_valid      (a_valid),
     .a_rec        (a_rec),
@@ -297,8 +324,8 @@ module fef_lane
   assign refuse_frame = commit_event.frame;
   assign refuse_row = commit_event.row;
 
-  assign hit_pulse = advance && s2_valid && s2_hit;
-  assign jitter_pulse = advance && s2_valid && !s2_hit && s2_jitter;
+  assign hit_pulse = advance && s3_valid && s3_hit;
+  assign jitter_pulse = advance && s3_valid && !s3_hit && s3_jitter;
   assign late_pulse = direct_push && commit_late;
   assign queue_full_pulse = direct_push && !commit_late;
 
@@ -313,6 +340,9 @@ module fef_lane
     if (commit_valid && !(commit_direct && commit_late)) begin
       oldest_frame = commit_event.frame;
       oldest_row = commit_event.row;
+    end else if (s3_valid && !s3_late) begin
+      oldest_frame = s3_event.frame;
+      oldest_row = s3_event.row;
     end else if (s2_valid && !s2_late) begin
       oldest_frame = s2_event.frame;
       oldest_row = s2_event.row;

@@ -77,6 +77,7 @@ module fef_matcher
   logic [LANES-1:0][AMP_W-1:0]                     next_amp;
   logic [LANES-1:0]                                next_no_vector;
   logic [LANES-1:0]                                next_take;
+  logic [LANES-1:0]                                waiting;
   logic [LANES-1:0][WINDOW_DEPTH-1:0]              entry_valid;
   logic [LANES-1:0][WINDOW_DEPTH-1:0][FRAME_W-1:0] entry_frame;
   logic [LANES-1:0][WINDOW_DEPTH-1:0][ROW_W-1:0]   entry_row;
@@ -196,6 +197,7 @@ module fef_matcher
     .next_amp       (next_amp[0]),
     .next_no_vector (next_no_vector[0]),
     .next_take      (next_take[0]),
+    .waiting        (waiting[0]),
     .entry_valid    (entry_valid[0]),
     .entry_frame    (entry_frame[0]),
     .entry_row      (entry_row[0]),
@@ -229,6 +231,7 @@ module fef_matcher
     .next_amp       (next_amp[1]),
     .next_no_vector (next_no_vector[1]),
     .next_take      (next_take[1]),
+    .waiting        (waiting[1]),
     .entry_valid    (entry_valid[1]),
     .entry_frame    (entry_frame[1]),
     .entry_row      (entry_row[1]),
@@ -262,6 +265,7 @@ module fef_matcher
     .next_amp       (next_amp[2]),
     .next_no_vector (next_no_vector[2]),
     .next_take      (next_take[2]),
+    .waiting        (waiting[2]),
     .entry_valid    (entry_valid[2]),
     .entry_frame    (entry_frame[2]),
     .entry_row      (entry_row[2]),
@@ -295,6 +299,7 @@ module fef_matcher
     .next_amp       (next_amp[3]),
     .next_no_vector (next_no_vector[3]),
     .next_take      (next_take[3]),
+    .waiting        (waiting[3]),
     .entry_valid    (entry_valid[3]),
     .entry_frame    (entry_frame[3]),
     .entry_row      (entry_row[3]),
@@ -522,6 +527,7 @@ module fef_matcher
       .next_amp          (next_amp[i]),
       .next_no_vector    (next_no_vector[i]),
       .next_take         (next_take[i]),
+      .waiting           (waiting[i]),
       .release_limit     (release_limit[i]),
       .a_prog            (a_prog_q[i]),
       .receive_enable    (receive_enable[i]),

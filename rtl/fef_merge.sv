@@ -27,15 +27,21 @@ module fef_merge
   localparam int USED_W = OUT_COUNT_LSB + COUNT_W;
 
   logic [LANES-1:0]             direct_head_valid;
+  logic [LANES-1:0]             direct_head_last;
   logic [LANES-1:0][USED_W-1:0] direct_head;
   logic [LANES-1:0]             cand_head_valid;
+  logic [LANES-1:0]             cand_head_last;
   logic [LANES-1:0][USED_W-1:0] cand_head;
+  logic [LANES-1:0]             direct_request;
+  logic [LANES-1:0]             cand_request;
   logic [LANE_W-1:0]            direct_last;
   logic [LANE_W-1:0]            cand_last;
   logic [LANES-1:0]             direct_grant;
   logic [LANES-1:0]             cand_grant;
-  logic                         any_grant;
-  logic [USED_W-1:0]            granted_rec;
+  logic [LANES-1:0]             direct_taken;
+  logic [LANES-1:0]             cand_taken;
+  logic                         any_taken;
+  logic [USED_W-1:0]            taken_rec;
   logic [USED_W-1:0]            write_used;
 
   // Grant the first requester after the last one served
@@ -76,8 +82,9 @@ module fef_merge
       .in_ready   (direct_ready[lane]),
       .in_rec     (direct_rec[lane][USED_W-1:0]),
       .head_valid (direct_head_valid[lane]),
+      .head_last  (direct_head_last[lane]),
       .head_rec   (direct_head[lane]),
-      .take       (direct_grant[lane])
+      .take       (direct_taken[lane])
     );
 
     fef_merge_input u_cand (
@@ -88,8 +95,9 @@ module fef_merge
       .in_ready   (cand_ready[lane]),
       .in_rec     (cand_rec[lane][USED_W-1:0]),
       .head_valid (cand_head_valid[lane]),
+      .head_last  (cand_head_last[lane]),
       .head_rec   (cand_head[lane]),
-      .take       (cand_grant[lane])
+      .take       (cand_taken[lane])
     );
   end
 
@@ -103,28 +111,26 @@ module fef_merge
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Grant in one cycle and take the record in the next
+  // The buffers stand beside their sources, so the grant is registered before it selects
+  // the record. A source whose last record is being taken asks again only once it holds
+  // another.
+  assign direct_request = direct_head_valid & ~(direct_taken & direct_head_last);
+  assign cand_request = cand_head_valid & ~(cand_taken & cand_head_last);
+
   // Serve direct passes first, so that lanes with a full queue share keep moving
-  assign direct_grant = (space && (direct_head_valid != '0)) ? round_robin(direct_head_valid, direct_last) : '0;
-  assign cand_grant = (space && (direct_head_valid == '0)) ? round_robin(cand_head_valid, cand_last) : '0;
-  assign any_grant = (direct_grant != '0) || (cand_grant != '0);
+  assign direct_grant = (space && (direct_request != '0)) ? round_robin(direct_request, direct_last) : '0;
+  assign cand_grant = (space && (direct_request == '0)) ? round_robin(cand_request, cand_last) : '0;
 
-  // Select the granted record
-  always_comb begin
-    granted_rec = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      granted_rec = granted_rec | (direct_grant[lane] ? direct_head[lane] : '0);
-      granted_rec = granted_rec | (cand_grant[lane] ? cand_head[lane] : '0);
-    end
-  end
-
-  // Register the write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
+      direct_taken <= '0;
+      cand_taken <= '0;
       direct_last <= LANE_W'(LANES - 1);
       cand_last <= LANE_W'(LANES - 1);
     end else begin
-      write_valid <= any_grant;
+      direct_taken <= direct_grant;
+      cand_taken <= cand_grant;
       if (direct_grant != '0) begin
         direct_last <= lane_of(direct_grant);
       end
@@ -134,9 +140,28 @@ module fef_merge
     end
   end
 
+  // Select the taken record
+  assign any_taken = (direct_taken != '0) || (cand_taken != '0);
+  always_comb begin
+    taken_rec = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      taken_rec = taken_rec | (direct_taken[lane] ? direct_head[lane] : '0);
+      taken_rec = taken_rec | (cand_taken[lane] ? cand_head[lane] : '0);
+    end
+  end
+
+  // Register the write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= any_taken;
+    end
+  end
+
   fef_register_bank #(.WIDTH(USED_W)) u_write (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (any_grant), .d (granted_rec), .q (write_used)
+    .enable (any_taken), .d (taken_rec), .q (write_used)
   );
 
   assign write_rec = REC_W'(write_used);

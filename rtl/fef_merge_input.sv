@@ -14,6 +14,7 @@ module fef_merge_input
 
   // to the arbiter
   output logic                                head_valid,
+  output logic                                head_last,
   output logic [OUT_COUNT_LSB + COUNT_W-1:0]  head_rec,
   input  logic                                take
 );
@@ -54,5 +55,6 @@ module fef_merge_input
   end
 
   assign head_valid = count != 2'd0;
+  assign head_last = count == 2'd1;
 
 endmodule

@@ -20,12 +20,14 @@ module fef_out_buffer
 
   localparam int PTR_W = QUEUE_ADDR_W + 1;
   localparam int USED_W = OUT_COUNT_LSB + COUNT_W;
+  localparam int SPACE_LIMIT = QUEUE_DEPTH - 3;
   localparam int SKID_DEPTH = 4;
   localparam int SKID_COUNT_W = $clog2(SKID_DEPTH + 1);
 
   logic [PTR_W-1:0]        write_ptr;
   logic [PTR_W-1:0]        read_ptr;
-  logic [PTR_W-1:0]        stored_next;
+  logic [PTR_W-1:0]        stored;
+  logic                    space_next;
   logic                    read_issue;
   logic                    read_valid;
   logic                    capture_valid;
@@ -89,8 +91,24 @@ module fef_out_buffer
     .enable (read_issue), .d (read_ptr + 1'b1), .q (read_ptr)
   );
 
-  // Leave room for the write in flight and one more grant
-  assign stored_next = write_ptr + PTR_W'(write_valid) - read_ptr - PTR_W'(read_issue);
+  // Count the stored records
+  // The count moves by one at most, so the room test compares the registered count with
+  // three constants side by side and lets the change choose.
+  fef_register_bank #(.WIDTH(PTR_W), .USE_RESET(1'b1)) u_stored (
+    .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+    .enable (write_valid != read_issue), .d (write_valid ? stored + 1'b1 : stored - 1'b1), .q (stored)
+  );
+
+  // Leave room for the write in flight, the record taken by the merge and one more grant
+  always_comb begin
+    if (write_valid && !read_issue) begin
+      space_next = stored <= PTR_W'(SPACE_LIMIT - 1);
+    end else if (!write_valid && read_issue) begin
+      space_next = stored <= PTR_W'(SPACE_LIMIT + 1);
+    end else begin
+      space_next = stored <= PTR_W'(SPACE_LIMIT);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +116,7 @@ module fef_out_buffer
       read_valid <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      space <= stored_next <= PTR_W'(QUEUE_DEPTH - 2);
+      space <= space_next;
       read_valid <= read_issue;
       capture_valid <= read_valid;
     end

@@ -11,7 +11,6 @@ package fef_pkg;
   localparam int MOTION_W = 12;
   localparam int ROWS_PER_FRAME = 1040;
   localparam int LANES = 4;
-  localparam int LANE_COLS = 250;
 
   // Upstream lanes may trail the newest lane by this many rows, so an idle lane's position is held back by it.
   localparam int MAX_LAG_ROWS = 2;

@@ -51,19 +51,26 @@ module fef_position
   endfunction
 
   position_t newest;
-  position_t newest_next;
   position_t accept_pair [2];
   position_t accept_latest;
+  position_t accept_latest_q;
+  logic      newest_move;
   position_t floor_pos;
   position_t held_back;
   position_t held_back_q;
   position_t idle_bound;
   position_t lane_pos [LANES];
+  logic [LANES-1:0]              input_valid_q;
+  logic [LANES-1:0][FRAME_W-1:0] input_frame_q;
+  logic [LANES-1:0][ROW_W-1:0]   input_row_q;
   logic [FRAME_W-1:0] frames_entered;
   logic               previous_valid;
   logic [FRAME_W-1:0] previous_frame;
 
   // Take the newest accepted position
+  // The latest of the four lanes is registered before it meets the newest position, which
+  // keeps three position compares out of one cycle. The newest position only moves a cycle
+  // later, which holds idle lanes back a cycle longer.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       accept_pair[pair] = later(
@@ -71,12 +78,22 @@ module fef_position
         '{valid: accept_valid[2*pair+1], frame: accept_frame[2*pair+1], row: accept_row[2*pair+1]});
     end
     accept_latest = later(accept_pair[0], accept_pair[1]);
-    newest_next = later(newest, accept_latest);
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_latest_q <= '0;
+    end else begin
+      accept_latest_q <= accept_latest;
+    end
+  end
+
+  assign newest_move = accept_latest_q.valid &&
+                       (!newest.valid || pos_after(accept_latest_q.frame, accept_latest_q.row, newest.frame, newest.row));
 
   fef_register_bank #(.WIDTH(POS_W + 1), .USE_RESET(1'b1)) u_newest (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (newest_next != newest), .d (newest_next), .q (newest)
+    .enable (newest_move), .d (accept_latest_q), .q (newest)
   );
 
   // Forget the vectors four frames old once the newest position enters a frame
@@ -123,6 +140,23 @@ module fef_position
     end
   end
 
+  // Register the lane inputs
+  // An event at a lane input counts a cycle later. It is then either still waiting at the
+  // input, or in the lane's input register, whose bound comes first. The lane ports so
+  // reach only a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid_q <= '0;
+    end else begin
+      input_valid_q <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_frame_q <= input_frame;
+    input_row_q <= input_row;
+  end
+
   // Move each lane to the later of its position and its bound
   // The three bounds are compared with the position side by side, so that the lane input
   // reaches the compare without passing the selection first.
@@ -136,16 +170,16 @@ module fef_position
 
     assign current = lane_pos[lane];
     assign oldest_later = !current.valid || pos_after(oldest_frame[lane], oldest_row[lane], current.frame, current.row);
-    assign input_later = !current.valid || pos_after(input_frame[lane], input_row[lane], current.frame, current.row);
+    assign input_later = !current.valid || pos_after(input_frame_q[lane], input_row_q[lane], current.frame, current.row);
     assign idle_later = idle_bound.valid && (!current.valid || pos_after(idle_bound.frame, idle_bound.row, current.frame, current.row));
 
     always_comb begin
       if (oldest_valid[lane]) begin
         move = oldest_later;
         bound = '{valid: 1'b1, frame: oldest_frame[lane], row: oldest_row[lane]};
-      end else if (input_valid[lane]) begin
+      end else if (input_valid_q[lane]) begin
         move = input_later;
-        bound = '{valid: 1'b1, frame: input_frame[lane], row: input_row[lane]};
+        bound = '{valid: 1'b1, frame: input_frame_q[lane], row: input_row_q[lane]};
       end else begin
         move = idle_later;
         bound = idle_bound;

@@ -9,9 +9,11 @@ module fef_replay_buffer
   input  logic                       rst_n,
   input  logic                       scan_en,
 
-  // lane position
+  // lane position, and the same two rows further on
   input  logic [FRAME_W-1:0]         pos_frame,
   input  logic [ROW_W-1:0]           pos_row,
+  input  logic [FRAME_W-1:0]         ahead_frame,
+  input  logic [ROW_W-1:0]           ahead_row,
 
   // records from the queue
   input  logic                       push,
@@ -31,15 +33,10 @@ module fef_replay_buffer
 
   localparam int STORED_W = REC_NOVEC_BIT + 1;
   localparam int POS_W = FRAME_W + ROW_W;
-  localparam int NEIGHBOUR_ROWS = 2;
 
-  logic [FRAME_W-1:0]  push_frame;
-  logic [ROW_W-1:0]    push_row;
-  logic [POS_W-1:0]    push_target;
   logic [STORED_W-1:0] rec0;
   logic [STORED_W-1:0] rec1;
-  logic [POS_W-1:0]    target0;
-  logic [POS_W-1:0]    target1;
+  pos_t                ahead;
   logic                paced;
   logic                reached_push;
   logic                reached0;
@@ -53,24 +50,20 @@ module fef_replay_buffer
   logic [POS_W-1:0]    floor_pos;
   logic [POS_W-1:0]    prog_next;
 
-  // Find the position at which a pushed record may enter the window
-  assign push_frame = push_rec[REC_FRAME_LSB +: FRAME_W];
-  assign push_row = push_rec[REC_ROW_LSB +: ROW_W];
+  // A record (f, x) may enter the window once the lane position has reached
+  // (f + FRAMES_LATER, x) - 2 rows, that is once the position two rows further on has reached
+  // (f + FRAMES_LATER, x). So no subtraction stands between the read data and the compare.
+  function automatic logic reached(input logic [FRAME_W-1:0] frame, input logic [ROW_W-1:0] row, input pos_t limit);
+    return !pos_after(frame + FRAME_W'(FRAMES_LATER), row, limit.frame, limit.row);
+  endfunction
 
-  always_comb begin
-    if (push_row >= ROW_W'(NEIGHBOUR_ROWS)) begin
-      push_target = {push_frame + FRAME_W'(FRAMES_LATER), push_row - ROW_W'(NEIGHBOUR_ROWS)};
-    end else begin
-      push_target = {push_frame + FRAME_W'(FRAMES_LATER - 1), push_row + ROW_W'(ROWS_PER_FRAME - NEIGHBOUR_ROWS)};
-    end
-  end
-
-  // Compare the next head's target with the lane position
-  // The flag lags the position by a cycle, which only delays the offer, because the position
-  // never decreases.
-  assign reached_push = !pos_after(push_target[ROW_W +: FRAME_W], push_target[ROW_W-1:0], pos_frame, pos_row);
-  assign reached0 = !pos_after(target0[ROW_W +: FRAME_W], target0[ROW_W-1:0], pos_frame, pos_row);
-  assign reached1 = !pos_after(target1[ROW_W +: FRAME_W], target1[ROW_W-1:0], pos_frame, pos_row);
+  // Compare the next head with the lane position
+  // The flag lags the position, which only delays the offer, because the position never
+  // decreases.
+  assign ahead = '{frame: ahead_frame, row: ahead_row};
+  assign reached_push = reached(push_rec[REC_FRAME_LSB +: FRAME_W], push_rec[REC_ROW_LSB +: ROW_W], ahead);
+  assign reached0 = reached(rec0[REC_FRAME_LSB +: FRAME_W], rec0[REC_ROW_LSB +: ROW_W], ahead);
+  assign reached1 = reached(rec1[REC_FRAME_LSB +: FRAME_W], rec1[REC_ROW_LSB +: ROW_W], ahead);
 
   // Shift the two entries
   assign pop = offer && take;
@@ -79,18 +72,18 @@ module fef_replay_buffer
   assign load1 = push && (((count == 2'd1) && !pop) || ((count == 2'd2) && pop));
   assign count_next = count - 2'(pop) + 2'(push);
 
-  fef_register_bank #(.WIDTH(STORED_W + POS_W)) u_entry0 (
+  fef_register_bank #(.WIDTH(STORED_W)) u_entry0 (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
     .enable (load0),
-    .d (shift ? {target1, rec1} : {push_target, push_rec}),
-    .q ({target0, rec0})
+    .d (shift ? rec1 : push_rec),
+    .q (rec0)
   );
 
-  fef_register_bank #(.WIDTH(STORED_W + POS_W)) u_entry1 (
+  fef_register_bank #(.WIDTH(STORED_W)) u_entry1 (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
     .enable (load1),
-    .d ({push_target, push_rec}),
-    .q ({target1, rec1})
+    .d (push_rec),
+    .q (rec1)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

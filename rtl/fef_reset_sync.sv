@@ -22,6 +22,13 @@ module fef_reset_sync (
   end
 
   // Pass the raw reset in scan test so that the tester controls it directly.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The bypass is a kit cell, so that synthesis keeps it whole and timing with test_mode at
+  // 0 cuts the raw reset off at its select, ahead of the reset tree.
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

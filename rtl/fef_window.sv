@@ -29,7 +29,7 @@ module fef_window
   // eviction
   input  pos_t                              evict_limit,
 
-  // oldest unjudged candidate
+  // head candidate, the oldest one not yet taken to judging
   output logic                              next_valid,
   output logic [FRAME_W-1:0]                next_frame,
   output logic [ROW_W-1:0]                  next_row,
@@ -37,6 +37,7 @@ module fef_window
   output logic [AMP_W-1:0]                  next_amp,
   output logic                              next_no_vector,
   input  logic                              next_take,
+  output logic                              waiting,
 
   // entries for the compare arrays
   output logic [DEPTH-1:0]                  entry_valid,
@@ -54,6 +55,14 @@ module fef_window
     logic               no_vector;
   } entry_t;
 
+  typedef struct packed {
+    logic [FRAME_W-1:0] frame;
+    logic [ROW_W-1:0]   row;
+    logic [COL_W-1:0]   col;
+    logic [AMP_W-1:0]   amp;
+    logic               no_vector;
+  } head_t;
+
   // Kogge-Stone prefix OR, bit k is the OR of bits 0 to k
   function automatic logic [DEPTH-1:0] prefix_or(input logic [DEPTH-1:0] bits);
     logic [DEPTH-1:0] result;
@@ -63,18 +72,35 @@ module fef_window
     return result;
   endfunction
 
+  // two or more bits set, as a tree of pairs
+  function automatic logic two_or_more(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] one;
+    logic [DEPTH-1:0] two;
+    one = bits;
+    two = '0;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      for (int k = 0; k + span < DEPTH; k = k + 2 * span) begin
+        two[k] = two[k] | two[k+span] | (one[k] & one[k+span]);
+        one[k] = one[k] | one[k+span];
+      end
+    end
+    return two[0];
+  endfunction
+
   // entry state
   entry_t           entry_q [DEPTH];
   logic [DEPTH-1:0] valid_q;
   logic [DEPTH-1:0] evictable_q;
   logic [DEPTH-1:0] judged_q;
+  logic [DEPTH-1:0] chosen_q;
+  logic             evict_any_q;
 
   // insertion request
   logic             request;
   logic             room;
-  logic             evict_any;
   entry_t           new_entry;
   logic [REC_W-1:0] new_rec;
+  logic             refuse_by_b;
 
   // shift and insert masks
   logic [DEPTH:0]   free_at;
@@ -85,24 +111,39 @@ module fef_window
   logic [DEPTH-1:0] entry_clk;
   entry_t           entry_d [DEPTH];
 
+  // eviction compare of the cycle before
+  logic [DEPTH-1:0] beyond_q;
+  logic [DEPTH:0]   beyond_up;
+  logic [DEPTH-1:0] moved_q;
+  logic [DEPTH-1:0] beyond;
+
   // flag updates
   logic [DEPTH-1:0] evictable_now;
   logic [DEPTH-1:0] judged_now;
+  logic [DEPTH-1:0] chosen_now;
   logic [DEPTH:0]   valid_up;
   logic [DEPTH:0]   evictable_up;
   logic [DEPTH:0]   judged_up;
+  logic [DEPTH:0]   chosen_up;
 
-  // candidate search
+  // candidate search and head
   logic [DEPTH-1:0] pending;
-  logic [DEPTH-1:0] next_onehot;
-  entry_t           next_entry;
+  logic [DEPTH-1:0] search;
+  logic [DEPTH-1:0] first_pending;
+  logic             chosen_any;
+  logic             head_load;
+  logic             head_clk;
+  head_t            chosen_entry;
+  head_t            head;
 
   // arbitrate the insertion slot
+  // Replay B takes every cycle that A leaves, also while A waits at a full window for the
+  // candidate output. B is then refused, which frees its queue entry, and it can never be
+  // held back behind A.
   assign request = live_valid | a_valid | b_valid;
-  assign evict_any = |evictable_q;
-  assign room = ~valid_q[DEPTH-1] | evict_any;
+  assign room = ~valid_q[DEPTH-1] | evict_any_q;
   assign a_take = a_valid & ~live_valid & (room | refuse_ok);
-  assign b_take = b_valid & ~live_valid & ~a_valid;
+  assign b_take = b_valid & ~live_valid & ~a_take;
   assign a_refused = a_take & ~room;
 
   // select the copy
@@ -125,9 +166,12 @@ module fef_window
   end
 
   // report a refused copy
+  // With the window full, A is refused only when the candidate output can take it, and B
+  // otherwise, so the refused copy is chosen without the room test.
   assign refuse_valid = ~room & (live_valid | a_refused | b_take);
-  assign refuse_frame = new_rec[REC_FRAME_LSB +: FRAME_W];
-  assign refuse_row = new_rec[REC_ROW_LSB +: ROW_W];
+  assign refuse_by_b = ~live_valid & ~(a_valid & refuse_ok);
+  assign refuse_frame = refuse_by_b ? b_rec[REC_FRAME_LSB +: FRAME_W] : new_rec[REC_FRAME_LSB +: FRAME_W];
+  assign refuse_row = refuse_by_b ? b_rec[REC_ROW_LSB +: ROW_W] : new_rec[REC_ROW_LSB +: ROW_W];
 
   // The valid entries form a run from slot 0. The new entry is written into the first free
   // slot, slot DEPTH standing for a full window, and then moves down with the entries above
@@ -165,18 +209,38 @@ module fef_window
     assign entry_q[k] = stored;
   end
 
-  // Evaluate the frontier against the registered entries. The result is stored and moves
-  // with its entry, which keeps the row compare out of the eviction loop.
+  // Compare every entry with the eviction limit a cycle ahead
+  // The result stays in its slot, and the next cycle takes it from the slot above where the
+  // entries have moved down. The limit's broadcast and the row compare so get a cycle of
+  // their own. A free slot compares false, so a new entry starts unmarked.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beyond_q <= '0;
+      moved_q <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++)
+        beyond_q[k] <= valid_q[k] & pos_after(evict_limit.frame, evict_limit.row, entry_q[k].frame, entry_q[k].row);
+      moved_q <= shift;
+    end
+  end
+
+  assign beyond_up = {1'b0, beyond_q};
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++)
+      beyond[k] = moved_q[k] ? beyond_up[k+1] : beyond_q[k];
+  end
+
+  // Update the flags. Each result is stored and moves with its entry.
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      evictable_now[k] = valid_q[k] & (evictable_q[k] |
-        pos_after(evict_limit.frame, evict_limit.row, entry_q[k].frame, entry_q[k].row));
-      judged_now[k] = valid_q[k] & (judged_q[k] | (next_take & next_onehot[k]));
+      evictable_now[k] = valid_q[k] & (evictable_q[k] | beyond[k]);
+      judged_now[k] = valid_q[k] & (judged_q[k] | (head_load & chosen_q[k]));
     end
   end
   assign valid_up = {1'b0, valid_q} | write_at;
   assign evictable_up = {1'b0, evictable_now};
   assign judged_up = {1'b0, judged_now};
+  assign chosen_up = {1'b0, chosen_now};
 
   // Flags of a free slot are zero, so a new entry starts with them cleared.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,40 +248,85 @@ module fef_window
       valid_q <= '0;
       evictable_q <= '0;
       judged_q <= '0;
+      chosen_q <= '0;
     end else begin
       for (int k = 0; k < DEPTH; k++) begin
         if (shift[k]) begin
           valid_q[k] <= valid_up[k+1];
           evictable_q[k] <= evictable_up[k+1];
           judged_q[k] <= judged_up[k+1];
+          chosen_q[k] <= chosen_up[k+1];
         end else begin
           valid_q[k] <= valid_up[k];
           evictable_q[k] <= evictable_now[k];
           judged_q[k] <= judged_now[k];
+          chosen_q[k] <= chosen_now[k];
         end
       end
     end
   end
 
-  // find the oldest unjudged candidate
+  // Track whether an evictable entry stays after this cycle's eviction
+  // The shift takes out one evictable entry whenever there is one, so the room test of the
+  // next cycle reads a register and not an OR over every slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_any_q <= 1'b0;
+    end else begin
+      evict_any_q <= evict_any_q ? two_or_more(evictable_now) : |evictable_now;
+    end
+  end
+
+  // Choose the oldest unjudged candidate a cycle before it becomes the head
+  // The chosen flag moves with its entry. The entry becomes judged when it is loaded into
+  // the head, and the search of that cycle already passes over it.
   always_comb begin
     for (int k = 0; k < DEPTH; k++)
       pending[k] = valid_q[k] & entry_q[k].candidate & ~judged_q[k];
   end
-  assign next_onehot = pending & ~(prefix_or(pending) << 1);
+  assign chosen_any = |chosen_q;
+  assign head_load = chosen_any & (~next_valid | next_take);
+  assign search = pending & ~chosen_q;
+  assign first_pending = search & ~(prefix_or(search) << 1);
+  assign chosen_now = (head_load | ~chosen_any) ? first_pending : chosen_q;
+  assign waiting = |pending;
 
+  // load the head
   always_comb begin
-    next_entry = '0;
-    for (int k = 0; k < DEPTH; k++)
-      next_entry = next_entry | (next_onehot[k] ? entry_q[k] : '0);
+    chosen_entry = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (chosen_q[k]) begin
+        chosen_entry.frame = chosen_entry.frame | entry_q[k].frame;
+        chosen_entry.row = chosen_entry.row | entry_q[k].row;
+        chosen_entry.col = chosen_entry.col | entry_q[k].col;
+        chosen_entry.amp = chosen_entry.amp | entry_q[k].amp;
+        chosen_entry.no_vector = chosen_entry.no_vector | entry_q[k].no_vector;
+      end
+    end
   end
 
-  assign next_valid = |pending;
-  assign next_frame = next_entry.frame;
-  assign next_row = next_entry.row;
-  assign next_col = next_entry.col;
-  assign next_amp = next_entry.amp;
-  assign next_no_vector = next_entry.no_vector;
+  fef_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk)
+    head <= chosen_entry;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      next_valid <= 1'b0;
+    else
+      next_valid <= head_load | (next_valid & ~next_take);
+  end
+
+  assign next_frame = head.frame;
+  assign next_row = head.row;
+  assign next_col = head.col;
+  assign next_amp = head.amp;
+  assign next_no_vector = head.no_vector;
 
   // entries out
   always_comb begin
