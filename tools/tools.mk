@@ -30,8 +30,8 @@ endef
 
 # Run one layout stage script
 # The stage reads its inputs from the environment, and the previous stage's database where
-# one is named, and writes its log.
+# one is named, and writes its log. A third argument adds settings to the environment.
 define run_layout_stage
-	$(LAYOUT_ENV) $(if $(2),FLOW_DB=$(2)) $(LAYPNR) -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+	$(LAYOUT_ENV) $(if $(2),FLOW_DB=$(2)) $(3) $(LAYPNR) -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 	grep -h "^flow:\|^scan:\|^sram drivers:\|^Total \|GRT-9011" $(LOGS)/$(1).log || true
 endef
