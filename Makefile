@@ -24,7 +24,7 @@ endif
 LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts route eco check-floorplan picture clean FORCE
+.PHONY: synth floorplan pdn place cts route eco check-floorplan picture ci ci-function ci-early clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -74,11 +74,13 @@ $(FLOW)/pdn.odb: $(KEYS)/pdn.key
 # Placement
 place: $(FLOW)/place.odb
 
-$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl flow/sram_drivers.tcl $(SDC) FORCE
+$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) flow/place.tcl flow/place_report.tcl flow/scan.tcl flow/sram_drivers.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
+# The timing reports by path group are written in func mode, in a session of their own.
 $(FLOW)/place.odb: $(KEYS)/place.key
 	$(call run_layout_stage,place,$(FLOW)/pdn.odb)
+	$(call run_layout_stage,place_report,$(FLOW)/place.odb,FLOW_MODE=func)
 
 # Later stages
 # The clock tree and routing scripts are first versions that no run has tried yet.
@@ -96,8 +98,30 @@ check-floorplan: $(FLOW)/place.odb
 picture: $(REPORTS)/placed.png
 
 $(REPORTS)/placed.png: $(FLOW)/place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place.def PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
-	@test -s $@ || { echo "make picture: no image written" >&2; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place.def PICTURE_PNG=$@ CONGESTION_PNG=$(REPORTS)/placed_congestion.png \
+		openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s $@ -a -s $(REPORTS)/placed_congestion.png || { echo "make picture: no image written" >&2; exit 1; }
+
+# Continuous integration
+# Sign-off's function checks, the flow at full size as far as it reaches, the early sign-off
+# run on the placed layout and the floorplan check. Each step reports, and the last line counts them.
+SIGNOFF_CONFIG := signoff/fef.toml
+CI_CHECKS ?= lock,design,bench
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
+
+ci-early: $(FLOW)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out build/signoff/ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in ci-function place ci-early check-floorplan; do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(FLOW)

@@ -28,17 +28,26 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # axi_clk
 # In func the AXI clock is the chip's divide-by-two of the core clock, described here as a
 # generated clock so that every path between the domains is timed as a synchronous path. The
-# integration window allows axi_aclk to rise 0.0 to 1.0 ns after clk at the block's pins, and
-# timing is closed at both ends of it. The tester drives both clock ports in phase in shift.
+# tester drives both clock ports in phase in shift.
 if {$fef_mode eq "shift"} {
     create_clock -name axi_clk -period 40.0 -waveform {0.0 20.0} [get_ports axi_aclk]
 } else {
     create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_aclk]
-    set_clock_latency -source -min 0.0 [get_clocks axi_clk]
-    set_clock_latency -source -max 1.0 [get_clocks axi_clk]
 }
 set_clock_uncertainty -setup 0.3 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks axi_clk]
+
+# Offset window between the clock pins
+# The integration window allows axi_aclk to rise 0.0 to 1.0 ns after clk at the block's pins.
+# The late end costs core-to-AXI hold and AXI-to-core setup, so 1.0 ns is added to the
+# uncertainty of those checks, and the early end is the plain case. A source latency on axi_clk
+# would replace the latency that sign-off measures, so it is not used.
+if {$fef_mode ne "shift"} {
+    set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -setup 0.3
+    set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks axi_clk] -hold 1.05
+    set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -setup 1.3
+    set_clock_uncertainty -from [get_clocks axi_clk] -to [get_clocks core_clk] -hold 0.05
+}
 
 # Test controls
 # Both controls are static in each mode, so their ports are held by case analysis.
@@ -67,10 +76,14 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram_master]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram_master]
 
-# Slew limit
+# Slew and fanout limits
 # The macros' 0.04 ns limit on their address and mask pins comes from the kit's own view in
 # sign-off and is met by a strong driver beside each pin, so it is not repeated here.
 set_max_transition 1.0 [current_design]
+
+# The fanout limit makes repair build buffer trees for the core reset, scan_en and the
+# clock-gate enables, which reach thousands of pins. The clock tree's leaves must keep to it.
+set_max_fanout 20 [current_design]
 
 # Port budgets from the mean clock arrival at the registers
 set core_outside [at_mean_arrival core_clk]

@@ -4,28 +4,32 @@ Floorplan
 The block is a rectangle 1.3 times as wide as it is tall. Its ten SRAM macros
 (``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.10 x 416.54 um) take about 60% of
 the core, so they set the floorplan. Three stand in a row below a strip of
-cell rows along the north edge, three in a row against the south edge, and
-four in a 2 x 2 block at the east end of the band between the rows. The strip
-holds the register block behind the attitude and AXI pins, and the standard
-cells fill the band and the channels. The floorplan script
+cell rows along the north edge, three in a row against the south edge at its
+east end, and four in a 2 x 2 block at the east end of the band between the
+rows. The strip holds the register block behind the attitude and AXI pins. The
+matcher fills the band west of the east block and the free corner south of
+it, and the other cells fill the channels. The floorplan script
 (``flow/floorplan.tcl``) derives every position from the outline and finds each
 macro and the register block by query, and its numbers come from
 ``flow/settings.tcl``.
 
-The figures below come from these runs of the flow, all on the RTL at
-``WINDOW_DEPTH`` 32:
+The figures below come from these runs of the flow. Each run that decided
+something has a record in ``runs/``.
 
 ==================  ===========================================================
 Run                 What it is
 ==================  ===========================================================
-place-strip         ``make synth place check-floorplan picture``, outline sized
-                    from the synthesized area (803,368 um\ :sup:`2`)
-strip-trial         the same netlist placed with placement seeds 1 and 2, with
-                    the strip as derived and with the strip cut to one edge
-                    channel
-fence-trial         the netlist of 802,844 um\ :sup:`2` placed with seeds 1 and
-                    2, without a fence, with a fence round the whole register
-                    block, and with one that leaves the threshold banks out
+place-strip         the first placement, with the south row at the west end and
+                    a strip sized at the synthesized density, before timing
+                    repair (803,368 um\ :sup:`2`)
+place-repair        the same floorplan with the reset and scan-enable trees,
+                    setup repair and drivers only on the limited SRAM pins
+                    (810,363 um\ :sup:`2`)
+congestion-trial    floorplan and placement variants on the netlist of
+                    place-repair and on one of 822,740 um\ :sup:`2`, each
+                    judged at global route with up to five placement seeds
+place-channels      ``make synth place check-floorplan picture`` on the RTL of
+                    commit 624a953 (823,694 um\ :sup:`2`)
 halo-trial          the netlist of 805,192 um\ :sup:`2`, seed 1, with a register
                     fence, legalized with soft and with hard macro halos
 ==================  ===========================================================
@@ -48,16 +52,16 @@ width is 1.3 times its height. The height is solved from the core area, rounded
 to whole rows of 2.72 um, and the core width is the largest whole number of
 0.46 um sites that fits. The rounding moves utilization by less than 0.2 points.
 
-For the netlist of run place-strip:
+For the netlist of run place-channels:
 
 ================================  ==========================
 Quantity                          Value
 ================================  ==========================
-Standard-cell area                803,368 um\ :sup:`2`
-Die                               2517.63 x 1936.64 um
-Core                              2497.34 x 1914.88 um
-Placeable area                    1,507,830 um\ :sup:`2`
-Utilization                       53.3%
+Standard-cell area                823,694 um\ :sup:`2`
+Die                               2528.24 x 1944.80 um
+Core                              2507.92 x 1923.04 um
+Placeable area                    1,548,554 um\ :sup:`2`
+Utilization                       53.2%
 ================================  ==========================
 
 The group-energy revision adds about 8% of logic in the same outline, which is
@@ -72,14 +76,14 @@ North strip
 
 The 129 attitude and AXI pins must lie on the north edge, and the keep-out
 takes the east 300 um of it. With the north row one edge channel below the
-north edge, as first planned, the pins would have only the edge between the
-row's halo and the keep-out, which is the corridor beside the keep-out less
-the halo: 42.0 um for this netlist, against 119 um at one pin each
-0.92 um. So the row stands lower, below a strip of cell rows ``S`` high that
-runs along the north edge from the west edge to the keep-out. The pins spread
-over the north edge from the middle of the row's second macro to the
-keep-out, 1112 um for 129 pins, at a pitch of 8.28 um, and the
-register block stands in the strip behind them.
+north edge, the pins would have only the corridor between the row and the
+keep-out, less its halo, 52.5 um for this netlist, against 119 um at one pin
+each 0.92 um. So the row
+stands lower, below a strip of cell rows ``S`` high that runs along the north
+edge from the west edge to the keep-out. The pins spread over the north edge
+from the middle of the row's second macro to the keep-out, 1123 um for 129
+pins, and the register block stands in the strip behind them and in the pocket
+east of the row below the keep-out.
 
 The register block is the AXI slave with its reset synchronizer, the read
 path and the 36 drop and pass counters. The netlist is flat, so only its
@@ -92,13 +96,15 @@ the lanes' multipliers read them in the same cycle, so they stand with the
 lanes. Each flip-flop is counted at the size of the scan flop that placement
 swaps in.
 
-The strip holds the block at the core's density ``u`` (0.53). Over the three
-macros the strip loses the 15 um halo along the row, ``L_h`` long from the
-west end of the first halo to the east end of the last:
+The strip holds the block at the density ``d`` of 0.70 that placement packs it
+to, since the scan flops, buffer trees and repairs add about a fifth to the
+synthesized area (the placed utilization is 64%). Over the three macros the
+strip loses the 15 um halo along the row, ``L_h`` long from the west end of the
+first halo to the east end of the last:
 
 .. math::
 
-   S = \frac{A_r / u + 15\ \mathrm{um} \cdot L_h}{L_s}
+   S = \frac{A_r / d + 15\ \mathrm{um} \cdot L_h}{L_s}
 
 ``L_s`` is the length of the strip from the west core edge to the keep-out.
 ``S`` is rounded up to whole rows and is at least one edge channel, so that the
@@ -106,14 +112,19 @@ tied port-1 pins on the row's top edge face a channel. Placing the row's port-0
 edge on a row boundary then adds up to one row more.
 
 ==========================================  =================================
-Quantity (run place-strip)                  Value
+Quantity (run place-channels)               Value
 ==========================================  =================================
-Register block ``A_r``                      79,585 um\ :sup:`2`, 7,690 cells
-Strip length ``L_s``                        2197.34 um
+Register block ``A_r``                      74,848 um\ :sup:`2`, 6,996 cells
+Strip length ``L_s``                        2207.92 um
 Halo length ``L_h``                         2140.02 um
-``S`` from the formula                      82.95 um
-``S`` in whole rows, row snapped            86.66 um
+``S`` from the formula                      62.97 um
+``S`` in whole rows, row snapped            67.62 um
 ==========================================  =================================
+
+The strip was first sized at the synthesized density of 0.53 (86.66 um). It
+then had room for about 50,000 um\ :sup:`2` more than the register block, and
+the placer filled it with lane 0 and the window of lane 1, whose nets then
+crossed the north row (run congestion-trial).
 
 Band and corridor
 -----------------
@@ -125,53 +136,48 @@ from the keep-out, because signals between the strip and the band pass there
 and the tied ``csb1`` of the row's east macro faces it.
 
 ==========================================  ==========================
-Quantity (run place-strip)                  Value
+Quantity (run place-channels)               Value
 ==========================================  ==========================
-Band between the rows                       962.88 um
+Band between the rows                       990.08 um
 East block with its channels                953.08 um
-Slack                                       9.80 um
-Outer channels after row snapping           32.64 um each
-Corridor beside the keep-out                56.96 um
+Slack                                       37.00 um
+Outer channels after row snapping           46.24 um each
+Middle channel                              64.52 and 59.84 um
+Corridor beside the keep-out                67.54 um
 ==========================================  ==========================
 
 The script stops with a message when the band cannot hold the east block, or
 when the corridor is under 30 um. Both limits fall with the cell area, because
-the register block keeps its size while the outline shrinks. With this
-register block the band limit binds first:
+the register block keeps its size while the outline shrinks. With the strip at
+0.70 the corridor limit binds first:
 
 =========================  ==============  ========  ================
 Cell area (um\ :sup:`2`)   Outer channels  Corridor  Floorplan
 =========================  ==============  ========  ================
-803,368                    32.6 um         57.0 um   holds
-795,000                    32.6 um         53.3 um   holds
-786,000                    29.9 um         49.6 um   stops (band)
-760,000                    24.5 um         35.8 um   stops (band)
-700,000                    13.6 um         7.3 um    stops (corridor)
+822,740                    46.2 um         67.5 um   holds
+800,000                    43.5 um         57.0 um   holds
+780,000                    38.1 um         46.4 um   holds
+760,000                    35.4 um         35.8 um   holds
+740,000                                    24.8 um   stops (corridor)
+700,000                                    7.3 um    stops (corridor)
 =========================  ==============  ========  ================
 
-The outer channels take whole rows, because the macro edges beside them lie on
-the row grid, so the band must give 32.64 um to each of them. So the present
-plan holds only down to about 790,000 um\ :sup:`2`. At
-700,000 um\ :sup:`2`, which a ``WINDOW_DEPTH`` near the size target would give,
-the north row's east end comes within 7.3 um of the keep-out, and no strip
-height mends that.
+So the present plan holds down to about 750,000 um\ :sup:`2` of synthesized
+cell area.
 
-The strip costs the router. The outer channels of the east block fall from
-59.8 um to 32.6 um, and both of them carry two facing rows of port-0 pins with
-their drivers. On the same netlist (run strip-trial):
+South row
+---------
 
-===================================  =================  =================
-Strip                                Overflow, seed 1   Overflow, seed 2
-===================================  =================  =================
-``S`` as derived (86.66 um)          98,781 (54.7%)     58,737 (30.8%)
-One edge channel (32.26 um)          81,199 (45.6%)     11,075 (17.7%)
-===================================  =================  =================
-
-The overflow is in tracks after global routing, with the share of the die that
-asks for more than detailed routing can fill in brackets. The worst setup
-slack of the core clock's data paths, without those from the resets and
-``scan_en``, was -3.20 and -3.76 ns with the derived strip, against -2.03 and
--1.75 ns with the thin one.
+The south row stands at the east end of the south edge, in line with the east
+block's columns, so that its east macro is one edge channel from the east core
+edge. The core is about 340 um wider than the row with its channels, and that
+free corner, about 350 x 450 um with the south edge channel, now lies at the
+west end, beside the band, where the matcher and lane 3 continue into it. With the row at the west
+end, as first planned, the corner lay behind the east block and the south row,
+and the placer filled it with the window of lane 1 (111,000 um\ :sup:`2`),
+whose nets then crossed the output buffer's lower macro and the south row. On
+the netlist of place-repair the move cut the global-route overflow from 39,384
+to 14,123 tracks (run congestion-trial).
 
 Signals through the channels
 ----------------------------
@@ -179,10 +185,9 @@ Signals through the channels
 The macros block met1 to met4, so every signal between the strip and the band
 passes one of four vertical passages: the edge channel west of the row, the two
 30.36 um channels between the row's macros, and the corridor beside the
-keep-out. By connection 152 signals join the register block and the attitude
-port to the rest: 36 counted pulses, the 29 attitude signals, the 31 threshold
-bits and the write path of the thresholds. In the placed design of run
-place-strip, 214 nets have pins both above and below the row.
+keep-out. By connection 126 signals join the register block and the attitude
+port to the rest. In the placed design of run place-channels, 59 nets have
+pins both above and below the row.
 
 =========================  ==========  ===============================
 Passage                    Width (um)  Vertical tracks (met2 and met4)
@@ -190,41 +195,32 @@ Passage                    Width (um)  Vertical tracks (met2 and met4)
 West edge channel          30.36       99
 Channel, macros 1 and 2    30.36       99
 Channel, macros 2 and 3    30.36       99
-Corridor                   56.96       184
-All                                    481
+Corridor                   67.54       219
+All                                    516
 =========================  ==========  ===============================
 
 A passage of width ``w`` has ``w / 0.46`` met2 and ``w / 0.92`` met4 tracks.
 A met4 strap, 1.6 um wide, stands every 55 um and takes at most two tracks
 from a channel, and the macros' own west-edge pins take about ten tracks in
-each. The crossing nets need under half of the tracks.
+each. The crossing nets need well under half of the tracks. The corridor also
+carries the nets between the part of the register block in the strip and the
+part in the pocket below the keep-out, and that is where the remaining
+overflow lies (see Congestion).
 
 Register fence
 --------------
 
 The script can fence the register block into the strip and the corridor
 (``register_fence`` in ``flow/settings.tcl``), and then no other cell may enter
-them. The fence is off, because it cost the router more than it saved on
-timing (run fence-trial):
-
-============================  ==================  ===============  ==================
-Variant                       Overflow            Worst core path  Failing endpoints
-============================  ==================  ===============  ==================
-No fence                      39,101 / 45,512     -1.91 / -2.35    211 / 289
-Fence, whole block            59,894 / 42,330     -2.47 / -1.48    183 / 220
-Fence, threshold banks apart  57,070 / 41,904     -1.23 / -1.83    207 / 235
-============================  ==================  ===============  ==================
-
-The figures are for seeds 1 and 2. The core paths are the setup paths of
-``core_clk`` at placement, before timing repair, without those from the resets
-and ``scan_en``. With the fence the band must take the cells that the strip's
-spare room holds without it. With a fence round the whole block the threshold
-banks sat in the strip, and their paths into the lanes' multipliers were the
-worst of the design. The placer's own buffers on nets that leave the fence
-are pushed out of it, so a net from a register in the strip can run several
-hundred microns before its first buffer. Without the fence, 958 of the
-block's 1,392 registers are placed in the strip (run place-strip), and the
-rest of the strip takes lane logic.
+them. The fence is off, because it cost the router more than it saved. With a
+fence round the strip and the corridor the overflow rose from 6,574 to 42,018
+tracks, and with one that also took in the pocket below the keep-out it was
+13,398 to 23,360 tracks over three seeds, against 1,571 to 43,337 over five
+seeds without it, three of them under 2,600 (run congestion-trial). A fenced strip spreads each counter's
+32 flip-flops along its length, and the buffers of the reset and scan-enable
+trees join no fence, so they stand below the row and drive the strip across
+it. The limit on the strip west of the pins (see Placement) keeps the other
+logic out of the strip, which is what the fence was meant to do.
 
 Macros
 ------
@@ -245,7 +241,7 @@ lane 0 ``u_sram_lo``       north row 1  R0      band (south)
 lane 0 ``u_sram_hi``       north row 2  R0      band (south)
 lane 1 ``u_sram_lo``       north row 3  R0      upper east channel (south)
 lane 3 ``u_sram_lo``       south row 1  MX      band (north)
-lane 3 ``u_sram_hi``       south row 2  MX      band (north)
+lane 3 ``u_sram_hi``       south row 2  MX      lower east channel (north)
 lane 2 ``u_sram_lo``       south row 3  MX      lower east channel (north)
 lane 1 ``u_sram_hi``       block, NW    MX      upper east channel (north)
 lane 2 ``u_sram_hi``       block, SW    R0      lower east channel (south)
@@ -253,16 +249,20 @@ output ``u_sram_lo``       block, NE    R0      middle channel (south)
 output ``u_sram_hi``       block, SE    MX      middle channel (north)
 =========================  ===========  ======  =====================================
 
-The lane-1 and lane-2 pairs face each other across the outer channels of the
-east block, where their queue logic sits. The output buffer writes on port 0
-across the middle channel, which is open to the merge in the west, and reads on
-port 1 into the outer channels, next to the output pins.
+The lane-1 pair faces each other across the upper outer channel of the east
+block, where its queue logic sits. The lane-2 pair stands side by side along
+the lower outer channel, and lane 3's second macro faces the same channel from
+the south. The output buffer writes on port 0 across the middle channel, which
+is open to the merge in the west, and reads on port 1 into the outer channels,
+next to the output pins.
 
 The rows and the block are placed as follows, with every channel rounded up to
 whole sites:
 
-* The west ends of both rows stand one edge channel (30.36 um) from the west
+* The north row's west end stands one edge channel (30.36 um) from the west
   edge, and the macros of a row are 30.36 um apart.
+* The south row's east end stands one edge channel from the east edge, so its
+  macros stand below the east block's two columns and one column further west.
 * The north row stands ``S`` below the north edge and the south row at least
   30 um above the south edge. The queue macros' port 1 is tied off, and its
   pins on those edges face the strip or the edge channel.
@@ -283,8 +283,8 @@ rows stop one row short of each macro's top and bottom edges, where a rail
 would otherwise lie half under the macro and miss its straps. The channels
 between the row's macros are 30.36 um wide, so two halos fill them.
 
-In run place-strip the legalizer left 247 tie cells, 1,393 buffers and
-inverters and 270 other cells in the halos. The tie cells serve the
+In run place-channels the legalizer left 246 tie cells, 717 buffers and
+inverters and 563 other cells in the halos. The tie cells serve the
 tied port-1 pins, and most of the buffers are repeaters on nets through the
 channels, which have no other room. A hard halo was tried with the taps and the
 pin drivers fixed inside it, since the drivers must stand within a few microns
@@ -304,15 +304,29 @@ macros have no room outside the halos, so the halos stay soft. ``make check-floo
 SRAM pin drivers
 ----------------
 
-The kit's view of the macro limits the slew at ``addr0``, ``addr1`` and
-``wmask0`` to 0.04 ns. Its slews are measured from 10 to 90%, and those of the
-cell library from 20 to 80%, so the timer scales a driver's slew by 4/3 at the
-macro pin: 0.040 ns there is 0.030 ns at the driver. Each address, mask and
-data input pin gets its own chain of a ``buf_12``, a ``clkinv_16`` and a
-second ``clkinv_16``, fixed in the rows beside the pin before global
-placement. The two inverters keep the polarity, and the buffer shields them
-from a slow net upstream. Pins on tied nets have no driver. ``din0`` has no
-limit in the kit's view, and it is driven the same way, as the plan asks.
+The kit's Liberty view of the macro
+(``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``) sets
+``max_transition : 0.04`` in exactly three groups: ``bus(addr0)``,
+``bus(wmask0)`` and ``bus(addr1)``. The groups of ``din0``, ``csb0``, ``web0``,
+``clk0``, ``csb1`` and ``clk1`` set none, so these pins take the file's
+``default_max_transition`` of 0.5 ns. The design review's fix for the 0.04 ns
+limit is a dedicated strong driver at each pin that carries it, so only the
+address and mask pins get one. The placement script reads the names of the
+limited buses from the kit's view, and a pin gets a driver exactly when the
+view limits it. Pins on tied nets carry no transition and get none. In run
+place-channels that is 108 pins: ``addr0`` on all ten macros and ``addr1`` on
+the two output-buffer macros. ``wmask0`` is tied on every macro and ``addr1`` on
+the eight queue macros.
+
+The view's slews are measured from 10 to 90%, and those of the cell library
+from 20 to 80%, so the timer scales a driver's slew by 4/3 at the macro pin:
+0.040 ns there is 0.030 ns at the driver. Each limited pin gets its own chain of
+a ``buf_12``, a ``clkinv_16`` and a second ``clkinv_16``, fixed in the rows
+beside the pin before global placement. The two inverters keep the polarity,
+and the buffer shields them from a slow net upstream. A chain takes
+80.1 um\ :sup:`2`, so the 108 chains take 8,650 um\ :sup:`2`. The 196 chains
+that the data-input pins had before took 15,700 um\ :sup:`2` and 588 fixed
+cells in the halos beside the port-0 pins.
 
 The first chain, a ``buf_4``, a ``clkinv_8`` and a ``clkinv_16`` up to 10 um
 from the pin, gave 0.0413 ns. The ``clkinv_8`` turned the buffer's 0.126 ns
@@ -320,20 +334,23 @@ into 0.083 ns on the 38 to 41 fF input of the ``clkinv_16``, and the
 ``clkinv_16`` gave 0.031 ns into the pin's 6.9 fF and 2.9 fF of wire. A
 ``clkinv_16`` is the only cell of the library that comes under 0.030 ns into
 that load at the slow corner, and only from a sharp input, so its pre-driver is
-now a second ``clkinv_16``. The last stage stands within 14 um of its pin,
-centre to centre. It cannot stand closer, because every other row has a tap
-cell near the pin.
+a second ``clkinv_16``. The last stage stands within 14 um of its pin, centre
+to centre. It cannot stand closer, because every other row has a tap cell near
+the pin.
 
 ================================  ===========  ===========
-Worst slew at the pin (ss)        Before       After
+Worst slew at the pin (ss)        First chain  Present chain
 ================================  ===========  ===========
-``addr0``, ``addr1``, ``wmask0``  0.0413 ns    0.0367 ns
-``din0``                          0.0413 ns    0.0371 ns
+``addr0``, ``addr1``, ``wmask0``  0.0413 ns    0.0368 ns
 ================================  ===========  ===========
 
 The figures are from the placement estimate at ss_100C_1v60. A ``clkinv_16``
 moved right against the pin gave 0.036 ns in the same estimate, so little
-more can be won.
+more can be won. The data inputs are driven by ordinary cells. In run
+place-channels 21 of the macros' unlimited inputs (``din0``, ``csb0`` and
+``web0``) read 0.50 to 0.60 ns in the same estimate. The timer holds them to the
+constraints' 1.0 ns and does not apply the view's default of 0.5 ns, so repair
+leaves them.
 
 Keep-out
 --------
@@ -360,41 +377,142 @@ Ports                                  Edge    Span
 ``att_*``, ``axi_*``, ``s_axi_*``      north   from the middle of the north row's second macro
 (129 ports)                                    to the keep-out
 ``clk``                                south   in the south-row channel nearest the middle
-``rst_n``, ``test_mode``, ``scan_*``   south   east of the south row
+``rst_n``, ``test_mode``, ``scan_*``   south   west of the south row
 (35 ports)
 =====================================  ======  ===============================================
 
 Each group is spread evenly over its span at a whole number of tracks. The
 lanes need at least two tracks (1.36 um) a pin and the north group one pin
-each 0.92 um, and the script stops when a span gives less.
+each 0.92 um, and the script stops when a span gives less. Spreading the lane
+pins down the west edge of the free corner as well moved lane logic next to the
+north row and raised the overflow from 12,107 to 19,587 tracks (run
+congestion-trial), so the lanes keep the band's edge.
+
+Placement
+---------
+
+The placement script (``flow/place.tcl``) swaps every flip-flop for its scan
+twin, fixes the SRAM pin drivers and the tie cells, places globally with timing,
+builds the buffer trees, legalizes and repairs setup. Hold waits for the clock
+tree. These settings steer it:
+
+=====================================  =======  ==========================================
+Setting                                Value    Reason
+=====================================  =======  ==========================================
+Target density (``place_density``)     0.80     the band keeps its own logic
+East block channels, while placing     40%      room for the queue and output logic only
+(``channel_density``)
+Strip west of the north pins, while    20%      no logic of its own there
+placing (``strip_west_density``)
+Fanout limit (constraints)             20       trees for the resets, ``scan_en`` and the
+                                                clock-gate enables
+=====================================  =======  ==========================================
+
+The matcher takes about 680,000 um\ :sup:`2` of the placed cells. With the
+lanes' tests and queues and the merge, about 900,000 um\ :sup:`2` belong in
+the band west of the east block and the free corner, which have about
+1,180,000 um\ :sup:`2` of rows. At a target density of 0.60 the placer spread
+the matcher into every pocket behind the macros, in the strip, the east block's
+channels and the south edge channel, and its nets crossed the macros. At 0.80
+the band keeps it. The overflow over three seeds was 11,688 to 16,740 tracks at
+0.60, and at 0.80 three of five seeds gave 1,571 to 2,519 while two still
+spilled (10,058 and 43,337). The two density limits are partial placement
+blockages that stand only while the global placer runs, because the taps and
+pin drivers stand fixed under them. With them five seeds on the netlist of
+822,740 um\ :sup:`2` gave 120 to 2,278 tracks.
+
+The fanout limit of 20 in the constraints makes repair build the trees. The
+core reset from the synchronizer reaches about 3,300 reset pins and the
+enables of the 460 clock gates across the die, and ``scan_en`` reaches all
+15,947 scan flops and the gates. After repair no data net has more than 20
+loads. Case analysis holds ``test_mode``, and repair then leaves its net alone
+although sign-off checks its slew, so the port gets a buffer and the case is
+lifted while repairing.
 
 Placed result
 -------------
 
-Run place-strip placed the design as follows. The timing is the placement
-estimate at ss_100C_1v60, before the clock tree and before timing repair. The
-worst paths run from ``rst_n`` to the registers' reset pins, under the 4.0 ns
-bound of the constraints, through a reset net that has no tree yet.
+Run place-channels placed the design as follows. The timing is the placement
+estimate at ss_100C_1v60 in func mode, with ideal clocks, 5% OCV and 0.3 ns of
+setup uncertainty. ``make place`` writes one report for each group of paths to
+``build/flow/reports/``:
+
+====================================  ============================  ==========
+Report                                Paths                         Worst (ns)
+====================================  ============================  ==========
+``placed_core_internal.rpt``          ``core_clk`` registers and    +0.473
+                                      SRAMs to registers, SRAMs
+                                      and clock gates (30)
+``placed_core_to_axi.rpt``            core registers to AXI ones    +6.957
+``placed_axi_to_core.rpt``            AXI registers to core ones    +0.466
+``placed_inputs.rpt``                 data and AXI inputs           +0.904
+``placed_outputs.rpt``                to every output               +2.827
+``placed_recovery.rpt``               resets, recovery and the      +2.092
+                                      reset bound
+``placed_removal.rpt``                resets, removal               +0.653
+``placed_hold.rpt``                   hold, every group             -0.269
+====================================  ============================  ==========
 
 ==========================================  ==============================
 Figure                                      Value
 ==========================================  ==============================
-Cells placed, with scan flops and buffers   110,303 (1,032,425 um\ :sup:`2`)
-Utilization at placement                    68.5%
-Setup WNS / TNS, all paths                  -5.79 ns / -11,898 ns
-Setup WNS, core clock data paths            -3.20 ns
-Hold, worst before the clock tree           -0.73 ns
-Global-route overflow, met1                 25,851 tracks
-Global-route overflow, met2                 24,942 tracks
-Global-route overflow, met3                 25,905 tracks
-Global-route overflow, met4                 22,083 tracks
-Share of the die over 100%                  54.7%
+Cells placed, with scan flops and buffers   100,050 (993,463 um\ :sup:`2`)
+Utilization at placement                    64.2%
+Setup WNS / TNS, func                       +0.466 ns / 0
+Hold, worst before the clock tree           -0.269 ns (10 endpoints)
+Global-route overflow, met1                 30 tracks
+Global-route overflow, met2                 575 tracks
+Global-route overflow, met3                 41 tracks
+Global-route overflow, met4                 503 tracks
+Share of the die over what routing fills    11.7%
 Layout picture                              ``build/flow/reports/placed.png``
+Congestion estimate                         ``build/flow/reports/placed_congestion.png``
 ==========================================  ==============================
 
-The design does not route at this density. The tightest area lies at the
-lower edge of the output buffer's lower macro, where its read pins face the
-lower outer channel, just above the north-east corner of the south row.
+The ten hold misses are the core-to-AXI paths into the AXI domain's
+synchronizers, which carry the 1.0 ns offset window of the clock pins as hold
+uncertainty. The reset paths end well inside the 4.0 ns bound, because the
+reset now has a tree.
+
+Congestion
+----------
+
+The global router works on gcells of 6.9 um and keeps to the routing tracks.
+Its capacity already leaves out the met1 rails (about a third of the met1
+tracks), the met4 straps (7% of met4) and the vias under them (5% of met2 and
+met3), and the macros and the keep-out. So no layer adjustment is set for the
+straps, since it would count them twice. Without ``-keep_to_tracks`` the router
+routes met3 and met4 between their tracks when it runs short, which adds 11%
+and 50% to their capacity, and detailed routing has no such tracks. The earlier
+figures of this document came from that mode.
+
+=========================  ==============  ===============  ===========
+Run                        Overflow        Die over fill    Mode
+=========================  ==============  ===============  ===========
+place-strip                98,781          54.7%            off tracks
+place-repair               39,384          27.8%            off tracks
+place-channels             7               7.1%             off tracks
+place-channels             1,149           11.7%            on tracks
+place-channels, 0.2 on     6,395           11.0%            on tracks
+every layer
+=========================  ==============  ===============  ===========
+
+In place-strip and place-repair the overflow lay over the macros, where the
+router has no tracks at all: nets between the band and cells that the placer
+had put behind a macro crossed it. The placer had put the window of lane 1 in
+the corner east of the south row, lane 0 and part of the window of lane 1 in
+the strip, and matcher logic in the east block's channels and the south edge
+channel. The fixes follow from that: the south row moved east so that the free
+corner lies beside the band, the strip shrank to the register block, the band
+was packed to 0.80, and the east channels and the strip west of the pins were
+limited while placing.
+
+What remains in place-channels lies in the corridor beside the keep-out and
+over the east end of the north row's third macro (x 2000 to 2300 um, y 1600 to
+1900 um), 750 tracks on met2 and met4 there. The register block stands partly
+in the strip and partly in the pocket below the keep-out, and their nets, with
+those of the north pins, all pass the 67.54 um corridor. Placement seeds 2 and
+3 of the same flow gave 1,029 and 1,165 tracks.
 
 Checks
 ------

@@ -44,9 +44,9 @@ rail, which leaves room for the group-energy revision and for the estimate.
 Strap width and pitch
 ---------------------
 
-A met5 strap of one net runs the die width ``L`` (2517.63 um) and serves a
+A met5 strap of one net runs the die width ``L`` (2528.24 um) and serves a
 stripe of the core as high as its pitch ``p``. If the current ``I`` is drawn
-evenly over the core height ``H`` (1914.88 um) and the strap is fed at both
+evenly over the core height ``H`` (1923.04 um) and the strap is fed at both
 ends, the largest drop is at its middle:
 
 .. math::
@@ -59,7 +59,7 @@ width of 3.2 um and a pitch of 60 um this is 8.8 mV, a sixth of the budget.
 The straps take 11% of met5, which carries no signals.
 
 The straps in the top 300 um end at the keep-out, so they are fed from the west
-only. Such a strap, ``L_1`` long (2207.46 um), carries the current of its own
+only. Such a strap, ``L_1`` long (2218.04 um), carries the current of its own
 length and drops
 
 .. math::
@@ -74,7 +74,11 @@ The met4 straps are short paths between met5 crossings 60 um apart. With the
 current density of 19 nA/um\ :sup:`2` spread over 110 um, a 1.6 um strap drops
 under 0.1 mV. The met1 rails, fed every 110 um, drop about 0.02 mV, and five
 times that where cells are dense. So the met4 pitch is set by the vias that the
-rails need and by the tracks it takes from signals, 2.9% of met4.
+rails need and by the tracks it takes from signals, 2.9% of met4. With the
+spacing beside each strap and the via stacks down to the rails, the global
+router counts about 7% of the met4 tracks and 5% of the met2 and met3 tracks as
+taken, and the rails take about a third of the met1 tracks. The router reads
+these blockages from the layout, so the flow sets no layer adjustment for them.
 
 Each macro draws 3.3 mA through its two met4 supply columns, which every met5
 strap over it crosses, seven of each net.
@@ -88,12 +92,12 @@ after the grid is built, in the form of the sign-off configuration:
 .. code-block:: toml
 
    [power]
-   sources.VPWR = [["met5", 1.60, 1870.88], ["met5", 1.60, 1810.88], ...]
+   sources.VPWR = [["met5", 1.60, 1930.88], ["met5", 1.60, 1870.88], ...]
    sources.VGND = [["met5", 1.60, 1900.88], ["met5", 1.60, 1840.88], ...]
 
 Each point lies on a strap, half a strap width in from the die edge. For the
-outline of the placement run place-strip (die 2517.63 x 1936.64 um), ``VPWR``
-has 57 points and ``VGND`` 59: one at the west end of every strap, and one at
+outline of the placement run place-channels (die 2528.24 x 1944.80 um),
+``VPWR`` has 58 points and ``VGND`` 59: one at the west end of every strap, and one at
 the east end of each strap below the keep-out. The list is made from the
 layout, so it must be copied into the sign-off configuration again whenever
 the outline changes.

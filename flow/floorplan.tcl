@@ -290,8 +290,9 @@ puts [format "flow: register block %d cells, %.0f um2 with scan flops, %d signal
     [llength $register_insts] $register_area $crossing]
 
 # Size the north strip
-# The strip runs from the west edge to the keep-out and holds the register block at the core's
-# density. The halo over the north row's top edge is taken off the strip.
+# The strip runs from the west edge to the keep-out and holds the register block at the density
+# that placement reaches, since the scan flops, trees and repairs come on top of the synthesized
+# area. The halo over the north row's top edge is taken off the strip.
 set column_channel [expr {ceil($macro_channel / $site_width) * $site_width}]
 set column_edge [expr {ceil($edge_channel / $site_width) * $site_width}]
 set pitch [expr {$macro_width + $column_channel}]
@@ -302,7 +303,7 @@ foreach k {0 1 2} {
 set keepout_x0 [expr {$core_x1 - $keepout_size}]
 set strip_length [expr {$keepout_x0 - $core_x0}]
 set halo_length [expr {[lindex $row_x 2] + $macro_width - [lindex $row_x 0] + 2 * $macro_halo}]
-set strip [expr {($register_area / $target_utilization + $macro_halo * $halo_length) / $strip_length}]
+set strip [expr {($register_area / $strip_density + $macro_halo * $halo_length) / $strip_length}]
 set strip [expr {max($edge_channel, ceil($strip / $row_height) * $row_height)}]
 
 # Snap a height to the row grid, downwards or upwards
@@ -320,12 +321,15 @@ proc snap_row {y direction} {
 # Lay out the rows and the east block
 # The north row stands R0 below the strip and the south row MX, so that both port-0 edges face
 # the band between them, and each port-0 edge lands on a row boundary. Their tied port-1 pins
-# face the strip and the south edge channel.
+# face the strip and the south edge channel. The south row stands at the east end, in line with
+# the east block's columns, so that the free corner south of the band lies beside the matcher
+# and lane 3 and not behind the east block.
 set north_y [snap_row [expr {$core_y1 - $strip - $macro_height}] down]
 set strip [expr {$core_y1 - $north_y - $macro_height}]
 set south_y [expr {[snap_row [expr {$core_y0 + $edge_channel + $macro_height}] up] - $macro_height}]
 set east_x [expr {$core_x1 - $column_edge - $macro_width}]
 set west_x [expr {$east_x - $pitch}]
+set south_x [list [expr {$west_x - $pitch}] $west_x $east_x]
 
 # Check the corridor beside the keep-out
 # Signals between the strip and the band pass here, and csb1 of the row's east macro faces it.
@@ -356,9 +360,9 @@ set plan [list \
     *u_lane0*u_queue*u_sram_lo* [lindex $row_x 0] $north_y R0 \
     *u_lane0*u_queue*u_sram_hi* [lindex $row_x 1] $north_y R0 \
     *u_lane1*u_queue*u_sram_lo* [lindex $row_x 2] $north_y R0 \
-    *u_lane3*u_queue*u_sram_lo* [lindex $row_x 0] $south_y MX \
-    *u_lane3*u_queue*u_sram_hi* [lindex $row_x 1] $south_y MX \
-    *u_lane2*u_queue*u_sram_lo* [lindex $row_x 2] $south_y MX \
+    *u_lane3*u_queue*u_sram_lo* [lindex $south_x 0] $south_y MX \
+    *u_lane3*u_queue*u_sram_hi* [lindex $south_x 1] $south_y MX \
+    *u_lane2*u_queue*u_sram_lo* [lindex $south_x 2] $south_y MX \
     *u_lane1*u_queue*u_sram_hi* $west_x $upper_y MX \
     *u_lane2*u_queue*u_sram_hi* $west_x $lower_y R0 \
     *u_out_buffer*u_sram_lo* $east_x $upper_y R0 \
@@ -528,19 +532,19 @@ spread_pins $north_pins north $north_x0 $north_x1
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set clock_x ""
 foreach k {0 1} {
-    set channel_x [expr {[lindex $row_x $k] + $macro_width + $macro_channel / 2}]
+    set channel_x [expr {[lindex $south_x $k] + $macro_width + $macro_channel / 2}]
     if {$clock_x eq "" || abs($channel_x - $middle) < abs($clock_x - $middle)} {
         set clock_x $channel_x
     }
 }
 spread_pins clk south [expr {$clock_x - 1}] [expr {$clock_x + 1}]
 
-# Reset, test and scan pins on the south edge east of the row
+# Reset, test and scan pins on the south edge west of the row
 set south_ports [list rst_n test_mode scan_en]
 foreach chain [bus_ports scan_in 16] out [bus_ports scan_out 16] {
     lappend south_ports $chain $out
 }
-spread_pins $south_ports south [expr {[lindex $row_x 2] + $macro_width + $macro_halo}] $core_x1
+spread_pins $south_ports south $core_x0 [expr {[lindex $south_x 0] - $macro_halo}]
 
 # Check that every port has a pin
 foreach bterm [$block getBTerms] {

@@ -8,27 +8,94 @@ file mkdir $build/reports
 # Swap the flip-flops for scan flops
 swap_scan_flops
 
-# Drive the SRAM inputs from beside their pins
+# Drive the SRAM pins that the kit's view limits to 0.04 ns
+# The other inputs, din0 among them, keep the view's default limit, which any cell meets.
+set sram_driver_pins [slew_limited_pins $sram_kit_lib]
+puts "sram drivers: pins limited in the kit's view: $sram_driver_pins"
 insert_sram_drivers $srams $sram_driver_chain $sram_driver_pins $sram_driver_reach
 
 # Give each tied pin its own tie cell
 repair_tie_fanout -separation 1 [get_lib_pins */sky130_fd_sc_hd__conb_1/LO]
 repair_tie_fanout -separation 1 [get_lib_pins */sky130_fd_sc_hd__conb_1/HI]
 
+# Limit the density of the east block's channels
+# The channels lie between the band's rows and the east block's macros, from the block's west
+# edge to the core's east edge. The limits steer the global placer alone and are taken out
+# before legalizing, because the taps and the pin drivers stand fixed inside them.
+set core [$block getCoreArea]
+set row_ys [lsort -integer -unique [lmap sram $srams {[$sram getBBox] yMin}]]
+set band_low 0
+set block_spans {}
+set block_x0 [$core xMax]
+foreach sram $srams {
+    set box [$sram getBBox]
+    if {[$box yMin] == [lindex $row_ys 0]} {
+        set band_low [expr {max($band_low, [$box yMax])}]
+    } elseif {[$box yMin] != [lindex $row_ys end]} {
+        lappend block_spans [list [$box yMin] [$box yMax]]
+        set block_x0 [expr {min($block_x0, [$box xMin])}]
+    }
+}
+set channels {}
+set y $band_low
+foreach span [lsort -integer -index 0 $block_spans] {
+    if {[lindex $span 0] > $y} {
+        lappend channels [list $y [lindex $span 0]]
+    }
+    set y [expr {max($y, [lindex $span 1])}]
+}
+lappend channels [list $y [lindex $row_ys end]]
+set limits {}
+foreach channel $channels {
+    lassign $channel y0 y1
+    set region [lmap value [list $block_x0 $y0 [$core xMax] $y1] {expr {$value / double($dbu)}}]
+    lappend limits [create_blockage -region $region -max_density $channel_density]
+    puts [format "flow: channel %.2f to %.2f um held to %d%% while placing globally" [lindex $region 1] [lindex $region 3] $channel_density]
+}
+
+# Limit the density of the strip west of the north pins
+# That part of the strip has no logic of its own. Left open, it takes the overflow of lane 0 and
+# the matcher, whose nets then cross the north row.
+set north_pins [lmap port [get_ports $north_ports] {[[$block findBTerm [get_full_name $port]] getBBox] xMin}]
+set strip_y0 [lindex $row_ys end]
+foreach sram $srams {
+    if {[[$sram getBBox] yMin] == [lindex $row_ys end]} {
+        set strip_y0 [[$sram getBBox] yMax]
+    }
+}
+set region [lmap value [list [$core xMin] $strip_y0 [tcl::mathfunc::min {*}$north_pins] [$core yMax]] {expr {$value / double($dbu)}}]
+lappend limits [create_blockage -region $region -max_density $strip_west_density]
+puts [format "flow: strip west of %.2f um held to %d%% while placing globally" [lindex $region 2] $strip_west_density]
+
 # Place globally
 global_placement -density $place_density -timing_driven
+foreach limit $limits {
+    odb::dbBlockage_destroy $limit
+}
 
 # Stitch the scan chains
 stitch_scan_chains $scan_chains
 
-# Repair slew, capacitance and fanout
-# scan_en gets its buffer tree here.
+# Build the fanout trees and repair slew and capacitance
+# The fanout limit of the constraints gives the core reset, scan_en and the clock-gate enables
+# their trees. Repair passes over test_mode, a port that case analysis holds, although sign-off
+# checks the slew of its long net to the two reset bypasses. So the port gets a buffer, and the
+# case is lifted while repairing.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net test_mode -buffer_name test_mode_buffer
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # Legalize
 # A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps a site free each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Repair setup
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 global_connect
@@ -129,20 +196,20 @@ foreach inst [$block getInsts] {
 puts "flow: $crossing nets between the strip and the band, $register_in_strip of $register_cells registers of the register block in the strip"
 
 # Report timing at the slow corner
+# These figures are in the layout mode of the constraints, with scan_en timed. The report
+# stage gives them again in func mode, by path group.
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $build/reports/placed_timing.rpt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $build/reports/placed_hold.rpt
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "flow: placed setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns" $wns $tns $hold]
+puts [format "flow: placed setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns (layout mode)" $wns $tns $hold]
 
-# Report the SRAM pin slews
+# Report the slews at the limited SRAM pins
 set out [open $build/reports/placed_sram_slew.rpt w]
 set worst 0.0
 foreach sram $srams {
     foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
-        if {![regexp {/(addr0|addr1|wmask0|din0)\[} [get_full_name $pin]]} {
+        if {[lindex [split [lindex [split [get_full_name $pin] /] end] {[}] 0] ni $sram_driver_pins} {
             continue
         }
         set slew [get_property $pin slew_max]
@@ -151,7 +218,7 @@ foreach sram $srams {
     }
 }
 close $out
-puts [format "flow: worst slew at an SRAM address, mask or data pin %.4f ns (kit limit 0.04)" $worst]
+puts [format "flow: worst slew at a limited SRAM pin (%s) %.4f ns, kit limit 0.04 ns" [join $sram_driver_pins {, }] $worst]
 
 # Report utilization by the plan's definition
 set cell_area 0.0
@@ -172,9 +239,10 @@ puts $out [format "cells %d\ncell_area_um2 %.0f\nplaceable_um2 %.0f\nutilization
 close $out
 report_design_area
 
-# Estimate congestion
-# The router's final congestion table in the log gives the overflow of each layer.
-set routable [check_routability -allow_congestion -report_file $build/reports/placed_congestion.rpt]
-global_route -allow_congestion -verbose
-puts "flow: placed design [expr {$routable ? {routes} : {does not route}} ] clean by the router's estimate"
+# Route globally
+# The router keeps to the tracks, because its fallback of routing the upper layers between them
+# adds capacity that detailed routing does not have. The rails, straps and macros are counted as
+# blockages already, so no layer adjustment is set for them. The congestion report lists the
+# crowded gcells, the worst first, and the log's final table gives the overflow of each layer.
+global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $build/reports/placed_congestion.rpt
 save_stage place

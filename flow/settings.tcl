@@ -10,6 +10,7 @@ set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $pdk_ref/sky130_sram_macros/lef/$sram_master.lef
+set sram_kit_lib $pdk_ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
 set site unithd
 set row_height 2.72
 set site_width 0.46
@@ -28,15 +29,17 @@ set keepout_size 300.0
 
 # Register block
 # The AXI slave, its reset synchronizer and the counters stand in a strip of rows along the
-# north edge, above the north row, at the core's own density. The threshold banks feed the
-# lanes' arithmetic in the same cycle, so they stand with the lanes.
+# north edge, above the north row, sized for strip_density, which is near the density that
+# placement packs them to. The threshold banks feed the lanes' arithmetic in the same cycle,
+# so they stand with the lanes.
+set strip_density 0.70
 set register_block {u_regs.* u_axi_reset_sync.*}
 set register_inputs {s_axi_* axi_* test_mode scan_en}
 set register_apart {u_regs.u_neighbour_min.* u_regs.u_hit_mult.* u_regs.u_jitter_frac.*}
 
 # Fence the register block into the strip
-# A fence cost the router more overflow than it gained in timing, because the band then
-# has to take the cells that the strip's spare room would hold, so it is off.
+# A fence cost the router more overflow than it gained in timing, because a fenced block
+# spreads along the strip and its tree buffers stay outside, so it is off.
 set register_fence 0
 
 # Freeze the outline
@@ -64,9 +67,14 @@ set strap5_width 3.2
 set strap5_pitch 60.0
 
 # Placement
-set place_density 0.60
+# The placer packs the band to this density, so that the matcher stays in the band and its
+# overflow does not spread into the pockets behind the macros. While placing globally, the east
+# block's channels are held to channel_density percent, which leaves room for the queue and output
+# logic that belongs there, and the strip west of the north pins to strip_west_density percent.
+set place_density 0.80
+set channel_density 40
+set strip_west_density 20
 set sram_driver_chain {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
-set sram_driver_pins {addr0 addr1 wmask0 din0}
 set scan_chains 16
 
 # Reach of the last SRAM pin driver, centre to centre

@@ -22,8 +22,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read constraints
-# Stages after the clock tree set clock_tree_built first, so that port budgets follow it.
+# Stages after the clock tree set clock_tree_built first, so that port budgets follow it. The
+# layout is built in the constraints' layout mode, and a report session may name another.
 set ::SIGNOFF_MODE layout
+if {[info exists ::env(FLOW_MODE)]} {
+    set ::SIGNOFF_MODE $::env(FLOW_MODE)
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {[llength [$block getTrackGrids]]} {

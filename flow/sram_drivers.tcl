@@ -72,6 +72,24 @@ proc nearest_free_site {occupancy width height px py reach} {
     return [list $best $best_distance]
 }
 
+# List the SRAM input buses that carry a slew limit in the kit's view
+# The names are read from the bus and pin groups of the Liberty file, so that a pin gets a driver
+# exactly when the kit limits it.
+proc slew_limited_pins {liberty} {
+    set names {}
+    set group ""
+    set file [open $liberty]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(?:bus|pin)\s*\(\s*(\w+)} $line -> name]} {
+            set group $name
+        } elseif {[regexp {^\s*max_transition\s*:} $line] && $group ne "" && $group ni $names} {
+            lappend names $group
+        }
+    }
+    close $file
+    return $names
+}
+
 # Drive each listed SRAM input from a strong inverter beside its pin
 # The kit's view limits the slew at the address and mask pins to 0.04 ns, measured from 10 to
 # 90%, which is 0.030 ns in the cells' 20 to 80% terms. Only a clkinv_16 close to the pin,

@@ -1,0 +1,68 @@
+# Placement timing by path group
+
+source [file join [file dirname [info script]] setup.tcl]
+file mkdir $build/reports
+estimate_parasitics -placement
+
+# Write one group's paths and print its worst slack
+# The report holds the worst path of each endpoint, the worst first in each path group of the
+# timer. The printed line gives the worst slack over those groups and the number of endpoints
+# that miss.
+proc report_group {name delay count args} {
+    global build
+    report_checks -path_delay $delay {*}$args -group_path_count $count -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $build/reports/placed_$name.rpt
+    set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set slacks [lmap path [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        get_property $path slack
+    }]
+    if {[llength $slacks]} {
+        set slack [format %.3f [tcl::mathfunc::min {*}$slacks]]
+    } else {
+        set slack "no path"
+    }
+    puts [format "flow: %-14s %-3s worst %8s ns, %6d endpoints missing" $name $delay $slack [llength $paths]]
+}
+
+# Collect the registers and their data pins
+# Clock gates count with the registers, since their enables close within the cycle. The SRAMs
+# are registers of core_clk.
+set core_registers [all_registers -cells -clock core_clk]
+set axi_registers [all_registers -cells -clock axi_clk]
+set gate_enables {}
+foreach gate [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
+    lappend gate_enables [get_pins [get_full_name $gate]/GATE]
+}
+set core_data [concat [all_registers -data_pins -clock core_clk] $gate_enables]
+set axi_data [all_registers -data_pins -clock axi_clk]
+set data_inputs [get_ports -filter "direction == input" {lane* out_ready att_* s_axi_* scan_in*}]
+
+# Report by group
+report_group core_internal max 30 -from $core_registers -to $core_data
+report_group core_to_axi max 20 -from $core_registers -to $axi_data
+report_group axi_to_core max 20 -from $axi_registers -to $core_data
+report_group inputs max 30 -from $data_inputs
+report_group outputs max 30 -to [all_outputs]
+report_group recovery max 30 -path_group {asynchronous {path delay}}
+report_group removal min 30 -path_group asynchronous
+report_group hold min 30
+
+# Report slew, capacitance and fanout
+# The clock nets have no tree yet and are left out of the count.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/placed_electrical.rpt
+set violations 0
+set out [open $build/reports/placed_electrical.rpt]
+while {[gets $out line] >= 0} {
+    if {[string match *VIOLATED* $line] && ![regexp {^\s*(clk|axi_aclk)\s|/(CLK|clk0|clk1)\s} $line]} {
+        incr violations
+    }
+}
+close $out
+puts "flow: $violations slew, capacitance and fanout violations off the clock nets"
+
+# Sum up
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "flow: placed setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns (%s mode)" $wns $tns $hold $::SIGNOFF_MODE]
+report_failing_paths -format tsv -max_count 2000 -file $build/reports/placed_failing.tsv
