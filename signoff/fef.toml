@@ -36,3 +36,12 @@ scheme = "other"
 from = ["rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so that the tester drives the resets directly"
+
+# Scan shift budgets
+# The specification gives port budgets for func only. In shift every port is timed against the
+# 40 ns tester clock with a quarter of the period outside the block.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
