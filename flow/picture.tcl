@@ -5,7 +5,11 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(PICTURE_DEF)
-save_image -width 2000 $::env(PICTURE_PNG)
+set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_PNG)
 
 # Draw the estimated congestion
 # The heat map is the viewer's own estimate from the nets' boxes (RUDY). The router's overflow by

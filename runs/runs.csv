@@ -1,1 +1,5 @@
 run,commit,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC,cell area (um2),record
+place-strip,04e1086,place,-5.786,-11898,-0.725,98781 (off tracks),-,803368,-
+place-repair,624a953 (flow uncommitted),place,0.227,0,-0.776,39384 (off tracks),-,810363,place-repair.rst
+congestion-trial,624a953 (flow uncommitted),global route,-,-,-,120 to 43337,-,822740,congestion-trial.rst
+place-channels,340ec95,place,0.466,0,-0.269,1149 (on tracks),-,823694,place-channels.rst

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before the design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised on the plan
+later. Each finding below gives the failing case, its severity, the fix that
+the design carries, and the test or run that covers it. Bench runs are named
+by their plusargs in ``design.json`` and run with
+``signoff run signoff/fef.toml --only bench``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A candidate released on the raster position alone, after a quiet or
+       sparse frame, was judged before the replays had inserted its frame-n and
+       n-1 neighbours, so a 3x3 flash seen in three frames was dropped at N = 6.
+     - high
+     - Release needs the positions and both replays' progress of the lane and
+       its neighbours beyond row r + 2 (specification, "Judging a candidate").
+       Replays read every record in order.
+     - ``test=flash`` (flash then a dark frame, flash then one event at row
+       900, at N = 6; an adjacent pair across a quiet frame at N = 1), scored
+       exactly against the model.
+   * - R2
+     - One block raster taken at the input let a lane four cycles behind miss
+       its neighbour, and a denser lane fell three rows behind and passed
+       everything as late.
+     - high
+     - Each lane keeps its own position, taken where events enter its window,
+       and release and lateness use the lane and its neighbours.
+     - ``test=light`` (lane 1 held back four cycles at a row boundary,
+       unequal lane densities), exact outcomes.
+   * - R3
+     - A record refused by a full queue or window, or passed as late, was
+       missing later as a neighbour, so real events were dropped as
+       incoherent.
+     - high
+     - Refusal ranges per lane and frame. A candidate short of N within two
+       rows of a range passes unfiltered with cause ``refused neighbour``.
+     - ``test=refusals`` (queue share and window full while a flash arrives,
+       N = 1 and 3): no incoherent drop where the ideal count reaches N.
+   * - R4
+     - With no per-frame limit the queue filled early, and one frame's
+       releases and the next frame's overflow passes offered the merge two
+       records per cycle.
+     - high
+     - A frame may take 128 queue entries. Direct passes have priority at the
+       merge (second review, case 2).
+     - ``test=workload`` (one frame past its share while the previous frame is
+       released): both throughput figures.
+   * - R5
+     - The lane figure had no defined workload, so a short run could read 500
+       with R4 present.
+     - medium
+     - The workload is defined (three frames or more, 100-cycle rows, half
+       failing the lane tests), and the figure is the lowest lane over every
+       frame after the first.
+     - ``test=workload``, ``FIGURE lane_events_per_kcycle`` and
+       ``FIGURE out_records_per_kcycle``.
+   * - R6
+     - The attitude port had no ready, so a vector offered in reset was lost.
+     - high
+     - ``att_ready``, low in reset; a vector table entry per frame tag with a
+       valid bit; cause ``no vector``.
+     - ``test=vectors`` (vector in the first cycle after ``rst_n`` rises,
+       missing vector) and ``test=resets`` (mid-frame core reset).
+   * - R7
+     - An asynchronous reset of one domain near the other's edge could tear a
+       register write or a handshake.
+     - medium
+     - Four-phase request and acknowledge through two-flop synchronizers,
+       holding registers without reset, ready and response from flops,
+       SLVERR for an access cut by a core reset.
+     - ``test=crossing`` (each reset in each cycle of a write and a read:
+       all old or all new, every handshake ends) and ``test=resets``.
+   * - R8
+     - Four macros do not fit in an edge row, and a north row of three left
+       too little north edge for the 129 attitude and AXI pins.
+     - high
+     - Three macros per edge row and a 2 x 2 east block. At 53% the north row
+       and the keep-out still left about 35 um, so the pins now stand over a
+       strip of rows along the north edge (R12).
+     - ``make check-floorplan`` on every placement (pin sides and spans,
+       macro orientation and channels, keep-out), and the placement runs in
+       runs/.
+   * - R9
+     - The AXI clock enters from a divider outside, and hold between the
+       clocks looked positive only because the two pins were taken as
+       coincident.
+     - medium
+     - The integration window (``axi_aclk`` 0 to 1.0 ns after ``clk``) is in
+       the constraints as 1.0 ns of extra uncertainty on core-to-AXI hold and
+       AXI-to-core setup, which covers both ends of it. Sign-off does not take
+       a source latency on a generated clock.
+     - Setup and hold between ``core_clk`` and ``axi_clk`` in the placement
+       reports (run place-channels: ten core-to-AXI hold misses of up to
+       0.27 ns before the clock tree, left for hold repair); at ss and ff once
+       the clock tree is built.
+   * - R10
+     - The SRAM read data is captured half a cycle after the falling edge, and
+       only a typical view exists.
+     - medium
+     - The read access was estimated at ss 1.60 V 100 C with ngspice before
+       RTL freeze; the capture stays at the next rising edge (second review,
+       case 3).
+     - doc/sram_read_access.rst and the capture-path timing report.
+   * - R11
+     - The plan waived the SRAM pins' 0.04 ns slew limit.
+     - medium
+     - A ``buf_12`` and two ``clkinv_16`` per pin that carries the limit in
+       the kit's view (``addr0``, ``wmask0``, ``addr1``), the last within about
+       14 um of the pin. ``din0``, ``csb0`` and ``web0`` fall under the view's
+       0.5 ns default and get no chain.
+     - The SRAM pin slew report of each placement (0.0368 ns worst in run
+       place-channels); a max-slew report at ss on every macro input after
+       routing.
+   * - R12
+     - At the first synthesis (803,368 um2 of cells) the outline left about
+       35 um of north edge between the north row and the keep-out.
+     - high
+     - A north strip of rows carries the attitude and AXI pins over about
+       1,100 um and holds part of the register block (doc/floorplan.rst). The
+       south row moved to the east end, so that its free corner lies beside
+       the matcher.
+     - ``make check-floorplan``; runs place-strip and place-channels.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - S1
+     - An idle lane took the newest position, so a candidate was judged before
+       a neighbour from a lane one event behind arrived.
+     - high
+     - An idle lane's position trails the newest by ``MAX_LAG_ROWS`` (2) rows,
+       which the interface states as the source's limit.
+     - ``test=light +neighbours=1``: candidate lane 0 frame n row 10 column
+       249 with its only neighbour in lane 1 frame n+1 row 12 column 250 must
+       pass as coherent.
+   * - S2
+     - Overflow passes and releases together offered the merge two records
+       per cycle.
+     - high
+     - Direct passes take priority at the merge; candidates wait in their
+       windows.
+     - ``test=workload``, frame 5 beyond its share while frame 4 is released.
+   * - S3
+     - A fallback capture at the following falling edge would sample read data
+       after the macro had started its next cycle.
+     - high
+     - No such fallback. Read data is captured at the next rising edge.
+     - doc/sram_read_access.rst; the SRAM model of the bench makes the data
+       unknown after the next rising edge.
+   * - S4
+     - A vector that came early moved idle lanes into the next frame while
+       events were still due.
+     - medium
+     - The interface allows the vector of frame f + 1 only after every lane's
+       last frame-f event has been accepted.
+     - ``test=vectors`` (vector offered at that limit).
+   * - S5
+     - One remembered row per lane could not keep all refused neighbours, and
+       an exact record would not fit.
+     - medium
+     - One row range per lane and frame tag, a superset of the refused rows.
+     - ``test=refusals``; the coarseness is a listed weakness (specification,
+       "Refusal ranges").
+   * - S6
+     - An asynchronous reset that cleared a crossing valid bit near the other
+       clock's edge could load part of a register.
+     - high
+     - The request and acknowledge of each access cross through two-flop
+       synchronizers, and the data stays stable while they do.
+     - ``test=crossing``.
