@@ -32,15 +32,24 @@ Choice
 ------
 
 ``WINDOW_DEPTH`` stays at 32, although the placed count at that depth is
-100,050 cells, 16% over the planned figure. A depth of about 24 would place
-near 86,000 cells, but the floorplan can't hold it. The outline is set so that
-the synthesized cell area sits at 53% of the placeable area, so a smaller
-netlist gives a smaller outline. Below about 795,000 um2 of cell area the band
-between the macro rows no longer holds the 2 x 2 east block with its channels
-(doc/floorplan.rst, "Core size"). An edge row holds at most three macros
-beside the keep-out and the band at most two in height, so no other
-arrangement of the ten macros fits this outline either. Depth 32 gives
-823,694 um2, which the floorplan holds.
+100,050 cells, 16% over the planned figure. The outline is set so that the
+synthesized cell area sits at 53% of the placeable area, so a smaller netlist
+gives a smaller outline. The floorplan stops below about 750,000 um2 of cell
+area, where the corridor beside the keep-out gets too narrow
+(doc/floorplan.rst), which allows a depth of 28 at the least. Run
+trial-depth28 placed that depth:
+
+============================  ================  ================
+Figure                        depth 32          depth 28
+============================  ================  ================
+Placed standard cells         100,050           96,262
+Global-route overflow         1,149 tracks      14,466 tracks
+Setup WNS, func, ss           +0.466 ns         +0.344 ns
+============================  ================  ================
+
+So the smallest depth that the floorplan holds is still 12% over 86,000, and
+it routes far worse. The count can't come near 86,000 at any depth that fits,
+and depth 32 is the one that routes.
 
 The window's depth is also what keeps dense flashes judged. The testbench
 shows 32 entries refusing copies on dense flashes already (specification,

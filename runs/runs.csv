@@ -3,3 +3,4 @@ place-strip,04e1086,place,-5.786,-11898,-0.725,98781 (off tracks),-,803368,-
 place-repair,624a953 (flow uncommitted),place,0.227,0,-0.776,39384 (off tracks),-,810363,place-repair.rst
 congestion-trial,624a953 (flow uncommitted),global route,-,-,-,120 to 43337,-,822740,congestion-trial.rst
 place-channels,340ec95,place,0.466,0,-0.269,1149 (on tracks),-,823694,place-channels.rst
+trial-depth28,86e171f (WINDOW_DEPTH=28),place,0.344,0,-0.296,14466 (on tracks),-,772857,trial-depth28.rst
