@@ -110,10 +110,14 @@ First review
      - The SRAM read data is captured half a cycle after the falling edge, and
        only a typical view exists.
      - medium
-     - The read access was estimated at ss 1.60 V 100 C with ngspice before
-       RTL freeze; the capture stays at the next rising edge (second review,
-       case 3).
-     - doc/sram_read_access.rst and the capture-path timing report.
+     - Open. The capture stays at the next rising edge, the only edge at
+       which the data is valid (second review, S3). On the kit's SPICE
+       netlist the read at ss 1.60 V 100 C leaves 0.89 ns of the 4.39 ns
+       budget. With leaf cells extracted from the kit's layout it misses at
+       tt by 0.64 ns and gives wrong data at ss, so the half-cycle read is not
+       shown to work in silicon.
+     - ``make sram-read`` (doc/sram_read_access.rst), and the capture-path
+       timing report once the clock tree is built.
    * - R11
      - The plan waived the SRAM pins' 0.04 ns slew limit.
      - medium
@@ -190,3 +194,83 @@ Second review
      - The request and acknowledge of each access cross through two-flop
        synchronizers, and the data stays stable while they do.
      - ``test=crossing``.
+
+Review of the changed plan
+--------------------------
+
+The specification, the floorplan with its north strip, and the sizing were
+reviewed again once the first placement had run, by a reviewer who had only
+the requirements, the plan and those documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - C1
+     - The same-pixel exclusion also dropped the copies of a pulse that stays
+       on one pixel in frames n - 1 and n + 1, so a three-frame pulse at N = 2
+       counted 0 and was dropped.
+     - high
+     - Only the candidate's own A copy is excluded (specification, "Judging
+       a candidate").
+     - CHECK_C1
+   * - C2
+     - After three quiet frames the newest position lay four frames back and
+       read as later than every new frame, so releases stopped for about four
+       frames.
+     - high
+     - Every accepted vector raises the newest position to row 0 of its
+       frame and invalidates the vector four frames old.
+     - CHECK_C2
+   * - C3
+     - The group-energy revision adds about 74,700 um2 of placed cells to a
+       band that is already at 0.76 of its rows.
+     - high
+     - Open. A trial placement of the revision's netlist on the frozen outline
+       comes before RTL freeze.
+     - not run yet
+   * - C4
+     - The sizing record gave a stale floorplan limit, and depth 28 fits.
+     - medium
+     - Depth 28 was placed: 96,262 cells and 14,466 tracks of overflow against
+       100,050 and 1,149 at depth 32, so the depth stays at 32
+       (doc/sizing.rst).
+     - run trial-depth28
+   * - C5
+     - The strip west of the north pins is held to 20% while placing, so about
+       30% of the register block lands below the keep-out and its nets cross
+       the corridor, where the overflow sits.
+     - medium
+     - Open, for the routing work: spread the pins and the block over the
+       whole strip, or move the counters into the lane regions.
+     - run place-channels (750 tracks in the corridor)
+   * - C6
+     - A write accepted in the gap after a core reset, with BREADY held low,
+       kept its request up past the reset, and the core performed it.
+     - medium
+     - CHECK_C6
+     - CHECK_C6T
+   * - C7
+     - The AXI gap after a core reset was stated one edge short.
+     - low
+     - CHECK_C7
+     - ``test=crossing``
+   * - C8
+     - The merge might overflow the output buffer if free entries did not
+       count records in flight.
+     - low
+     - CHECK_C8
+     - ``test=workload`` and ``test=wrap`` (output held low)
+   * - C9
+     - The energy sum of the revision can exceed 16 bits, the floorplan check
+       holds utilization to 52 to 54% only, and the strip is fed from the west
+       alone under the keep-out.
+     - low
+     - Open for the revision and the IR run: a saturating sum, a window of its
+       own for the revision's check, and the drop measured at the strip.
+     - not run yet
