@@ -217,16 +217,21 @@ the requirements, the plan and those documents.
        counted 0 and was dropped.
      - high
      - Only the candidate's own A copy is excluded (specification, "Judging
-       a candidate").
-     - CHECK_C1
+       a candidate"), in the RTL and in the model.
+     - Every exact run counts same-pixel copies across frames (``test=light``,
+       ``test=flash``): before the fix 11 of 12 runs showed counts one apart
+       between the RTL and the corrected model.
    * - C2
      - After three quiet frames the newest position lay four frames back and
        read as later than every new frame, so releases stopped for about four
        frames.
      - high
      - Every accepted vector raises the newest position to row 0 of its
-       frame and invalidates the vector four frames old.
-     - CHECK_C2
+       frame and invalidates the vector four frames old. The interface asks
+       for a vector or an event in every four frames.
+     - A directed run with three quiet frames between two flashes (24 of 24
+       records with their expected counts after the fix, 25 with early
+       judgements and late passes before it). It is not yet in the bench.
    * - C3
      - The group-energy revision adds about 74,700 um2 of placed cells to a
        band that is already at 0.76 of its rows.
@@ -253,19 +258,24 @@ the requirements, the plan and those documents.
      - A write accepted in the gap after a core reset, with BREADY held low,
        kept its request up past the reset, and the core performed it.
      - medium
-     - CHECK_C6
-     - CHECK_C6T
+     - The core-reset flag withdraws the request at once, and after its reset
+       the core serves a request only once it has seen it low.
+     - A directed run with ``rst_n`` falling at each of 24 offsets of a write
+       and BREADY held low for 10 AXI cycles (the write took effect at offset
+       1 before the fix). It is not yet in the bench.
    * - C7
      - The AXI gap after a core reset was stated one edge short.
      - low
-     - CHECK_C7
+     - The interface now says the readies are low from the fourth
+       ``axi_aclk`` edge after ``rst_n`` falls.
      - ``test=crossing``
    * - C8
      - The merge might overflow the output buffer if free entries did not
        count records in flight.
      - low
-     - CHECK_C8
-     - ``test=workload`` and ``test=wrap`` (output held low)
+     - No fault: the merge counts granted records that are not yet written,
+       so the buffer fills to exactly 512 with ``out_ready`` low.
+     - ``test=wrap`` (output held low for a long time)
    * - C9
      - The energy sum of the revision can exceed 16 bits, the floorplan check
        holds utilization to 52 to 54% only, and the strip is fed from the west

@@ -63,6 +63,8 @@ Rules for the source of the lanes:
   (frame, row) accepted on any lane. An event further behind its lane's
   position is late and passes unfiltered.
 - A pixel carries at most one event per frame.
+- A vector or an event is offered at least once in every four consecutive
+  frames, because frame tags compare modulo 8.
 
 Attitude port
 -------------
@@ -167,8 +169,9 @@ These cover the two-flop reset synchronizers, the four-phase handshake
 between the clocks and the output buffer's read pipeline. While ``rst_n`` is
 low, or for two cycles of ``clk`` after it rises, every lane's ready,
 ``att_ready`` and ``out_valid`` are low. While ``axi_aresetn`` is low, and
-from the third rising edge of ``axi_aclk`` after ``rst_n`` falls until the
-core-reset flag has cleared in the AXI domain, ``awready``, ``wready`` and
+from the fourth rising edge of ``axi_aclk`` after ``rst_n`` falls (the
+flag rises at the second or third, and a ready raised at that edge falls at
+the next) until the core-reset flag has cleared in the AXI domain, ``awready``, ``wready`` and
 ``arready`` are low. An access that has not been answered when the flag
 rises is answered with SLVERR and leaves the registers alone. An access
 accepted after both resets have ended is served normally.

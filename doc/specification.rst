@@ -72,8 +72,8 @@ accepted in the same cycle or later. An event whose frame has no valid vector
 is not jitter-tested. It is marked ``no vector`` in its stored record, takes
 part in the matcher as a neighbour, and at its release it passes unfiltered
 with cause ``no vector`` instead of being judged. When the newest position
-enters frame ``g``, the vector of tag ``g + 4`` (the one four frames old) is
-invalidated.
+enters frame ``g``, by the vector of ``g`` or by an event, the vector of tag
+``g + 4`` (the one four frames old) is invalidated.
 
 Positions
 ---------
@@ -89,9 +89,13 @@ to the greatest of its own value and the following bound:
 - else, for an idle lane, the block's newest position less ``MAX_LAG_ROWS``
   (2) rows, or the frame floor if that is later.
 
-The newest position is the greatest (frame, row) of any event accepted on
-any lane. The frame floor is ``(f, 0)`` after a vector for frame ``f`` has
-been accepted. The interface requires that an event offered on any lane is at
+The newest position is set to ``(f, 0)`` when a vector for frame ``f`` is
+accepted, unless it already lies in frame ``f``, and it moves to any later
+(frame, row) of an event accepted on any lane. The frame floor is ``(f, 0)``
+while the newest position lies in the frame ``f`` of the last accepted
+vector, and has no effect otherwise. Because frame tags compare modulo 8,
+setting the newest position from the vector keeps it within a frame of the
+lane positions through quiet frames. The interface requires that an event offered on any lane is at
 most ``MAX_LAG_ROWS`` rows behind the newest position, and that the vector
 for frame ``f + 1`` is offered only after every lane's last frame-``f`` event
 has been accepted. An attitude vector of a new frame therefore moves idle
@@ -179,8 +183,10 @@ row ``r`` in lane ``i`` is released when, for each existing lane ``j`` of
 The released candidate is compared with every entry of the windows of lanes
 ``i - 1``, ``i`` and ``i + 1``. An entry counts as a neighbour when it is
 valid, its target frame equals the candidate's frame, ``|row - r| <= 2``,
-``|column - c| <= 2`` and it is not the same pixel (row and column both
-equal). The three counts are added. Each lane's window has three compare
+``|column - c| <= 2``, and it is not the candidate's own A copy (a
+candidate entry at the candidate's row and column). Copies of the same pixel
+from frames ``n - 1`` and ``n + 1`` count as neighbours, so a pulse that stays
+on one pixel for three frames counts two. The three counts are added. Each lane's window has three compare
 arrays beside it, for its own candidate and those of its two adjacent lanes,
 so that only the candidate (about 40 bits) and the count (7 bits) cross
 between lane regions.
@@ -209,8 +215,9 @@ From the input handshake to the live insertion and the queue write is five
 cycles.
 
 The position bound of the lane input is the event that was at the input in
-the previous cycle, and the newest position moves one cycle after the event
-that sets it. The matcher uses positions and replay progress three cycles
+the previous cycle, the newest position moves one cycle after the event or
+vector that sets it, and an idle lane takes the new bound two cycles after
+that. The matcher uses positions and replay progress three cycles
 after they change, so releases come up to three cycles later than the rules
 above allow, never earlier. A change of a judged frontier reaches the
 evictable bits four cycles later, and the frontier holds while candidates
@@ -312,8 +319,10 @@ ready and response signals come from flops and are never cleared
 asynchronously by ``rst_n``, because a ready that fell between the master's
 sampling edge and the slave's would leave the two sides disagreeing about a
 transfer. So in that gap of at most three ``axi_aclk`` edges an access can
-still be accepted. It never reaches the registers and is answered with
-SLVERR once the flag is set. An access whose response was given before the
+still be accepted. It is answered with SLVERR and never reaches the
+registers. The request to the core is withdrawn at the first ``axi_aclk``
+edge at which the flag is set, and after its own reset the core serves a
+request only once it has seen it low. An access whose response was given before the
 flag rose keeps its normal response, and a write that it made is then
 cleared by the reset like every other register. The minimum reset lengths
 are given in the interface description.

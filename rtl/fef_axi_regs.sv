@@ -67,6 +67,7 @@ module fef_axi_regs
 
   // core domain
   logic                  request_seen;
+  logic                  request_low;
   logic                  ack;
   logic                  alive;
   logic                  access;
@@ -183,6 +184,12 @@ module fef_axi_regs
           state <= IDLE;
         end
       endcase
+
+      // Drop the request as soon as the core is seen in reset. A request left high across a
+      // short core reset would otherwise be served once the core is out of it.
+      if (!core_up) begin
+        request <= 1'b0;
+      end
     end
   end
 
@@ -223,17 +230,21 @@ module fef_axi_regs
     .q   (request_seen)
   );
 
-  // Act once per request and acknowledge
-  assign access = request_seen && !ack;
+  // Act once per rising request and acknowledge it until the request falls
+  // After a core reset the request counts as seen high, so one that was raised before the
+  // reset ended is neither served nor acknowledged until it has fallen.
+  assign access = request_seen && request_low;
   assign write_access = access && hold_write;
   assign read_access = access && !hold_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_low <= 1'b0;
       ack <= 1'b0;
       alive <= 1'b0;
     end else begin
-      ack <= request_seen;
+      request_low <= !request_seen;
+      ack <= access || (ack && request_seen);
       alive <= 1'b1;
     end
   end

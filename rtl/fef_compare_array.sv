@@ -10,6 +10,7 @@ module fef_compare_array
 
   // window entries
   input  logic [DEPTH-1:0]              entry_valid,
+  input  logic [DEPTH-1:0]              entry_candidate,
   input  logic [DEPTH-1:0][FRAME_W-1:0] entry_frame,
   input  logic [DEPTH-1:0][ROW_W-1:0]   entry_row,
   input  logic [DEPTH-1:0][COL_W-1:0]   entry_col,
@@ -130,8 +131,10 @@ module fef_compare_array
                  (entry_row[k][1:0] == row_span_q.centre_offset);
       col_same = (col_span_q.centre_high ? col_in_high : col_in_low) &
                  (entry_col[k][1:0] == col_span_q.centre_offset);
+      // Skip only the candidate's own A copy. Copies of the same pixel from the frames before
+      // and after have the same target frame too, and they count.
       match[k] = entry_valid[k] & (entry_frame[k] == frame_q) & row_near & col_near &
-                 ~(row_same & col_same);
+                 ~(entry_candidate[k] & row_same & col_same);
     end
   end
 

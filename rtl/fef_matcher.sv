@@ -79,6 +79,7 @@ module fef_matcher
   logic [LANES-1:0]                                next_take;
   logic [LANES-1:0]                                waiting;
   logic [LANES-1:0][WINDOW_DEPTH-1:0]              entry_valid;
+  logic [LANES-1:0][WINDOW_DEPTH-1:0]              entry_candidate;
   logic [LANES-1:0][WINDOW_DEPTH-1:0][FRAME_W-1:0] entry_frame;
   logic [LANES-1:0][WINDOW_DEPTH-1:0][ROW_W-1:0]   entry_row;
   logic [LANES-1:0][WINDOW_DEPTH-1:0][COL_W-1:0]   entry_col;
@@ -199,6 +200,7 @@ module fef_matcher
     .next_take      (next_take[0]),
     .waiting        (waiting[0]),
     .entry_valid    (entry_valid[0]),
+    .entry_candidate (entry_candidate[0]),
     .entry_frame    (entry_frame[0]),
     .entry_row      (entry_row[0]),
     .entry_col      (entry_col[0])
@@ -233,6 +235,7 @@ module fef_matcher
     .next_take      (next_take[1]),
     .waiting        (waiting[1]),
     .entry_valid    (entry_valid[1]),
+    .entry_candidate (entry_candidate[1]),
     .entry_frame    (entry_frame[1]),
     .entry_row      (entry_row[1]),
     .entry_col      (entry_col[1])
@@ -267,6 +270,7 @@ module fef_matcher
     .next_take      (next_take[2]),
     .waiting        (waiting[2]),
     .entry_valid    (entry_valid[2]),
+    .entry_candidate (entry_candidate[2]),
     .entry_frame    (entry_frame[2]),
     .entry_row      (entry_row[2]),
     .entry_col      (entry_col[2])
@@ -301,6 +305,7 @@ module fef_matcher
     .next_take      (next_take[3]),
     .waiting        (waiting[3]),
     .entry_valid    (entry_valid[3]),
+    .entry_candidate (entry_candidate[3]),
     .entry_frame    (entry_frame[3]),
     .entry_row      (entry_row[3]),
     .entry_col      (entry_col[3])
@@ -313,6 +318,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[0]),
+    .entry_candidate (entry_candidate[0]),
     .entry_frame    (entry_frame[0]),
     .entry_row      (entry_row[0]),
     .entry_col      (entry_col[0]),
@@ -331,6 +337,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[0]),
+    .entry_candidate (entry_candidate[0]),
     .entry_frame    (entry_frame[0]),
     .entry_row      (entry_row[0]),
     .entry_col      (entry_col[0]),
@@ -349,6 +356,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[1]),
+    .entry_candidate (entry_candidate[1]),
     .entry_frame    (entry_frame[1]),
     .entry_row      (entry_row[1]),
     .entry_col      (entry_col[1]),
@@ -367,6 +375,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[1]),
+    .entry_candidate (entry_candidate[1]),
     .entry_frame    (entry_frame[1]),
     .entry_row      (entry_row[1]),
     .entry_col      (entry_col[1]),
@@ -385,6 +394,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[1]),
+    .entry_candidate (entry_candidate[1]),
     .entry_frame    (entry_frame[1]),
     .entry_row      (entry_row[1]),
     .entry_col      (entry_col[1]),
@@ -403,6 +413,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[2]),
+    .entry_candidate (entry_candidate[2]),
     .entry_frame    (entry_frame[2]),
     .entry_row      (entry_row[2]),
     .entry_col      (entry_col[2]),
@@ -421,6 +432,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[2]),
+    .entry_candidate (entry_candidate[2]),
     .entry_frame    (entry_frame[2]),
     .entry_row      (entry_row[2]),
     .entry_col      (entry_col[2]),
@@ -439,6 +451,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[2]),
+    .entry_candidate (entry_candidate[2]),
     .entry_frame    (entry_frame[2]),
     .entry_row      (entry_row[2]),
     .entry_col      (entry_col[2]),
@@ -457,6 +470,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[3]),
+    .entry_candidate (entry_candidate[3]),
     .entry_frame    (entry_frame[3]),
     .entry_row      (entry_row[3]),
     .entry_col      (entry_col[3]),
@@ -475,6 +489,7 @@ module fef_matcher
     .clk            (clk),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid[3]),
+    .entry_candidate (entry_candidate[3]),
     .entry_frame    (entry_frame[3]),
     .entry_row      (entry_row[3]),
     .entry_col      (entry_col[3]),

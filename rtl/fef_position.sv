@@ -51,11 +51,21 @@ module fef_position
   endfunction
 
   position_t newest;
+  position_t newest_next;
   position_t accept_pair [2];
   position_t accept_latest;
   position_t accept_latest_q;
+  logic      vector_q;
+  logic [FRAME_W-1:0] vector_frame_q;
+  logic      vector_jump;
+  logic      after_newest;
+  logic      after_vector;
+  logic      event_move;
   logic      newest_move;
-  position_t floor_pos;
+  logic      floor_valid;
+  logic [FRAME_W-1:0] floor_frame;
+  position_t floor_here;
+  position_t floor_here_q;
   position_t held_back;
   position_t held_back_q;
   position_t idle_bound;
@@ -80,20 +90,40 @@ module fef_position
     accept_latest = later(accept_pair[0], accept_pair[1]);
   end
 
+  // register the accepted events and vector together
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_latest_q <= '0;
+      vector_q <= 1'b0;
+      vector_frame_q <= '0;
     end else begin
       accept_latest_q <= accept_latest;
+      vector_q <= vector_accept;
+      vector_frame_q <= vector_frame;
     end
   end
 
-  assign newest_move = accept_latest_q.valid &&
-                       (!newest.valid || pos_after(accept_latest_q.frame, accept_latest_q.row, newest.frame, newest.row));
+  // A vector for frame f sets the newest position to (f, 0) unless it already lies in frame
+  // f. It is assigned, not compared, because after three quiet frames the new frame lies four
+  // ahead, which the modulo compare reads as four behind, and the newest position would stick.
+  assign vector_jump = vector_q && !(newest.valid && (newest.frame == vector_frame_q));
+
+  // Compare the events with the newest position and with (f, 0) side by side
+  assign after_newest = !newest.valid || pos_after(accept_latest_q.frame, accept_latest_q.row, newest.frame, newest.row);
+  assign after_vector = pos_after(accept_latest_q.frame, accept_latest_q.row, vector_frame_q, '0);
+  assign event_move = accept_latest_q.valid && (vector_jump ? after_vector : after_newest);
+  assign newest_move = event_move || vector_jump;
+
+  always_comb begin
+    newest_next = accept_latest_q;
+    if (!event_move) begin
+      newest_next = '{valid: 1'b1, frame: vector_frame_q, row: '0};
+    end
+  end
 
   fef_register_bank #(.WIDTH(POS_W + 1), .USE_RESET(1'b1)) u_newest (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (newest_move), .d (accept_latest_q), .q (newest)
+    .enable (newest_move), .d (newest_next), .q (newest)
   );
 
   // Forget the vectors four frames old once the newest position enters a frame
@@ -118,25 +148,30 @@ module fef_position
     end
   end
 
-  // Raise the frame floor when a vector is accepted
-  fef_register_bank #(.WIDTH(POS_W + 1), .USE_RESET(1'b1)) u_floor (
+  // Keep the frame of the last vector as the frame floor
+  fef_register_bank #(.WIDTH(FRAME_W + 1), .USE_RESET(1'b1)) u_floor (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (vector_accept), .d (later(floor_pos, '{valid: 1'b1, frame: vector_frame, row: '0})), .q (floor_pos)
+    .enable (vector_q), .d ({1'b1, vector_frame_q}), .q ({floor_valid, floor_frame})
   );
 
   // Hold idle lanes two rows behind the newest position, or at the frame floor
+  // The floor counts only in the frame of the newest position, so the two positions compared
+  // are never more than a frame apart.
   always_comb begin
     held_back = newest;
     {held_back.frame, held_back.row} = pos_add_rows(newest.frame, newest.row, -MAX_LAG_ROWS);
+    floor_here = '{valid: newest.valid && floor_valid && (floor_frame == newest.frame), frame: newest.frame, row: '0};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_back_q <= '0;
+      floor_here_q <= '0;
       idle_bound <= '0;
     end else begin
       held_back_q <= held_back;
-      idle_bound <= later(held_back_q, floor_pos);
+      floor_here_q <= floor_here;
+      idle_bound <= later(held_back_q, floor_here_q);
     end
   end
 

@@ -41,6 +41,7 @@ module fef_window
 
   // entries for the compare arrays
   output logic [DEPTH-1:0]                  entry_valid,
+  output logic [DEPTH-1:0]                  entry_candidate,
   output logic [DEPTH-1:0][FRAME_W-1:0]     entry_frame,
   output logic [DEPTH-1:0][ROW_W-1:0]       entry_row,
   output logic [DEPTH-1:0][COL_W-1:0]       entry_col
@@ -331,6 +332,7 @@ module fef_window
   // entries out
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
+      entry_candidate[k] = entry_q[k].candidate;
       entry_frame[k] = entry_q[k].frame;
       entry_row[k] = entry_q[k].row;
       entry_col[k] = entry_q[k].col;

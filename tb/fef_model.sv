@@ -333,7 +333,8 @@ package fef_model_pkg;
       for (int f = e.frame - 1; f <= e.frame + 1; f++) begin
         for (int r = e.row - 2; r <= e.row + 2; r++) begin
           for (int c = e.column - 2; c <= e.column + 2; c++) begin
-            if (r == e.row && c == e.column) begin
+            // skip the candidate itself; the same pixel in frames n - 1 and n + 1 counts
+            if (f == e.frame && r == e.row && c == e.column) begin
               continue;
             end
             if (r < 0 || r >= ROWS || c < 0 || c >= COLUMNS) begin
