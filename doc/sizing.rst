@@ -26,7 +26,9 @@ the matcher's own synthesis and are estimates. One entry of depth costs about
 
 At depth 32, run place-channels (commit 340ec95) places 100,050 standard
 cells, of which 23,068 are buffers and inverters from repair, the fanout limit
-and the SRAM pin drivers. That is 16% over the planned 86,000.
+and the SRAM pin drivers. That is 16% over the planned 86,000. Run
+place-review-fixes (commit 1f9783f, with the review's RTL fixes) places
+101,936, 19% over.
 
 Choice
 ------

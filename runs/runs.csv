@@ -4,3 +4,4 @@ place-repair,624a953 (flow uncommitted),place,0.227,0,-0.776,39384 (off tracks),
 congestion-trial,624a953 (flow uncommitted),global route,-,-,-,120 to 43337,-,822740,congestion-trial.rst
 place-channels,340ec95,place,0.466,0,-0.269,1149 (on tracks),-,823694,place-channels.rst
 trial-depth28,86e171f (WINDOW_DEPTH=28),place,0.344,0,-0.296,14466 (on tracks),-,772857,trial-depth28.rst
+place-review-fixes,1f9783f,place,0.458,0,-0.283,609 (on tracks),-,823652,place-review-fixes.rst
