@@ -45,3 +45,13 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[coverage.exclude]]
+module = "fef_axi_regs"
+text = ["state <= s_axi_arvalid ? WAIT_CORE : IDLE;", "state <= (s_axi_awvalid && s_axi_wvalid) ? WAIT_CORE : IDLE;"]
+reason = "an AXI master holds a valid high until its transfer, so the slave never finds it low in the cycle after it raised ready"
+
+[[coverage.exclude]]
+module = "fef_axi_regs"
+text = ["default: begin"]
+reason = "no input leads to the three state codes that the state type leaves unused"

@@ -218,7 +218,18 @@ package fef_model_pkg;
       end
     endfunction
 
-    function void accept_vector(int tag, int mx, int my);
+    // A vector of a later frame moves the newest position to row 0 of that frame, which clears
+    // the vector four frames old as an event entering the frame would.
+    function void accept_vector(int tag, int mx, int my, int frame);
+      if ((frame & 7) != tag) begin
+        error($sformatf("bench fault: vector of frame %0d sent with tag %0d", frame, tag));
+      end
+      if (!newest_valid || frame > newest_frame) begin
+        vector_valid[(frame + 4) & 7] = 0;
+        newest_valid = 1;
+        newest_frame = frame;
+        newest_row = 0;
+      end
       vector_valid[tag] = 1;
       vector_x[tag] = mx;
       vector_y[tag] = my;

@@ -286,6 +286,14 @@ module fef_tb;
       $display("BENCH FAIL");
       $finish;
     end
+
+    // Stop a run that has gone wrong everywhere, so that a broken design does not wait for the watchdog.
+    if (model != null && model.errors >= 200) begin
+      model.error_summary();
+      $display("test %s stopped at cycle %0d after %0d errors", test_name, cycle, model.errors);
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
   always @(negedge rst_n) begin
@@ -351,13 +359,13 @@ module fef_tb;
 
     model.cycle = cycle;
 
-    // reset window: ports stay closed while rst_n is low and for two cycles after
+    // reset window: ports stay closed while rst_n is low, and for two cycles after unless test_mode bypasses the synchronizer
     if (!rst_n) begin
       since_core_release = 0;
     end else if (since_core_release < 1000000) begin
       since_core_release++;
     end
-    in_reset_window = !rst_n || since_core_release <= 3;
+    in_reset_window = !rst_n || (since_core_release <= 3 && !test_mode);
     if (checks_on && in_reset_window) begin
       for (int l = 0; l < LANES; l++) begin
         if (lane_ready[l] !== 1'b0) begin
@@ -384,7 +392,7 @@ module fef_tb;
 
     // attitude vector taken
     if (att_fire) begin
-      model.accept_vector(int'(att_frame), int'($signed(att_motion_x)), int'($signed(att_motion_y)));
+      model.accept_vector(int'(att_frame), int'($signed(att_motion_x)), int'($signed(att_motion_y)), att_offer.frame);
       last_vector_cycle = cycle;
       if (!open_at.exists(att_offer.frame)) begin
         open_at[att_offer.frame] = cycle;
@@ -398,6 +406,9 @@ module fef_tb;
         void'(model.accept_event(l, lane_offer[l].frame, lane_offer[l].data, lane_offer[l].late, cycle));
         if (raster(lane_offer[l].frame, lane_offer[l].row) > newest_raster || newest_raster == NO_RASTER) begin
           newest_raster = raster(lane_offer[l].frame, lane_offer[l].row);
+        end
+        if (trace) begin
+          $display("cycle %0d: lane %0d takes frame %0d row %0d%s", cycle, l, lane_offer[l].frame, lane_offer[l].row, choose(lane_offer[l].late, " late", ""));
         end
         accept_cycles[l].push_back(cycle);
         accept_frames[l].push_back(lane_offer[l].frame);
@@ -1494,6 +1505,25 @@ module fef_tb;
       run_traffic();
       flush();
       settle("pairs across a quiet frame");
+
+      // An idle lane must follow the newest position, or the candidates of the lanes beside it
+      // wait for it and fill their windows. Each frame leaves one lane idle, and the others carry
+      // about fifty isolated events each.
+      new_phase("idle lanes beside busy ones, N 1", 1, 1);
+      for (int f = 0; f <= LANES; f++) begin
+        plan_frame(f, 1);
+        for (int l = 0; l < LANES; l++) begin
+          if (l == f - 1) begin
+            continue;
+          end
+          for (int r = 10; r < ROWS - 10; r += 20) begin
+            void'(plan_event(f, r + pick(8), l * LANE_COLUMNS + pick(LANE_COLUMNS), KIND_PASS));
+          end
+        end
+      end
+      run_traffic();
+      flush();
+      settle("idle lanes beside busy ones, N 1");
     endtask
 
     // refusals: queue share, late events, a full window
@@ -1554,6 +1584,92 @@ module fef_tb;
       end
     endfunction
 
+    // first row of a band of refusals
+    function int range_band_base(int band);
+      return 20 + 250 * band;
+    endfunction
+
+    // Lanes take the bands in reverse order in odd frames, so that their late events reach the
+    // merge one lane down as well as one lane up.
+    function int range_band_lane(int frame, int band);
+      return frame % 2 == 0 ? band : LANES - 1 - band;
+    endfunction
+
+    function int range_band(int row);
+      return row < 270 ? 0 : (row < 520 ? 1 : (row < 770 ? 2 : 3));
+    endfunction
+
+    // isolated passing event, with columns spread so that probes of one lane never meet
+    function void plan_probe(int frame, int row, int lane, inout int serial);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        serial++;
+        if (plan_event(frame, row, lane * LANE_COLUMNS + 10 + (serial * 37) % 190, KIND_PASS)) begin
+          return;
+        end
+      end
+      fail($sformatf("bench could not place a probe at frame %0d row %0d lane %0d", frame, row, lane));
+    endfunction
+
+    // late event on a lane whose position is past it, pushed there by a failing event on the lane two away
+    function void plan_late(int frame, int row, int lane);
+      int other;
+      other = (lane + 2) % LANES;
+      if (!plan_event(frame, row, lane * LANE_COLUMNS + 205 + pick(35), KIND_PASS, 12, 1, raster(frame, row + 4))) begin
+        fail($sformatf("bench could not place a late event at frame %0d row %0d lane %0d", frame, row, lane));
+      end
+      void'(plan_event(frame, row + 4, other * LANE_COLUMNS + 200 + pick(40), KIND_HIT));
+    endfunction
+
+    // Two late events in every lane and frame make one refused range each. Each lane keeps to a
+    // row band of its own in a frame, and the range moves down the band from frame to frame, so
+    // that no two ranges meet. Isolated probes stand two and three rows outside each range, and
+    // two rows past its end in the adjacent lanes and frames too. Frames 8 to 15 reuse the tags
+    // of frames 0 to 7 a little lower in the band, so that a range left from eight frames before
+    // would cover their probes.
+    function void plan_range_case(int frames);
+      int low;
+      int high;
+      int offset;
+      int lane;
+      int frame;
+      int l;
+      int serial [LANES];
+      for (int k = 0; k < LANES; k++) begin
+        serial[k] = pick(190);
+      end
+      for (int f = 0; f < frames; f++) begin
+        plan_frame(f, 1);
+      end
+      for (int f = 0; f < frames; f++) begin
+        offset = 24 * (f % 8) + 12 * ((f / 8) % 2);
+        for (int band = 0; band < LANES; band++) begin
+          l = range_band_lane(f, band);
+          low = range_band_base(band) + offset + pick(4);
+          high = low + 4 + pick(8);
+          plan_probe(f, low - 3, l, serial[l]);
+          plan_probe(f, low - 2, l, serial[l]);
+          plan_late(f, low, l);
+          plan_late(f, high, l);
+          plan_probe(f, high + 3, l, serial[l]);
+          for (int lane_step = -1; lane_step <= 1; lane_step++) begin
+            for (int frame_step = -1; frame_step <= 1; frame_step++) begin
+              lane = l + lane_step;
+              frame = f + frame_step;
+              if (lane >= 0 && lane < LANES && frame >= 0 && frame < frames) begin
+                plan_probe(frame, high + 2, lane, serial[lane]);
+              end
+            end
+          end
+        end
+
+        // failing events every fourth row, on the lane two away from the band's own
+        for (int r = 0; r < ROWS; r += 4) begin
+          lane = (range_band_lane(f, range_band(r)) + 2) % LANES;
+          void'(plan_event(f, r, lane * LANE_COLUMNS + 241 + (r / 4) % 9, KIND_HIT));
+        end
+      end
+    endfunction
+
     task test_refusals();
       out_mode = OUT_HIGH;
       new_phase("queue share and late events, N 1", 1, 1);
@@ -1567,6 +1683,13 @@ module fef_tb;
       run_traffic();
       flush();
       settle("queue share and late events, N 3");
+
+      new_phase("refused ranges in every lane and frame tag, N 1", 1, 1);
+      row_pace = 0;
+      plan_range_case(16);
+      run_traffic();
+      flush();
+      settle("refused ranges in every lane and frame tag, N 1");
 
       new_phase("full window, N 3", 0, 3);
       plan_window_case();
@@ -1584,11 +1707,14 @@ module fef_tb;
     // motion vectors: missing, offered as reset ends, offered during a reset
 
     task test_vectors();
+      int first;
       out_mode = OUT_RANDOM;
       out_ready_percent = 85;
 
-      // vector offered in the first cycle after rst_n rises
+      // Vector offered in the first cycle after rst_n rises. The traffic starts at frame 4, whose
+      // vector must hold although no frame has been entered since the reset.
       $display("cycle %0d: phase vector as reset ends", cycle);
+      first = 4;
       clear_plan();
       flushed = 0;
       model.exact = 1;
@@ -1603,41 +1729,41 @@ module fef_tb;
       rst_n = 1'b1;
       reset_shadow();
       @(posedge clk);
-      plan_frame(0, 1, 57, -33);
-      plan_frame(1, 0);
-      plan_frame(2, 1, -81, 12);
-      for (int f = 0; f < 3; f++) begin
-        plan_flash(f, 1, 100 + 200 * f, 300);
+      plan_frame(first, 1, 57, -33);
+      plan_frame(first + 1, 0);
+      plan_frame(first + 2, 1, -81, 12);
+      for (int f = first; f < first + 3; f++) begin
+        plan_flash(f, 1, 100 + 200 * (f - first), 300);
         plan_sparse(f, 10, KIND_ANY);
         for (int k = 0; k < 12; k++) begin
           void'(plan_event(f, 40 + 60 * k, 600 + 7 * k, KIND_JITTER));
         end
       end
-      plan_flash(0, 3, 900, 700);
+      plan_flash(first, 3, 900, 700);
 
-      // reset in the middle of frame 2 with the vector offered again while rst_n is low
-      while (!open_at.exists(2)) begin
+      // reset in the middle of the third frame with the vector offered again while rst_n is low
+      while (!open_at.exists(first + 2)) begin
         @(posedge clk);
       end
-      while (newest_raster < raster(2, 500)) begin
+      while (newest_raster < raster(first + 2, 500)) begin
         @(posedge clk);
       end
-      $display("cycle %0d: core reset in frame 2, vector offered during it", cycle);
+      $display("cycle %0d: core reset in frame %0d, vector offered during it", cycle, first + 2);
       @(posedge clk);
       #(period_ns * 0.4);
       rst_n = 1'b0;
       @(posedge clk);
-      frame_queue.push_front('{frame: 2, send: 1, motion_x: frame_motion_x[2], motion_y: frame_motion_y[2]});
-      plan_frame(3, 1, 5, 140);
-      plan_frame(4, 0);
-      plan_frame(5, 1, -200, -3);
-      for (int f = 3; f < 6; f++) begin
+      frame_queue.push_front('{frame: first + 2, send: 1, motion_x: frame_motion_x[first + 2], motion_y: frame_motion_y[first + 2]});
+      plan_frame(first + 3, 1, 5, 140);
+      plan_frame(first + 4, 0);
+      plan_frame(first + 5, 1, -200, -3);
+      for (int f = first + 3; f < first + 6; f++) begin
         plan_sparse(f, 10, KIND_ANY);
         for (int k = 0; k < 12; k++) begin
           void'(plan_event(f, 40 + 60 * k, 600 + 7 * k, KIND_JITTER));
         end
       end
-      plan_flash(3, 3, 450, 100);
+      plan_flash(first + 3, 3, 450, 100);
       repeat (8) @(posedge clk);
       #(period_ns * 0.6);
       rst_n = 1'b1;
@@ -1645,7 +1771,56 @@ module fef_tb;
       run_traffic();
       flush();
       settle("vectors");
+
+      // Vectors for four tags in quiet frames, then a core reset and four frames of those tags
+      // without a vector, in which every passing event must leave with cause no vector. Each round
+      // takes four tags, because a vector clears the one four frames older.
+      for (int round = 0; round < 2; round++) begin
+        new_phase($sformatf("vectors across a core reset, tags %0d to %0d", 4 * round, 4 * round + 3), 1, 3);
+        row_pace = 0;
+        vector_gap = 0;
+        for (int f = 4 * round + 8; f < 4 * round + 12; f++) begin
+          plan_frame(f, 1);
+        end
+        run_traffic();
+        repeat (20) @(posedge clk);
+        core_reset(8);
+        clear_plan();
+        newest_raster = NO_RASTER;
+        for (int f = 4 * round; f < 4 * round + 4; f++) begin
+          plan_frame(f, 0);
+        end
+        plan_crossings(4 * round, 4);
+        run_traffic();
+        flush();
+        settle("vectors across a core reset");
+      end
     endtask
+
+    // Each frame ends with one event on a lane of its own, offered after every other, and the same
+    // lane opens the next frame back to back with it. That lane has used its queue share of the
+    // frame, so its last event must be refused although the next frame follows at once.
+    function void plan_crossings(int first, int frames);
+      int lane;
+      for (int f = first; f < first + frames; f++) begin
+        lane = f % LANES;
+        for (int r = 0; r < FRAME_SHARE; r++) begin
+          void'(plan_event(f, r, lane * LANE_COLUMNS + 10 + (r * 7) % 190, KIND_PASS, 0, 0, -1, 2 * r + 1));
+        end
+        for (int l = 0; l < LANES; l++) begin
+          for (int k = 0; k < 3 && l != lane; k++) begin
+            void'(plan_event(f, 3 + 12 * k + pick(8), l * LANE_COLUMNS + 10 + pick(200), KIND_ANY));
+          end
+        end
+        void'(plan_event(f, FRAME_SHARE + 2, ((lane + 2) % LANES) * LANE_COLUMNS + 240, KIND_HIT));
+        void'(plan_event(f, FRAME_SHARE + 3, lane * LANE_COLUMNS + 230, KIND_PASS, 4, 0, raster(f, FRAME_SHARE + 2)));
+        if (f + 1 < first + frames) begin
+          for (int r = 0; r < 3; r++) begin
+            void'(plan_event(f + 1, r, lane * LANE_COLUMNS + 215 + 4 * r, KIND_PASS));
+          end
+        end
+      end
+    endfunction
 
     // resets alone, together, at minimum length and in mid-traffic
 
@@ -1779,11 +1954,21 @@ module fef_tb;
       if (value != ID_VALUE) begin
         fail($sformatf("ID reads %h", value));
       end
+
+      // scan test mode with scan_en low: the tester drives both resets past their synchronizers
+      test_mode = 1'b1;
+      axi_reset(4);
+      new_phase("test mode, resets taken directly", 1, 3);
+      build_light(0, 3, 6, 6, 2);
+      run_traffic();
+      flush();
+      settle("test mode, resets taken directly");
+      test_mode = 1'b0;
     endtask
 
     // a reset in each cycle of a register access between the clocks
 
-    task crossing_case(bit core, bit write, int offset);
+    task crossing_case(bit core, bit write, int offset, int response_delay = 0, real phase = -1.0);
       axi_result_t result;
       logic [7:0] address;
       logic [31:0] old_value;
@@ -1793,18 +1978,24 @@ module fef_tb;
       old_value = core ? 32'h00001234 : 32'h11111111 * (offset % 15 + 1);
       new_value = core ? 32'h0000abcd : ~old_value;
       write_ok(address, old_value);
+
+      // A negative offset starts the access that many cycles after the reset instead.
       fork
         begin
+          if (offset < 0) begin
+            @(posedge axi_aclk);
+            repeat (-offset) @(posedge clk);
+          end
           if (write) begin
-            axi_write(address, new_value, 4'hf, result);
+            axi_write(address, new_value, 4'hf, result, 0, 0, response_delay);
           end else begin
             axi_read(address, result);
           end
         end
         begin
           @(posedge axi_aclk);
-          repeat (offset) @(posedge clk);
-          #(period_ns * (0.15 + 0.1 * (offset % 7)));
+          repeat (offset > 0 ? offset : 0) @(posedge clk);
+          #(period_ns * (phase >= 0.0 ? phase : 0.15 + 0.1 * (offset % 7)));
           if (core) begin
             rst_n = 1'b0;
             repeat (8) @(posedge clk);
@@ -1872,6 +2063,19 @@ module fef_tb;
         end
       end
 
+      // A write offered just after rst_n falls can still be taken before the core-reset flag
+      // rises, and it must not reach the core once the reset ends. The write starts up to seven
+      // cycles after the fall, which is placed at four points of a cycle, and the master holds
+      // BREADY low meanwhile.
+      $display("cycle %0d: register write offered in the cycles after rst_n falls, BREADY held low", cycle);
+      responses.delete();
+      for (int step = 0; step < 32; step++) begin
+        crossing_case(1, 1, -(step / 4), 10, 0.1 + 0.22 * (step % 4));
+      end
+      foreach (responses[key]) begin
+        $display("  %0d responses: %s", responses[key], key);
+      end
+
       // the block still filters exactly afterwards
       new_phase("traffic after the sweep", 1, 3);
       build_light(0, 4, 8, 10, 2);
@@ -1890,11 +2094,12 @@ module fef_tb;
         plan_frame(f, f != 9);
       end
 
-      // frame 9 has no vector: tag 1 was last sent for frame 1 and lapsed when frame 5 began
+      // Frame 9 has no vector: tag 1 was last sent for frame 1 and lapsed when frame 5 began.
+      // Frames 5 to 7 are quiet, so only their vectors carry the newest position to the flash.
       plan_flash(8, 3, 700, 498);
       plan_flash(0, 3, 40, 10);
       for (int f = 0; f < 13; f++) begin
-        if (f == 3 || f == 7) begin
+        if (f == 3 || (f >= 5 && f <= 7)) begin
           continue;
         end
         if (f == 4 || f == 11) begin
@@ -2140,6 +2345,7 @@ module fef_tb;
       int longest;
       int run;
       longint workload_start;
+      longint fill_start;
       out_mode = OUT_HIGH;
       new_phase("sustained workload", 0, 3);
       workload_start = cycle;
@@ -2183,7 +2389,8 @@ module fef_tb;
       out_mode = OUT_LOW;
       plan_frame(6, 1);
       plan_burst(6, 100, 14);
-      while (stall_cycles < 40 && cycle < watchdog_cycles - 5000) begin
+      fill_start = cycle;
+      while (stall_cycles < 40 && cycle < fill_start + 20000) begin
         @(posedge clk);
       end
       if (stall_cycles < 40) begin
