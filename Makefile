@@ -106,7 +106,7 @@ $(REPORTS)/placed.png: $(FLOW)/place.odb flow/picture.tcl
 # Sign-off's function checks, the flow at full size as far as it reaches, the early sign-off
 # run on the placed layout and the floorplan check. Each step reports, and the last line counts them.
 SIGNOFF_CONFIG := signoff/fef.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
