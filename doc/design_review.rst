@@ -179,7 +179,11 @@ Second review
      - medium
      - The interface allows the vector of frame f + 1 only after every lane's
        last frame-f event has been accepted.
-     - ``test=vectors`` (vector offered at that limit).
+     - The bench's attitude driver offers the vector of frame f + 1 in the
+       cycle after the last lane's last frame-f event is accepted, once the
+       least gap between vectors has passed, so every run over several
+       frames (``test=workload``, ``test=light``, ``test=vectors``) offers
+       vectors at that limit.
    * - S5
      - One remembered row per lane could not keep all refused neighbours, and
        an exact record would not fit.
@@ -229,9 +233,9 @@ the requirements, the plan and those documents.
      - Every accepted vector raises the newest position to row 0 of its
        frame and invalidates the vector four frames old. The interface asks
        for a vector or an event in every four frames.
-     - A directed run with three quiet frames between two flashes (24 of 24
-       records with their expected counts after the fix, 25 with early
-       judgements and late passes before it). It is not yet in the bench.
+     - ``test=wrap``: frames 5 to 7 are quiet, and only their vectors carry
+       the newest position to the next flash. Before the fix the run lost 13
+       records in frames 8 and 9.
    * - C3
      - The group-energy revision adds about 74,700 um2 of placed cells to a
        band that is already at 0.76 of its rows.
@@ -262,7 +266,10 @@ the requirements, the plan and those documents.
        the core serves a request only once it has seen it low.
      - A directed run with ``rst_n`` falling at each of 24 offsets of a write
        and BREADY held low for 10 AXI cycles (the write took effect at offset
-       1 before the fix). It is not yet in the bench.
+       1 before the fix). It is not yet in the bench: ``test=crossing`` sweeps
+       writes 0 to 7 cycles after ``rst_n`` falls with BREADY low, but did not
+       show the fault on the RTL before the fix, and mutant survivor 4
+       (``request_low`` stuck at 1) stands for the same gap.
    * - C7
      - The AXI gap after a core reset was stated one edge short.
      - low
