@@ -22,9 +22,11 @@ counters                          prefix-AND incrementer                  -0.20 
 output buffer room                registered count, margin 3              -0.21 ns    > +1.5 ns
 ================================  ======================================  ==========  ==========
 
-The first column of figures is the worst slack of that path in a
-placement with setup repair of the earlier RTL, the second in the same flow
-on the new RTL, both at ss_100C_1v60 with 5% OCV and 0.3 ns uncertainty.
+All figures are worst slacks at ss_100C_1v60 with 5% OCV and 0.3 ns
+uncertainty. The first three "before" figures come from placements of the
+earlier RTL without setup repair, the other "before" figures and every
+"after" figure from the flow with setup repair. The head search was met in
+both flows after the change, with no separate figure kept.
 The reset bypass became an instantiated ``mux2_1``, so that ``test_mode`` at
 0 cuts the raw reset in timing: the 4.0 ns bound on ``rst_n`` went from
 -0.63 ns through the whole reset tree to +1.45 ns, ending at the mux.
