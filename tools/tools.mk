@@ -35,3 +35,10 @@ define run_layout_stage
 	$(LAYOUT_ENV) $(if $(2),FLOW_DB=$(2)) $(3) $(LAYPNR) -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 	grep -h "^flow:\|^scan:\|^sram drivers:\|^Total \|GRT-9011" $(LOGS)/$(1).log || true
 endef
+
+# Check that the flow's tools are installed
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR); do \
+		command -v $$tool >/dev/null 2>&1 || { echo "required tool $$tool is missing"; exit 1; }; \
+	done
