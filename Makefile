@@ -16,6 +16,7 @@ FLOW_SRAM_VIEW := $(FLOW)/views/$(notdir $(SRAM_VIEW))
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
 
 include tools/tools.mk
+.DEFAULT_GOAL := synth
 
 ifeq ($(filter $(WINDOW_DEPTH),$(shell seq 12 40)),)
 $(error WINDOW_DEPTH=$(WINDOW_DEPTH) lies outside 12 to 40)
