@@ -5,3 +5,4 @@ congestion-trial,624a953 (flow uncommitted),global route,-,-,-,120 to 43337,-,82
 place-channels,340ec95,place,0.466,0,-0.269,1149 (on tracks),-,823694,place-channels.rst
 trial-depth28,86e171f (WINDOW_DEPTH=28),place,0.344,0,-0.296,14466 (on tracks),-,772857,trial-depth28.rst
 place-review-fixes,1f9783f,place,0.458,0,-0.283,609 (on tracks),-,823652,place-review-fixes.rst
+scan-stitch-trial,885bf4f (stitching not kept),place,0.307,0,-0.014,1769 (on tracks),-,823652,scan-stitch-trial.rst
