@@ -13,7 +13,9 @@ RTL_FILES ?= rtl/fef_pkg.sv $(filter-out rtl/fef_pkg.sv,$(sort $(wildcard rtl/*.
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SRAM_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 FLOW_SRAM_VIEW := $(FLOW)/views/$(notdir $(SRAM_VIEW))
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_SRAM_LEF := $(FLOW)/views/$(notdir $(SRAM_LEF))
+FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
 
 include tools/tools.mk
 .DEFAULT_GOAL := synth
@@ -22,10 +24,11 @@ ifeq ($(filter $(WINDOW_DEPTH),$(shell seq 12 40)),)
 $(error WINDOW_DEPTH=$(WINDOW_DEPTH) lies outside 12 to 40)
 endif
 
-LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) FLOW_SRAM_LEF=$(FLOW_SRAM_LEF) \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts route eco check-floorplan picture ci ci-function ci-early doc-picture sram-read clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells check-floorplan picture ci ci-function ci-early doc-picture sram-read clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -54,10 +57,17 @@ $(FLOW_SRAM_VIEW): $(SRAM_VIEW)
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# Flow copy of the SRAM abstract
+# The kit's abstract gives no antenna values, so the router would not protect the nets into the
+# macros. The copy gives each input pin a gate area of 0.06 um2, so that antenna repair sees them.
+$(FLOW_SRAM_LEF): $(SRAM_LEF)
+	@mkdir -p $(dir $@)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # Floorplan
 floorplan: $(FLOW)/floorplan.odb
 
-$(KEYS)/floorplan.key: $(SYNTH_NETLIST) $(FLOW_SRAM_VIEW) $(FLOW_SCRIPTS) flow/floorplan.tcl $(SDC) FORCE
+$(KEYS)/floorplan.key: $(SYNTH_NETLIST) $(FLOW_SRAM_VIEW) $(FLOW_SRAM_LEF) $(FLOW_SCRIPTS) flow/floorplan.tcl $(SDC) FORCE
 	$(call refresh_key,FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) $(LAYOUT_TOOL_VERSION))
 
 $(FLOW)/floorplan.odb: $(KEYS)/floorplan.key
@@ -75,19 +85,99 @@ $(FLOW)/pdn.odb: $(KEYS)/pdn.key
 # Placement
 place: $(FLOW)/place.odb
 
-$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) flow/place.tcl flow/place_report.tcl flow/scan.tcl flow/sram_drivers.tcl $(SDC) FORCE
+$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl flow/scan.tcl flow/sram_drivers.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 # The timing reports by path group are written in func mode, in a session of their own.
 $(FLOW)/place.odb: $(KEYS)/place.key
 	$(call run_layout_stage,place,$(FLOW)/pdn.odb)
-	$(call run_layout_stage,place_report,$(FLOW)/place.odb,FLOW_MODE=func)
+	$(call run_layout_stage,report,$(FLOW)/place.odb,FLOW_MODE=func FLOW_STAGE=placed,place_report)
 
-# Later stages
-# The clock tree and routing scripts are first versions that no run has tried yet.
-cts route eco:
-	@echo "make $@: this stage is not part of the flow yet, which ends at placement" >&2
+# Clock tree
+cts: $(FLOW)/cts.odb
+
+$(KEYS)/cts.key: $(FLOW)/place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl $(SDC) FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(FLOW)/cts.odb: $(KEYS)/cts.key
+	$(call run_layout_stage,cts,$(FLOW)/place.odb)
+	$(call run_layout_stage,report,$(FLOW)/cts.odb,FLOW_MODE=func FLOW_STAGE=cts,cts_report)
+
+# Global routing
+groute: $(FLOW)/groute.odb
+
+$(KEYS)/groute.key: $(FLOW)/cts.odb $(FLOW_SCRIPTS) flow/groute.tcl $(SDC) FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(FLOW)/groute.odb: $(KEYS)/groute.key
+	$(call run_layout_stage,groute,$(FLOW)/cts.odb)
+
+# Detailed routing
+route: $(FLOW)/route.odb
+
+$(KEYS)/route.key: $(FLOW)/groute.odb $(FLOW_SCRIPTS) flow/route.tcl FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(FLOW)/route.odb: $(KEYS)/route.key
+	$(call run_layout_stage,route,$(FLOW)/groute.odb)
+	$(call run_layout_stage,report,$(FLOW)/route.odb,FLOW_MODE=func FLOW_STAGE=routed,route_report)
+
+eco:
+	@echo "make $@: no change is defined for this design yet" >&2
 	@exit 1
+
+# Final layout and netlist
+final: $(FLOW)/final.def
+
+$(KEYS)/final.key: $(FLOW)/route.odb $(FLOW_SCRIPTS) flow/final.tcl FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(FLOW)/final.def: $(KEYS)/final.key
+	$(call run_layout_stage,final,$(FLOW)/route.odb)
+
+# Layout stream
+# The kit's layouts replace the cells and macros of the DEF, and the pin shapes are copied to
+# the drawing datatype.
+PYTHON_EXE ?= python3
+TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+gds: $(FLOW)/final.gds
+
+$(KEYS)/gds.key: $(FLOW)/final.def $(FLOW_SRAM_LEF) scripts/stream_gds.py FORCE
+	$(call refresh_key,$(PDK_ROOT))
+
+$(FLOW)/final.gds: $(KEYS)/gds.key
+	$(PYTHON_EXE) scripts/stream_gds.py --top $(TOP) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(FLOW_SRAM_LEF) \
+		$(FLOW)/final.def $@ > $(LOGS)/stream_gds.log 2>&1 || { tail -n 20 $(LOGS)/stream_gds.log; exit 1; }
+	tail -n 3 $(LOGS)/stream_gds.log
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, with only that corner loaded.
+# The slow corner's session also writes the abstract, the netlists, the pin order and the
+# constraints of each mode.
+VIEWS := $(FLOW)/views/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_COMMON := $(addprefix $(VIEWS)/$(TOP),.lef .v .pg.v .pins _func.sdc _shift.sdc)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_COMMON) $(FLOW)/final.gds
+
+$(KEYS)/views.key: $(FLOW)/final.def $(FLOW_SCRIPTS) flow/views.tcl $(SDC) FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(VIEWS)/$(TOP)_ss_100C_1v60.lib $(VIEWS)/$(TOP)_ss_100C_1v60.spef $(VIEW_COMMON) &: $(KEYS)/views.key
+	$(call run_layout_stage,views,$(FLOW)/final.odb,FLOW_VIEWS=$(VIEWS) FLOW_CORNER=ss_100C_1v60,views_ss_100C_1v60)
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(KEYS)/views.key
+	$(call run_layout_stage,views,$(FLOW)/final.odb,FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$*,views_$*)
+
+# Cell count and utilization
+# The placed standard cells are counted against the plan's 86,000, and the synthesized area
+# against the placeable core, which must stay at 53%.
+CELLS_DEF ?= $(FLOW)/final.def
+check-cells:
+	CELLS_DEF=$(CELLS_DEF) CELLS_SUMMARY=$(SYNTH_DIR)/summary.txt openroad -exit scripts/report_cells.tcl 2>&1 \
+		| grep -v "^\[INFO ODB\|NOWIREEXTENSIONATPIN\|^$$" | tee $(REPORTS)/cells.rpt; exit $${PIPESTATUS[0]}
 
 # Floorplan check
 check-floorplan: $(FLOW)/place.odb

@@ -138,9 +138,10 @@ if {$fef_mode eq "shift"} {
 }
 
 # Scan enable while the layout is built
-# Left free, scan_en is timed like the scan ports, so that its buffer tree is repaired too.
+# Left free, scan_en is timed so that its buffer tree is repaired too. It changes only in
+# shift, at a quarter of the tester's period, so the budget here only keeps the tree short.
 if {$fef_mode eq "layout"} {
-    set_input_delay {*}$core_outside -max 4.8 [get_ports scan_en]
+    set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 }
 

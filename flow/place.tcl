@@ -67,6 +67,25 @@ set region [lmap value [list [$core xMin] $strip_y0 [tcl::mathfunc::min {*}$nort
 lappend limits [create_blockage -region $region -max_density $strip_west_density]
 puts [format "flow: strip west of %.2f um held to %d%% while placing globally" [lindex $region 2] $strip_west_density]
 
+# Limit the density of the corridor beside the keep-out
+# The corridor is the only way between the strip and the pocket under the keep-out. Cells placed
+# in it stand in a tall column whose own nets run along it, and with the nets that pass through,
+# its vertical tracks overflow.
+set corridor_x0 [$core xMin]
+set corridor_y1 [$core yMax]
+foreach sram $srams {
+    set box [$sram getBBox]
+    if {[$box yMin] == [lindex $row_ys end]} {
+        set corridor_x0 [expr {max($corridor_x0, [$box xMax])}]
+        set corridor_y1 [$box yMax]
+    }
+}
+set corridor_x1 [expr {[$core xMax] - round($keepout_size * $dbu)}]
+set corridor_y0 [expr {[$core yMax] - round($keepout_size * $dbu)}]
+set region [lmap value [list $corridor_x0 $corridor_y0 $corridor_x1 $corridor_y1] {expr {$value / double($dbu)}}]
+lappend limits [create_blockage -region $region -max_density $corridor_density]
+puts [format "flow: corridor %.2f to %.2f um by %.2f to %.2f um held to %d%% while placing globally" {*}$region $corridor_density]
+
 # Place globally
 global_placement -density $place_density -timing_driven
 foreach limit $limits {

@@ -1,13 +1,18 @@
-# Routing
+# Detailed routing
 
+set flow_corners {ss ff}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
 
-# Route globally and in detail
-global_route -verbose
-detailed_route -output_drc $build/reports/route_drc.rpt
+# Route in detail
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+flow_hook post_route
+
+# Fill the rows
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
 check_placement -verbose
-
-puts [format "flow: routed setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns" \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+check_antennas
 save_stage route

@@ -8,8 +8,12 @@ set pdk_ref $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $pdk_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $pdk_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set slow_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $pdk_ref/sky130_sram_macros/lef/$sram_master.lef
+if {[info exists ::env(FLOW_SRAM_LEF)]} {
+    set sram_lef $::env(FLOW_SRAM_LEF)
+}
 set sram_kit_lib $pdk_ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
 set site unithd
 set row_height 2.72
@@ -66,16 +70,32 @@ set strap4_pitch 110.0
 set strap5_width 3.2
 set strap5_pitch 60.0
 
+# Clock tree
+# Hold is repaired to this margin at the fast and slow corners. The tools' hook file may add
+# options of the tree builder.
+set hold_margin 0.05
+set cts_extra_args {}
+# Cells that balance the two trees, with their delay at the slow corner in ns
+set balance_cells_by_size {sky130_fd_sc_hd__clkdlybuf4s50_2 0.86 sky130_fd_sc_hd__clkbuf_2 0.20}
+set balance_limit 30
+
 # Placement
 # The placer packs the band to this density, so that the matcher stays in the band and its
 # overflow does not spread into the pockets behind the macros. While placing globally, the east
 # block's channels are held to channel_density percent, which leaves room for the queue and output
-# logic that belongs there, and the strip west of the north pins to strip_west_density percent.
+# logic that belongs there, the strip west of the north pins to strip_west_density percent, and
+# the corridor beside the keep-out to corridor_density percent.
 set place_density 0.80
 set channel_density 40
 set strip_west_density 20
+set corridor_density 15
 set sram_driver_chain {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
 set scan_chains 16
+
+# Height of the bands that a scan chain runs along
+# A link is about the flop spacing squared over the band, plus a third of the band, which is
+# least near 30 um.
+set scan_band 30.0
 
 # Reach of the last SRAM pin driver, centre to centre
 # Taps stand near the pins in every other row, so the last stage can't always stand closer.

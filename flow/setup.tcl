@@ -1,14 +1,33 @@
 # Session set-up
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# Options and steps of the tools in use
+# A hook file of the same name as the stage, where the tools folder has one, runs at the named point.
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+flow_hook settings
 set build $::env(FLOW_BUILD)
 set_thread_count $flow_threads
 
 # Read views
 # The flow reads a copy of the SRAM view without the 0.04 ns pin limit, which repair can't
 # meet and stalls on. The limit stands in the constraints, where the pin drivers meet it.
-read_liberty $slow_lib
-read_liberty $::env(FLOW_SRAM_LIB)
+# From the clock tree on, the fast corner is loaded beside the slow one, so that hold is
+# repaired where it is tightest. The SRAM has only its typical view, in both.
+if {[info exists flow_corners]} {
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+        read_liberty -corner $corner [dict get [dict create ss $slow_lib ff $fast_lib] $corner]
+        read_liberty -corner $corner $::env(FLOW_SRAM_LIB)
+    }
+} else {
+    read_liberty $slow_lib
+    read_liberty $::env(FLOW_SRAM_LIB)
+}
 if {[info exists ::env(FLOW_DB)]} {
     read_db $::env(FLOW_DB)
 } else {

@@ -259,58 +259,107 @@ close $def
 puts "check: $in_keepout wires in the keep-out, $high_layers signal wires above $top_signal_layer"
 
 # Scan chains
-# A chain runs from scan_in[i] through SCD pins, buffers and inverters to scan_out[i]. Until
-# the chains are stitched the scan inputs drive nothing, and the count is not judged.
-set stitched 0
+# A chain runs from scan_in[i] through SCD pins, buffers and inverters to scan_out[i]. Every
+# flop of a chain must trace its clock to the same port, and the last must not be the first
+# stage of a synchronizer.
+source [file join [file dirname [info script]] .. flow scan.tcl]
+
+# Nets that a net reaches through buffers and inverters
+proc buffered_nets {net} {
+    set found [list $net]
+    for {set index 0} {$index < [llength $found]} {incr index} {
+        foreach iterm [[lindex $found $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {__(clk)?(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [$out getNet] ni $found} {
+                    lappend found [$out getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set chains 0
+set lengths [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} {
-        set stitched 1
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] is not connected"
+        continue
     }
-}
-if {!$stitched} {
-    puts "check: scan chains not stitched yet, $scan_chains planned"
-} else {
-    set chains 0
-    for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        set bterm [$block findBTerm "scan_in\[$chain\]"]
-        set net [$bterm getNet]
-        set length 0
-        set complete 0
-        set seen {}
-        while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
-            dict set seen [$net getName] 1
-            if {[llength [lsearch -all -inline [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"]]} {
-                set complete 1
-                break
-            }
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                set inst [$iterm getInst]
-                if {$pin eq "SCD"} {
-                    set next [[$inst findITerm Q] getNet]
-                    incr length
-                    break
-                }
-                if {[$iterm isInputSignal] && [regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal]} {
-                            set next [$out getNet]
-                        }
-                    }
+    set net [$bterm getNet]
+    set flops {}
+    set domains {}
+    set complete 0
+    set problem ""
+    while {$problem eq ""} {
+        set reached [buffered_nets $net]
+        set next {}
+        foreach candidate $reached {
+            foreach port [$candidate getBTerms] {
+                if {[$port getName] eq "scan_out\[$chain\]"} {
+                    set complete 1
                 }
             }
-            set net $next
+            foreach iterm [$candidate getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend next [$iterm getInst]
+                }
+            }
         }
-        if {$complete && $length > 0} {
-            incr chains
-        } else {
-            fail "scan chain $chain is broken after $length flops"
+        if {$complete} {
+            if {[llength $next]} {
+                set problem "reaches scan_out\[$chain\] and another flop at once"
+            }
+            break
+        }
+        if {[llength $next] != 1} {
+            set problem "forks or stops after [llength $flops] flops"
+            break
+        }
+        set inst [lindex $next 0]
+        if {$inst in $flops} {
+            set problem "loops back after [llength $flops] flops"
+            break
+        }
+        lappend flops $inst
+        set domain [flop_clock $inst]
+        if {$domain ni $domains} {
+            lappend domains $domain
+        }
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set problem "stops at [$inst getName], whose output is not connected"
         }
     }
-    puts "check: $chains scan chains complete of $scan_chains"
+    if {$problem eq "" && ![llength $flops]} {
+        set problem "holds no flop"
+    }
+    if {$problem eq "" && ([llength $domains] != 1 || [lindex $domains 0] eq "")} {
+        set problem "mixes the clock domains [join $domains {, }]"
+    }
+    if {$problem eq "" && [regexp {_sync\.stage1\M} [[lindex $flops end] getName]]} {
+        set problem "ends on the synchronizer stage [[lindex $flops end] getName]"
+    }
+    if {$problem ne ""} {
+        fail "scan chain $chain $problem"
+        continue
+    }
+    puts "check: scan chain $chain, [llength $flops] flops on [lindex $domains 0]"
+    dict lappend lengths [lindex $domains 0] [llength $flops]
+    incr chains
 }
+dict for {domain counts} $lengths {
+    puts "check: [llength $counts] chains on $domain, [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] flops"
+}
+if {![dict exists $lengths axi_aclk]} {
+    fail "no scan chain on axi_aclk"
+}
+puts "check: $chains scan chains complete of $scan_chains"
 
 if {$failures} {
     puts "check: $failures violations"

@@ -1,17 +1,31 @@
-# Placement timing by path group
+# Timing by path group
 
+# Read the stage
+# The stages after the clock tree are timed with propagated clocks, at the slow and fast corners.
+set stage $::env(FLOW_STAGE)
+if {$stage ne "placed"} {
+    set flow_corners {ss ff}
+    set ::clock_tree_built 1
+}
 source [file join [file dirname [info script]] setup.tcl]
 file mkdir $build/reports
-estimate_parasitics -placement
+if {$stage ne "placed"} {
+    set_propagated_clock [all_clocks]
+}
+if {$stage eq "routed"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # Write one group's paths and print its worst slack
 # The report holds the worst path of each endpoint, the worst first in each path group of the
 # timer. The printed line gives the worst slack over those groups and the number of endpoints
 # that miss.
 proc report_group {name delay count args} {
-    global build
+    global build stage
     report_checks -path_delay $delay {*}$args -group_path_count $count -endpoint_path_count 1 \
-        -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $build/reports/placed_$name.rpt
+        -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $build/reports/${stage}_$name.rpt
     set paths [find_timing_paths -path_delay $delay {*}$args -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
     set slacks [lmap path [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -endpoint_path_count 1] {
         get_property $path slack
@@ -48,21 +62,21 @@ report_group removal min 30 -path_group asynchronous
 report_group hold min 30
 
 # Report slew, capacitance and fanout
-# The clock nets have no tree yet and are left out of the count.
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/placed_electrical.rpt
+# Before the tree the clock nets are left out of the count.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.rpt
 set violations 0
-set out [open $build/reports/placed_electrical.rpt]
+set out [open $build/reports/${stage}_electrical.rpt]
 while {[gets $out line] >= 0} {
-    if {[string match *VIOLATED* $line] && ![regexp {^\s*(clk|axi_aclk)\s|/(CLK|clk0|clk1)\s} $line]} {
+    if {[string match *VIOLATED* $line] && ($stage ne "placed" || ![regexp {^\s*(clk|axi_aclk)\s|/(CLK|clk0|clk1)\s} $line])} {
         incr violations
     }
 }
 close $out
-puts "flow: $violations slew, capacitance and fanout violations off the clock nets"
+puts "flow: $violations slew, capacitance and fanout violations"
 
 # Sum up
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "flow: placed setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns (%s mode)" $wns $tns $hold $::SIGNOFF_MODE]
-report_failing_paths -format tsv -max_count 2000 -file $build/reports/placed_failing.tsv
+puts [format "flow: $stage setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns (%s mode)" $wns $tns $hold $::SIGNOFF_MODE]
+flow_hook report
