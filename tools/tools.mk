@@ -3,6 +3,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 TOOL_THREADS ?= 8
+LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 
 SYNTH_TOOL_VERSION := $(shell $(GATESYN) --version 2>&1 | head -n 1)
 LAYOUT_TOOL_VERSION := $(shell $(LAYPNR) --version 2>&1 | head -n 1)
@@ -30,10 +31,11 @@ endef
 
 # Run one layout stage script
 # The stage reads its inputs from the environment, and the previous stage's database where
-# one is named, and writes its log. A third argument adds settings to the environment.
+# one is named, and writes its log. A third argument adds settings to the environment, and a
+# fourth names the log.
 define run_layout_stage
-	$(LAYOUT_ENV) $(if $(2),FLOW_DB=$(2)) $(3) $(LAYPNR) -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
-	grep -h "^flow:\|^scan:\|^sram drivers:\|^Total \|GRT-9011" $(LOGS)/$(1).log || true
+	$(LAYOUT_ENV) $(if $(2),FLOW_DB=$(2)) $(3) $(LAYPNR) -exit flow/$(1).tcl > $(LOGS)/$(or $(4),$(1)).log 2>&1 || { tail -n 20 $(LOGS)/$(or $(4),$(1)).log; exit 1; }
+	grep -h "^flow:\|^scan:\|^sram drivers:\|^Total \|GRT-9011" $(LOGS)/$(or $(4),$(1)).log || true
 endef
 
 # Check that the flow's tools are installed
@@ -42,3 +44,9 @@ check-tools:
 	@for tool in $(GATESYN) $(LAYPNR); do \
 		command -v $$tool >/dev/null 2>&1 || { echo "required tool $$tool is missing"; exit 1; }; \
 	done
+
+# Run a netlist simulation
+# The first argument names the test, the second the netlist and the third the output folder.
+define run_netlist_sim
+	tools/netlist_sim.sh $(1) $(2) --out $(3)
+endef
