@@ -28,7 +28,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells check-floorplan picture ci ci-function ci-early doc-picture sram-read clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x check-floorplan picture ci ci-function ci-early doc-picture sram-read clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -170,6 +170,14 @@ $(VIEWS)/$(TOP)_ss_100C_1v60.lib $(VIEWS)/$(TOP)_ss_100C_1v60.spef $(VIEW_COMMON
 
 $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(KEYS)/views.key
 	$(call run_layout_stage,views,$(FLOW)/final.odb,FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$*,views_$*)
+
+# Netlist simulations
+# A pattern is flushed through every scan chain of the final netlist, and a four-state run
+# checks that no control output is unknown after reset.
+NETLIST_SIM_NETLIST ?= $(FLOW)/final.v
+
+scan-flush reset-x: $(NETLIST_SIM_NETLIST)
+	$(call run_netlist_sim,$@,$<,build/netlist_sim/$@)
 
 # Cell count and utilization
 # The placed standard cells are counted against the plan's 86,000, and the synthesized area
