@@ -145,6 +145,29 @@ if {$fef_mode eq "layout"} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 }
 
+# Held register access
+# The AXI side loads the access into u_hold_address and u_hold_data on the edge that raises the
+# request, and changes them only after the core's acknowledge has come back. The core acts on
+# them only once the request has passed its two-flop synchronizer, at the third core edge after
+# the load at the earliest, so their paths into core registers get two core cycles. The
+# testbench asserts that both banks are stable for two core cycles before every access.
+if {$fef_mode ne "shift"} {
+    set held_access [get_cells {u_regs.u_hold_address.* u_regs.u_hold_data.*}]
+    set_multicycle_path -setup 2 -end -from $held_access -to [get_clocks core_clk]
+    set_multicycle_path -hold 1 -end -from $held_access -to [get_clocks core_clk]
+}
+
+# Settings read back
+# The settings change only in a write access, and a read access follows a write only after the
+# four-phase handshake has closed, so they are stable for many core cycles when u_read_hold takes
+# them. Their banks stand with the lanes, far from the read mux, and get two core cycles. The
+# testbench asserts the same two cycles of stability before every access.
+if {$fef_mode ne "shift"} {
+    set settings [get_cells {u_regs.u_neighbour_min.* u_regs.u_hit_mult.* u_regs.u_jitter_frac.*}]
+    set_multicycle_path -setup 2 -from $settings -to [get_cells u_regs.u_read_hold.*]
+    set_multicycle_path -hold 1 -from $settings -to [get_cells u_regs.u_read_hold.*]
+}
+
 # Asynchronous resets
 # rst_n and axi_aresetn are asserted asynchronously and released through synchronizers, so
 # they have no clocked budget. A delay bound replaces it and hold is not checked. In shift

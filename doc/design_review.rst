@@ -232,10 +232,15 @@ the requirements, the plan and those documents.
      - high
      - Every accepted vector raises the newest position to row 0 of its
        frame and invalidates the vector four frames old. The interface asks
-       for a vector or an event in every four frames.
+       for a vector or an event in every three frames. It asked for one in
+       every four until a later run showed that the lane positions cannot
+       follow a jump of four frames, which reads as four frames back.
      - ``test=wrap``: frames 5 to 7 are quiet, and only their vectors carry
        the newest position to the next flash. Before the fix the run lost 13
-       records in frames 8 and 9.
+       records in frames 8 and 9. ``test=wrap +quiet_gap`` offers three
+       frames with neither a vector nor an event, outside the interface, and
+       fails (48 records judged wrong). It stays in the bench as a listed
+       miss.
    * - C3
      - The group-energy revision adds about 74,700 um2 of placed cells to a
        band that is already at 0.76 of its rows.
@@ -255,9 +260,12 @@ the requirements, the plan and those documents.
        30% of the register block lands below the keep-out and its nets cross
        the corridor, where the overflow sits.
      - medium
-     - Open, for the routing work: spread the pins and the block over the
-       whole strip, or move the counters into the lane regions.
-     - run place-channels (750 tracks in the corridor)
+     - The corridor is held to 15% while placing globally, so that its
+       cells move into the strip and the pocket. Spreading the pins over the
+       strip moved the overflow into the north row's channels and was not
+       kept.
+     - run route-corridor (placed overflow 2,182 to 122 tracks, detailed
+       route 9,127 to 2 violations)
    * - C6
      - A write accepted in the gap after a core reset, with BREADY held low,
        kept its request up past the reset, and the core performed it.
@@ -267,9 +275,13 @@ the requirements, the plan and those documents.
      - A directed run with ``rst_n`` falling at each of 24 offsets of a write
        and BREADY held low for 10 AXI cycles (the write took effect at offset
        1 before the fix). It is not yet in the bench: ``test=crossing`` sweeps
-       writes 0 to 7 cycles after ``rst_n`` falls with BREADY low, but did not
-       show the fault on the RTL before the fix, and mutant survivor 4
-       (``request_low`` stuck at 1) stands for the same gap.
+       writes 0 to 7 cycles after ``rst_n`` falls with BREADY low, and 36
+       accesses in test mode, but did not show the fault on the RTL before
+       the fix. Mutant survivor 4 (``request_low`` stuck at 1) stands for the
+       same gap. With it the core repeats an access while it still sees the
+       request high, which the interface cannot tell apart from one access
+       except by increments lost in a repeated counter write, and after a
+       reset it is out of reach at the specified reset lengths.
    * - C7
      - The AXI gap after a core reset was stated one edge short.
      - low

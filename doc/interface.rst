@@ -63,8 +63,10 @@ Rules for the source of the lanes:
   (frame, row) accepted on any lane. An event further behind its lane's
   position is late and passes unfiltered.
 - A pixel carries at most one event per frame.
-- A vector or an event is offered at least once in every four consecutive
-  frames, because frame tags compare modulo 8.
+- A vector or an event is offered at least once in every three consecutive
+  frames. Frame tags compare modulo 8, read from -4 to +3, so after three
+  frames with neither, the next frame's tag would read as four frames behind
+  and the lane positions would not follow it.
 
 Attitude port
 -------------

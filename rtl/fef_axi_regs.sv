@@ -322,4 +322,16 @@ module fef_axi_regs
     .enable (read_access), .d (read_value), .q (read_hold)
   );
 
+  // Check the multicycle paths
+  // The constraints give the held access two core cycles into the core registers, and the
+  // settings two core cycles into u_read_hold. Neither may change in the two core cycles
+  // before the core takes an access.
+  held_access_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    access |-> $stable({hold_write, hold_word, hold_wdata, hold_wstrb}) &&
+               $past($stable({hold_write, hold_word, hold_wdata, hold_wstrb})));
+
+  settings_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    read_access |-> $stable({neighbour_min, hit_mult, jitter_frac}) &&
+                    $past($stable({neighbour_min, hit_mult, jitter_frac})));
+
 endmodule
