@@ -50,3 +50,10 @@ check-tools:
 define run_netlist_sim
 	tools/netlist_sim.sh $(1) $(2) --out $(3)
 endef
+
+# Prove a netlist equal to the RTL
+# The first argument names the netlist and the second the work folder.
+define run_equivalence
+	TOP=$(TOP) WINDOW_DEPTH=$(WINDOW_DEPTH) RTL_FILES="$(RTL_FILES)" EQUIV_HINTS=$(SYNTH_DIR)/stages \
+		tools/equiv.sh $(1) $(2)
+endef

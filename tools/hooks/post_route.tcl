@@ -1,0 +1,7 @@
+# Repair on the routed layout
+
+# Repair timing on extracted wires
+# Each round extracts, repairs setup, hold and limits, routes the changes again and keeps the
+# round only if it gains.
+repair_routed_timing -rounds 3 -hold_margin 0.02 \
+    -extract_args [list -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules]
