@@ -15,7 +15,8 @@ SRAM_VIEW := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kb
 FLOW_SRAM_VIEW := $(FLOW)/views/$(notdir $(SRAM_VIEW))
 SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_SRAM_LEF := $(FLOW)/views/$(notdir $(SRAM_LEF))
-FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
+FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl $(wildcard $(LAYOUT_HOOKS)/settings.tcl)
+stage_hooks = $(wildcard $(addprefix $(LAYOUT_HOOKS)/,$(addsuffix .tcl,$(1))))
 
 include tools/tools.mk
 .DEFAULT_GOAL := synth
@@ -28,7 +29,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x check-floorplan picture ci ci-function ci-early doc-picture sram-read clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv check-floorplan picture ci ci-function ci-early doc-picture sram-read clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -85,7 +86,7 @@ $(FLOW)/pdn.odb: $(KEYS)/pdn.key
 # Placement
 place: $(FLOW)/place.odb
 
-$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl flow/scan.tcl flow/sram_drivers.tcl $(SDC) FORCE
+$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) $(call stage_hooks,report) flow/place.tcl flow/report.tcl flow/scan.tcl flow/sram_drivers.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 # The timing reports by path group are written in func mode, in a session of their own.
@@ -96,7 +97,7 @@ $(FLOW)/place.odb: $(KEYS)/place.key
 # Clock tree
 cts: $(FLOW)/cts.odb
 
-$(KEYS)/cts.key: $(FLOW)/place.odb $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl $(SDC) FORCE
+$(KEYS)/cts.key: $(FLOW)/place.odb $(FLOW_SCRIPTS) $(call stage_hooks,post_cts report) flow/cts.tcl flow/report.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 $(FLOW)/cts.odb: $(KEYS)/cts.key
@@ -115,25 +116,30 @@ $(FLOW)/groute.odb: $(KEYS)/groute.key
 # Detailed routing
 route: $(FLOW)/route.odb
 
-$(KEYS)/route.key: $(FLOW)/groute.odb $(FLOW_SCRIPTS) flow/route.tcl FORCE
+$(KEYS)/route.key: $(FLOW)/groute.odb $(FLOW_SCRIPTS) $(call stage_hooks,post_route report) flow/route.tcl flow/report.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 $(FLOW)/route.odb: $(KEYS)/route.key
 	$(call run_layout_stage,route,$(FLOW)/groute.odb)
 	$(call run_layout_stage,report,$(FLOW)/route.odb,FLOW_MODE=func FLOW_STAGE=routed,route_report)
 
-eco:
-	@echo "make $@: no change is defined for this design yet" >&2
-	@exit 1
+# Engineering change on the routed layout
+eco: $(FLOW)/eco.odb
+
+$(KEYS)/eco.key: $(FLOW)/route.odb $(FLOW_SCRIPTS) flow/eco.tcl $(SDC) FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(FLOW)/eco.odb: $(KEYS)/eco.key
+	$(call run_layout_stage,eco,$(FLOW)/route.odb)
 
 # Final layout and netlist
 final: $(FLOW)/final.def
 
-$(KEYS)/final.key: $(FLOW)/route.odb $(FLOW_SCRIPTS) flow/final.tcl FORCE
+$(KEYS)/final.key: $(FLOW)/eco.odb $(FLOW_SCRIPTS) flow/final.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 $(FLOW)/final.def: $(KEYS)/final.key
-	$(call run_layout_stage,final,$(FLOW)/route.odb)
+	$(call run_layout_stage,final,$(FLOW)/eco.odb)
 
 # Layout stream
 # The kit's layouts replace the cells and macros of the DEF, and the pin shapes are copied to
@@ -162,7 +168,7 @@ VIEW_COMMON := $(addprefix $(VIEWS)/$(TOP),.lef .v .pg.v .pins _func.sdc _shift.
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_COMMON) $(FLOW)/final.gds
 
-$(KEYS)/views.key: $(FLOW)/final.def $(FLOW_SCRIPTS) flow/views.tcl $(SDC) FORCE
+$(KEYS)/views.key: $(FLOW)/final.def $(FLOW_SCRIPTS) $(call stage_hooks,views) flow/views.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 $(VIEWS)/$(TOP)_ss_100C_1v60.lib $(VIEWS)/$(TOP)_ss_100C_1v60.spef $(VIEW_COMMON) &: $(KEYS)/views.key
@@ -178,6 +184,12 @@ NETLIST_SIM_NETLIST ?= $(FLOW)/final.v
 
 scan-flush reset-x: $(NETLIST_SIM_NETLIST)
 	$(call run_netlist_sim,$@,$<,build/netlist_sim/$@)
+
+# Equivalence
+# The final netlist is proven equal to the RTL with scan_en held low and the scan outputs
+# left out, and the macros compared at their pins.
+equiv: $(FLOW)/final.def
+	$(call run_equivalence,$(FLOW)/final.v,$(FLOW)/equiv)
 
 # Cell count and utilization
 # The placed standard cells are counted against the plan's 86,000, and the synthesized area

@@ -440,23 +440,6 @@ foreach box $macro_boxes {
     create_blockage -soft -region [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
 }
 
-# Fence the register block into the strip and the corridor
-# No other cell may enter the fence.
-if {$register_fence} {
-    set strip_y0 [expr {$north_y + $macro_height}]
-    set region [odb::dbRegion_create $block register_strip]
-    $region setRegionType EXCLUSIVE
-    foreach box [list \
-        [list $core_x0 $strip_y0 $keepout_x0 $core_y1] \
-        [list [expr {[lindex $row_x 2] + $macro_width}] [expr {$core_y1 - $keepout_size}] $keepout_x0 $strip_y0]] {
-        odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-    }
-    set group [odb::dbGroup_create $region register_block]
-    foreach inst $register_insts {
-        $group addInst $inst
-    }
-}
-
 # Place the pins
 # Pins sit on met3 on the west and east edges and on met2 on the north and south edges, one
 # track pitch or more apart.

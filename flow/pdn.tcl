@@ -19,7 +19,10 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # Tie each macro's met4 supply pins to the met5 straps over it
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -grid_over_boundary
+# The core's met4 straps stop a row short of the macros' pin edges. A strap that ended at the
+# edge lay beside a met4 data pin, which the router could not reach.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -grid_over_boundary \
+    -halo [list 0 $row_height 0 $row_height]
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

@@ -13,7 +13,7 @@ if {$stage ne "placed"} {
     set_propagated_clock [all_clocks]
 }
 if {$stage eq "routed"} {
-    estimate_parasitics -global_routing
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }

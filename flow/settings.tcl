@@ -41,11 +41,6 @@ set register_block {u_regs.* u_axi_reset_sync.*}
 set register_inputs {s_axi_* axi_* test_mode scan_en}
 set register_apart {u_regs.u_neighbour_min.* u_regs.u_hit_mult.* u_regs.u_jitter_frac.*}
 
-# Fence the register block into the strip
-# A fence cost the router more overflow than it gained in timing, because a fenced block
-# spreads along the strip and its tree buffers stay outside, so it is off.
-set register_fence 0
-
 # Freeze the outline
 # At RTL freeze the base netlist's cell area is written here, so that the group-energy
 # revision keeps the same outline. Empty means the synthesized netlist sizes the core.
@@ -78,6 +73,9 @@ set cts_extra_args {}
 # Cells that balance the two trees, with their delay at the slow corner in ns
 set balance_cells_by_size {sky130_fd_sc_hd__clkdlybuf4s50_2 0.86 sky130_fd_sc_hd__clkbuf_2 0.20}
 set balance_limit 30
+
+# Routing
+set antenna_rounds 3
 
 # Placement
 # The placer packs the band to this density, so that the matcher stays in the band and its

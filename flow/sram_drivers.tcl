@@ -178,7 +178,7 @@ proc insert_sram_drivers {srams chain pin_names reach_um} {
                 if {[$mterm getIoType] eq "INPUT"} {
                     $term connect $net
                 } else {
-                    set net [odb::dbNet_create $block "sram_driver_${index}_$stage"]
+                    set net [odb::dbNet_create $block "sram_driver_${index}_${stage}_out"]
                     $term connect $net
                 }
             }

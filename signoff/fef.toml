@@ -7,9 +7,12 @@ synth = "build/flow/synth/fef_top.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The layout reads a copy of the kit's abstract with an antenna gate area on each input pin,
+# written by make, so that antenna repair protects the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
@@ -45,6 +48,14 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# Scan port budgets in func
+# The tester ignores the scan ports outside shift, so they keep half the core period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
 
 [[coverage.exclude]]
 module = "fef_axi_regs"
