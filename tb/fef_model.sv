@@ -108,6 +108,8 @@ package fef_model_pkg;
     int result;
     bit late;
     bit share_refused;
+    bit a_refused;
+    bit b_refused;
     longint cycle;
     bit seen;
     int cause;
@@ -134,6 +136,12 @@ package fef_model_pkg;
     bit exact;
     bit backpressure;
     bit counters_dirty;
+
+    // Exact outcomes checked once the epoch has settled, with the window's refusals that the bench
+    // planned or that the output revealed (cause window full).
+    bit deferred;
+    bit window_full_allowed[longint];
+    bit planned_b_refusal[longint];
 
     // events
     fef_event events[$];
@@ -212,6 +220,9 @@ package fef_model_pkg;
       newest_frame = 0;
       newest_row = 0;
       counters_dirty = 0;
+      deferred = 0;
+      window_full_allowed.delete();
+      planned_b_refusal.delete();
       for (int l = 0; l < LANES; l++) begin
         last_candidate[l] = -1000000;
         last_refused[l] = -1000000;
@@ -275,6 +286,8 @@ package fef_model_pkg;
       e.cycle = at_cycle;
       e.seen = 0;
       e.share_refused = 0;
+      e.a_refused = 0;
+      e.b_refused = 0;
       if ((frame & 7) != int'(data[2:0])) begin
         error($sformatf("bench fault: frame %0d sent with tag %0d", frame, data[2:0]));
       end
@@ -300,6 +313,10 @@ package fef_model_pkg;
           error($sformatf("bench fault: pixel frame %0d row %0d column %0d sent twice", frame, e.row, e.column));
         end
         pixel[key] = e.id;
+        if (!late && planned_b_refusal.exists(key)) begin
+          e.b_refused = 1;
+          widen_refusal(lane, frame, e.row);
+        end
         if (late) begin
           widen_refusal(lane, frame, e.row);
         end else begin
@@ -317,6 +334,15 @@ package fef_model_pkg;
       end
       events.push_back(e);
       return e.id;
+    endfunction
+
+    // A planned window refusal: the bench fills a lane's window so that these copies find it full.
+    function void allow_window_full(int lane, int frame, int row);
+      window_full_allowed[lane_key(epoch, lane, frame) * 2048 + row] = 1;
+    endfunction
+
+    function void plan_b_refusal(int frame, int row, int column);
+      planned_b_refusal[pixel_key(epoch, frame, row, column)] = 1;
     endfunction
 
     function void widen_refusal(int lane, int frame, int row);
@@ -362,6 +388,11 @@ package fef_model_pkg;
             if (skip_share && n.share_refused) begin
               continue;
             end
+
+            // a refused A copy is missing for its own frame, a refused B copy for the next
+            if (skip_share && ((n.a_refused && f == e.frame) || (n.b_refused && f == e.frame - 1))) begin
+              continue;
+            end
             count++;
           end
         end
@@ -395,6 +426,8 @@ package fef_model_pkg;
         cause = CAUSE_LATE;
       end else if (e.share_refused) begin
         cause = CAUSE_QUEUE_FULL;
+      end else if (e.a_refused) begin
+        cause = CAUSE_WINDOW_FULL;
       end else if (e.result == TEST_NO_VECTOR) begin
         cause = CAUSE_NO_VECTOR;
       end else begin
@@ -493,6 +526,16 @@ package fef_model_pkg;
         return;
       end
 
+      // learn a refused A copy where the bench filled the window on purpose
+      if (deferred && cause == CAUSE_WINDOW_FULL && !e.a_refused) begin
+        if (window_full_allowed.exists(lane_key(epoch, e.lane, e.frame) * 2048 + e.row)) begin
+          e.a_refused = 1;
+          widen_refusal(e.lane, e.frame, e.row);
+        end else begin
+          error($sformatf("record %h: %s passed as window full outside a filled window", record, describe(e)), "unplanned window full");
+        end
+      end
+
       // Judged candidates leave each lane in raster order, and so do the window's refusals among themselves.
       if (cause == CAUSE_COHERENT || cause == CAUSE_NO_VECTOR || cause == CAUSE_REFUSED) begin
         if (raster(e.frame, e.row) < last_candidate[e.lane]) begin
@@ -507,7 +550,10 @@ package fef_model_pkg;
         last_refused[e.lane] = raster(e.frame, e.row);
       end
 
-      // exact outcome
+      // exact outcome, at once or when the epoch settles
+      if (exact && deferred) begin
+        return;
+      end
       if (exact) begin
         predict(e, expect_cause, expect_count);
         if (expect_cause != cause || expect_count != count) begin
@@ -581,6 +627,13 @@ package fef_model_pkg;
         end
         if (e.seen) begin
           expected[e.lane][COUNT_COHERENT + e.cause]++;
+          if (exact && deferred && complete) begin
+            predict(e, expect_cause, expect_count);
+            if (expect_cause != e.cause || expect_count != e.count) begin
+              error($sformatf("%s left with cause %0d count %0d, expected %s count %0d", describe(e), e.cause, e.count,
+                expect_cause < 0 ? "an incoherent drop" : $sformatf("cause %0d", expect_cause), expect_count), "exact outcome");
+            end
+          end
           continue;
         end
         expected[e.lane][COUNT_INCOHERENT]++;

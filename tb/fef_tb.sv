@@ -73,6 +73,7 @@ module fef_tb;
   int seed;
   int neighbours_arg;
   bit trace;
+  bit quiet_gap;
   longint watchdog_cycles;
   int unsigned random_state;
   fef_model model;
@@ -1219,6 +1220,21 @@ module fef_tb;
       return frame_queue.size() > 0 || att_valid;
     endfunction
 
+    // show what each lane waits to offer, for a run whose traffic stopped
+    function void print_heads();
+      offer_t head;
+      $display("  newest accepted raster %0d, next vector frame %0d", newest_raster, frame_queue.size() > 0 ? frame_queue[0].frame : -1);
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_queue[l].size() == 0) begin
+          $display("  lane %0d: nothing queued, valid %b ready %b", l, lane_valid[l], lane_ready[l]);
+          continue;
+        end
+        head = lane_queue[l][0];
+        $display("  lane %0d: next frame %0d row %0d column %0d%s, waits for raster %0d, opened %0d, valid %b ready %b", l, head.frame, head.row,
+          head.column, choose(head.late, " late", ""), head.wait_newest, open_at.exists(head.frame), lane_valid[l], lane_ready[l]);
+      end
+    endfunction
+
     task run_traffic(int limit = 200000);
       longint start;
       start = cycle;
@@ -1227,6 +1243,7 @@ module fef_tb;
         if (cycle - start > limit) begin
           fail($sformatf("traffic still queued after %0d cycles (lane queues %0d %0d %0d %0d, frames %0d)", limit,
             lane_queue[0].size(), lane_queue[1].size(), lane_queue[2].size(), lane_queue[3].size(), frame_queue.size()));
+          print_heads();
           clear_plan();
           return;
         end
@@ -1670,6 +1687,123 @@ module fef_tb;
       end
     endfunction
 
+    // A run of late events on a lane, ended by a failing event that moves the lane's position
+    // to step_row. The first late event waits until the newest event reaches wait_row and then
+    // gap cycles more, and the rest follow back to back. The last one then reaches the commit
+    // stage in the cycle in which a replay copy that the step makes eligible is first offered to
+    // the window.
+    function void plan_late_run(int frame, int row, int lane, int count, int wait_row, int gap, int step_row);
+      for (int k = 0; k < count; k++) begin
+        if (!plan_event(frame, row, lane * LANE_COLUMNS + 190 + 3 * k, KIND_PASS, k == 0 ? gap : 0, 1, raster(frame, wait_row))) begin
+          fail($sformatf("bench could not place a late event at frame %0d row %0d lane %0d", frame, row, lane));
+        end
+      end
+      if (!plan_event(frame, step_row, lane * LANE_COLUMNS + 187, KIND_HIT)) begin
+        fail($sformatf("bench could not place a step event at frame %0d row %0d lane %0d", frame, step_row, lane));
+      end
+    endfunction
+
+    // frame tag and rows of a lane's refusal episodes
+    function int episode_tag(int lane);
+      int tags [LANES] = '{2, 6, 4, 0};
+      return tags[lane];
+    endfunction
+
+    function int episode_base(int lane);
+      return 100 + 230 * lane;
+    endfunction
+
+    // The B copy of record (f, y) is refused by the lane's full window in the same cycle as a
+    // late event of frame f + 2, so it reaches the range of tag f by the second refusal path.
+    // Forty candidates of frame f + 1 at row R = y - 4 fill the window first. Their A copies
+    // enter at (f + 2, R - 2) and stay until the position passes R + 2, and those that find no
+    // room pass as window full. Record (f, y) has five neighbours in the adjacent lane and
+    // leaves as coherent, which keeps its own outcome apart from the refusal of its copy.
+    // In the first episode a late event of frame f at y + 60 comes first, so the copy must
+    // lower the range, and probes of frame f + 1 at y + 1 and y + 2 in the adjacent lanes must
+    // pass with cause refused neighbour. The second episode, eight frames later on the same tag,
+    // has no other refusal of its frame, so the copy starts the range afresh over the stale
+    // bounds of the first, and probes at y + 30 must be dropped.
+    function void plan_episode(int lane, int frame, bit first);
+      int base;
+      int y;
+      int boundary;
+      int side;
+      int column;
+      base = episode_base(lane);
+      y = base + 4;
+      side = lane == LANES - 1 ? -1 : 1;
+      boundary = side > 0 ? lane * LANE_COLUMNS + LANE_COLUMNS - 1 : lane * LANE_COLUMNS;
+
+      // refused B copy and its coherent group
+      void'(plan_event(frame, y, boundary, KIND_PASS));
+      model.plan_b_refusal(frame, y, boundary);
+      void'(plan_event(frame, y - 1, boundary + side, KIND_PASS));
+      void'(plan_event(frame, y, boundary + side, KIND_PASS));
+      void'(plan_event(frame, y + 1, boundary + side, KIND_PASS));
+      void'(plan_event(frame, y - 1, boundary + 2 * side, KIND_PASS));
+      void'(plan_event(frame, y, boundary + 2 * side, KIND_PASS));
+      if (first) begin
+        plan_late(frame, y + 60, lane);
+      end
+
+      // candidates that fill the window
+      for (int k = 0; k < 40; k++) begin
+        void'(plan_event(frame + 1, base, lane * LANE_COLUMNS + 20 + 4 * k, KIND_PASS));
+      end
+      model.allow_window_full(lane, frame + 1, base);
+
+      // late events beside the step that makes the B copy eligible
+      plan_late_run(frame + 2, base - 1, lane, 4, base + 2, 150, base + 2);
+
+      // probes in the adjacent lanes
+      for (int step = -1; step <= 1; step += 2) begin
+        if (lane + step < 0 || lane + step >= LANES) begin
+          continue;
+        end
+        column = (lane + step) * LANE_COLUMNS + 110 + 20 * lane;
+        if (first) begin
+          void'(plan_event(frame + 1, y + 1, column, KIND_PASS));
+          void'(plan_event(frame + 1, y + 2, column + 40, KIND_PASS));
+        end else begin
+          void'(plan_event(frame + 1, y + 30, column, KIND_PASS));
+        end
+      end
+    endfunction
+
+    // Each lane has two episodes, on tags 2, 6, 4 and 0 for lanes 0 to 3, in a row band of its
+    // own. A failing event every second row keeps the newest position within reach of each step.
+    // Inside a band it stands on the lane two away, which keeps the band's lane idle, so that
+    // its position follows the newest one.
+    function void plan_episode_case();
+      int lane;
+      int band;
+      for (int f = 0; f <= 16; f++) begin
+        plan_frame(f, 1);
+      end
+      for (int l = 0; l < LANES; l++) begin
+        plan_episode(l, episode_tag(l), 1);
+        plan_episode(l, episode_tag(l) + 8, 0);
+      end
+      for (int f = 0; f <= 16; f++) begin
+        for (int r = 0; r < ROWS; r += 2) begin
+          band = -1;
+          for (int l = 0; l < LANES; l++) begin
+            if (r >= episode_base(l) - 12 && r <= episode_base(l) + 100) begin
+              band = l;
+            end
+          end
+          // Row base + 4 stays empty, because a failing event there would let the lanes move the
+          // newest position past the step before the late run has started.
+          if (band >= 0 && r == episode_base(band) + 4) begin
+            continue;
+          end
+          lane = band >= 0 ? (band + 2) % LANES : (r / 2) % LANES;
+          void'(plan_event(f, r, lane * LANE_COLUMNS + 241 + (r / 2) % 9, KIND_HIT));
+        end
+      end
+    endfunction
+
     task test_refusals();
       out_mode = OUT_HIGH;
       new_phase("queue share and late events, N 1", 1, 1);
@@ -1690,6 +1824,13 @@ module fef_tb;
       run_traffic();
       flush();
       settle("refused ranges in every lane and frame tag, N 1");
+
+      new_phase("window and lane refusals in one cycle, N 4", 1, 4);
+      model.deferred = 1;
+      plan_episode_case();
+      run_traffic();
+      flush();
+      settle("window and lane refusals in one cycle, N 4");
 
       new_phase("full window, N 3", 0, 3);
       plan_window_case();
@@ -2076,6 +2217,19 @@ module fef_tb;
         $display("  %0d responses: %s", responses[key], key);
       end
 
+      // Repeat accesses after rst_n falls in scan test mode, where rst_n reaches the core
+      // without its synchronizer. Writes, with BREADY held low, and reads take turns by offset.
+      $display("cycle %0d: register accesses after rst_n falls in test mode", cycle);
+      test_mode = 1'b1;
+      responses.delete();
+      for (int step = 0; step < 36; step++) begin
+        crossing_case(1, (step / 4) % 2 == 0, -(step / 4), (step / 4) % 2 == 0 ? 10 : 0, 0.1 + 0.22 * (step % 4));
+      end
+      test_mode = 1'b0;
+      foreach (responses[key]) begin
+        $display("  %0d responses: %s", responses[key], key);
+      end
+
       // the block still filters exactly afterwards
       new_phase("traffic after the sweep", 1, 3);
       build_light(0, 4, 8, 10, 2);
@@ -2084,14 +2238,59 @@ module fef_tb;
       settle("traffic after the sweep");
     endtask
 
+    // Lane 3 stores records in every frame from frame 0 on, so that replay B never catches up
+    // with the writes. Candidate (n, r, 900) of frames 6 to 8 has its five neighbours in frame
+    // n - 1 at row r + 2, the last five of fourteen records there. All fourteen become eligible
+    // for replay B at once when the newest position jumps from r - 2 to r + 6 in frame n + 1,
+    // which also releases the candidate as far as the positions and replay A go. Only replay B's
+    // progress then holds the candidate back while B's buffer runs empty between reads.
+    function void plan_replay_case();
+      int r;
+      for (int f = 0; f <= 9; f++) begin
+        plan_frame(f, 1);
+      end
+      for (int f = 0; f <= 9; f++) begin
+        for (int k = 0; k < 4; k++) begin
+          void'(plan_event(f, k == 0 ? 20 : 350 + 300 * (k - 1), 3 * LANE_COLUMNS + 20 + 3 * f + 40 * k, KIND_PASS));
+        end
+      end
+      for (int n = 6; n <= 8; n++) begin
+        r = 200 + 300 * (n - 6);
+        for (int k = 0; k < 9; k++) begin
+          void'(plan_event(n - 1, r + 2, 3 * LANE_COLUMNS + 10 + 6 * k, KIND_PASS));
+        end
+        for (int c = 898; c <= 902; c++) begin
+          void'(plan_event(n - 1, r + 2, c, KIND_PASS));
+        end
+        void'(plan_event(n, r, 900, KIND_PASS));
+      end
+
+      // failing events every second row on lanes 0 and 1, none in rows r to r + 4 of frame n + 1
+      for (int f = 0; f <= 9; f++) begin
+        for (int row = 0; row < ROWS; row += 2) begin
+          if (f >= 7 && row >= 200 + 300 * (f - 7) && row <= 204 + 300 * (f - 7)) begin
+            continue;
+          end
+          void'(plan_event(f, row, ((row / 2) % 2) * LANE_COLUMNS + 241 + (row / 2) % 9, KIND_HIT));
+        end
+      end
+    endfunction
+
     // frame-tag wrap, quiet, sparse and missing-vector frames, then a long output stall
 
     task test_wrap();
       out_mode = OUT_RANDOM;
       out_ready_percent = 60;
-      new_phase("frame-tag wrap", 1, 2);
+
+      // With +quiet_gap, frames 5 to 7 have no vector either. Three frames with neither a vector
+      // nor an event are outside the interface, and the run is expected to fail.
+      if (quiet_gap) begin
+        new_phase("frame-tag wrap, three quiet frames without a vector", 1, 2);
+      end else begin
+        new_phase("frame-tag wrap", 1, 2);
+      end
       for (int f = 0; f < 13; f++) begin
-        plan_frame(f, f != 9);
+        plan_frame(f, f != 9 && !(quiet_gap && f >= 5 && f <= 7));
       end
 
       // Frame 9 has no vector: tag 1 was last sent for frame 1 and lapsed when frame 5 began.
@@ -2117,6 +2316,16 @@ module fef_tb;
       run_traffic();
       flush();
       settle("frame-tag wrap");
+      if (quiet_gap) begin
+        return;
+      end
+
+      out_mode = OUT_HIGH;
+      new_phase("replay B across the frame-tag wrap, N 5", 1, 5);
+      plan_replay_case();
+      run_traffic();
+      flush();
+      settle("replay B across the frame-tag wrap, N 5");
 
       // long output stall with heavy traffic: the output buffer fills and holds the lanes
       new_phase("output stall", 0, 3);
@@ -2434,6 +2643,7 @@ module fef_tb;
       neighbours_arg = -1;
     end
     trace = $test$plusargs("trace");
+    quiet_gap = $test$plusargs("quiet_gap");
     axi_delay_ns = 0.5;
     if ($test$plusargs("axi_late")) begin
       axi_delay_ns = 1.0;
