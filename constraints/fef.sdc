@@ -85,6 +85,17 @@ set_max_transition 1.0 [current_design]
 # clock-gate enables, which reach thousands of pins. The clock tree's leaves must keep to it.
 set_max_fanout 20 [current_design]
 
+# Scan chains by clock
+# Chains 0 to 14 shift on core_clk and chain 15 on axi_clk, as the layout stitches them.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set axi_scan_in {scan_in[15]}
+set axi_scan_out {scan_out[15]}
+
 # Port budgets from the mean clock arrival at the registers
 set core_outside [at_mean_arrival core_clk]
 set axi_outside [at_mean_arrival axi_clk]
@@ -93,8 +104,10 @@ if {$fef_mode eq "shift"} {
     # Shift budgets
     # The tester strobes every port at a quarter of the 40 ns shift period, AXI ports against
     # their own clock, so that no port is left untimed while the chains shift.
-    set core_inputs [get_ports {lane*_valid lane*_data[*] out_ready att_valid att_frame[*] att_motion_x[*] att_motion_y[*] scan_in[*]}]
-    set core_outputs [get_ports {lane*_ready out_valid out_data[*] att_ready scan_out[*]}]
+    set core_inputs [get_ports {lane*_valid lane*_data[*] out_ready att_valid att_frame[*] att_motion_x[*] att_motion_y[*]}]
+    set core_outputs [get_ports {lane*_ready out_valid out_data[*] att_ready}]
+    set core_inputs [concat $core_inputs [get_ports $core_scan_in]]
+    set core_outputs [concat $core_outputs [get_ports $core_scan_out]]
     set_input_delay {*}$core_outside -max 10.0 $core_inputs
     set_input_delay {*}$core_outside -min 0.0 $core_inputs
     set_output_delay {*}$core_outside -max 10.0 $core_outputs
@@ -103,6 +116,10 @@ if {$fef_mode eq "shift"} {
     set_input_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == input" s_axi_*]
     set_output_delay {*}$axi_outside -max 10.0 [get_ports -filter "direction == output" s_axi_*]
     set_output_delay {*}$axi_outside -min 0.0 [get_ports -filter "direction == output" s_axi_*]
+    set_input_delay {*}$axi_outside -max 10.0 [get_ports $axi_scan_in]
+    set_input_delay {*}$axi_outside -min 0.0 [get_ports $axi_scan_in]
+    set_output_delay {*}$axi_outside -max 10.0 [get_ports $axi_scan_out]
+    set_output_delay {*}$axi_outside -min 0.0 [get_ports $axi_scan_out]
 } else {
     # Event lanes
     set_input_delay {*}$core_outside -max 4.0 [get_ports {lane*_valid lane*_data[*]}]
@@ -130,11 +147,15 @@ if {$fef_mode eq "shift"} {
 
     # Scan ports
     # The tester ignores the scan ports outside shift. They keep half the core period, so that
-    # no endpoint is left unconstrained in func.
-    set_input_delay {*}$core_outside -max 4.8 [get_ports scan_in[*]]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in[*]]
-    set_output_delay {*}$core_outside -max 4.8 [get_ports scan_out[*]]
-    set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
+    # no endpoint is left unconstrained in func, each against its chain's clock.
+    set_input_delay {*}$core_outside -max 4.8 [get_ports $core_scan_in]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports $core_scan_in]
+    set_output_delay {*}$core_outside -max 4.8 [get_ports $core_scan_out]
+    set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
+    set_input_delay {*}$axi_outside -max 4.8 [get_ports $axi_scan_in]
+    set_input_delay {*}$axi_outside -min 0.0 [get_ports $axi_scan_in]
+    set_output_delay {*}$axi_outside -max 4.8 [get_ports $axi_scan_out]
+    set_output_delay {*}$axi_outside -min 0.0 [get_ports $axi_scan_out]
 }
 
 # Scan enable while the layout is built

@@ -1,6 +1,6 @@
 # Clock tree
 
-set flow_corners {ss ff}
+set flow_corners {ss tt ff}
 set ::clock_tree_built 0
 source [file join [file dirname [info script]] setup.tcl]
 file mkdir $build/reports

@@ -1,6 +1,6 @@
 # Global routing
 
-set flow_corners {ss ff}
+set flow_corners {ss tt ff}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]

@@ -95,6 +95,11 @@ foreach limit $limits {
 # Stitch the scan chains
 stitch_scan_chains $scan_chains
 
+# Buffer the ports
+# Every switching port gets a buffer at its pin, so that the logic inside sees a known drive and
+# the outside a known load. The buffers come after the global placement, which is left as it was.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # Build the fanout trees and repair slew and capacitance
 # The fanout limit of the constraints gives the core reset, scan_en and the clock-gate enables
 # their trees. Repair passes over test_mode, a port that case analysis holds, although sign-off

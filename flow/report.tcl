@@ -4,7 +4,7 @@
 # The stages after the clock tree are timed with propagated clocks, at the slow and fast corners.
 set stage $::env(FLOW_STAGE)
 if {$stage ne "placed"} {
-    set flow_corners {ss ff}
+    set flow_corners {ss tt ff}
     set ::clock_tree_built 1
 }
 source [file join [file dirname [info script]] setup.tcl]

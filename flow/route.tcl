@@ -1,6 +1,6 @@
 # Detailed routing
 
-set flow_corners {ss ff}
+set flow_corners {ss tt ff}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]
@@ -19,7 +19,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {$violations == 0} {
         break
     }
-    repair_antennas
+    repair_antennas -ratio_margin 10
     detailed_placement
     detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }

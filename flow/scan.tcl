@@ -180,13 +180,21 @@ proc stitch_scan_chains {chains} {
     }
 
     # Give the chains their ports from west to east
+    # The AXI domain's chains take the highest port numbers, so that the constraints can time
+    # their ports against the AXI clock.
+    set core_count [dict get $counts clk]
     set ports {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
+    for {set chain 0} {$chain < $core_count} {incr chain} {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
         lappend ports [list $chain [[$bterm getBBox] xMin]]
     }
     set ports [lsort -integer -index 1 $ports]
-    set columns [lsort -integer -index 0 $columns]
+    for {set chain $core_count} {$chain < $chains} {incr chain} {
+        lappend ports [list $chain 0]
+    }
+    set core_columns [lsort -integer -index 0 [lsearch -all -inline -index 1 $columns clk]]
+    set axi_columns [lsort -integer -index 0 [lsearch -all -inline -index 1 $columns axi_aclk]]
+    set columns [concat $core_columns $axi_columns]
 
     # Wire SCD of each flop to the output of the one before
     foreach port $ports column $columns {

@@ -16,12 +16,14 @@ set_thread_count $flow_threads
 # Read views
 # The flow reads a copy of the SRAM view without the 0.04 ns pin limit, which repair can't
 # meet and stalls on. The limit stands in the constraints, where the pin drivers meet it.
-# From the clock tree on, the fast corner is loaded beside the slow one, so that hold is
-# repaired where it is tightest. The SRAM has only its typical view, in both.
+# From the clock tree on, the typical and fast corners are loaded beside the slow one, so that
+# hold is repaired at each corner that sign-off times. The trees' balance holds at the slow
+# corner only, so hold can be tighter at the typical corner than at the fast one. The SRAM has
+# only its typical view, in every corner.
 if {[info exists flow_corners]} {
     define_corners {*}$flow_corners
     foreach corner $flow_corners {
-        read_liberty -corner $corner [dict get [dict create ss $slow_lib ff $fast_lib] $corner]
+        read_liberty -corner $corner [dict get [dict create ss $slow_lib tt $typical_lib ff $fast_lib] $corner]
         read_liberty -corner $corner $::env(FLOW_SRAM_LIB)
     }
 } else {

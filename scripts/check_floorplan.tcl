@@ -351,6 +351,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     puts "check: scan chain $chain, [llength $flops] flops on [lindex $domains 0]"
     dict lappend lengths [lindex $domains 0] [llength $flops]
+    if {($chain == $scan_chains - 1) != ([lindex $domains 0] eq "axi_aclk")} {
+        fail "scan chain $chain is on [lindex $domains 0], but the constraints time only the last chain on axi_aclk"
+    }
     incr chains
 }
 dict for {domain counts} $lengths {
