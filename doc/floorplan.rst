@@ -207,20 +207,23 @@ carries the nets between the part of the register block in the strip and the
 part in the pocket below the keep-out, and that is where the remaining
 overflow lies (see Congestion).
 
-Register fence
---------------
+Register block placement
+------------------------
 
-The script can fence the register block into the strip and the corridor
-(``register_fence`` in ``flow/settings.tcl``), and then no other cell may enter
-them. The fence is off, because it cost the router more than it saved. With a
-fence round the strip and the corridor the overflow rose from 6,574 to 42,018
-tracks, and with one that also took in the pocket below the keep-out it was
-13,398 to 23,360 tracks over three seeds, against 1,571 to 43,337 over five
-seeds without it, three of them under 2,600 (run congestion-trial). A fenced strip spreads each counter's
-32 flip-flops along its length, and the buffers of the reset and scan-enable
-trees join no fence, so they stand below the row and drive the strip across
-it. The limit on the strip west of the pins (see Placement) keeps the other
-logic out of the strip, which is what the fence was meant to do.
+The placer is left free to split the register block between the strip and
+the pocket below the keep-out. Every attempt to hold it somewhere cost more
+than it gained. A fence round the strip and the corridor, with no other cell
+allowed in, raised the overflow from 6,574 to 42,018 tracks, and one that also
+took in the pocket gave 13,398 to 23,360 tracks over three seeds (run
+congestion-trial). An inclusive region, which other cells may enter, over the
+strip, the corridor and the pocket packed about 800 of the block's 1,393
+registers into the strip and gave 4,374 tracks placed and 12,220 after the
+clock tree, and with the strip part cut to the span of the north pins 5,713
+and 12,600 (run route-corridor). A fenced strip spreads each counter's 32
+flip-flops along its length, and the buffers of the reset and scan-enable
+trees join no fence or region. The limit on the strip west of the pins and
+the one on the corridor (see Placement) keep the other logic out, which is
+what the fence was meant to do.
 
 Macros
 ------
@@ -404,6 +407,8 @@ East block channels, while placing     40%      room for the queue and output lo
 (``channel_density``)
 Strip west of the north pins, while    20%      no logic of its own there
 placing (``strip_west_density``)
+Corridor beside the keep-out, while    15%      its cells stood in a column whose nets
+placing (``corridor_density``)                  overflowed its vertical tracks
 Fanout limit (constraints)             20       trees for the resets, ``scan_en`` and the
                                                 clock-gate enables
 =====================================  =======  ==========================================
@@ -420,6 +425,21 @@ spilled (10,058 and 43,337). The two density limits are partial placement
 blockages that stand only while the global placer runs, because the taps and
 pin drivers stand fixed under them. With them five seeds on the netlist of
 822,740 um\ :sup:`2` gave 120 to 2,278 tracks.
+
+The corridor limit came from the first detailed route, which stopped at 9,127
+violations, 8,000 of them within 250 um of the corridor. The corridor's
+overflowing gcells held 711 nets, and 245 of them had every pin inside the
+corridor. With the limit the placed overflow fell from 2,182 to 122 tracks
+and detailed routing converged to two violations (run route-corridor).
+
+Every switching port gets a ``buf_4`` at its pin after the global placement,
+so that sign-off finds a buffer at each port, and the global placement itself
+does not change. The global placement is sensitive to small changes of its
+inputs. A one-track change of the west pins' rounding, with everything else
+the same, gave 17,400 tracks of overflow where the flow before had 15, because
+a lane's counters went to the band below the north row. So the rounding stays
+as it was, and the one pin that it leaves a track from its neighbour is moved
+after routing (see Routing).
 
 The fanout limit of 20 in the constraints makes repair build the trees. The
 core reset from the synchronizer reaches about 3,300 reset pins and the
@@ -512,7 +532,41 @@ over the east end of the north row's third macro (x 2000 to 2300 um, y 1600 to
 1900 um), 750 tracks on met2 and met4 there. The register block stands partly
 in the strip and partly in the pocket below the keep-out, and their nets, with
 those of the north pins, all pass the 67.54 um corridor. Placement seeds 2 and
-3 of the same flow gave 1,029 and 1,165 tracks.
+3 of the same flow gave 1,029 and 1,165 tracks. The corridor limit of
+Placement took the cells out of the corridor and converged the detailed route
+(run route-corridor).
+
+Routing
+-------
+
+The clock trees, global routing, detailed routing, an engineering-change
+stage and the final views follow placement, each a script in ``flow/``:
+
+=================  ==============================================================
+Stage              What it does
+=================  ==============================================================
+``cts.tcl``        builds both trees with the SRAM clock pins on the register
+                   tree, adds delay cells at the earlier root until the two
+                   trees' mean arrivals at the slow corner are within half a
+                   cell's delay, reads the constraints again and repairs setup
+                   and hold at ss and ff
+``groute.tcl``     routes globally on met1 to met4, repairs antennas, setup and
+                   hold on the global routes and routes the repaired cells
+``route.tcl``      routes in detail, repairs antennas in up to three rounds,
+                   repairs timing on extracted wires and fills the rows
+``eco.tcl``        moves a pin that stands closer to its neighbour than its
+                   layer's spacing one track on and routes its net again
+``final.tcl``      writes the database, the DEF and the netlists for sign-off
+=================  ==============================================================
+
+The core's met4 straps stop one row short of every macro's top and bottom
+edge. A strap that ended at the edge stood beside the met4 pin ``din0[21]`` of
+a south-row macro, which the router could not reach without breaking met4
+spacing. The floorplan's pin rounding left ``lane3_data[47]`` one met3 track
+(0.68 um) from ``lane3_data[48]``, and sign-off's DRC found the pins 0.08 um
+apart (m3.2). Changing the rounding moved the global placement far (see
+Placement), so the engineering-change stage moves that pin one track on after
+routing and routes its net again.
 
 Checks
 ------

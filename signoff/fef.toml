@@ -2,17 +2,21 @@
 include = ["signoff/fef.limits.toml", "signoff/fef.power.toml"]
 design = "design.json"
 
+# The flow's folder; -D flow=DIR judges a layout built elsewhere.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/fef_top.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/fef_top.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # The layout reads a copy of the kit's abstract with an antenna gate area on each input pin,
 # written by make, so that antenna repair protects the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
@@ -56,6 +60,16 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[48]", "out_data[49]", "out_data[50]", "out_data[51]", "out_data[52]", "out_data[53]", "out_data[54]", "out_data[55]", "out_data[56]", "out_data[57]", "out_data[58]", "out_data[59]", "out_data[60]", "out_data[61]", "out_data[62]", "out_data[63]"]
+reason = "bits 63 to 48 of the output record are reserved and sent as zero (interface, Stored and output records)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the two low address bits select nothing (interface, Register map)"
 
 [[coverage.exclude]]
 module = "fef_axi_regs"
