@@ -8,7 +8,7 @@ file mkdir $build/reports
 # Build the trees
 # The leaves keep to the constraints' fanout limit of 20. The SRAM clock pins are sinks of the
 # register tree like the flops, so that a macro and its capture registers see one edge.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -sink_clustering_size 20 {*}$cts_extra_args

@@ -14,7 +14,7 @@ repair_antennas -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect

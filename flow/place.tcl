@@ -112,8 +112,8 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 
 # Legalize
-# A tie cell abutting some cells breaks the kit's npc.2 rule, so it keeps a site free each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The padded cells keep a site free each side (settings).
+set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
 # Repair setup

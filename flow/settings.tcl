@@ -43,9 +43,9 @@ set register_inputs {s_axi_* axi_* test_mode scan_en}
 set register_apart {u_regs.u_neighbour_min.* u_regs.u_hit_mult.* u_regs.u_jitter_frac.*}
 
 # Freeze the outline
-# At RTL freeze the base netlist's cell area is written here, so that the group-energy
-# revision keeps the same outline. Empty means the synthesized netlist sizes the core.
-set frozen_cell_area ""
+# The base netlist's synthesized cell area at RTL freeze (commit fe06a1e) sizes the core, so
+# that the group-energy revision keeps the same outline.
+set frozen_cell_area 823817.6
 
 # Pins
 set pin_layer_vertical met2
@@ -88,6 +88,10 @@ set place_density 0.80
 set channel_density 40
 set strip_west_density 20
 set corridor_density 15
+# Cells kept a site apart from their neighbours in every legalization
+# A tie cell or an and2_0 abutting some cells breaks the kit's npc.2 rule. Sign-off's DRC found
+# nine such pairs, each with an and2_0.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set sram_driver_chain {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
 set scan_chains 16
 

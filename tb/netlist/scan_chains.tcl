@@ -111,8 +111,11 @@ proc reach {net polarity} {
                 continue
             }
             set master $cell($instance)
+            # Antenna repair leaves some buffers with their outputs open, as loads alone.
             if {$master eq "assign" || [regexp $forward_cells $master]} {
-                lappend queue [list [dict get $pins($instance) X] $polarity]
+                if {[dict exists $pins($instance) X]} {
+                    lappend queue [list [dict get $pins($instance) X] $polarity]
+                }
             } elseif {[dict exists $pins($instance) Y]} {
                 lappend queue [list [dict get $pins($instance) Y] [expr {!$polarity}]]
             }
