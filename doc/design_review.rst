@@ -104,8 +104,11 @@ First review
        a source latency on a generated clock.
      - Setup and hold between ``core_clk`` and ``axi_clk`` in the placement
        reports (run place-channels: ten core-to-AXI hold misses of up to
-       0.27 ns before the clock tree, left for hold repair); at ss and ff once
-       the clock tree is built.
+       0.27 ns before the clock tree, left for hold repair). After the tree
+       the clock stage balances the two trees' mean arrivals at ss with
+       delay cells at the earlier root (run route-corridor), and sign-off's
+       slack check times every crossing path with the window at ss, tt and ff
+       (run signoff-second).
    * - R10
      - The SRAM read data is captured half a cycle after the falling edge, and
        only a typical view exists.
@@ -116,8 +119,10 @@ First review
        budget. With leaf cells extracted from the kit's layout it misses at
        tt by 0.64 ns and gives wrong data at ss, so the half-cycle read is not
        shown to work in silicon.
-     - ``make sram-read`` (doc/sram_read_access.rst), and the capture-path
-       timing report once the clock tree is built.
+     - ``make sram-read`` (doc/sram_read_access.rst), and sign-off's slack
+       check on the routed layout, which times every read into its capture
+       register at ss, tt and ff on the macro's typical view derated by 10%
+       (run signoff-second).
    * - R11
      - The plan waived the SRAM pins' 0.04 ns slew limit.
      - medium
