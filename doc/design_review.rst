@@ -131,8 +131,9 @@ First review
        14 um of the pin. ``din0``, ``csb0`` and ``web0`` fall under the view's
        0.5 ns default and get no chain.
      - The SRAM pin slew report of each placement (0.0368 ns worst in run
-       place-channels); a max-slew report at ss on every macro input after
-       routing.
+       place-channels), and sign-off's electrical check with the kit's view
+       on the routed layout at every corner, where no macro pin is among the
+       slew or load misses (run signoff-second).
    * - R12
      - At the first synthesis (803,368 um2 of cells) the outline left about
        35 um of north edge between the north row and the keep-out.

@@ -28,7 +28,10 @@ At depth 32, run place-channels (commit 340ec95) places 100,050 standard
 cells, of which 23,068 are buffers and inverters from repair, the fanout limit
 and the SRAM pin drivers. That is 16% over the planned 86,000. Run
 place-review-fixes (commit 1f9783f, with the review's RTL fixes) places
-101,936, 19% over.
+101,936, 19% over. After the clock trees, hold repair at three corners, port
+buffers, antenna repair and the routed repair, the routed layout of run
+route-pass11 holds 107,595 standard cells, 25.1% over (``make check-cells``,
+which sign-off's count of run signoff-second matches).
 
 Choice
 ------

@@ -6,3 +6,7 @@ place-channels,340ec95,place,0.466,0,-0.269,1149 (on tracks),-,823694,place-chan
 trial-depth28,86e171f (WINDOW_DEPTH=28),place,0.344,0,-0.296,14466 (on tracks),-,772857,trial-depth28.rst
 place-review-fixes,1f9783f,place,0.458,0,-0.283,609 (on tracks),-,823652,place-review-fixes.rst
 scan-stitch-trial,885bf4f (stitching not kept),place,0.307,0,-0.014,1769 (on tracks),-,823652,scan-stitch-trial.rst
+route-corridor,63ef8a2,detailed route,-3.27 (routed repair),-,-,2507 (after tree and repair),2 (router),823652,route-corridor.rst
+signoff-first,63ef8a2 (layout of route-corridor with its first fixes),whole sign-off,-0.899,-18.61,-0.206,-,10 (deck),823652,signoff-first.rst
+route-pass11,c37ef9a,GDS,+0.028 (routed repair),0,+0.151 (routed repair),2256 (after tree and repair),0 (router after ECO),823818,route-pass11.rst
+signoff-second,c37ef9a (layout of route-pass11),whole sign-off,-0.591,-3.84,+0.118,-,0 (deck),823818,signoff-second.rst
