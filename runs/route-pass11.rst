@@ -73,3 +73,8 @@ against 86,000, utilization 53.20%), the scan flush through all 16 chains of
 the routed netlist, the four-state reset run (11 control outputs), and the
 equivalence of the routed netlist with the RTL (23 s). The hand-off views
 were written at all three corners, each in 23 to 40 s.
+
+``make ci`` in a fresh clone of commit ad23755, which has the outline frozen,
+rebuilt this layout from synthesis: the same placement, the same routed
+repair figures and the same engineering change, with the first 100,000 lines
+of the final DEF identical. It passed all six steps in 32 minutes.
