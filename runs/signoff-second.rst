@@ -3,7 +3,7 @@ signoff-second
 
 ``signoff run signoff/fef.toml -D flow=/var/cache/fef/pass11/flow --record``
 on the layout of run route-pass11, in both modes at all three corners. It took
-24 minutes on 15 cores. The status lines are in
+24 minutes on 15 cores. The status lines of the repeated run are in
 ``runs/excerpts/signoff-second.txt``, and ``runs/signoff.csv`` holds its
 recorded figures.
 
@@ -14,7 +14,11 @@ mutants. Setup at ss in func and the electrical limits stay open under their
 pending rows. The run's verdict was FAIL only because two rows of
 ``signoff/pending``, for antennas and the record, no longer had anything
 failing under them; they were removed, and the same run was started again
-(``build/signoff/full4``) to give the verdict with the corrected list.
+(``build/signoff/full4``) to give the verdict with the corrected list:
+
+.. code-block:: text
+
+   SIGNOFF OPEN fef (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 .. code-block:: text
 
