@@ -79,3 +79,10 @@ min = 500
 [[goal]]
 figure = "bench_out_records_per_kcycle"
 min = 1000
+
+# Outline fixed at RTL freeze, 2528.24 x 1944.80 um, where the base netlist sits at 53%;
+# the group-energy revision keeps it
+[[goal]]
+figure = "die_area_um2"
+min = 4916000
+max = 4917000
