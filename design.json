@@ -19,6 +19,7 @@
     "rtl/fef_refusal_ranges.sv",
     "rtl/fef_register_bank.sv",
     "rtl/fef_replay_buffer.sv",
+    "rtl/fef_reset_stage.sv",
     "rtl/fef_reset_sync.sv",
     "rtl/fef_sram_512x32.sv",
     "rtl/fef_top.sv",

@@ -297,6 +297,15 @@ Resets
 asserted asynchronously and released through a two-flop synchronizer on its
 own clock. In ``test_mode`` the synchronizers are bypassed.
 
+The register block's own core registers (the counters, the access handshake
+and the source of the core-reset flag) take a registered copy of the core
+reset, which is placed with them and bypassed in ``test_mode`` like the
+synchronizers. It is asserted together with the core reset and released one
+cycle of ``clk`` later. No event can be counted in that cycle, because no lane
+has accepted one yet, and an assertion in the register block checks this in
+every bench run. The minimum reset lengths do not change, since they are set by
+the assertion of the resets.
+
 ========== ======================================= ===================================
 Reset       Clears                                   The other domain meanwhile
 ========== ======================================= ===================================

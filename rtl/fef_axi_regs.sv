@@ -6,6 +6,7 @@ module fef_axi_regs
   // core domain
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_mode,
   input  logic                               scan_en,
 
   // AXI domain
@@ -66,6 +67,7 @@ module fef_axi_regs
   logic                  read_load;
 
   // core domain
+  logic                  block_rst_n;
   logic                  request_seen;
   logic                  request_low;
   logic                  ack;
@@ -223,6 +225,17 @@ module fef_axi_regs
     .enable (read_load), .d (core_up ? read_hold : 32'h0000_0000), .q (s_axi_rdata)
   );
 
+  // Copy the core reset for the block's own registers
+  // The core reset comes from one synchronizer and spans the die. The copy is placed with the
+  // block, so that the counters' clock gates, which are open during reset, see a short reset net.
+  // The block leaves reset one core cycle after the rest of the core.
+  fef_reset_stage u_block_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (block_rst_n)
+  );
+
   // Cross the request into the core domain
   fef_bit_sync u_request_sync (
     .clk (clk),
@@ -237,8 +250,8 @@ module fef_axi_regs
   assign write_access = access && hold_write;
   assign read_access = access && !hold_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge block_rst_n) begin
+    if (!block_rst_n) begin
       request_low <= 1'b0;
       ack <= 1'b0;
       alive <= 1'b0;
@@ -274,8 +287,8 @@ module fef_axi_regs
 
   // Counters
   // A write in the cycle of an increment wins, and the increment is lost.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge block_rst_n) begin
+    if (!block_rst_n) begin
       pulse_q <= '0;
     end else begin
       pulse_q <= count_pulse;
@@ -289,7 +302,7 @@ module fef_axi_regs
       assign counter_write = write_access && (hold_word == WORD_W'(COUNTER_BASE + CAUSES * lane + cause));
 
       fef_register_bank #(.WIDTH(32), .USE_RESET(1'b1)) u_counter (
-        .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
+        .clk (clk), .rst_n (block_rst_n), .scan_en (scan_en),
         .enable (counter_write || pulse_q[lane][cause]),
         .d (counter_write ? merge_bytes(counter[lane][cause], hold_wdata, hold_wstrb) : increment(counter[lane][cause])),
         .q (counter[lane][cause])
@@ -329,6 +342,10 @@ module fef_axi_regs
   held_access_stable: assert property (@(posedge clk) disable iff (!rst_n)
     access |-> $stable({hold_write, hold_word, hold_wdata, hold_wstrb}) &&
                $past($stable({hold_write, hold_word, hold_wdata, hold_wstrb})));
+
+  // No event is counted while the block is still in reset and the core is not.
+  no_pulse_in_block_reset: assert property (@(posedge clk) disable iff (!rst_n)
+    !block_rst_n |-> (count_pulse == '0));
 
   settings_stable: assert property (@(posedge clk) disable iff (!rst_n)
     read_access |-> $stable({neighbour_min, hit_mult, jitter_frac}) &&

@@ -450,6 +450,7 @@ module fef_top
   fef_axi_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .axi_aclk      (axi_aclk),
     .axi_rst_n     (axi_rst_n),
