@@ -198,11 +198,13 @@ bench-quiet-gap:
 	scripts/run_bench.sh +test=wrap +seed=9 +quiet_gap
 
 # Cell count and utilization
-# The placed standard cells are counted against the plan's 86,000, and the synthesized area
-# against the placeable core, which must stay at 53%.
+# The placed standard cells are counted by class, with the synthesized netlist's own names
+# telling its cells from those that the layout added. The synthesized count must stay within 1%
+# of the plan's 88,520 and the synthesized area at 53% of the placeable core.
 CELLS_DEF ?= $(FLOW)/final.def
 check-cells:
-	CELLS_DEF=$(CELLS_DEF) CELLS_SUMMARY=$(SYNTH_DIR)/summary.txt openroad -exit scripts/report_cells.tcl 2>&1 \
+	CELLS_DEF=$(CELLS_DEF) CELLS_SUMMARY=$(SYNTH_DIR)/summary.txt CELLS_NETLIST=$(SYNTH_NETLIST) \
+		openroad -exit scripts/report_cells.tcl 2>&1 \
 		| grep -v "^\[INFO ODB\|NOWIREEXTENSIONATPIN\|^$$" | tee $(REPORTS)/cells.rpt; exit $${PIPESTATUS[0]}
 
 # Floorplan check

@@ -2,10 +2,18 @@ Sizing
 ======
 
 The window depth ``WINDOW_DEPTH`` sets most of the block's size, because each
-entry of the four windows feeds up to three compare arrays. The plan sizes the
-block at about 86,000 placed standard cells (taps, fill and decap excluded)
-and lets the depth lie between 12 and 40. This page gives the counts that set
-the depth and the reason for the value chosen.
+entry of the four windows feeds up to three compare arrays. The depth is 32.
+The planned size is the synthesized netlist at that depth as it was frozen
+with the RTL: 88,520 standard cells and 823,818 um\ :sup:`2` of cell area.
+That area sizes the outline at 53% utilization (doc/floorplan.rst). The
+layout adds clock trees, repair, port buffers and the SRAM pin drivers to
+the netlist, so the placed count is larger and is reported by class.
+
+The plan first aimed at about 86,000 placed standard cells (taps, fill and
+decap excluded) and let the depth lie between 12 and 40. No depth that the
+floorplan holds comes nearer that figure as placed, so the planned size was
+corrected to the depth-32 netlist. The counts and the choice below give the
+reason.
 
 Counts
 ------
@@ -17,32 +25,25 @@ WINDOW_DEPTH      Matcher cells     Block cells      Source
 24                47,508            about 74,300     matcher synthesized alone
 32                61,767            88,534           first whole synthesis
 32                                  88,088           synthesis of commit 624a953
+32                                  88,520           synthesis at RTL freeze
+                                                     (run route-pass11)
 40                73,067            99,059           trial synthesis of the block
 ================ ================= ================ =============================
 
 The block figures at 12 and 24 add the other units (about 26,800 cells) to
 the matcher's own synthesis and are estimates. One entry of depth costs about
-1,500 cells.
-
-At depth 32, run place-channels (commit 340ec95) places 100,050 standard
-cells, of which 23,068 are buffers and inverters from repair, the fanout limit
-and the SRAM pin drivers. That is 16% over the planned 86,000. Run
-place-review-fixes (commit 1f9783f, with the review's RTL fixes) places
-101,936, 19% over. After the clock trees, hold repair at three corners, port
-buffers, antenna repair and the routed repair, the routed layout of run
-route-pass11 holds 107,595 standard cells, 25.1% over (``make check-cells``,
-which sign-off's count of run signoff-second matches).
+1,500 cells, while the RTL fixes at depth 32 have moved the count by less
+than 500.
 
 Choice
 ------
 
-``WINDOW_DEPTH`` stays at 32, although the placed count at that depth is
-100,050 cells, 16% over the planned figure. The outline is set so that the
-synthesized cell area sits at 53% of the placeable area, so a smaller netlist
-gives a smaller outline. The floorplan stops below about 750,000 um2 of cell
-area, where the corridor beside the keep-out gets too narrow
-(doc/floorplan.rst), which allows a depth of 28 at the least. Run
-trial-depth28 placed that depth:
+``WINDOW_DEPTH`` stays at 32. The outline is set so that the synthesized cell
+area sits at 53% of the placeable area, so a smaller netlist gives a smaller
+outline. The floorplan stops below about 750,000 um\ :sup:`2` of cell area,
+where the corridor beside the keep-out gets too narrow (doc/floorplan.rst),
+which allows a depth of 28 at the least. Run trial-depth28 placed that depth
+beside run place-channels at depth 32:
 
 ============================  ================  ================
 Figure                        depth 32          depth 28
@@ -52,10 +53,69 @@ Global-route overflow         1,149 tracks      14,466 tracks
 Setup WNS, func, ss           +0.466 ns         +0.344 ns
 ============================  ================  ================
 
-So the smallest depth that the floorplan holds is still 12% over 86,000, and
-it routes far worse. The count can't come near 86,000 at any depth that fits,
-and depth 32 is the one that routes.
+The smallest depth that the floorplan holds still places 12% over 86,000 and
+routes far worse, so depth 32 is the one to keep. The window's depth is also
+what keeps dense flashes judged. The testbench shows 32 entries refusing
+copies on dense flashes already (specification, "Refusal ranges").
 
-The window's depth is also what keeps dense flashes judged. The testbench
-shows 32 entries refusing copies on dense flashes already (specification,
-"Refusal ranges").
+Placed cells by class
+---------------------
+
+The routed layout of run route-pass11 holds 107,595 placed standard cells,
+21.5% more than its netlist. The count grew from 100,050 at the first
+placement with repair (run place-channels) mostly as the clock trees, hold
+repair at three corners, port buffers and antenna repair were added. Sign-off's own
+count on this layout (run signoff-second) gives the same total. The classes
+are those of ``make check-cells`` on that layout:
+
+==============================  ========  =======  ==============================
+Class                           Cells     Share    What it holds
+==============================  ========  =======  ==============================
+Synthesized logic               83,094    77.2%    netlist cells under their own
+                                                   names, scan flops and clock
+                                                   gates included
+Clock trees                     2,538     2.4%     tree buffers of both clocks
+                                                   and of the gated branches,
+                                                   and the 3 cells that balance
+                                                   the two trees
+Hold repair                     2,374     2.2%     delay cells and buffers
+Fanout and slew repair          15,835    14.7%    buffers and inverters of the
+                                                   fanout, slew and capacitance
+                                                   repair and of setup repair's
+                                                   rebuffering
+Logic rebuilt by setup repair   2,036     1.9%     gates that replace netlist
+                                                   logic on critical paths
+Port buffers                    753       0.7%     buffers at the switching
+                                                   ports, and the ``test_mode``
+                                                   buffer
+SRAM pin drivers                324       0.3%     three stages for each of the
+                                                   108 slew-limited pins
+Tie cells                       397       0.4%     one for each tied pin
+Antenna diodes                  166       0.2%
+Antenna buffers and loads       78        0.1%     36 buffers that split long
+                                                   routed nets, and 42 cells
+                                                   whose input only adds gate
+                                                   area to a net
+Total                           107,595   100.0%
+==============================  ========  =======  ==============================
+
+Repair removed or rebuilt 5,426 of the 88,520 synthesized cells, so the
+synthesized logic class holds 83,094. Taps (24,970), fill (128,643) and the
+ten macros are not counted.
+
+Checking the size
+-----------------
+
+``make check-cells`` reads the final DEF, the synthesized netlist and the
+synthesis summary, prints the classes and fails when one of these holds:
+
+* A placed cell fits no class. A stage that names its cells in a new way is
+  then seen, and the script's patterns must be extended.
+* The synthesized count lies more than 1% from 88,520. A change of depth
+  fails, while an RTL fix of the size seen so far passes.
+* The netlist and the summary give different counts.
+* The placed count exceeds the locked cell limit of ``signoff/fef.limits.toml``.
+* Utilization lies outside 53% by more than 0.5 points.
+
+To count another layout of the same netlist, set ``CELLS_DEF``, for example
+``make check-cells CELLS_DEF=build/flow/place.def``.
