@@ -120,19 +120,42 @@ Address    Name         Bits   Reset    Meaning
 0x04       NEIGHBOURS   6:0    3        N, the least neighbour count that passes
 0x08       HIT_MULT     7:0    0x20     K, hit multiple, 4.4 fixed point (2.0)
 0x0C       JITTER_FRAC  15:0   0x0100   F, jitter fraction, 8.8 fixed point (1.0)
-0x10       ENERGY_MIN   15:0   0        group-energy threshold, reserved: reads 0
-                                        and ignores writes in the base revision
+0x10       ENERGY_MIN   15:0   0        T, group-energy threshold, 0 turns the test
+                                        off (revision only, below). The base
+                                        revision reads 0 and ignores writes
 0x20+      counters     31:0   0        lane ``l``, cause ``c`` at
                                         ``0x20 + 0x28*l + 4*c``
 ========= ============ ====== ======== =============================================
 
 Counter causes ``c``: 0 radiation hit, 1 jitter, 2 incoherent drop,
 3 coherent pass, 4 window full, 5 queue full, 6 late, 7 no vector,
-8 refused neighbour, 9 energy drop (reserved, reads 0 in the base revision).
-The counters take 0x20 to 0xBF.
+8 refused neighbour, 9 energy drop (revision only, reads 0 and ignores
+writes in the base revision). The counters take 0x20 to 0xBF.
 
 A write to a counter loads it with the written bytes (``wstrb``). Register
 writes take the written bytes too.
+
+Group-energy revision
+   The following holds for the group-energy revision only. ``ENERGY_MIN``
+   holds ``T``, written bytewise like the other registers, and bits 31:16
+   read zero. A coherent candidate is dropped, or passes unfiltered with
+   cause 5 beside a refusal, when its group energy is below ``T``
+   (specification, "Group-energy test"). ``T`` resets to 0 with ``rst_n``,
+   which turns the test off. Each drop counts in the lane's energy-drop
+   counter, which behaves like every other counter. The record format does
+   not change. Cause 0 then also means that the candidate passed the test,
+   and a cause-5 record whose count is at least ``N`` fell short of ``T``.
+   You can tell the revisions apart by writing a non-zero ``ENERGY_MIN`` and
+   reading it back.
+
+   ====== ==============================
+   Lane    Energy-drop counter (cause 9)
+   ====== ==============================
+   0       0x44
+   1       0x6C
+   2       0x94
+   3       0xBC
+   ====== ==============================
 
 Where requests meet
 -------------------
@@ -147,6 +170,11 @@ a new access while one is in flight               waits; one access at a time
 register write and an event in the tests          the event uses the old or the new value,
                                                   never a mix; events accepted after
                                                   BVALID rises use the new value
+ENERGY_MIN write and a candidate in judging       in the revision, the candidate uses the
+                                                  old or the new value, never a mix; in each
+                                                  lane the value changes once in raster
+                                                  order; candidates of events accepted
+                                                  after BVALID rises use the new value
 queue write and replay read, one cycle            the write is served, the read waits
 window live, A and B insertions, one cycle        live, then A, then B; one per cycle;
                                                   at a full window A waits for the

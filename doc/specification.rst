@@ -336,6 +336,126 @@ flag rose keeps its normal response, and a write that it made is then
 cleared by the reset like every other register. The minimum reset lengths
 are given in the interface description.
 
+Group-energy test
+-----------------
+
+This section holds for the group-energy revision only. The base revision
+ships without the test, and there ``ENERGY_MIN`` and the energy-drop counters
+read zero and ignore writes.
+
+In the revision a coherent candidate must also be bright enough. Its group
+energy ``E`` is its own amplitude plus the amplitudes of the entries that it
+matched in its own lane's window:
+
+.. math::
+
+   E = a(c) + \sum_{e \in M} a(e)
+
+Here ``a(x)`` is the centre amplitude ``p[4]`` of the record, as the stored
+record holds it (bits 35:24, signed), taken as zero when it is zero or
+negative. The window and the stored record hold only the centre amplitude,
+so the rest of the patch never counts, for the candidate or for an entry.
+Only a ``no vector`` record can have a centre amplitude of zero or less,
+because the jitter test drops every other such event.
+
+``M`` is the set of entries of lane ``i``'s own window that count as
+neighbours of the candidate by the rule of "Judging a candidate": valid,
+target frame ``n``, ``|row - r| <= 2``, ``|column - c| <= 2``, and not the
+candidate's own A copy. So ``M`` is the own-lane part of the neighbour count,
+and its size is that part of the count. It contains:
+
+- the copies of records from frames ``n - 1`` and ``n + 1``, including the
+  same pixel in those frames,
+- the A copies of the other frame-``n`` candidates, whatever their own
+  outcome,
+- ``no vector`` entries, with their amplitude taken as zero when it is not
+  positive.
+
+Entries in the windows of lanes ``i - 1`` and ``i + 1`` count towards ``N``
+but never towards ``E``. An event dropped by a lane test never reaches the
+window, and a record that the block refused (late, refused by the queue, or a
+copy refused by the window) has no entry, so neither adds to ``E``.
+
+``E`` is formed at 17 bits. Its largest value is 2,047 times
+``WINDOW_DEPTH`` (65,504 at the default depth, 81,880 at depth 40), so it
+never wraps and needs no saturation. The candidate passes the test when
+``E >= T``, compared as unsigned 17-bit numbers, where ``T`` is the 16-bit
+``ENERGY_MIN`` register.
+
+In the revision the outcome of a judged candidate is, in this order:
+
+1. a ``no vector`` candidate passes unfiltered with cause ``no vector``,
+2. a count of at least ``N`` with ``E >= T`` passes as coherent,
+3. a candidate within two rows of a refusal range in frame ``n - 1``, ``n``
+   or ``n + 1`` of lane ``i - 1``, ``i`` or ``i + 1`` passes unfiltered with
+   cause ``refused neighbour``,
+4. a count of at least ``N`` is dropped as an energy drop,
+5. otherwise it is dropped as incoherent.
+
+Step 3 is the base's refusal test, unchanged. A refused neighbour's amplitude
+is missing from ``E`` just as it is missing from the count, so a coherent
+candidate short of ``T`` beside a refusal passes unfiltered instead of being
+dropped. The test covers three lanes although ``E`` covers one, which can
+only add unfiltered passes.
+
+==================================== ================= ===========================
+Candidate                            Output cause      Counter cause
+==================================== ================= ===========================
+count >= N, E >= T                   0 coherent        3 coherent pass
+count >= N, E < T, refusal near      5 refused         8 refused neighbour
+                                     neighbour
+count >= N, E < T                    dropped           9 energy drop
+count < N, refusal near              5 refused         8 refused neighbour
+                                     neighbour
+count < N                            dropped           2 incoherent drop
+==================================== ================= ===========================
+
+Only judged candidates with a count of at least ``N`` take the test. Events
+dropped by the lane tests, direct passes (``late`` and ``queue full``),
+candidates refused by the window (``window full``), ``no vector`` candidates
+and candidates with a count below ``N`` never do.
+
+For example, take ``N = 3`` and a candidate in lane 0 at frame ``n``, row
+100, column 248, with amplitude 300. Lane 0's window holds the same pixel in
+frame ``n - 1`` (amplitude 250), a frame-``n`` candidate at row 101, column
+249 (120), a frame-``n + 1`` event at row 99, column 248 (80) and a
+``no vector`` frame-``n`` event at row 100, column 246 (-40). Lane 1's window
+holds a frame-``n`` event at row 100, column 250. The count is 5 and
+``E = 300 + 250 + 120 + 80 + 0 = 750``. The candidate passes as coherent for
+any ``T`` up to 750 and is dropped as an energy drop at 751, unless a refusal
+range lies near it.
+
+Threshold
+   ``ENERGY_MIN`` resets to 0, and 0 turns the test off. Every coherent
+   candidate then passes it, and the revision gives the same records and
+   counters as the base. A coherent candidate's own amplitude is at least 1,
+   so 1 passes every coherent candidate as well. At the default depth ``E``
+   never exceeds 65,504, so a larger ``T`` drops every coherent candidate
+   that has no refusal near it. A core reset sets ``ENERGY_MIN`` back to 0,
+   so you must write it again after every ``rst_n``. An AXI reset alone
+   leaves it.
+
+Writes in traffic
+   A write changes both bytes of ``ENERGY_MIN`` in one core cycle. Each
+   lane's judge keeps its own copy of the register, loaded one cycle after
+   it, as the lanes do for ``K`` and ``F``. A candidate is compared in its
+   sum cycle with the copy as a whole, so it uses the old value or the new
+   one and never a mix of bytes. A lane judges its candidates in raster
+   order, so in each lane the value changes once in that order. Every
+   candidate whose event was accepted after ``BVALID`` of the write rose
+   uses the new value. ``NEIGHBOURS`` follows the same rules, and takes
+   effect at each candidate's outcome cycle.
+
+Latency
+   The energy is summed in the count and sum cycles that judging already
+   has, so judging still takes six cycles from the head to the output
+   register and can start a candidate in every cycle. The implementation
+   plan is in doc/group_energy.rst.
+
+The output record does not change. Cause 0 now also means ``E >= T``. A
+record with cause 5 and a count of at least ``N`` is a coherent candidate
+that fell short of ``T`` beside a refusal.
+
 Floorplan and clocking
 ----------------------
 
