@@ -7,34 +7,34 @@ behaviour behind them is in the specification (doc/specification.rst).
 Ports
 -----
 
-================= ===== ======= ========== ======================================
-Port               Dir   Width   Clock      Meaning
-================= ===== ======= ========== ======================================
-clk                in    1                  core clock, 104 MHz
-rst_n              in    1       async      core reset, active low
-test_mode          in    1       static     1 in scan test, 0 in use
-scan_en            in    1       clk        scan shift enable
-scan_in            in    16      clk        scan chain inputs
-scan_out           out   16      clk        scan chain outputs
-laneN_valid        in    1       clk        lane N (0 to 3) offers an event
-laneN_ready        out   1       clk        lane N accepts
-laneN_data         in    152     clk        input record
-out_valid          out   1       clk        a filtered record is offered
-out_ready          in    1       clk        the formatter accepts
-out_data           out   64      clk        output record
-att_valid          in    1       clk        a motion vector is offered
-att_ready          out   1       clk        the vector is accepted
-att_frame          in    3       clk        frame tag of the vector
-att_motion_x       in    12      clk        signed motion, x
-att_motion_y       in    12      clk        signed motion, y
-axi_aclk           in    1                  AXI clock, core clock divided by 2
-axi_aresetn        in    1       async      AXI reset, active low
-s_axi_aw*          in/out        axi_aclk   write address (8 bits), valid, ready
-s_axi_w*           in/out        axi_aclk   write data (32 bits), strobes (4), valid, ready
-s_axi_b*           in/out        axi_aclk   write response (2 bits), valid, ready
-s_axi_ar*          in/out        axi_aclk   read address (8 bits), valid, ready
-s_axi_r*           in/out        axi_aclk   read data (32 bits), response, valid, ready
-================= ===== ======= ========== ======================================
+============= ======= ====== ========= ================================================
+ Port          Dir     Width  Clock     Meaning
+============= ======= ====== ========= ================================================
+ clk           in      1                core clock, 104 MHz
+ rst_n         in      1      async     core reset, active low
+ test_mode     in      1      static    1 in scan test, 0 in use
+ scan_en       in      1      clk       scan shift enable
+ scan_in       in      16     clk       scan chain inputs, bit 15 on ``axi_aclk``
+ scan_out      out     16     clk       scan chain outputs, bit 15 on ``axi_aclk``
+ laneN_valid   in      1      clk       lane N (0 to 3) offers an event
+ laneN_ready   out     1      clk       lane N accepts
+ laneN_data    in      152    clk       input record
+ out_valid     out     1      clk       a filtered record is offered
+ out_ready     in      1      clk       the formatter accepts
+ out_data      out     64     clk       output record
+ att_valid     in      1      clk       a motion vector is offered
+ att_ready     out     1      clk       the vector is accepted
+ att_frame     in      3      clk       frame tag of the vector
+ att_motion_x  in      12     clk       signed motion, x
+ att_motion_y  in      12     clk       signed motion, y
+ axi_aclk      in      1                AXI clock, core clock divided by 2
+ axi_aresetn   in      1      async     AXI reset, active low
+ s_axi_aw*     in/out         axi_aclk  write address (8 bits), valid, ready
+ s_axi_w*      in/out         axi_aclk  write data (32 bits), strobes (4), valid, ready
+ s_axi_b*      in/out         axi_aclk  write response (2 bits), valid, ready
+ s_axi_ar*     in/out         axi_aclk  read address (8 bits), valid, ready
+ s_axi_r*      in/out         axi_aclk  read data (32 bits), response, valid, ready
+============= ======= ====== ========= ================================================
 
 Every valid/ready link transfers in a cycle in which both are high. A
 ``valid`` that has risen stays high, with its data unchanged, until the
@@ -113,19 +113,19 @@ Register map
 Addresses are byte addresses on 32-bit words. An address that the map does
 not list reads as zero and ignores writes, with response OKAY.
 
-========= ============ ====== ======== =============================================
-Address    Name         Bits   Reset    Meaning
-========= ============ ====== ======== =============================================
-0x00       ID           31:0   FEF00001 read only
-0x04       NEIGHBOURS   6:0    3        N, the least neighbour count that passes
-0x08       HIT_MULT     7:0    0x20     K, hit multiple, 4.4 fixed point (2.0)
-0x0C       JITTER_FRAC  15:0   0x0100   F, jitter fraction, 8.8 fixed point (1.0)
-0x10       ENERGY_MIN   15:0   0        T, group-energy threshold, 0 turns the test
-                                        off (revision only, below). The base
-                                        revision reads 0 and ignores writes
-0x20+      counters     31:0   0        lane ``l``, cause ``c`` at
-                                        ``0x20 + 0x28*l + 4*c``
-========= ============ ====== ======== =============================================
+======== ============ ===== ========= ============================================
+ Address  Name         Bits  Reset     Meaning
+======== ============ ===== ========= ============================================
+ 0x00     ID           31:0  FEF00001  read only
+ 0x04     NEIGHBOURS   6:0   3         N, the least neighbour count that passes
+ 0x08     HIT_MULT     7:0   0x20      K, hit multiple, 4.4 fixed point (2.0)
+ 0x0C     JITTER_FRAC  15:0  0x0100    F, jitter fraction, 8.8 fixed point (1.0)
+ 0x10     ENERGY_MIN   15:0  0         T, group-energy threshold, 0 turns the test
+                                       off (revision only, below). The base
+                                       revision reads 0 and ignores writes
+ 0x20+    counters     31:0  0         lane ``l``, cause ``c`` at
+                                       ``0x20 + 0x28*l + 4*c``
+======== ============ ===== ========= ============================================
 
 Counter causes ``c``: 0 radiation hit, 1 jitter, 2 incoherent drop,
 3 coherent pass, 4 window full, 5 queue full, 6 late, 7 no vector,

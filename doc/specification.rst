@@ -306,17 +306,17 @@ has accepted one yet, and an assertion in the register block checks this in
 every bench run. The minimum reset lengths do not change, since they are set by
 the assertion of the resets.
 
-========== ======================================= ===================================
-Reset       Clears                                   The other domain meanwhile
-========== ======================================= ===================================
-rst_n       lanes, queues, windows, matcher, merge,  AXI slave answers an access in
-            output buffer pointers, vectors,         flight with SLVERR and accepts no
-            thresholds (to defaults), counters       new one until the core is out of
-                                                     reset
-axi_aresetn AXI handshake state and responses        core keeps filtering; an access
-                                                     already taken by the core
-                                                     completes there, all or nothing
-========== ======================================= ===================================
+============ ======================================== ==================================
+ Reset        Clears                                   The other domain meanwhile
+============ ======================================== ==================================
+ rst_n        lanes, queues, windows, matcher, merge,  AXI slave answers an access in
+              output buffer pointers, vectors,         flight with SLVERR and accepts no
+              thresholds (to defaults), counters       new one until the core is out of
+                                                       reset
+ axi_aresetn  AXI handshake state and responses        core keeps filtering; an access
+                                                       already taken by the core
+                                                       completes there, all or nothing
+============ ======================================== ==================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``laneN_ready`` and ``att_ready`` are low and ``out_valid`` is low while the
