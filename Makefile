@@ -29,7 +29,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -260,6 +260,27 @@ doc-picture: $(FLOW)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=doc/images/routed.png PICTURE_WIDTH=1000 \
 		openroad -exit flow/picture.tcl > $(LOGS)/doc_picture.log 2>&1
 	@test -s doc/images/routed.png || { echo "make doc-picture: no image written" >&2; exit 1; }
+
+# SRAM read paths and clock trees
+# Each corner is timed in a session of its own, from the final netlist and that corner's
+# parasitics. The slow corner gives each macro's worst read-path setup and the insertion delay
+# of both clocks, the fast corner the read paths' hold.
+TIMING_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TIMING_SPEFS := $(foreach corner,$(TIMING_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+
+timing-report: $(foreach corner,$(TIMING_CORNERS),$(REPORTS)/timing_$(corner).rpt)
+
+# Keep the parasitics
+# Only a pattern rule names the fast corner's parasitics, so make would delete them after the
+# report as an intermediate file.
+.SECONDARY: $(TIMING_SPEFS)
+
+$(REPORTS)/timing_%.rpt: $(VIEWS)/$(TOP)_%.spef $(FLOW_SRAM_VIEW) $(FLOW_SRAM_LEF) scripts/report_timing.tcl $(SDC)
+	@mkdir -p $(LOGS) $(REPORTS)
+	TIMING_CORNER=$* TIMING_NETLIST=$(FLOW)/final.v TIMING_SPEF=$< TIMING_REPORT=$@ FLOW_SDC=$(SDC) \
+		FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) FLOW_SRAM_LEF=$(FLOW_SRAM_LEF) \
+		openroad -exit scripts/report_timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_$*.log; exit 1; }
+	grep -h "^timing:" $(LOGS)/timing_$*.log
 
 clean:
 	rm -rf $(FLOW)
