@@ -306,6 +306,177 @@ the requirements, the plan and those documents.
        holds utilization to 52 to 54% only, and the strip is fed from the west
        alone under the keep-out.
      - low
-     - Open for the revision and the IR run: a saturating sum, a window of its
-       own for the revision's check, and the drop measured at the strip.
+     - Open for the revision and the IR run. The energy sum is formed at 17
+       bits and never wraps at any allowed depth, so it needs no saturation (E1,
+       E14). The revision's check gets a window of its own, and the drop is
+       measured at the strip.
      - not run yet
+
+Review of the group-energy plan
+-------------------------------
+
+The revision's plan (doc/group_energy.rst and the specification's
+"Group-energy test") was reviewed by a reviewer who had only the
+requirements and the plan, and the findings below are cases worked through
+the plan by hand, not failing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With four groups of eight slots and 0.5 ns of wire, the count cycle
+       arrives at about 8.95 ns against about 8.6 ns left at ss after OCV.
+       The plan's own sketch at 104 MHz missed by 0.33 ns before placement,
+       and the base count path lost 0.3 ns from synthesis to placement.
+     - high
+     - Six groups of at most six slots, ``ceil(D/6)`` at depth ``D``, give
+       the count cycle three adder levels. The sum cycle adds the six group
+       sums, the candidate's own amplitude and ``~T`` in four levels and
+       forms only bit 17 of the sum. Synthesis times these paths 0.3 ns
+       tighter, and the sign-off constraints do not change.
+     - The revision's synthesized netlist with at least +0.3 ns on both
+       cycles before the trial placement, then sign-off setup at ss. Not run
+       yet.
+   * - E2
+     - The fallback stage after the sum cycle left the count cycle as it was
+       and delayed eviction. With the window full at ``T = 0``, a copy that
+       the base accepts would be refused and a record would leave as cause 1.
+     - medium
+     - The fallback splits the count cycle. Any change of latency goes back
+       into the specification and through a new review.
+     - The test-off case against the base model, the sustained workload
+       included. Not run yet.
+   * - E3
+     - Utilization came from the 104 MHz sketch, which missed timing, and
+       the margin from the 5.5 ns sketch, of unknown area. An energy path 21%
+       over the estimate leaves the 57% band.
+     - medium
+     - Utilization is taken from the netlist that the revision's RTL builds,
+       the one that also gives the timing margins.
+     - The revision's synthesis, checked against 57% with a band of 0.5
+       points. Not run yet.
+   * - E4
+     - With ``moved_q`` a cycle late, the held match bits stay put while the
+       window evicts slot 3, so ``E`` adds the entries of the wrong slots.
+       No set bit leaves the register, so the planned assertion passes.
+     - medium
+     - The plan states that ``moved_q`` in a cycle is the shift made at the
+       edge that starts it. An assertion checks that the aligned match vector
+       equals a fresh compare against the current window in every held
+       cycle.
+     - The stall case with its own amplitude for every record, the cover
+       point for a window move while the count stage holds, and the
+       assertion in every case. Not run yet.
+   * - E5
+     - The cases "``E`` stays 750" and "``E`` as the model" named an internal
+       value that neither the records nor the counters show.
+     - medium
+     - Each case that depends on ``E`` runs at ``T = E`` and ``T = E + 1``,
+       both from the model.
+     - The clamp-and-lanes and stall cases. Not run yet.
+   * - E6
+     - Routing in the band had no pass criterion and no fallback, with the
+       rows going from 0.76 to about 0.81 and 416 more bits leaving each
+       lane's window.
+     - medium
+     - The trial passes only with global-route overflow in the band no
+       worse than the base's at the same stage. Otherwise the operands are
+       clamped in the window (32 bits a lane fewer), or the gates and group
+       adders move beside the window's amplitude registers.
+     - Trial placement and global route in the frozen outline (C3). Not run
+       yet.
+   * - E7
+     - Lane 3's energy pulse runs from its judge in the south of the band to
+       counter 0xBC in the north strip, beside counters that already miss
+       setup by up to 0.59 ns (run signoff-second).
+     - high
+     - The pulse ends at the register block's pulse register, as the base's
+       pulses do. The placement gathers each of the revision's counters with
+       its pulse register, clock gate and increment, as it does the base's.
+     - Sign-off setup at ss on the revision's counter endpoints. Not run
+       yet.
+   * - E8
+     - The resets case left out both resets together, the minimum lengths, a
+       random start state and ``rst_n`` in each cycle of an ``ENERGY_MIN``
+       write between the clocks.
+     - medium
+     - All four are in the resets case. The cut write gets SLVERR or its
+       normal response, as the specification says, and ``T`` reads 0 with
+       the test off afterwards.
+     - The resets case. Not run yet.
+   * - E9
+     - The test-off case excepted only the ``ENERGY_MIN`` register case, so
+       a base case that expects 0x44, 0x6C, 0x94 and 0xBC to read 0 after a
+       write fails on correct RTL.
+     - medium
+     - The reads of ``ENERGY_MIN``, the cause-9 counters and ID (E16) are
+       excepted and expected as the revision gives them.
+     - The test-off case. Not run yet.
+   * - E10
+     - The same records with the test on and off do not follow from correct
+       RTL. Dropped candidates no longer compete at the merge, so holds,
+       evictions and window-full refusals can differ.
+     - medium
+     - Each run is compared with the model candidate by candidate.
+     - The on-and-off case. Not run yet.
+   * - E11
+     - The write in traffic could not show a mix of bytes, because the
+       values were not chosen for it.
+     - low
+     - ``T`` goes from 0x0100 to 0x00FF with candidates of ``E`` 256 to 510,
+       which only the mix 0x01FF drops, and of ``E`` = 255 in every lane. A
+       write of bytes 2 and 3 only leaves ``T`` as it was.
+     - The changed-in-traffic case. Not run yet.
+   * - E12
+     - The sustained workload could pass with no energy drop, since most of
+       its records pass as window full, and its activity would then leave out
+       the adder trees.
+     - low
+     - Every lane's energy-drop counter must reach 20 in that run.
+     - The sustained workload. Not run yet.
+   * - E13
+     - No case ran ``T`` = 65,535 with window-full, ``no vector``, late and
+       queue-full records, so a window-full pass gated by a stale energy
+       result would be dropped unseen.
+     - low
+     - The sustained workload also runs at ``T`` = 65,535 against the model,
+       with a ``no vector`` candidate added.
+     - The highest-threshold case. Not run yet.
+   * - E14
+     - Groups of ten at depth 40 need five levels (about 9.7 ns), and depths
+       that are not a multiple of four had no grouping.
+     - low
+     - ``ceil(D/6)`` groups of at most six slots at every depth, so the count
+       cycle keeps three levels and the sum cycle at most four.
+     - Only depth 32 is built, so other depths are not run.
+   * - E15
+     - Two departures from the requirements had no recorded reason. At
+       ``T = 740`` the literal sum with a -40 ``no vector`` entry is 710 and
+       drops, where the clamp gives 750 and passes. A coherent candidate
+       short of ``T`` beside a refusal passes as cause 5.
+     - low
+     - Both decisions and their reasons are in the specification
+       ("Group-energy test").
+     - The clamp-and-lanes and refused-neighbour cases. Not run yet.
+   * - E16
+     - Telling the revisions apart by writing a non-zero ``ENERGY_MIN``
+       turns the test on, and both revisions read ID FEF00001.
+     - low
+     - The revision reads ID 0xFEF00002, and the base keeps 0xFEF00001.
+     - The register reads of the test-off case. Not run yet.
+   * - E17
+     - C9 named a saturating sum, the plan spoke of skid registers that the
+       specification does not define, the energy-drop counters' reset read
+       "block reset", the interface's causes 0 and 5 ignored the revision,
+       and the routed utilization read 68.8% to 73.5%.
+     - low
+     - C9 and the cause rows are updated, the stall case names the judge's
+       output and skid registers, the counters reset with ``rst_n``, and the
+       routed utilization reads 68.6% to about 73.6% with six groups.
+     - Documents only, no run.

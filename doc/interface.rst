@@ -97,12 +97,16 @@ Bits           Field        Meaning
 ===== ==================== ===============================================
 Cause  Name                 Meaning
 ===== ==================== ===============================================
-0      coherent             judged, with at least N neighbours
+0      coherent             judged, with at least N neighbours, and in the
+                            group-energy revision a group energy of at
+                            least ``T``
 1      window full          the window refused the candidate
 2      queue full           the queue refused the record (share or space)
 3      late                 the event was behind its lane's position
 4      no vector            its frame had no motion vector
-5      refused neighbour    judged short of N, but a neighbour was refused
+5      refused neighbour    judged short of N, or in the group-energy
+                            revision short of ``T``, but a neighbour was
+                            refused
 ===== ==================== ===============================================
 
 Causes 1 to 5 are unfiltered passes.
@@ -116,7 +120,8 @@ not list reads as zero and ignores writes, with response OKAY.
 ======== ============ ===== ========= ============================================
  Address  Name         Bits  Reset     Meaning
 ======== ============ ===== ========= ============================================
- 0x00     ID           31:0  FEF00001  read only
+ 0x00     ID           31:0  constant  read only, FEF00001 in the base revision
+                                       and FEF00002 in the group-energy revision
  0x04     NEIGHBOURS   6:0   3         N, the least neighbour count that passes
  0x08     HIT_MULT     7:0   0x20      K, hit multiple, 4.4 fixed point (2.0)
  0x0C     JITTER_FRAC  15:0  0x0100    F, jitter fraction, 8.8 fixed point (1.0)
@@ -145,8 +150,8 @@ Group-energy revision
    counter, which behaves like every other counter. The record format does
    not change. Cause 0 then also means that the candidate passed the test,
    and a cause-5 record whose count is at least ``N`` fell short of ``T``.
-   You can tell the revisions apart by writing a non-zero ``ENERGY_MIN`` and
-   reading it back.
+   You can tell the revisions apart by their ID (FEF00002 in this revision),
+   which leaves the test off.
 
    ====== ==============================
    Lane    Energy-drop counter (cause 9)

@@ -341,7 +341,8 @@ Group-energy test
 
 This section holds for the group-energy revision only. The base revision
 ships without the test, and there ``ENERGY_MIN`` and the energy-drop counters
-read zero and ignore writes.
+read zero and ignore writes. The revision's ID register reads 0xFEF00002, and
+the base's reads 0xFEF00001.
 
 In the revision a coherent candidate must also be bright enough. Its group
 energy ``E`` is its own amplitude plus the amplitudes of the entries that it
@@ -357,6 +358,13 @@ negative. The window and the stored record hold only the centre amplitude,
 so the rest of the patch never counts, for the candidate or for an entry.
 Only a ``no vector`` record can have a centre amplitude of zero or less,
 because the jitter test drops every other such event.
+
+The clamp departs from the requirements, which add the amplitudes as they
+are. It was chosen so that an entry that counts as a neighbour never lowers
+``E``, just as it never lowers the count, and a ``no vector`` neighbour below
+the background can't turn a pass into a drop. In the example below, at
+``T = 740``, the literal sum is 710 and would drop the candidate, while the
+clamped sum is 750 and passes it.
 
 ``M`` is the set of entries of lane ``i``'s own window that count as
 neighbours of the candidate by the rule of "Judging a candidate": valid,
@@ -394,9 +402,13 @@ In the revision the outcome of a judged candidate is, in this order:
 
 Step 3 is the base's refusal test, unchanged. A refused neighbour's amplitude
 is missing from ``E`` just as it is missing from the count, so a coherent
-candidate short of ``T`` beside a refusal passes unfiltered instead of being
-dropped. The test covers three lanes although ``E`` covers one, which can
-only add unfiltered passes.
+candidate short of ``T`` beside a refusal passes unfiltered with cause
+``refused neighbour``. This departs from the requirements, which drop every
+coherent candidate short of ``T``. It was chosen because the block can't tell
+whether the refused record would have lifted ``E`` to ``T``, and no
+candidate is dropped for want of a record that the block refused. The test
+covers three lanes although ``E`` covers one, which can only add unfiltered
+passes.
 
 ==================================== ================= ===========================
 Candidate                            Output cause      Counter cause
