@@ -283,11 +283,28 @@ the requirements, the plan and those documents.
        1 before the fix). It is not yet in the bench: ``test=crossing`` sweeps
        writes 0 to 7 cycles after ``rst_n`` falls with BREADY low, and 36
        accesses in test mode, but did not show the fault on the RTL before
-       the fix. Mutant survivor 4 (``request_low`` stuck at 1) stands for the
-       same gap. With it the core repeats an access while it still sees the
-       request high, which the interface cannot tell apart from one access
-       except by increments lost in a repeated counter write, and after a
-       reset it is out of reach at the specified reset lengths.
+       the fix. Mutant 4 of sign-off's mutant check (``request_low`` stuck at
+       1) stands for the same gap. After a reset it is out of reach at the
+       specified reset lengths, but it repeats an access while the core still
+       sees the request high. ``test=axi`` now writes only the upper three
+       bytes of lane 0's hit counter eight times while hits arrive back to
+       back, and byte 0 may lose at most one increment for each write. The
+       RTL loses 8 and the mutant 32, so the mutant is caught. Mutants 95 and
+       98 (``extra_ahead`` of the refusal ranges of lanes 2 and 0) and 100
+       (``share_left`` of lane 0's queue) are proved equal at the outputs of
+       their own module, as far as the next logic reads them, by ``make
+       mutant-proofs`` (tb/formal), and each check finds its control mutation
+       different. The proofs assume that a window copy refused in the cycle
+       of a lane refusal of another frame lies one to four frames behind the
+       lane position (95, 98). For 100 they assume that the lane position
+       never moves back, steps at most three frames in a cycle, lies at most
+       three frames behind every record that the queue writes or checks, now
+       and a cycle earlier, and reaches a written record's frame in the next
+       cycle. The interface does not guarantee these. Vectors of five more
+       frames accepted while a full output buffer holds the lanes, for
+       example, pull the newest position back to the held frame, and the lane
+       positions then stay there until the frame tag comes round again. So
+       sign-off still lists the three as survivors.
    * - C7
      - The AXI gap after a core reset was stated one edge short.
      - low

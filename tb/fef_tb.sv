@@ -2418,6 +2418,7 @@ module fef_tb;
 
       // counter writes and reads while the counter is counting
       test_counter_race();
+      test_counter_strobes();
 
       // a fresh core reset clears the counters and thresholds
       new_phase("registers after reset", 1, 2, 'h28, 'h90);
@@ -2483,6 +2484,74 @@ module fef_tb;
         fail($sformatf("hit counter ends at %h, expected %h plus %0d to %0d", value, written[7], lower, upper));
       end
       $display("cycle %0d: hit counter %h, written %h, %0d to %0d hits after the write", cycle, value, written[7], lower, upper);
+    endtask
+
+    // Lane 0 sends hits back to back while only the upper three bytes of its hit counter are
+    // written. Byte 0 keeps counting through the writes, and each write may lose at most the one
+    // increment of its own cycle, so byte 0 must end within one hit per write of the hit total.
+    task test_counter_strobes();
+      int writes;
+      logic [31:0] start_value;
+      logic [31:0] value;
+      logic [31:0] written;
+      longint last_write_end;
+      int first;
+      int hits;
+      int hits_after;
+      int lost;
+      int carries;
+      axi_result_t result;
+      writes = 8;
+      read_ok(counter_address(0, COUNT_HIT), start_value);
+      first = accept_cycles[0].size();
+      $display("cycle %0d: upper bytes of the hit counter written while it counts from %h", cycle, start_value);
+
+      // plan a dense stream of hits in the next frame
+      plan_frame(1, 1);
+      for (int r = 0; r < 700; r++) begin
+        void'(plan_event(1, r, 10 + r % 200, KIND_HIT));
+      end
+      while (!open_at.exists(1)) begin
+        @(posedge clk);
+      end
+      repeat (30) @(posedge clk);
+
+      // write bytes 1 to 3 at random moments of the stream
+      last_write_end = 0;
+      for (int i = 0; i < writes; i++) begin
+        written = 32'h5a0000a5 + 32'(i << 16) + 32'(pick(256) << 8);
+        axi_write(counter_address(0, COUNT_HIT), written, 4'b1110, result);
+        if (result.aborted || result.resp != 2'b00) begin
+          fail($sformatf("strobed write of the hit counter failed (aborted %0d resp %0d)", result.aborted, result.resp));
+        end
+        last_write_end = cycle;
+        repeat (10 + pick(40)) @(posedge clk);
+      end
+      if (lane_queue[0].size() == 0) begin
+        fail("the hit stream ended before the last strobed write");
+      end
+      run_traffic();
+      repeat (100) @(posedge clk);
+      read_ok(counter_address(0, COUNT_HIT), value);
+
+      // compare byte 0 with the hit total, and the upper bytes with the last write
+      hits = accept_cycles[0].size() - first;
+      hits_after = 0;
+      for (int i = first; i < accept_cycles[0].size(); i++) begin
+        if (accept_cycles[0][i] > last_write_end) begin
+          hits_after++;
+        end
+      end
+      lost = int'(8'(start_value[7:0] + 8'(hits) - value[7:0]));
+      carries = int'(value[31:8]) - int'(written[31:8]);
+      $display("cycle %0d: %0d hits, counter %h, %0d increments lost over %0d writes, %0d carries", cycle, hits, value, lost, writes, carries);
+      if (lost > writes) begin
+        fail($sformatf("hit counter byte 0 ends at %h after %0d hits from %h: %0d increments lost over %0d strobed writes", value[7:0], hits,
+          start_value[7:0], lost, writes));
+      end
+      if (carries < 0 || carries > 1 + hits_after / 256) begin
+        fail($sformatf("hit counter ends at %h after the strobed write of %h and %0d more hits", value, written, hits_after));
+      end
     endtask
 
     // sustained workload

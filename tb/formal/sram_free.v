@@ -1,0 +1,24 @@
+// SRAM macro with free read data
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+
+  // Leave the read data undriven, so that the proof script makes it a free input.
+  wire [31:0] free0;
+  wire [31:0] free1;
+
+  assign dout0 = free0;
+  assign dout1 = free1;
+
+endmodule
