@@ -343,6 +343,9 @@ module fef_axi_regs
     access |-> $stable({hold_write, hold_word, hold_wdata, hold_wstrb}) &&
                $past($stable({hold_write, hold_word, hold_wdata, hold_wstrb})));
 
+  // The block leaves reset one cycle after the core, outside scan test.
+  block_release_order: assert property (@(posedge clk) !test_mode && $rose(rst_n) |-> !block_rst_n);
+
   // No event is counted while the block is still in reset and the core is not.
   no_pulse_in_block_reset: assert property (@(posedge clk) disable iff (!rst_n)
     !block_rst_n |-> (count_pulse == '0));
