@@ -5,3 +5,8 @@
 # 300 ps of their clock's mean arrival at sign-off. Neither tree waits for the other to save
 # hold cells, since the flow balances their mean arrivals itself.
 set cts_extra_args {-max_skew 0.2 -no_tree_balance}
+
+# Keep registers where the placer puts them
+# Its timing-driven mode can spread registers along paths that long wires make late. In one run
+# that moved 1,172 registers and left 17,400 tracks of overflow, after one pin had moved a track.
+set place_extra_args {-skip_register_spreading}
