@@ -77,6 +77,10 @@ proc report_arrivals {label} {
 }
 report_arrivals tree
 
+# Repair slew, capacitance and fanout
+# The limits are met here and again on the global routes, so that the routed repair only trims.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
 # Repair setup and hold
 # Hold is repaired at both corners with scan_en free, so that shift paths get their cells too.
 repair_timing -setup

@@ -53,16 +53,18 @@ foreach channel $channels {
     puts [format "flow: channel %.2f to %.2f um held to %d%% while placing globally" [lindex $region 1] [lindex $region 3] $channel_density]
 }
 
-# Limit the density of the strip west of the north pins
-# That part of the strip has no logic of its own. Left open, it takes the overflow of lane 0 and
-# the matcher, whose nets then cross the north row.
-set north_pins [lmap port [get_ports $north_ports] {[[$block findBTerm [get_full_name $port]] getBBox] xMin}]
+# Find the strip above the north row
 set strip_y0 [lindex $row_ys end]
 foreach sram $srams {
     if {[[$sram getBBox] yMin] == [lindex $row_ys end]} {
         set strip_y0 [[$sram getBBox] yMax]
     }
 }
+
+# Limit the density of the strip west of the north pins
+# That part of the strip has no logic of its own. Left open, it takes the overflow of lane 0 and
+# the matcher, whose nets then cross the north row.
+set north_pins [lmap port [get_ports $north_ports] {[[$block findBTerm [get_full_name $port]] getBBox] xMin}]
 set region [lmap value [list [$core xMin] $strip_y0 [tcl::mathfunc::min {*}$north_pins] [$core yMax]] {expr {$value / double($dbu)}}]
 lappend limits [create_blockage -region $region -max_density $strip_west_density]
 puts [format "flow: strip west of %.2f um held to %d%% while placing globally" [lindex $region 2] $strip_west_density]
@@ -87,7 +89,14 @@ lappend limits [create_blockage -region $region -max_density $corridor_density]
 puts [format "flow: corridor %.2f to %.2f um by %.2f to %.2f um held to %d%% while placing globally" {*}$region $corridor_density]
 
 # Place globally
-global_placement -density $place_density -timing_driven
+# The timing-driven placer buffers and sizes between its spreading steps, and can also spread
+# registers along paths that long wires make late. A second repair pass late in the spreading
+# (+1.2 to +2.0% of area), or registers spread along late paths (1,172 in one run), came only in
+# some runs, and those ended with a sixth to a quarter more wire and 11,000 to 17,400 tracks of
+# overflow, after a change as small as one pin moved by a track. The placer now repairs once,
+# when the overflow has come down to a quarter (run place-stability). The tools' hook file turns
+# the spreading of registers off where the placer has it.
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0.25 {*}$place_extra_args
 foreach limit $limits {
     odb::dbBlockage_destroy $limit
 }

@@ -66,6 +66,11 @@ set strap4_pitch 110.0
 set strap5_width 3.2
 set strap5_pitch 60.0
 
+# Electrical repair
+# Slew and capacitance are repaired after the tree and on the global routes to this share, in
+# percent, below their limits, so that detours of the detailed routes stay within them.
+set electrical_margin 10
+
 # Clock tree
 # Hold is repaired to this margin at the fast and slow corners. The tools' hook file may add
 # options of the tree builder.
@@ -79,6 +84,8 @@ set balance_limit 30
 set antenna_rounds 3
 
 # Placement
+# The tools' hook file may add options of the global placer.
+set place_extra_args {}
 # The placer packs the band to this density, so that the matcher stays in the band and its
 # overflow does not spread into the pockets behind the macros. While placing globally, the east
 # block's channels are held to channel_density percent, which leaves room for the queue and output
