@@ -29,7 +29,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report mutant-proofs clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report mutant-proofs energy-src clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -287,6 +287,32 @@ $(REPORTS)/timing_%.rpt: $(VIEWS)/$(TOP)_%.spef $(FLOW_SRAM_VIEW) $(FLOW_SRAM_LE
 # the assumptions that tb/formal states there, and each check must find its control mutation.
 mutant-proofs:
 	scripts/mutant_proofs.sh
+
+# Group-energy revision
+# The revision's sources are a copy of the base's with the patches of eco/energy applied in
+# order, so that rtl/ and tb/ keep building the base. A patch must apply exactly, without fuzz,
+# because a hunk placed by fuzz could change the RTL unseen.
+ENERGY := $(CURDIR)/build/energy
+ENERGY_SRC := $(ENERGY)/src
+ENERGY_PATCHES := eco/energy/model.patch eco/energy/rtl.patch $(wildcard eco/energy/bench.patch)
+ENERGY_BASE := $(wildcard rtl/*.sv tb/*.sv tb/*/*.* constraints/*) design.json
+
+energy-src: $(ENERGY_SRC)/.patched
+
+$(ENERGY)/src.key: $(ENERGY_PATCHES) $(ENERGY_BASE) FORCE
+	@mkdir -p $(ENERGY)
+	$(call refresh_key,$(ENERGY_PATCHES))
+
+$(ENERGY_SRC)/.patched: $(ENERGY)/src.key
+	rm -rf $(ENERGY_SRC)
+	mkdir -p $(ENERGY_SRC)
+	cp -r rtl tb constraints design.json $(ENERGY_SRC)/
+	@for patch_file in $(ENERGY_PATCHES); do \
+		echo "energy-src: applying $$patch_file"; \
+		patch -d $(ENERGY_SRC) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch_file \
+			|| { echo "energy-src: $$patch_file does not apply to the base" >&2; exit 1; }; \
+	done
+	touch $@
 
 clean:
 	rm -rf $(FLOW)
