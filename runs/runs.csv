@@ -10,3 +10,5 @@ route-corridor,63ef8a2,detailed route,-3.27 (routed repair),-,-,2507 (after tree
 signoff-first,63ef8a2 (layout of route-corridor with its first fixes),whole sign-off,-0.899,-18.61,-0.206,-,10 (deck),823652,signoff-first.rst
 route-pass11,c37ef9a,GDS,+0.028 (routed repair),0,+0.151 (routed repair),2256 (after tree and repair),0 (router after ECO),823818,route-pass11.rst
 signoff-second,c37ef9a (layout of route-pass11),whole sign-off,-0.591,-3.84,+0.118,-,0 (deck),823818,signoff-second.rst
+counter-placement,ff78a20 (flow uncommitted),place,-,-,-,"19,570 to 87,766",-,823353,counter-placement.rst
+place-stability,3d4856d (pin case uncommitted),place,+0.247,0,-0.237 (ideal clocks),"1,486 nominal, 740 one pin moved",-,823353,place-stability.rst
