@@ -159,23 +159,27 @@ $(FLOW)/final.gds: $(KEYS)/gds.key
 	tail -n 3 $(LOGS)/stream_gds.log
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own, with only that corner loaded.
-# The slow corner's session also writes the abstract, the netlists, the pin order and the
-# constraints of each mode.
+# Each corner is written in a session of its own, with only that corner loaded: the timing model
+# of each mode, the parasitics and the constraints of each mode. The slow corner's session also
+# writes the abstract, the netlists and the pin order.
 VIEWS := $(FLOW)/views/handoff
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_COMMON := $(addprefix $(VIEWS)/$(TOP),.lef .v .pg.v .pins _func.sdc _shift.sdc)
+VIEW_COMMON := $(addprefix $(VIEWS)/$(TOP),.lef .v .pg.v .pins)
+view_corner = $(addprefix $(VIEWS)/$(TOP)_,$(1).lib shift_$(1).lib $(1).spef func_$(1).sdc shift_$(1).sdc)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEW_COMMON) $(FLOW)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(call view_corner,$(corner))) $(VIEW_COMMON) $(FLOW)/final.gds
 
 $(KEYS)/views.key: $(FLOW)/final.def $(FLOW_SCRIPTS) $(call stage_hooks,views) flow/views.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
-$(VIEWS)/$(TOP)_ss_100C_1v60.lib $(VIEWS)/$(TOP)_ss_100C_1v60.spef $(VIEW_COMMON) &: $(KEYS)/views.key
+$(call view_corner,ss_100C_1v60) $(VIEW_COMMON) &: $(KEYS)/views.key
 	$(call run_layout_stage,views,$(FLOW)/final.odb,FLOW_VIEWS=$(VIEWS) FLOW_CORNER=ss_100C_1v60,views_ss_100C_1v60)
 
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(KEYS)/views.key
-	$(call run_layout_stage,views,$(FLOW)/final.odb,FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$*,views_$*)
+$(call view_corner,tt_025C_1v80) &: $(KEYS)/views.key
+	$(call run_layout_stage,views,$(FLOW)/final.odb,FLOW_VIEWS=$(VIEWS) FLOW_CORNER=tt_025C_1v80,views_tt_025C_1v80)
+
+$(call view_corner,ff_n40C_1v95) &: $(KEYS)/views.key
+	$(call run_layout_stage,views,$(FLOW)/final.odb,FLOW_VIEWS=$(VIEWS) FLOW_CORNER=ff_n40C_1v95,views_ff_n40C_1v95)
 
 # Netlist simulations
 # A pattern is flushed through every scan chain of the final netlist, and a four-state run

@@ -408,33 +408,66 @@ its neighbour, and the pin order file gives it there.
 Timing models
 -------------
 
-Each corner has its own model, written in a session with only that corner
-loaded, so load one model for each corner of your analysis. The models cover
-func mode only, with ``test_mode`` and ``scan_en`` at 0. To time test mode at
-the chip, use the netlist, the SPEF and ``fef_top_shift.sdc``. The macros
-have only a typical view, which serves every corner with a 10% derate, so
-every figure that includes them is an estimate.
+Each corner has a timing model for each mode, written in a session with only
+that corner loaded, so load one model for each corner and mode of your
+analysis. ``fef_top_<corner>.lib`` models func mode and
+``fef_top_shift_<corner>.lib`` models shift mode, with ``test_mode`` and
+``scan_en`` held as each mode's constraints hold them. The cell is
+``fef_top`` in both.
 
-The models are to be written without the driving cell and without the 5% OCV
-derate, keeping the macros' 10% derate, so that your chip applies its own OCV
-once. The current views differ, and this is an open point:
+The models are written from the constraints without the driving cells and
+without the 5% OCV derate, so that your chip applies its own OCV once. The
+10% derate on the macros stays, because their typical view stands in for
+every corner, and every figure that includes them is an estimate. Note that
+the model writer applies derates only to the check arcs and to the clock's
+minimum period and pulse width. The clock-to-output and clock-tree-path arcs
+are the same with and without the 5% derate, so only the others changed
+from the route-pass11 models.
 
-====================================  =====================  ==============
-Item                                  Views of route-pass11  Intended
-====================================  =====================  ==============
-Driving cell of the inputs            left out               left out
-5% OCV derate, early and late         kept                   left out
-10% derate of the macros              kept                   kept
-====================================  =====================  ==============
+Taking the derate out changed the slow corner's model of the route-pass11
+layout as follows. The figures are for input slews of 0 ns and a load of
+2.2 fF.
 
-``flow/views.tcl`` leaves out only the ``set_driving_cell`` command when it
-copies the constraints for the model. So every arc of the present models,
-the clock-tree-path arcs included, carries the 5% derate. Until the views
-change, leave the ``fef_top`` instances out of your chip's derate, or time the
-block flat from its netlist and SPEF.
+=======================================  ===============  ===============
+Arc at ss (ns)                           With 5% derate   Without
+=======================================  ===============  ===============
+Setup, ``lane0_data[20]`` falling        -2.760           -2.999
+Hold, ``lane0_data[20]`` rising          3.428            3.185
+Setup, ``s_axi_wdata[0]`` rising         -2.873           -3.132
+``clk`` to ``out_valid`` rising          5.337            5.337
+Minimum period of ``clk``                9.952            9.335
+Minimum high pulse of ``clk``            1.618            1.203
+Clock tree path of ``clk``, min / max    3.545 / 4.508    3.545 / 4.508
+=======================================  ===============  ===============
 
-The slow corner's model of run route-pass11 gives ``clk`` a minimum period of
-9.952 ns, above the 9.615 ns target, in line with the open setup miss.
+Each setup and hold figure agrees within 1 ps with a timing report of the
+same path from the netlist and the corner's parasitics, with the derate for
+the old model and without it for the new one, at ss and at ff. The minimum
+period of ``clk`` is its period less the worst slack between the block's
+registers, with the 0.3 ns uncertainty and the two-cycle paths of the
+register block counted as the constraints give them.
+
+The two modes' models differ only where shift changes the block's timing. In
+shift the resets reach every register through the synchronizer bypass, so
+at ss ``rst_n`` must settle 5.82 ns before a rising ``clk`` edge, against
+-2.87 ns in func. ``axi_aclk`` is a clock of its own in shift and gets its own
+minimum period. Neither model times ``scan_en`` or ``test_mode``, which both
+modes hold constant, so keep to the ``scan_en`` window given under Test mode
+and scan chains. The kit's scan flops check their data and scan inputs
+whatever the scan enable, so both models carry setup and hold arcs for the
+functional and the scan inputs.
+
+The constraints of each mode are also written for each corner, as
+``fef_top_func_<corner>.sdc`` and ``fef_top_shift_<corner>.sdc``. They are
+the block's sign-off constraints, derates and driving cells included, and
+read in a timer with only the netlist and the kit's Liberty. The port budgets
+count from the clock's arrival at a register near its mean. The file gives
+that arrival at its own corner as a number in every input and output delay,
+early for ``-min`` and late for ``-max``, and names the register in its
+header. So use the file of the corner that you time, with that corner's
+SPEF. At ff the slow corner's register would shift the port slacks by up to
+16 ps. To time test mode at the chip, use the netlist, the SPEF and the shift
+constraints of each corner.
 
 SRAM read access
 ----------------

@@ -22,7 +22,8 @@ set rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 # Read the corner's libraries and the routed database
 # Each session loads one corner, because with several loaded the model takes the slow corner's
 # clock-to-output at every corner. The SRAM has only its typical view, which serves them all.
-read_liberty $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+set cell_lib $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $cell_lib
 read_liberty $sram_kit_lib
 read_db $::env(FLOW_DB)
 set block [ord::get_db_block]
@@ -31,6 +32,23 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Run the tools' own steps, where the tools folder has them
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/views.tcl]} {
     source $::env(FLOW_HOOKS)/views.tcl
+}
+
+# Find the cells without signal pins
+# Taps, fill and decap cells have no signal pins, so the netlists without supplies leave them out.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signal_pins
+            }
+        }
+        if {!$signal_pins} {
+            lappend physical [$master getName]
+        }
+    }
 }
 
 # Write the views that have no corner
@@ -83,21 +101,6 @@ if {$slow_session} {
     puts [format "flow: abstract blocks %s, open at the keep-out from %.2f %.2f um" [join $opened {, }] $keepout_x $keepout_y]
 
     # Write the netlists
-    # Taps, fill and decap cells have no signal pins, so the netlist without supplies leaves them out.
-    set physical {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set signal_pins 0
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ni {POWER GROUND}} {
-                    incr signal_pins
-                }
-            }
-            if {!$signal_pins} {
-                lappend physical [$master getName]
-            }
-        }
-    }
     write_verilog -remove_cells $physical $views/$design_top.v
     write_verilog -include_pwr_gnd $views/$design_top.pg.v
     puts "flow: netlists written, without [llength $physical] cells that have no signal pin in $design_top.v"
@@ -159,44 +162,188 @@ write_spef $spef_file
 read_spef $spef_file
 puts "flow: parasitics of $corner extracted with [file tail $rules_file]"
 
-# Copy the functional constraints without the driving cells
-# The timing model would count the clock ports' driving cell into every arc, so the copy that
-# it is written from leaves out each set_driving_cell command.
+# Copy the constraints for the timing models
+# The model would count the clock ports' driving cell into every arc, and the chip applies its
+# own on-chip variation. So the copy leaves out each set_driving_cell command and each
+# set_timing_derate command that names no object. The macros' derate names their cells and
+# stays, because it stands in for the corners that their typical view lacks.
 set input [open $::env(FLOW_SDC)]
 set lines [split [read $input] \n]
 close $input
+set commands {}
+set command {}
+foreach line $lines {
+    lappend command $line
+    if {![string match {*\\} $line]} {
+        lappend commands $command
+        set command {}
+    }
+}
 set model_sdc $build/views/${design_top}_model_$corner.sdc
 set output [open $model_sdc w]
-set dropped 0
-set continued 0
-foreach line $lines {
-    if {$continued || [regexp {^\s*set_driving_cell\M} $line]} {
-        incr dropped [expr {!$continued}]
-        set continued [string match {*\\} $line]
-        continue
+set dropped_drivers 0
+set dropped_derates 0
+foreach command $commands {
+    set text [join $command \n]
+    if {[regexp {^\s*set_driving_cell\M} $text]} {
+        incr dropped_drivers
+    } elseif {[regexp {^\s*set_timing_derate\M} $text] && ![string match {*\[*} $text]} {
+        incr dropped_derates
+    } else {
+        puts $output $text
     }
-    puts $output $line
 }
 close $output
-puts "flow: $dropped set_driving_cell commands left out of [file tail $model_sdc]"
 
-# Write the timing model
+# Sign-off requires the 5% derate in the constraints, so finding none means that it is written
+# in a form that the copy would keep.
+if {!$dropped_derates} {
+    error "views: no set_timing_derate without objects in $::env(FLOW_SDC), so the models would keep the design's derate"
+}
+puts "flow: $dropped_drivers set_driving_cell and $dropped_derates set_timing_derate commands left out of [file tail $model_sdc]"
+
+# Read a Liberty file's nominal voltage
+proc nominal_voltage {file} {
+    set input [open $file]
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)} $line -> voltage]} {
+            close $input
+            return $voltage
+        }
+    }
+    close $input
+    error "views: $file gives no nominal voltage"
+}
+
+# Write the timing model of each mode
+# Each mode is read from the copy into a mode and scene of its own. The model takes its nominal
+# voltage and temperature from the scene's last library, so the standard cells are listed last.
 # The port budgets count from the built tree, whose latencies need the parasitics first. The
 # constraints' port loads are timed only once the parasitics are read again after them.
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_sdc $model_sdc
-read_spef $spef_file
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
-puts "flow: timing model of $corner written"
+set scene_libs [list $sram_kit_lib $cell_lib]
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode ${mode}_model $model_sdc
+    define_scene ${mode}_model -mode ${mode}_model -liberty $scene_libs
+    read_spef $spef_file
+    if {$mode eq "func"} {
+        set model_name ${design_top}_$corner
+    } else {
+        set model_name ${design_top}_${mode}_$corner
+    }
+    write_timing_model -scene ${mode}_model -library_name $model_name -cell_name $design_top $views/$model_name.lib
+    if {[nominal_voltage $views/$model_name.lib] != [nominal_voltage $cell_lib]} {
+        error "views: $model_name.lib took its nominal voltage from another library than [file tail $cell_lib]"
+    }
+    puts "flow: timing model of $mode at $corner written"
+}
+
+# Write the netlist that the constraints are checked with
+set check_netlist $build/views/${design_top}_$corner.v
+write_verilog -remove_cells $physical $check_netlist
 
 # Write the constraints of each mode
-# Each mode is read afresh from the constraints, into a mode of its own.
-if {$slow_session} {
-    foreach mode {func shift} {
-        set ::SIGNOFF_MODE $mode
-        read_sdc -mode $mode $::env(FLOW_SDC)
-        write_sdc -mode $mode $views/${design_top}_$mode.sdc
+# Each mode is read afresh from the constraints, into a mode and scene of its own. The port
+# budgets count from the clock's arrival at a register near its mean, which the constraints give
+# as a reference pin. The copy replaces the pin by its arrival at this corner as a number, early
+# for a -min delay and late for a -max one, as the timer takes a reference pin. An input delay
+# grows by it and an output delay shrinks by it, so the file stands alone, for this corner only.
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $::env(FLOW_SDC)
+    define_scene $mode -mode $mode -liberty $scene_libs
+    read_spef $spef_file
+    set_mode $mode
+    set pinned_sdc $build/views/${design_top}_${mode}_${corner}_pinned.sdc
+    write_sdc -mode $mode $pinned_sdc
+
+    # Find the arrival at each reference pin
+    set input [open $pinned_sdc]
+    set lines [split [string trimright [read $input] \n] \n]
+    close $input
+    set pattern {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$}
+    set arrival {}
+    foreach line $lines {
+        if {![regexp $pattern $line -> command delay clock options pin ports] || [dict exists $arrival $clock $pin]} {
+            continue
+        }
+        with_output_to_variable report [list report_arrival -scene $mode -digits 6 [get_pins $pin]]
+        if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $report -> early late]} {
+            error "views: no rising arrival of $clock at $pin\n$report"
+        }
+        dict set arrival $clock $pin [list $early $late]
     }
-    puts "flow: constraints of func and shift written"
+    if {![dict size $arrival]} {
+        error "views: the $mode constraints name no reference pin, so the clock tree was not seen when they were read"
+    }
+
+    # Replace the reference pins
+    set sdc_file $views/${design_top}_${mode}_$corner.sdc
+    set output [open $sdc_file w]
+    set header 1
+    set resolved 0
+    foreach line $lines {
+        if {$header && ![string match #* $line]} {
+            puts $output "# Port delays count from the clock's arrival at a register near its mean, at $corner"
+            puts $output "# with the derates below, early for -min and late for -max (ns):"
+            dict for {clock pins} $arrival {
+                dict for {pin times} $pins {
+                    puts $output [format "# %s %.4f early, %.4f late, at %s" $clock {*}$times $pin]
+                }
+            }
+            set header 0
+        }
+        if {[regexp $pattern $line -> command delay clock options pin ports]} {
+            lassign [dict get $arrival $clock $pin] early late
+            if {[regexp {\s-max\M} $options]} {
+                set latency $late
+            } elseif {[regexp {\s-min\M} $options]} {
+                set latency $early
+            } else {
+                error "views: '$line' has neither -min nor -max"
+            }
+            if {$command eq "set_output_delay"} {
+                set latency [expr {-$latency}]
+            }
+            set line [format "%s %.4f -clock \[get_clocks {%s}\]%s%s" $command [expr {$delay + $latency}] $clock $options $ports]
+            incr resolved
+        }
+        puts $output $line
+    }
+    close $output
+
+    # Check the text
+    set input [open $sdc_file]
+    set text [read $input]
+    close $input
+    if {[regexp -line {^\s*source\M|/opt/|-reference_pin|at_mean_arrival|mean_clock_arrival} $text found]} {
+        error "views: [file tail $sdc_file] still holds '$found'"
+    }
+
+    # Read the constraints in a fresh session
+    # OpenSTA reads them with only the netlist and the kit's Liberty. Every error or warning fails
+    # the views, except that axi_aclk has no path from clk, because the divider is outside the block.
+    set check_script $build/views/check_${mode}_$corner.tcl
+    set output [open $check_script w]
+    puts $output "read_liberty $cell_lib"
+    puts $output "read_liberty $sram_kit_lib"
+    puts $output "read_verilog $check_netlist"
+    puts $output "link_design $design_top"
+    puts $output "read_sdc $sdc_file"
+    puts $output "puts \"check: read [file tail $sdc_file]\""
+    close $output
+    if {[catch {exec sta -no_init -no_splash -threads 2 -exit $check_script 2>@1} report]} {
+        error "views: OpenSTA stopped on [file tail $sdc_file]\n$report"
+    }
+    set faults {}
+    foreach line [split $report \n] {
+        if {[regexp {^(Error|Warning)} $line] && ![regexp {^Warning 1062: generated clock axi_clk source pin axi_aclk } $line]} {
+            lappend faults $line
+        }
+    }
+    if {[llength $faults] || ![string match "*check: read [file tail $sdc_file]*" $report]} {
+        error "views: OpenSTA did not read [file tail $sdc_file] cleanly\n[join $faults \n]"
+    }
+    puts "flow: [file tail $sdc_file] written with $resolved port delays as numbers, and read alone by OpenSTA"
 }
