@@ -93,15 +93,37 @@ module fef_axi_regs
     return merged;
   endfunction
 
-  // Add one with a prefix AND for the carries
-  // The counters stand in one clock-gated bank each, and a ripple incrementer across 32 bits
-  // does not fit the core period at the slow corner.
-  function automatic logic [31:0] increment(input logic [31:0] value);
-    logic [31:0] ones;
-    ones = value;
-    for (int span = 1; span < 32; span = span * 2)
-      ones = ones & ((ones << span) | 32'((64'd1 << span) - 1));
-    return value ^ {ones[30:0], 1'b1};
+  // Add one, byte by byte
+  // The counters stand in one clock-gated bank each, and a carry across 32 bits does not fit the
+  // core period at the slow corner once the bank is spread out. So each bank also holds, for
+  // bytes 1 to 3, whether every lower bit is one, and a byte adds that registered carry.
+  function automatic logic [31:0] increment(input logic [31:0] value, input logic [2:0] ones);
+    logic [31:0] next;
+    logic [7:0]  carries;
+    logic        carry_in;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      carry_in = (byte_index == 0) ? 1'b1 : ones[byte_index-1];
+      carries[0] = carry_in;
+      for (int bit_index = 1; bit_index < 8; bit_index++)
+        carries[bit_index] = carries[bit_index-1] & value[8*byte_index + bit_index - 1];
+      next[8*byte_index +: 8] = value[8*byte_index +: 8] ^ carries;
+    end
+    return next;
+  endfunction
+
+  // Find the lower bits that are all ones after an increment
+  // Byte 0 then ends in FF, so no carry leaves it and the bytes above stay as they are.
+  function automatic logic [2:0] incremented_ones(input logic [31:0] value);
+    logic [2:0] next;
+    next[0] = (value[7:0] == 8'hFE);
+    for (int byte_index = 1; byte_index < 3; byte_index++)
+      next[byte_index] = next[byte_index-1] && (value[8*byte_index +: 8] == 8'hFF);
+    return next;
+  endfunction
+
+  // Find the lower bits that are all ones in a written word
+  function automatic logic [2:0] written_ones(input logic [31:0] value);
+    return {&value[23:0], &value[15:0], &value[7:0]};
   endfunction
 
   // Accesses are whole words, so the byte offset is ignored.
@@ -297,16 +319,24 @@ module fef_axi_regs
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar cause = 0; cause < CNT_ENERGY; cause++) begin : g_cause
-      logic counter_write;
+      logic        counter_write;
+      logic [31:0] written;
+      logic [2:0]  ones;
 
       assign counter_write = write_access && (hold_word == WORD_W'(COUNTER_BASE + CAUSES * lane + cause));
+      assign written = merge_bytes(counter[lane][cause], hold_wdata, hold_wstrb);
 
-      fef_register_bank #(.WIDTH(32), .USE_RESET(1'b1)) u_counter (
+      fef_register_bank #(.WIDTH(35), .USE_RESET(1'b1)) u_counter (
         .clk (clk), .rst_n (block_rst_n), .scan_en (scan_en),
         .enable (counter_write || pulse_q[lane][cause]),
-        .d (counter_write ? merge_bytes(counter[lane][cause], hold_wdata, hold_wstrb) : increment(counter[lane][cause])),
-        .q (counter[lane][cause])
+        .d (counter_write ? {written_ones(written), written}
+                          : {incremented_ones(counter[lane][cause]), increment(counter[lane][cause], ones)}),
+        .q ({ones, counter[lane][cause]})
       );
+
+      // The carries must follow the count
+      ones_match: assert property (@(posedge clk) disable iff (!block_rst_n)
+        ones == written_ones(counter[lane][cause]));
     end
   end
 
