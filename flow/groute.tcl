@@ -20,18 +20,35 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Count the pins over their slew, load or fanout limit
+proc electrical_violations {file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set count 0
+    set input [open $file]
+    while {[gets $input line] >= 0} {
+        if {[string match *VIOLATED* $line]} {
+            incr count
+        }
+    }
+    close $input
+    return $count
+}
+
 # Route the repaired cells
+# The new routes detour round the repaired cells, and some nets then break their limits again. They
+# are repaired and routed once more, at most electrical_rounds times.
 global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $build/reports/groute_congestion.rpt
 estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/groute_electrical.rpt
-set violations 0
-set out [open $build/reports/groute_electrical.rpt]
-while {[gets $out line] >= 0} {
-    if {[string match *VIOLATED* $line]} {
-        incr violations
-    }
+set violations [electrical_violations $build/reports/groute_electrical.rpt]
+for {set round 1} {$round <= $electrical_rounds && $violations > 0} {incr round} {
+    puts "flow: global route round $round, $violations slew, capacitance and fanout violations"
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    detailed_placement
+    global_connect
+    global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $build/reports/groute_congestion.rpt
+    estimate_parasitics -global_routing
+    set violations [electrical_violations $build/reports/groute_electrical.rpt]
 }
-close $out
 puts "flow: global route $violations slew, capacitance and fanout violations"
 puts [format "flow: global route setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

@@ -88,6 +88,18 @@ set region [lmap value [list $corridor_x0 $corridor_y0 $corridor_x1 $corridor_y1
 lappend limits [create_blockage -region $region -max_density $corridor_density]
 puts [format "flow: corridor %.2f to %.2f um by %.2f to %.2f um held to %d%% while placing globally" {*}$region $corridor_density]
 
+# Limit the density at the corridor's ends
+# The strip turns into the corridor at the north row's corner, and the corridor into the pocket at
+# the keep-out's corner. The router found most of its last violations at these two turns.
+set mouth [expr {round($corridor_mouth * $dbu)}]
+foreach box [list \
+        [list [expr {$corridor_x0 - $mouth}] $corridor_y1 $corridor_x1 [$core yMax]] \
+        [list $corridor_x0 [expr {$corridor_y0 - $mouth}] [expr {$corridor_x1 + $mouth}] $corridor_y0]] {
+    set region [lmap value $box {expr {$value / double($dbu)}}]
+    lappend limits [create_blockage -region $region -max_density $mouth_density]
+    puts [format "flow: corridor end %.2f %.2f to %.2f %.2f um held to %d%% while placing globally" {*}$region $mouth_density]
+}
+
 # Place globally
 # The timing-driven placer buffers and sizes between its spreading steps, and can also spread
 # registers along paths that long wires make late. A second repair pass late in the spreading

@@ -68,8 +68,10 @@ set strap5_pitch 60.0
 
 # Electrical repair
 # Slew and capacitance are repaired after the tree and on the global routes to this share, in
-# percent, below their limits, so that detours of the detailed routes stay within them.
+# percent, below their limits, so that detours of the detailed routes stay within them. On the
+# global routes, repair and routing take up to electrical_rounds more rounds.
 set electrical_margin 10
+set electrical_rounds 2
 
 # Clock tree
 # Hold is repaired to this margin at the fast and slow corners. The tools' hook file may add
@@ -95,6 +97,9 @@ set place_density 0.80
 set channel_density 40
 set strip_west_density 20
 set corridor_density 15
+# The corridor's two ends, corridor_mouth um deep, are held to mouth_density percent.
+set corridor_mouth 60.0
+set mouth_density 30
 # Cells kept a site apart from their neighbours in every legalization
 # A tie cell or an and2_0 abutting some cells breaks the kit's npc.2 rule. Sign-off's DRC found
 # nine such pairs, each with an and2_0.
