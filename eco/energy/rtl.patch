@@ -1,8 +1,7 @@
-diff --git a/rtl/fef_axi_regs.sv b/rtl/fef_axi_regs.sv
-index 0aa5d42..f25dceb 100644
+diff -ruN a/rtl/fef_axi_regs.sv b/rtl/fef_axi_regs.sv
 --- a/rtl/fef_axi_regs.sv
 +++ b/rtl/fef_axi_regs.sv
-@@ -31,15 +31,16 @@ module fef_axi_regs
+@@ -31,15 +31,16 @@
    output logic [1:0]                         s_axi_rresp,
  
    // counted events, one pulse per event
@@ -22,7 +21,7 @@ index 0aa5d42..f25dceb 100644
    localparam logic [1:0] RESP_OKAY = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
    localparam int WORD_W = 6;
-@@ -81,8 +82,10 @@ module fef_axi_regs
+@@ -81,8 +82,10 @@
    logic                  hit_write;
    logic                  jitter_write;
    logic [15:0]           jitter_merged;
@@ -35,7 +34,7 @@ index 0aa5d42..f25dceb 100644
  
    // Merge written bytes into a word
    function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] data, input logic [3:0] strobe);
-@@ -285,6 +288,16 @@ module fef_axi_regs
+@@ -307,6 +310,16 @@
      .enable (jitter_write && (hold_wstrb[1:0] != 2'b00)), .d (jitter_merged), .q (jitter_frac)
    );
  
@@ -52,16 +51,16 @@ index 0aa5d42..f25dceb 100644
    // Counters
    // A write in the cycle of an increment wins, and the increment is lost.
    always_ff @(posedge clk or negedge block_rst_n) begin
-@@ -296,7 +309,7 @@ module fef_axi_regs
+@@ -318,7 +331,7 @@
    end
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 -    for (genvar cause = 0; cause < CNT_ENERGY; cause++) begin : g_cause
 +    for (genvar cause = 0; cause < CAUSES; cause++) begin : g_cause
-       logic counter_write;
- 
-       assign counter_write = write_access && (hold_word == WORD_W'(COUNTER_BASE + CAUSES * lane + cause));
-@@ -311,7 +324,6 @@ module fef_axi_regs
+       logic        counter_write;
+       logic [31:0] written;
+       logic [2:0]  ones;
+@@ -341,7 +354,6 @@
    end
  
    // Read the addressed word
@@ -69,7 +68,7 @@ index 0aa5d42..f25dceb 100644
    always_comb begin
      read_value = '0;
      case (hold_word)
-@@ -319,10 +331,11 @@ module fef_axi_regs
+@@ -349,10 +361,11 @@
        WORD_W'(1): read_value = 32'(neighbour_min);
        WORD_W'(2): read_value = 32'(hit_mult);
        WORD_W'(3): read_value = 32'(jitter_frac);
@@ -82,8 +81,7 @@ index 0aa5d42..f25dceb 100644
          if (hold_word == WORD_W'(COUNTER_BASE + CAUSES * lane + cause)) begin
            read_value = counter[lane][cause];
          end
-diff --git a/rtl/fef_compare_array.sv b/rtl/fef_compare_array.sv
-index 3a03ddb..e76cf18 100644
+diff -ruN a/rtl/fef_compare_array.sv b/rtl/fef_compare_array.sv
 --- a/rtl/fef_compare_array.sv
 +++ b/rtl/fef_compare_array.sv
 @@ -3,9 +3,12 @@
@@ -100,7 +98,7 @@ index 3a03ddb..e76cf18 100644
    input  logic                          scan_en,
  
    // window entries
-@@ -14,6 +17,8 @@ module fef_compare_array
+@@ -14,6 +17,8 @@
    input  logic [DEPTH-1:0][FRAME_W-1:0] entry_frame,
    input  logic [DEPTH-1:0][ROW_W-1:0]   entry_row,
    input  logic [DEPTH-1:0][COL_W-1:0]   entry_col,
@@ -109,7 +107,7 @@ index 3a03ddb..e76cf18 100644
  
    // candidate
    input  logic                          receive_enable,
-@@ -24,7 +29,16 @@ module fef_compare_array
+@@ -24,7 +29,16 @@
    // neighbour count
    input  logic                          match_enable,
    input  logic                          count_enable,
@@ -127,7 +125,7 @@ index 3a03ddb..e76cf18 100644
  );
  
    localparam int ROW_BLOCK_W = ROW_W - 1;
-@@ -41,6 +55,10 @@ module fef_compare_array
+@@ -41,6 +55,10 @@
  
    localparam int TOTAL_W = count_bits(DEPTH);
  
@@ -138,7 +136,7 @@ index 3a03ddb..e76cf18 100644
    // Split each coordinate into blocks of four. The five values from c - 2 to c + 2 then lie
    // in two neighbouring blocks, so the test needs two equality compares and no subtractor.
    typedef struct packed {
-@@ -68,6 +86,8 @@ module fef_compare_array
+@@ -68,6 +86,8 @@
    logic [FRAME_W-1:0] frame_q;
  
    logic [DEPTH-1:0]          match;
@@ -147,7 +145,7 @@ index 3a03ddb..e76cf18 100644
    logic [DEPTH-1:0]          match_q;
    logic [TOTAL_W-1:0]        total;
    logic [TOTAL_W-1:0]        total_q;
-@@ -143,13 +163,100 @@ module fef_compare_array
+@@ -143,13 +163,100 @@
    // cycle alone and the count follows in the next.
    fef_clock_gate u_match_gate (
      .clk         (clk),
@@ -250,10 +248,8 @@ index 3a03ddb..e76cf18 100644
  
    // Count the matches as a tree of pairwise sums
    // A chain of adders in the order of the entries would not fit the cycle.
-diff --git a/rtl/fef_compress_tree.sv b/rtl/fef_compress_tree.sv
-new file mode 100644
-index 0000000..6098126
---- /dev/null
+diff -ruN a/rtl/fef_compress_tree.sv b/rtl/fef_compress_tree.sv
+--- a/rtl/fef_compress_tree.sv
 +++ b/rtl/fef_compress_tree.sv
 @@ -0,0 +1,53 @@
 +// Carry-save reduction to two operands
@@ -309,11 +305,10 @@ index 0000000..6098126
 +  end
 +
 +endmodule
-diff --git a/rtl/fef_judge.sv b/rtl/fef_judge.sv
-index 2d00cdb..c322851 100644
+diff -ruN a/rtl/fef_judge.sv b/rtl/fef_judge.sv
 --- a/rtl/fef_judge.sv
 +++ b/rtl/fef_judge.sv
-@@ -4,12 +4,14 @@ module fef_judge
+@@ -4,12 +4,14 @@
    import fef_pkg::*;
  #(
    parameter int         LANE = 0,
@@ -329,7 +324,7 @@ index 2d00cdb..c322851 100644
  
    // head candidate of the own window
    input  logic                               next_valid,
-@@ -35,6 +37,13 @@ module fef_judge
+@@ -35,6 +37,13 @@
    output logic [ROW_W-1:0]                   cand_row,
    output logic [COL_W-1:0]                   cand_col,
    input  logic [2:0][COUNT_W-1:0]            counts,
@@ -343,7 +338,7 @@ index 2d00cdb..c322851 100644
  
    // refusal ranges of lanes i-1, i and i+1
    input  logic [2:0][7:0]                    range_valid,
-@@ -59,7 +68,8 @@ module fef_judge
+@@ -59,7 +68,8 @@
    output logic                               count_coherent,
    output logic                               count_window_full,
    output logic                               count_no_vector,
@@ -353,7 +348,7 @@ index 2d00cdb..c322851 100644
  );
  
    typedef struct packed {
-@@ -93,6 +103,16 @@ module fef_judge
+@@ -93,6 +103,16 @@
    logic  s4_refused;
    logic  s5_refused;
  
@@ -370,7 +365,7 @@ index 2d00cdb..c322851 100644
    // outcome
    logic [COUNT_W-1:0]      total;
    logic [COUNT_W-1:0]      total_q;
-@@ -191,6 +211,10 @@ module fef_judge
+@@ -191,6 +211,10 @@
    end
  
    assign count_enable = advance & s3_valid;
@@ -381,7 +376,7 @@ index 2d00cdb..c322851 100644
  
    // stage 4, counts in the arrays
    fef_clock_gate u_s4_gate (
-@@ -217,6 +241,7 @@ module fef_judge
+@@ -217,6 +241,7 @@
      s5 <= s4;
      s5_refused <= s4_refused;
      total_q <= total;
@@ -389,7 +384,7 @@ index 2d00cdb..c322851 100644
    end
  
    // stage valids
-@@ -247,6 +272,33 @@ module fef_judge
+@@ -247,6 +272,33 @@
    assign total = counts[0] + counts[1] + counts[2];
    assign coherent = total_q >= neighbour_min;
  
@@ -423,7 +418,7 @@ index 2d00cdb..c322851 100644
    // Check the refusal ranges in stage 3. Every refusal that the candidate needs has reached
    // its range at least one cycle earlier. Each range is compared before the frame selects
    // it, which keeps the tag multiplexer out of the compare.
-@@ -272,7 +324,7 @@ module fef_judge
+@@ -272,7 +324,7 @@
      cause = CAUSE_COHERENT;
      if (s5.no_vector)
        cause = CAUSE_NO_VECTOR;
@@ -432,7 +427,7 @@ index 2d00cdb..c322851 100644
        cause = CAUSE_COHERENT;
      else if (s5_refused)
        cause = CAUSE_REFUSED;
-@@ -359,8 +411,10 @@ module fef_judge
+@@ -359,8 +411,10 @@
        count_window_full <= 1'b0;
        count_no_vector <= 1'b0;
        count_refused <= 1'b0;
@@ -444,11 +439,10 @@ index 2d00cdb..c322851 100644
        count_coherent <= advance & s5_valid & pass & (cause == CAUSE_COHERENT);
        count_window_full <= advance & a_refused;
        count_no_vector <= advance & s5_valid & (cause == CAUSE_NO_VECTOR);
-diff --git a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
-index 9fe0678..89abb72 100644
+diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
 --- a/rtl/fef_matcher.sv
 +++ b/rtl/fef_matcher.sv
-@@ -9,6 +9,7 @@ module fef_matcher
+@@ -9,6 +9,7 @@
    input  logic                                         rst_n,
    input  logic                                         scan_en,
    input  logic [COUNT_W-1:0]                           neighbour_min,
@@ -456,7 +450,7 @@ index 9fe0678..89abb72 100644
  
    // lane positions
    input  logic [LANES-1:0][FRAME_W-1:0]                pos_frame,
-@@ -47,9 +48,12 @@ module fef_matcher
+@@ -47,9 +48,12 @@
    output logic [LANES-1:0]                             count_coherent,
    output logic [LANES-1:0]                             count_window_full,
    output logic [LANES-1:0]                             count_no_vector,
@@ -470,7 +464,7 @@ index 9fe0678..89abb72 100644
    // positions and progress
    pos_t [LANES-1:0] lane_pos;
    pos_t [LANES-1:0] a_prog;
-@@ -83,6 +87,8 @@ module fef_matcher
+@@ -83,6 +87,8 @@
    logic [LANES-1:0][WINDOW_DEPTH-1:0][FRAME_W-1:0] entry_frame;
    logic [LANES-1:0][WINDOW_DEPTH-1:0][ROW_W-1:0]   entry_row;
    logic [LANES-1:0][WINDOW_DEPTH-1:0][COL_W-1:0]   entry_col;
@@ -479,7 +473,7 @@ index 9fe0678..89abb72 100644
  
    // candidates and counts, counts[i][k] from the window of lane i - 1 + k
    logic [LANES-1:0]                                receive_enable;
-@@ -93,6 +99,13 @@ module fef_matcher
+@@ -93,6 +99,13 @@
    logic [LANES-1:0][COL_W-1:0]                     cand_col;
    logic [LANES-1:0][2:0][COUNT_W-1:0]              counts;
  
@@ -493,7 +487,7 @@ index 9fe0678..89abb72 100644
    // refusal ranges
    logic [LANES-1:0][7:0]                           range_valid;
    logic [LANES-1:0][7:0][ROW_W-1:0]                range_first;
-@@ -203,7 +216,9 @@ module fef_matcher
+@@ -203,7 +216,9 @@
      .entry_candidate (entry_candidate[0]),
      .entry_frame    (entry_frame[0]),
      .entry_row      (entry_row[0]),
@@ -504,7 +498,7 @@ index 9fe0678..89abb72 100644
    );
  
    fef_window #(
-@@ -238,7 +253,9 @@ module fef_matcher
+@@ -238,7 +253,9 @@
      .entry_candidate (entry_candidate[1]),
      .entry_frame    (entry_frame[1]),
      .entry_row      (entry_row[1]),
@@ -515,7 +509,7 @@ index 9fe0678..89abb72 100644
    );
  
    fef_window #(
-@@ -273,7 +290,9 @@ module fef_matcher
+@@ -273,7 +290,9 @@
      .entry_candidate (entry_candidate[2]),
      .entry_frame    (entry_frame[2]),
      .entry_row      (entry_row[2]),
@@ -526,7 +520,7 @@ index 9fe0678..89abb72 100644
    );
  
    fef_window #(
-@@ -308,198 +327,290 @@ module fef_matcher
+@@ -308,198 +327,290 @@
      .entry_candidate (entry_candidate[3]),
      .entry_frame    (entry_frame[3]),
      .entry_row      (entry_row[3]),
@@ -838,7 +832,7 @@ index 9fe0678..89abb72 100644
    );
  
    // edge lanes have no outer neighbour
-@@ -529,12 +640,14 @@ module fef_matcher
+@@ -529,12 +640,14 @@
  
      fef_judge #(
        .LANE    (i),
@@ -854,7 +848,7 @@ index 9fe0678..89abb72 100644
        .next_valid        (next_valid[i]),
        .next_frame        (next_frame[i]),
        .next_row          (next_row[i]),
-@@ -552,6 +665,11 @@ module fef_matcher
+@@ -552,6 +665,11 @@
        .cand_row          (cand_row[i]),
        .cand_col          (cand_col[i]),
        .counts            (counts[i]),
@@ -866,7 +860,7 @@ index 9fe0678..89abb72 100644
        .range_valid       (near_range_valid),
        .range_first       (near_range_first),
        .range_last        (near_range_last),
-@@ -566,7 +684,8 @@ module fef_matcher
+@@ -566,7 +684,8 @@
        .count_coherent    (count_coherent[i]),
        .count_window_full (count_window_full[i]),
        .count_no_vector   (count_no_vector[i]),
@@ -876,11 +870,10 @@ index 9fe0678..89abb72 100644
      );
  
      fef_refusal_ranges u_ranges (
-diff --git a/rtl/fef_pkg.sv b/rtl/fef_pkg.sv
-index 598483a..88b566f 100644
+diff -ruN a/rtl/fef_pkg.sv b/rtl/fef_pkg.sv
 --- a/rtl/fef_pkg.sv
 +++ b/rtl/fef_pkg.sv
-@@ -62,6 +62,40 @@ package fef_pkg;
+@@ -62,6 +62,40 @@
    localparam int CNT_ENERGY = 9;
    localparam int CAUSES = 10;
  
@@ -921,11 +914,10 @@ index 598483a..88b566f 100644
    // raster positions
    typedef struct packed {
      logic [FRAME_W-1:0] frame;
-diff --git a/rtl/fef_top.sv b/rtl/fef_top.sv
-index c38e3be..48e6ede 100644
+diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
 --- a/rtl/fef_top.sv
 +++ b/rtl/fef_top.sv
-@@ -68,6 +68,7 @@ module fef_top
+@@ -68,6 +68,7 @@
    logic [COUNT_W-1:0]                neighbour_min;
    logic [7:0]                        hit_mult;
    logic [15:0]                       jitter_frac;
@@ -933,7 +925,7 @@ index c38e3be..48e6ede 100644
  
    // motion vectors
    logic                              vector_accept;
-@@ -116,12 +117,13 @@ module fef_top
+@@ -116,12 +117,13 @@
    logic                              buffer_space;
  
    // counters
@@ -948,7 +940,7 @@ index c38e3be..48e6ede 100644
  
    // Synchronize the resets
    fef_reset_sync u_core_reset_sync (
-@@ -383,6 +385,7 @@ module fef_top
+@@ -383,6 +385,7 @@
      .rst_n             (core_rst_n),
      .scan_en           (scan_en),
      .neighbour_min     (neighbour_min),
@@ -956,7 +948,7 @@ index c38e3be..48e6ede 100644
      .pos_frame         (pos_frame),
      .pos_row           (pos_row),
      .live_valid        (live_valid),
-@@ -407,7 +410,8 @@ module fef_top
+@@ -407,7 +410,8 @@
      .count_coherent    (count_coherent),
      .count_window_full (count_window_full),
      .count_no_vector   (count_no_vector),
@@ -966,7 +958,7 @@ index c38e3be..48e6ede 100644
    );
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_count
-@@ -416,6 +420,7 @@ module fef_top
+@@ -416,6 +420,7 @@
      assign count_pulse[lane][CNT_WINDOW_FULL] = count_window_full[lane];
      assign count_pulse[lane][CNT_NO_VECTOR] = count_no_vector[lane];
      assign count_pulse[lane][CNT_REFUSED] = count_refused[lane];
@@ -974,7 +966,7 @@ index c38e3be..48e6ede 100644
    end
  
    // Output merge and buffer
-@@ -474,7 +479,8 @@ module fef_top
+@@ -474,7 +479,8 @@
      .count_pulse   (count_pulse),
      .neighbour_min (neighbour_min),
      .hit_mult      (hit_mult),
@@ -984,11 +976,10 @@ index c38e3be..48e6ede 100644
    );
  
  endmodule
-diff --git a/rtl/fef_window.sv b/rtl/fef_window.sv
-index 67b0e02..409134c 100644
+diff -ruN a/rtl/fef_window.sv b/rtl/fef_window.sv
 --- a/rtl/fef_window.sv
 +++ b/rtl/fef_window.sv
-@@ -44,7 +44,9 @@ module fef_window
+@@ -44,7 +44,9 @@
    output logic [DEPTH-1:0]                  entry_candidate,
    output logic [DEPTH-1:0][FRAME_W-1:0]     entry_frame,
    output logic [DEPTH-1:0][ROW_W-1:0]       entry_row,
@@ -999,7 +990,7 @@ index 67b0e02..409134c 100644
  );
  
    typedef struct packed {
-@@ -336,8 +338,10 @@ module fef_window
+@@ -336,8 +338,10 @@
        entry_frame[k] = entry_q[k].frame;
        entry_row[k] = entry_q[k].row;
        entry_col[k] = entry_q[k].col;
