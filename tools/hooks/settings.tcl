@@ -4,7 +4,7 @@
 # The tree builder trades skew for slack unless bounded. The port registers must stay within
 # 300 ps of their clock's mean arrival at sign-off. Neither tree waits for the other to save
 # hold cells, since the flow balances their mean arrivals itself.
-set cts_extra_args {-max_skew 0.2 -no_tree_balance}
+set cts_extra_args {-max_skew 0.2 -no_tree_balance -sink_clustering_max_diameter 60}
 
 # Keep registers where the placer puts them
 # Its timing-driven mode can spread registers along paths that long wires make late. In one run
