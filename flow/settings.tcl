@@ -34,10 +34,11 @@ set keepout_size 300.0
 
 # Register block
 # The AXI slave, its reset synchronizer and the counters stand in a strip of rows along the
-# north edge, above the north row, sized for strip_density, which is near the density that
-# placement packs them to. The threshold banks feed the lanes' arithmetic in the same cycle,
-# so they stand with the lanes.
-set strip_density 0.70
+# north edge, above the north row, sized for strip_density. The threshold banks feed the lanes'
+# arithmetic in the same cycle, so they stand with the lanes. With the counters' byte carries the
+# block grew to 86,204 um2, and at a density of 0.70 it spilled into the corridor and the band
+# (5,042 tracks of placed overflow; 3,625 at 0.60 and 943 at 0.50, run strip-density).
+set strip_density 0.50
 set register_block {u_regs.* u_axi_reset_sync.*}
 set register_inputs {s_axi_* axi_* test_mode scan_en}
 set register_apart {u_regs.u_neighbour_min.* u_regs.u_hit_mult.* u_regs.u_jitter_frac.*}
