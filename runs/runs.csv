@@ -12,3 +12,6 @@ route-pass11,c37ef9a,GDS,+0.028 (routed repair),0,+0.151 (routed repair),2256 (a
 signoff-second,c37ef9a (layout of route-pass11),whole sign-off,-0.591,-3.84,+0.118,-,0 (deck),823818,signoff-second.rst
 counter-placement,ff78a20 (flow uncommitted),place,-,-,-,"19,570 to 87,766",-,823353,counter-placement.rst
 place-stability,3d4856d (pin case uncommitted),place,+0.247,0,-0.237 (ideal clocks),"1,486 nominal, 740 one pin moved",-,823353,place-stability.rst
+route-mouths,2450b18 (netlist of f755347),GDS and sign-off slack/electrical/routing/antenna/clocks,-2.073 (sign-off),-39.18,+0.083 (sign-off),"13 placed, 1,648 after tree and repair",0 (router after ECO),823353,route-mouths.rst
+clock-trees,5b0b723 (options in a scratch hook),clock tree,-,-,-,-,-,823353,clock-trees.rst
+strip-density,e50d643 (netlist of c6b43b7),place,-,-,-,"943 to 35,543",-,834324,strip-density.rst
