@@ -67,7 +67,7 @@
       "+test=workload +seed=1",
       "+test=light +seed=1",
       "+test=light +seed=2 +neighbours=1",
-      "+test=flash +seed=3",
+      "+test=flash +seed=3 +energy=examples",
       "+test=refusals +seed=4",
       "+test=vectors +seed=5",
       "+test=resets +seed=6",
@@ -75,7 +75,7 @@
       "+test=crossing +seed=8",
       "+test=wrap +seed=9",
       "+test=axi +seed=10",
-      "+test=light +seed=11 +neighbours=2 +axi_late"
+      "+test=light +seed=11 +neighbours=2 +axi_late +energy=traffic"
     ]
   },
   "spec": "doc/specification.rst",
