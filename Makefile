@@ -225,6 +225,28 @@ $(REPORTS)/placed.png: $(FLOW)/place.odb flow/picture.tcl
 		openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@test -s $@ -a -s $(REPORTS)/placed_congestion.png || { echo "make picture: no image written" >&2; exit 1; }
 
+# Whole sign-off
+# The layout and the hand-off views are rebuilt where their inputs changed, the sign-off command
+# runs every check in both modes at all three corners and records its figures, and then the
+# project's own checks run on the final layout. The out-of-interface bench phase is a listed miss
+# (signoff/pending row bench_quiet_gap): its failure is reported and does not fail the target,
+# and a pass would, since the list would then be wrong.
+SIGNOFF_OUT ?= build/signoff/fef
+PROJECT_CHECKS := check-floorplan check-cells scan-flush reset-x equiv
+
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || status=1; \
+	for step in $(PROJECT_CHECKS); do \
+		echo "signoff: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
+		else echo "signoff: $$step FAILED"; status=1; fi; \
+	done; \
+	if $(MAKE) --no-print-directory bench-quiet-gap > $(LOGS)/bench_quiet_gap.log 2>&1; then \
+		echo "signoff: bench-quiet-gap passed, but signoff/pending lists it as failing"; status=1; \
+	else echo "signoff: bench-quiet-gap fails, listed in signoff/pending (log $(LOGS)/bench_quiet_gap.log)"; fi; \
+	exit $$status
+
 # Continuous integration
 # Sign-off's function checks, the flow at full size through detailed routing, the early sign-off
 # run on the placed layout, the floorplan check, and sign-off's constraint, macro, supply,

@@ -32,6 +32,9 @@ place-channels      ``make synth place check-floorplan picture`` on the RTL of
                     commit 624a953 (823,694 um\ :sup:`2`)
 halo-trial          the netlist of 805,192 um\ :sup:`2`, seed 1, with a register
                     fence, legalized with soft and with hard macro halos
+strip-density       ``make place`` on the netlist of commit c6b43b7
+                    (834,324 um\ :sup:`2`) with the strip sized at densities
+                    of 0.70, 0.60 and 0.50
 ==================  ===========================================================
 
 Core size
@@ -67,9 +70,14 @@ Utilization                       53.2%
 The group-energy revision adds about 8% of logic in the same outline, which is
 about 57.5% by the same definition. The outline is frozen at RTL freeze by
 writing the base netlist's cell area into ``frozen_cell_area`` in
-``flow/settings.tcl``. Until then you can size the core for another area with
-``make floorplan FLOORPLAN_CELL_AREA=...``, which the floorplan check will then
-hold against the netlist.
+``flow/settings.tcl`` (823,818 um\ :sup:`2`). Until then you can size the core
+for another area with ``make floorplan FLOORPLAN_CELL_AREA=...``, which the
+floorplan check will then hold against the netlist.
+
+The RTL changed after the freeze for timing closure (commits ff78a20 and
+c6b43b7), and the netlist grew to 834,324 um\ :sup:`2`. The floorplan stage
+still sizes the same outline from the frozen area and reports 53.9% for that
+netlist. doc/sizing.rst gives the deviation.
 
 North strip
 -----------
@@ -77,7 +85,7 @@ North strip
 The 129 attitude and AXI pins must lie on the north edge, and the keep-out
 takes the east 300 um of it. With the north row one edge channel below the
 north edge, the pins would have only the corridor between the row and the
-keep-out, less its halo, 52.5 um for this netlist, against 119 um at one pin
+keep-out, less its halo, 52.5 um in this outline, against 119 um at one pin
 each 0.92 um. So the row
 stands lower, below a strip of cell rows ``S`` high that runs along the north
 edge from the west edge to the keep-out. The pins spread over the north edge
@@ -96,11 +104,9 @@ the lanes' multipliers read them in the same cycle, so they stand with the
 lanes. Each flip-flop is counted at the size of the scan flop that placement
 swaps in.
 
-The strip holds the block at the density ``d`` of 0.70 that placement packs it
-to, since the scan flops, buffer trees and repairs add about a fifth to the
-synthesized area (the placed utilization is 64%). Over the three macros the
-strip loses the 15 um halo along the row, ``L_h`` long from the west end of the
-first halo to the east end of the last:
+The strip holds the block at a density ``d`` of 0.50 (``strip_density``).
+Over the three macros the strip loses the 15 um halo along the row, ``L_h``
+long from the west end of the first halo to the east end of the last:
 
 .. math::
 
@@ -108,23 +114,33 @@ first halo to the east end of the last:
 
 ``L_s`` is the length of the strip from the west core edge to the keep-out.
 ``S`` is rounded up to whole rows and is at least one edge channel, so that the
-tied port-1 pins on the row's top edge face a channel. Placing the row's port-0
-edge on a row boundary then adds up to one row more.
+tied port-1 pins on the row's top edge face a channel. Placing the north row
+with its port-0 edge on a row boundary then adds up to one row more.
+
+The floorplan stage reports the block's cells, its area with scan flops and
+its signals to the rest. For the netlist of commit c6b43b7 with the settings
+of commit e50d643:
 
 ==========================================  =================================
-Quantity (run place-channels)               Value
+Quantity                                    Value
 ==========================================  =================================
-Register block ``A_r``                      74,848 um\ :sup:`2`, 6,996 cells
+Register block ``A_r``                      86,204 um\ :sup:`2`, 8,546 cells
+Density ``d``                               0.50
 Strip length ``L_s``                        2207.92 um
 Halo length ``L_h``                         2140.02 um
-``S`` from the formula                      62.97 um
-``S`` in whole rows, row snapped            67.62 um
+``S`` from the formula                      92.62 um
+``S`` in whole rows                         95.20 um
+``S`` with the north row snapped            97.54 um
 ==========================================  =================================
 
-The strip was first sized at the synthesized density of 0.53 (86.66 um). It
-then had room for about 50,000 um\ :sup:`2` more than the register block, and
-the placer filled it with lane 0 and the window of lane 1, whose nets then
-crossed the north row (run congestion-trial).
+The density of 0.50 comes from run strip-density, in which each step of room
+behind the pins lowered the placed overflow. At 0.70, the density used until
+the counters' byte carries grew the block from 75,233 to
+86,204 um\ :sup:`2`, the strip came to 73.06 um and the placer put the block
+into the corridor and the band, with 5,042 tracks of overflow. At
+0.60 the overflow was 3,625 tracks, and at 0.50 it was 943, with 784 of the
+block's 1,502 registers behind the pins. Other logic stays out of the roomier
+strip because of the limit on the strip west of the pins (see Placement).
 
 Band and corridor
 -----------------
@@ -135,35 +151,49 @@ of at least 30 um. The north row's east end must also stand at least a channel
 from the keep-out, because signals between the strip and the band pass there
 and the tied ``csb1`` of the row's east macro faces it.
 
+The floorplan stage gives these figures for the present netlist, and run
+strip-density placed the same floorplan:
+
 ==========================================  ==========================
-Quantity (run place-channels)               Value
+Quantity                                    Value
 ==========================================  ==========================
-Band between the rows                       990.08 um
+Band between the rows                       960.16 um
 East block with its channels                953.08 um
-Slack                                       37.00 um
-Outer channels after row snapping           46.24 um each
-Middle channel                              64.52 and 59.84 um
+Slack                                       7.08 um
+Outer channels after row snapping           32.64 um each (34.98 um
+                                            beside the output buffer)
+Middle channel, west and east column        61.80 and 57.12 um
 Corridor beside the keep-out                67.54 um
 ==========================================  ==========================
 
-The script stops with a message when the band cannot hold the east block, or
-when the corridor is under 30 um. Both limits fall with the cell area, because
-the register block keeps its size while the outline shrinks. With the strip at
-0.70 the corridor limit binds first:
+With the strip at 0.70 the band was 990.08 um and the outer channels
+46.24 um (run place-channels).
+
+The script stops with a message when the corridor is under 30 um, or when
+the band cannot hold the east block. Both margins shrink with the cell area
+that sizes the outline, while the register block and so the strip keep their
+size. The table applies the script's formulas to a register block of
+86,204 um\ :sup:`2` at 0.50. It is computed from the formulas, not by a run of
+the flow.
 
 =========================  ==============  ========  ================
 Cell area (um\ :sup:`2`)   Outer channels  Corridor  Floorplan
 =========================  ==============  ========  ================
-822,740                    46.2 um         67.5 um   holds
-800,000                    43.5 um         57.0 um   holds
-780,000                    38.1 um         46.4 um   holds
-760,000                    35.4 um         35.8 um   holds
+823,818 (frozen)           32.6 um         67.5 um   holds
+820,000                    32.6 um         67.5 um   holds
+815,000                    29.9 um         63.9 um   stops (band)
+800,000                    27.2 um         57.0 um   stops (band)
+760,000                    19.0 um         35.8 um   stops (band)
 740,000                                    24.8 um   stops (corridor)
-700,000                                    7.3 um    stops (corridor)
 =========================  ==============  ========  ================
 
-So the present plan holds down to about 750,000 um\ :sup:`2` of synthesized
-cell area.
+So the present plan holds down to a sizing area of about 819,800 um\ :sup:`2`,
+one row of core height below the frozen outline, and the band now binds first. With the strip
+at 0.70 and the smaller block, the corridor bound first, at about
+750,000 um\ :sup:`2`. A larger register block takes the band's slack in the
+same way, because every row of strip is a row taken from the band. In the
+frozen outline a block above about 89,050 um\ :sup:`2` adds a row to the strip
+and leaves 29.92 um outer channels, so the floorplan stops.
 
 South row
 ---------
@@ -185,9 +215,9 @@ Signals through the channels
 The macros block met1 to met4, so every signal between the strip and the band
 passes one of four vertical passages: the edge channel west of the row, the two
 30.36 um channels between the row's macros, and the corridor beside the
-keep-out. By connection 126 signals join the register block and the attitude
-port to the rest. In the placed design of run place-channels, 59 nets have
-pins both above and below the row.
+keep-out. By connection 121 signals join the register block and the attitude
+port to the rest (floorplan stage, netlist of commit c6b43b7). In the placed
+design of run place-channels, 59 nets had pins both above and below the row.
 
 =========================  ==========  ===============================
 Passage                    Width (um)  Vertical tracks (met2 and met4)
@@ -223,7 +253,10 @@ and 12,600 (run route-corridor). A fenced strip spreads each counter's 32
 flip-flops along its length, and the buffers of the reset and scan-enable
 trees join no fence or region. The limit on the strip west of the pins and
 the one on the corridor (see Placement) keep the other logic out, which is
-what the fence was meant to do.
+what the fence was meant to do. Placement boxes or gathering for each of the 36
+counters gave 19,570 to 87,766 tracks (run counter-placement), so the
+counters' timing was fixed in the RTL instead, with registered carries
+between their bytes.
 
 Macros
 ------
@@ -409,6 +442,8 @@ Strip west of the north pins, while    20%      no logic of its own there
 placing (``strip_west_density``)
 Corridor beside the keep-out, while    15%      its cells stood in a column whose nets
 placing (``corridor_density``)                  overflowed its vertical tracks
+Corridor's two ends, 60 um deep,       30%      the router's last violations lay where
+while placing (``mouth_density``)               the strip and the pocket meet the corridor
 Fanout limit (constraints)             20       trees for the resets, ``scan_en`` and the
                                                 clock-gate enables
 =====================================  =======  ==========================================
@@ -430,7 +465,10 @@ The corridor limit came from the first detailed route, which stopped at 9,127
 violations, 8,000 of them within 250 um of the corridor. The corridor's
 overflowing gcells held 711 nets, and 245 of them had every pin inside the
 corridor. With the limit the placed overflow fell from 2,182 to 122 tracks
-and detailed routing converged to two violations (run route-corridor).
+and detailed routing converged to two violations (run route-corridor). The
+limit on the corridor's two ends then took the placed overflow from 1,486 to
+13 tracks, and detailed routing ended with one violation, which the
+engineering change removed (run route-mouths).
 
 Every switching port gets a ``buf_4`` at its pin after the global placement,
 so that sign-off finds a buffer at each port, and the global placement itself
@@ -439,7 +477,10 @@ inputs. A one-track change of the west pins' rounding, with everything else
 the same, gave 17,400 tracks of overflow where the flow before had 15, because
 a lane's counters went to the band below the north row. So the rounding stays
 as it was, and the one pin that it leaves a track from its neighbour is moved
-after routing (see Routing).
+after routing (see Routing). The runs that ended far from the others had a late
+second repair pass or registers spread along late paths in the placer's log.
+The placer now repairs once and spreads no registers, and the two pin cases
+then differ by 0.2% in wire (run place-stability).
 
 The fanout limit of 20 in the constraints makes repair build the trees. The
 core reset from the synchronizer reaches about 3,300 reset pins and the

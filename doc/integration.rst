@@ -14,31 +14,46 @@ The figures for the base revision come from the layout of run route-pass11
 (commit c37ef9a) and from the whole sign-off run on that layout, run
 signoff-second. Both are recorded in runs/. The block is not signed off.
 Setup at ss misses by 0.591 ns on 18 register-block paths, and 83 pins exceed
-the 1 ns slew limit at ss (run signoff-second, ``signoff/pending``). The core
-reset of the register block was changed after that layout (see Resets), and
-no layout with the change has been run yet.
+the 1 ns slew limit at ss (run signoff-second, ``signoff/pending``). The RTL
+of the register block has changed since that layout. Its core registers take
+a registered copy of the core reset (see Resets), and each counter has
+registered carries between its bytes. Run route-mouths laid out the netlist
+with the reset copy, and sign-off's slack check then failed by 2.073 ns in
+the counters' carry chains, which the carries answer. No layout with the
+carries has been routed yet, so the figures below describe the earlier
+layouts named with them.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed layout to
 ``build/flow/views/handoff``, and ``make gds`` writes the layout to
-``build/flow/final.gds``. The views of run route-pass11 were written at all
-three corners.
+``build/flow/final.gds``. Each corner is written in a session of its own,
+with only that corner's libraries loaded, and the slow corner's session also
+writes the views that have no corner. The present view script (commit
+1e6da34) was run on the layout of run route-pass11, and its models were
+checked against timing reports at ss and ff. No views of a later layout have
+been written.
 
-=========================  =============================================  ==========================================
-View                       File                                           Content
-=========================  =============================================  ==========================================
-Layout                     ``build/flow/final.gds``                       pin shapes on the drawing and pin datatypes
-Abstract                   ``fef_top.lef``                                outline, pins with antenna data, blockages
-Netlists                   ``fef_top.v``, ``fef_top.pg.v``                without and with supply connections
-Timing models              ``fef_top_<corner>.lib``                       one a corner, func mode only
-Parasitics                 ``fef_top_<corner>.spef``                      max, nominal and min RC rules
-Constraints                ``fef_top_func.sdc``, ``fef_top_shift.sdc``    one file a mode
-Pin order                  ``fef_top.pins``                               every pin shape at the die edge
-=========================  =============================================  ==========================================
+=========================  ================================  =============================================
+View                       File                              Content
+=========================  ================================  =============================================
+Layout                     ``build/flow/final.gds``          pin shapes on the drawing and pin datatypes
+Abstract                   ``fef_top.lef``                   outline, pins with antenna data, blockages
+                                                             open at the keep-out
+Netlists                   ``fef_top.v``, ``fef_top.pg.v``   without supplies, taps and fill, and with
+                                                             supplies
+Timing models              ``fef_top_<corner>.lib``,         func and shift mode at each corner, without
+                           ``fef_top_shift_<corner>.lib``    the driving cells and the 5% OCV derate
+Parasitics                 ``fef_top_<corner>.spef``         max, nominal and min RC rules
+Constraints                ``fef_top_func_<corner>.sdc``,    each mode at each corner, with the port
+                           ``fef_top_shift_<corner>.sdc``    budgets as numbers, readable alone
+Pin order                  ``fef_top.pins``                  every pin shape at the die edge
+=========================  ================================  =============================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+The sections Timing models and Pin order below give more on the models, the
+constraints and the pin order file.
 
 Ports
 -----
@@ -190,8 +205,9 @@ the synchronized core reset, which is placed with them. The copy is asserted
 together with the core reset and released one ``clk`` cycle later. No event
 can be counted in that cycle, and the minimum lengths do not change. The copy
 was added after run route-pass11 to shorten the reset net into the counters'
-clock gates, where sign-off found the setup miss, and its effect on timing has
-not been measured yet.
+clock gates, where sign-off found the setup miss. On the layout of run
+route-mouths, which has the copy, sign-off's worst setup path ran through a
+counter's carry chain instead (-2.073 ns).
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +288,10 @@ the chain trace of the routed netlist of run route-pass11 (``make
 scan-flush``, which then flushed every chain), and the floorplan check of that
 run found the same lengths in its placed layout. The chains hold all 15,956
 flops. The longest needs 1,058 shift cycles, or 42.3 us at 25 MHz. The
-registered reset copy adds one flop on ``clk``, so one more chain will hold
-1,058. This is to be confirmed on the next layout.
+registered reset copy and the counters' byte carries add 109 flops on
+``clk`` (one for the copy and three for each of the 36 counters), so the
+chains on ``clk`` will grow by about seven flops each. The lengths are to be
+confirmed on the next routed layout.
 
 ``scan_en`` is held by case analysis in each timed mode, at 0 in func and at
 1 in shift, so sign-off gives it no budget. It has a buffer tree of its own
@@ -538,10 +556,12 @@ Open points
 These affect the chip and are not yet settled:
 
 * Setup at ss and the slew of long register-block nets miss their limits in
-  run signoff-second (Clocks).
-* The registered copy of the core reset has not been laid out (Resets).
-* The timing models keep the 5% OCV derate and cover func mode only (Timing
-  models).
+  run signoff-second (Clocks). On the layout of run route-mouths setup missed
+  by 2.073 ns in the counters' carry chains, and the byte carries that answer
+  this have not been routed yet.
+* Every view of the base, and every figure here, comes from a layout without
+  the counters' byte carries (Hand-off views). The scan chain lengths will
+  change with the added flops (Test mode and scan chains).
 * The SRAM read may fail in slow silicon (SRAM read access).
 * The ``scan_en`` window rests on a measurement outside sign-off (Test mode
   and scan chains).

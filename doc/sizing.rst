@@ -7,7 +7,9 @@ The planned size is the synthesized netlist at that depth as it was frozen
 with the RTL: 88,520 standard cells and 823,818 um\ :sup:`2` of cell area.
 That area sizes the outline at 53% utilization (doc/floorplan.rst). The
 layout adds clock trees, repair, port buffers and the SRAM pin drivers to
-the netlist, so the placed count is larger and is reported by class.
+the netlist, so the placed count is larger and is reported by class. The
+present netlist is 1.32% larger than the plan, which is a deviation (see
+Deviation after RTL freeze).
 
 The plan first aimed at about 86,000 placed standard cells (taps, fill and
 decap excluded) and let the depth lie between 12 and 40. No depth that the
@@ -27,23 +29,28 @@ WINDOW_DEPTH      Matcher cells     Block cells      Source
 32                                  88,088           synthesis of commit 624a953
 32                                  88,520           synthesis at RTL freeze
                                                      (run route-pass11)
+32                                  88,752           synthesis of commit ff78a20,
+                                                     reset stage (run
+                                                     place-stability)
+32                                  89,687           synthesis of commit c6b43b7,
+                                                     byte carries
 40                73,067            99,059           trial synthesis of the block
 ================ ================= ================ =============================
 
 The block figures at 12 and 24 add the other units (about 26,800 cells) to
 the matcher's own synthesis and are estimates. One entry of depth costs about
-1,500 cells, while the RTL fixes at depth 32 have moved the count by less
-than 500.
+1,500 cells. The RTL fixes at depth 32 moved the count by less than 500 until
+the counters' byte carries, which took it 1,167 cells over the plan.
 
 Choice
 ------
 
 ``WINDOW_DEPTH`` stays at 32. The outline is set so that the synthesized cell
 area sits at 53% of the placeable area, so a smaller netlist gives a smaller
-outline. The floorplan stops below about 750,000 um\ :sup:`2` of cell area,
-where the corridor beside the keep-out gets too narrow (doc/floorplan.rst),
-which allows a depth of 28 at the least. Run trial-depth28 placed that depth
-beside run place-channels at depth 32:
+outline. With the north strip sized at a density of 0.70, the floorplan
+stopped below about 750,000 um\ :sup:`2` of cell area, where the corridor
+beside the keep-out got too narrow, which allowed a depth of 28 at the least.
+Run trial-depth28 placed that depth beside run place-channels at depth 32:
 
 ============================  ================  ================
 Figure                        depth 32          depth 28
@@ -56,7 +63,40 @@ Setup WNS, func, ss           +0.466 ns         +0.344 ns
 The smallest depth that the floorplan holds still places 12% over 86,000 and
 routes far worse, so depth 32 is the one to keep. The window's depth is also
 what keeps dense flashes judged. The testbench shows 32 entries refusing
-copies on dense flashes already (specification, "Refusal ranges").
+copies on dense flashes already (specification, "Refusal ranges"). With the
+strip now sized at 0.50 for the larger register block, an outline sized for
+less than about 819,800 um\ :sup:`2` no longer holds the east block
+(doc/floorplan.rst).
+
+Deviation after RTL freeze
+--------------------------
+
+The RTL changed twice after the freeze to close timing, each time for a
+setup miss that sign-off reported in the register block. The register block
+took a registered copy of the core reset (commit ff78a20), and each counter
+took registered carries between its bytes (commit c6b43b7). The outline
+stays sized on the frozen 823,818 um\ :sup:`2` (``frozen_cell_area`` in
+``flow/settings.tcl``), as the group-energy revision needs the same outline.
+The synthesis summary of commit c6b43b7 gives these figures, with
+utilization over the placeable 1,548,554 um\ :sup:`2` of that outline:
+
+==============================  ====================  ====================  ======================
+Figure                          Plan (RTL freeze)     Commit c6b43b7        Allowed by
+                                                                            ``make check-cells``
+==============================  ====================  ====================  ======================
+Synthesized standard cells      88,520                89,687 (+1.32%)       within 1%
+Synthesized cell area           823,818 um\ :sup:`2`  834,324 um\ :sup:`2`  no band of its own
+                                                      (+1.28%)
+Utilization                     53.20%                53.88%                53% within 0.5 points
+==============================  ====================  ====================  ======================
+
+The netlist with the reset copy had 823,353 um\ :sup:`2` (run
+place-stability). The byte carries added 10,971 um\ :sup:`2` to it, and the
+register block, measured with scan flops, grew by the same amount (run
+strip-density). ``make check-cells`` therefore fails on both the cell count
+and the utilization, and the miss stays listed. The check and its bands stay
+as they are, so that the deviation stays visible.
+``make check-floorplan`` allows 52 to 54%, which 53.88% meets.
 
 Placed cells by class
 ---------------------
@@ -112,7 +152,7 @@ synthesis summary, prints the classes and fails when one of these holds:
 * A placed cell fits no class. A stage that names its cells in a new way is
   then seen, and the script's patterns must be extended.
 * The synthesized count lies more than 1% from 88,520. A change of depth
-  fails, while an RTL fix of the size seen so far passes.
+  fails, and so does the present netlist (see Deviation after RTL freeze).
 * The netlist and the summary give different counts.
 * The placed count exceeds the locked cell limit of ``signoff/fef.limits.toml``.
 * Utilization lies outside 53% by more than 0.5 points.
