@@ -29,7 +29,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report mutant-proofs energy-src clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report mutant-proofs energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -339,6 +339,53 @@ $(ENERGY_SRC)/.patched: $(ENERGY)/src.key
 			|| { echo "energy-src: $$patch_file does not apply to the base" >&2; exit 1; }; \
 	done
 	touch $@
+
+# Layout of the revision
+# The revision keeps the base's outline, pins, macros and grid. Its floorplan is read from the
+# base's final layout and not worked out again, because the base's floorplan sizes the north strip
+# from the register block's area, which the revision enlarges, so the macros would move. From the
+# grid on, the base's own stage scripts run in a make of their own on the revision's folder.
+ENERGY_FLOW := $(ENERGY)/flow
+ENERGY_BASE_FLOW ?= $(CURDIR)/build/flow
+ENERGY_START := $(ENERGY_BASE_FLOW)/final.def
+ENERGY_STAGES := pdn place cts groute route eco final gds views
+
+# Run the base's make on the revision's folder
+# The inner make reads the synthesis rule before this block, so the source list can't name its
+# variables. The folder goes in written out and the wildcard is left to the inner make, which
+# then lists the patched sources once they exist. -o keeps the inner make from building the
+# floorplan again with the base's script. The recipes are marked with +, because make does not
+# see the make command inside the call, and would leave it out of make -n and the job server.
+ENERGY_RTL = $(ENERGY_SRC)/rtl/fef_pkg.sv $$(filter-out %/fef_pkg.sv,$$(sort $$(wildcard $(ENERGY_SRC)/rtl/*.sv)))
+energy_make = $(MAKE) --no-print-directory FLOW=$(ENERGY_FLOW) ENERGY_BASE_FLOW=$(ENERGY_BASE_FLOW) \
+	RTL_FILES='$(ENERGY_RTL)' -o $(ENERGY_FLOW)/floorplan.odb $(1)
+
+energy-synth: energy-src
+	+$(call energy_make,synth)
+
+energy-floorplan: energy-synth $(ENERGY_START)
+	+$(call energy_make,$(ENERGY_FLOW)/floorplan.def)
+
+$(addprefix energy-,$(ENERGY_STAGES)): energy-%: energy-floorplan
+	+$(call energy_make,$*)
+
+# Floorplan stage of the inner make
+ifeq ($(FLOW),$(ENERGY_FLOW))
+$(KEYS)/eco_floorplan.key: $(SYNTH_NETLIST) $(FLOW_SRAM_VIEW) $(FLOW_SRAM_LEF) $(FLOW_SCRIPTS) flow/eco_floorplan.tcl $(ENERGY_START) $(SDC) FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(FLOW)/floorplan.def: $(KEYS)/eco_floorplan.key
+	$(call run_layout_stage,eco_floorplan,,FLOW_START=$(ENERGY_START))
+endif
+
+# Cell count and utilization of the revision
+# The revision's synthesized netlist is held to the base's figures plus the planned 5,840 cells
+# and 59,600 um2 of the group-energy test (doc/group_energy.rst), and to 57% of the base's
+# placeable core.
+ENERGY_PLANNED := CELLS_PLANNED_CELLS=94360 CELLS_PLANNED_AREA=883418 CELLS_PLANNED_UTILIZATION=57
+
+energy-check-cells:
+	+$(ENERGY_PLANNED) $(call energy_make,check-cells)
 
 clean:
 	rm -rf $(FLOW)

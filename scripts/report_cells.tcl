@@ -11,6 +11,15 @@ set utilization_band 0.5
 set planned_cells 88520
 set planned_area 823818
 set planned_band 1.0
+set planned_utilization [expr {100 * $target_utilization}]
+
+# Take another revision's planned figures from the environment
+# The group-energy revision keeps the base's outline, so only its size and utilization differ.
+foreach {name variable} {CELLS_PLANNED_CELLS planned_cells CELLS_PLANNED_AREA planned_area CELLS_PLANNED_UTILIZATION planned_utilization} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
 
 # Report a failure and stop
 proc stop {message} {
@@ -222,7 +231,7 @@ foreach inst $macros {
     set placeable [expr {$placeable - $width * $height}]
 }
 set utilization [expr {100 * $cell_area / $placeable}]
-set target [expr {100 * $target_utilization}]
+set target $planned_utilization
 puts [format "cells: synthesized cell area %.0f um2, placeable %.0f um2, utilization %.2f%%, planned %.1f%% within %.1f points" \
     $cell_area $placeable $utilization $target $utilization_band]
 
