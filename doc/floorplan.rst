@@ -89,9 +89,11 @@ keep-out, less its halo, 52.5 um in this outline, against 119 um at one pin
 each 0.92 um. So the row
 stands lower, below a strip of cell rows ``S`` high that runs along the north
 edge from the west edge to the keep-out. The pins spread over the north edge
-from the middle of the row's second macro to the keep-out, 1123 um for 129
-pins, and the register block stands in the strip behind them and in the pocket
-east of the row below the keep-out.
+from the middle of the row's first macro to the keep-out, 1836 um for 129
+pins, and the register block stands in the strip behind them. With the pins
+starting at the middle of the second macro (1123 um), the block crowded the
+strip's east end and the pocket below the keep-out, and the nets between the
+two overflowed the corridor (run north-pins).
 
 The register block is the AXI slave with its reset synchronizer, the read
 path and the 36 drop and pass counters. The netlist is flat, so only its
@@ -410,7 +412,7 @@ Ports                                  Edge    Span
 ``out_*`` (66)                         east    beside the output buffer, ``out_data[31:0]``
                                                above and ``out_data[63:32]`` below
                                                ``out_valid`` and ``out_ready``
-``att_*``, ``axi_*``, ``s_axi_*``      north   from the middle of the north row's second macro
+``att_*``, ``axi_*``, ``s_axi_*``      north   from the middle of the north row's first macro
 (129 ports)                                    to the keep-out
 ``clk``                                south   in the south-row channel nearest the middle
 ``rst_n``, ``test_mode``, ``scan_*``   south   west of the south row

@@ -386,9 +386,10 @@ foreach {pattern x y orientation} $plan {
 }
 
 # Check the north pin span
-# The attitude and AXI pins take the north edge from the middle of the second macro of the row
-# to the keep-out, over the register block.
-set north_x0 [expr {[lindex $row_x 1] + $macro_width / 2}]
+# The attitude and AXI pins take the north edge from the middle of the row's first macro to the
+# keep-out, so that the register block spreads along the strip behind them. Starting at the second
+# macro, they drew the block against the keep-out, and the corridor's tracks overflowed.
+set north_x0 [expr {[lindex $row_x 0] + $macro_width / 2}]
 set north_x1 $keepout_x0
 set north_count [llength [get_ports $north_ports]]
 if {($north_x1 - $north_x0) / $north_count < $pin_least_pitch} {
