@@ -8,9 +8,10 @@ file mkdir $build/reports
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Find pins closer than their layer's spacing
-# The floorplan rounds each pin to a track, and where the ideal place lies halfway between two
-# tracks, rounding can leave two neighbours one track apart. The later pin of such a pair moves
-# one track on, if that leaves room to the next one.
+# The floorplan rounds each pin to a track, and where the ideal places lie halfway between two
+# tracks, rounding can leave neighbours one track apart, with the next gap a track wider. The
+# later pin of such a pair moves one track on, and so does each pin after it until a gap can
+# take the shift.
 proc crowded_pins {} {
     set block [ord::get_db_block]
     set pins {}
@@ -44,10 +45,8 @@ proc crowded_pins {} {
                 if {[lindex $pin $low] - [lindex $previous $high] >= $spacing} {
                     continue
                 }
-                set next [lindex $members [expr {$index + 1}]]
-                if {$next ne "" && [lindex $next $low] - ([lindex $pin $high] + $pitch) < $spacing} {
-                    error "eco: no room to move [[lindex $pin 0] getName]"
-                }
+                lset members $index $low [expr {[lindex $pin $low] + $pitch}]
+                lset members $index $high [expr {[lindex $pin $high] + $pitch}]
                 lappend moves [list [lindex $pin 0] $axis $pitch]
             }
         }
@@ -74,15 +73,82 @@ foreach move [crowded_pins] {
     lappend moved_nets [$bterm getNet]
     puts [format "flow: eco moved pin %s to %.2f %.2f on %s" [$bterm getName] $x $y $layer]
 }
+puts "flow: eco moved [llength $moved_nets] pins"
+
+# Buffer the inputs that lost their port buffer
+# Repair removes buffers that gain it nothing, and on the layout of run north-pins it had
+# removed those of axi_aresetn and s_axi_bready. Each input that meets logic other than one
+# buffer, inverter or delay cell gets a buffer at its pin again, held from later repair. The
+# fillers make way for the new cells and come back at the end of the stage.
+remove_fillers
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set clock_ports {clk axi_aclk}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] == 1 && [regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_} \
+            [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {min(max($x, [$core xMin] / double($dbu) + 5.0), [$core xMax] / double($dbu) - 5.0)}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu) + 5.0), [$core yMax] / double($dbu) - 5.0)}]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location [list $x $y] \
+        -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port]
+    lappend port_buffers [get_full_name $buffer]
+    lappend moved_nets $net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    puts "flow: eco buffered input [$bterm getName]"
+}
+if {[llength $port_buffers]} {
+    set_dont_touch [get_cells $port_buffers]
+    detailed_placement
+}
+
+# Route the changed nets again
 if {[llength $moved_nets]} {
     global_route -start_incremental
-    foreach net $moved_nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    foreach item $moved_nets {
+        if {[$item getWire] ne "NULL"} {
+            odb::dbWire_destroy [$item getWire]
         }
     }
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
-puts "flow: eco moved [llength $moved_nets] pins"
+
+# Repair timing with sign-off's extraction
+flow_hook eco
+
+# Repair antennas
+# The nets routed again can break the ratio, as one lane input did after the pins moved.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas]
+    puts "flow: eco antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas -ratio_margin 10
+    detailed_placement
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+}
+
+# Fill the rows again
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
 save_stage eco
