@@ -126,7 +126,7 @@ $(FLOW)/route.odb: $(KEYS)/route.key
 # Engineering change on the routed layout
 eco: $(FLOW)/eco.odb
 
-$(KEYS)/eco.key: $(FLOW)/route.odb $(FLOW_SCRIPTS) $(call stage_hooks,eco) flow/eco.tcl $(SDC) FORCE
+$(KEYS)/eco.key: $(FLOW)/route.odb $(FLOW_SCRIPTS) $(call stage_hooks,eco_setup eco_hold) flow/eco.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 $(FLOW)/eco.odb: $(KEYS)/eco.key

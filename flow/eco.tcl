@@ -131,11 +131,29 @@ if {[llength $moved_nets]} {
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
 
-# Repair timing with sign-off's extraction
-flow_hook eco
+# Repair setup in func mode
+# The layout mode leaves scan_en free, and its paths into the counters' clock gates, which
+# sign-off does not time in func, held the repair's worst slack. Setup is repaired against
+# sign-off's func constraints, and hold in the layout mode, which also times the shift paths.
+set ::SIGNOFF_MODE func
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+flow_hook eco_setup
+
+# Repair hold in the layout mode
+unset_case_analysis [get_ports scan_en]
+set ::SIGNOFF_MODE layout
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+flow_hook eco_hold
 
 # Repair antennas
-# The nets routed again can break the ratio, as one lane input did after the pins moved.
+# Sign-off read the side-area ratio of one SRAM read net on met3 at 3,950 against 2,774, where
+# this check, counting the diode that the routing stage had put on it, read 1,058. So one pass
+# repairs every net within 70% of its limit before the rounds that repair what the check finds.
+repair_antennas -ratio_margin 70
+detailed_placement
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas]
     puts "flow: eco antenna round $round, $violations nets over the ratio"

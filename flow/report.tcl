@@ -13,7 +13,11 @@ if {$stage ne "placed"} {
     set_propagated_clock [all_clocks]
 }
 if {$stage eq "routed"} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+    # Extract for the timer
+    # Without -for_timing the timer keeps no wires, and the routed report of run north-pins read
+    # +0.959 ns where sign-off read -0.599 ns. The kit's maximum rules are sign-off's at ss, so
+    # the report's hold at ff reads these wires too and is only a guide.
+    extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 } else {
     estimate_parasitics -placement
 }
