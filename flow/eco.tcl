@@ -131,20 +131,13 @@ if {[llength $moved_nets]} {
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
 
-# Repair setup in func mode
-# The layout mode leaves scan_en free, and its paths into the counters' clock gates, which
-# sign-off does not time in func, held the repair's worst slack. Setup is repaired against
-# sign-off's func constraints, and hold in the layout mode, which also times the shift paths.
-set ::SIGNOFF_MODE func
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# Repair timing with sign-off's extraction
+# Setup and limits are repaired with the kit's maximum rules, then hold with its minimum rules.
+# Both run in the layout mode, which also times the shift paths. A setup call in func mode with
+# six rounds and a 20% margin on the limits gained 6 ps on the worst path of run north-pins,
+# but left 12 pins over the slew limit against 4 and broke hold on out_ready at tt and ff, so
+# it was not kept.
 flow_hook eco_setup
-
-# Repair hold in the layout mode
-unset_case_analysis [get_ports scan_en]
-set ::SIGNOFF_MODE layout
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 flow_hook eco_hold
 
 # Repair antennas
