@@ -131,15 +131,6 @@ if {[llength $moved_nets]} {
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
 
-# Repair timing with sign-off's extraction
-# Setup and limits are repaired with the kit's maximum rules, then hold with its minimum rules.
-# Both run in the layout mode, which also times the shift paths. A setup call in func mode with
-# six rounds and a 20% margin on the limits gained 6 ps on the worst path of run north-pins,
-# but left 12 pins over the slew limit against 4 and broke hold on out_ready at tt and ff, so
-# it was not kept.
-flow_hook eco_setup
-flow_hook eco_hold
-
 # Repair antennas
 # Sign-off read the side-area ratio of one SRAM read net on met3 at 3,950 against 2,774, where
 # this check, counting the diode that the routing stage had put on it, read 1,058. So one pass
@@ -157,6 +148,15 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     detailed_placement
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
+
+# Repair timing with sign-off's extraction
+# Setup and limits are repaired with the kit's maximum rules, then hold with its minimum rules.
+# Both run in the layout mode, which also times the shift paths, and after the antenna pass,
+# whose diodes and jumpers had otherwise broken hold on out_ready at tt and ff by 26 ps and left
+# 10 pins over the slew limit in run north-pins. The repair routes its own changes and mends the
+# antenna faults that they make.
+flow_hook eco_setup
+flow_hook eco_hold
 
 # Fill the rows again
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
