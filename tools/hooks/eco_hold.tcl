@@ -1,7 +1,14 @@
 # Hold repair on the routed layout, with sign-off's wires
 
 # Repair hold with the fast corner's wires
-# Sign-off times ff with the kit's minimum rules, under which two scan paths into the SRAM
-# capture registers missed hold by 9.5 ps.
-repair_routed_timing -rounds 2 -hold_margin 0.05 -skip_design \
+# Sign-off times ff with the kit's minimum rules. It still read the held access into a counter
+# 0.07 ns tighter than this repair did (-0.020 ns against +0.051 ns, run north-pins), so hold
+# is repaired to 0.10 ns.
+repair_routed_timing -rounds 2 -hold_margin 0.10 -skip_design \
     -extract_args [list -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# Repair the limits that the hold cells broke, with the slow corner's wires
+# A hold cell before a lane input register drove 83 fF against its 81 fF limit and a 1.53 ns
+# slew at ss, because the hold call repairs no limits and reads the fast corner's wires.
+repair_routed_timing -rounds 2 -skip_hold \
+    -extract_args [list -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre]
