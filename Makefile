@@ -228,23 +228,25 @@ $(REPORTS)/placed.png: $(FLOW)/place.odb flow/picture.tcl
 # Whole sign-off
 # The layout and the hand-off views are rebuilt where their inputs changed, the sign-off command
 # runs every check in both modes at all three corners and records its figures, and then the
-# project's own checks run on the final layout. The out-of-interface bench phase is a listed miss
-# (signoff/pending row bench_quiet_gap): its failure is reported and does not fail the target,
-# and a pass would, since the list would then be wrong.
+# project's own checks run on the final layout. A project check that signoff/pending lists under
+# its name (dashes as underscores) is a listed miss: its failure is reported and does not fail
+# the target, and a pass does, since the list would then be wrong.
 SIGNOFF_OUT ?= build/signoff/fef
-PROJECT_CHECKS := check-floorplan check-cells scan-flush reset-x equiv
+PROJECT_CHECKS := check-floorplan check-cells scan-flush reset-x equiv bench-quiet-gap
 
 signoff: gds views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || status=1; \
 	for step in $(PROJECT_CHECKS); do \
+		key=$$(echo $$step | tr - _); \
+		listed=$$(grep -c "^$$key " signoff/pending || true); \
 		echo "signoff: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed"; \
-		else echo "signoff: $$step FAILED"; status=1; fi; \
+		if $(MAKE) --no-print-directory $$step > $(LOGS)/signoff_$$key.log 2>&1; then \
+			if [ "$$listed" -gt 0 ]; then echo "signoff: $$step passed, but signoff/pending lists it"; status=1; \
+			else echo "signoff: $$step passed"; fi; \
+		elif [ "$$listed" -gt 0 ]; then echo "signoff: $$step fails, listed in signoff/pending"; \
+		else echo "signoff: $$step FAILED"; tail -n 20 $(LOGS)/signoff_$$key.log; status=1; fi; \
 	done; \
-	if $(MAKE) --no-print-directory bench-quiet-gap > $(LOGS)/bench_quiet_gap.log 2>&1; then \
-		echo "signoff: bench-quiet-gap passed, but signoff/pending lists it as failing"; status=1; \
-	else echo "signoff: bench-quiet-gap fails, listed in signoff/pending (log $(LOGS)/bench_quiet_gap.log)"; fi; \
 	exit $$status
 
 # Continuous integration

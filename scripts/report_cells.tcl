@@ -129,10 +129,11 @@ set name_patterns {
     clock     {^clkbuf_\w+$}
     clock     {^(clk|axi_aclk)_balance\d*$}
     hold      {^hold\d+$}
-    repair    {^(rebuffer|load_slew|max_cap|fanout)\d+$}
+    repair    {^(rebuffer|load_slew|max_cap|fanout|wire)\d+$}
     rebuilt   {^remap\d+$}
     ports     {^(input|output)\d+$}
     ports     {^test_mode_buffer\d*$}
+    ports     {^\w+_port\d+$}
     drivers   {^sram_driver_\d+_\d+$}
     antenna   {^(antbuf|antload)\d+$}
 }
