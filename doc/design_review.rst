@@ -497,3 +497,87 @@ the plan by hand, not failing runs.
        output and skid registers, the counters reset with ``rst_n``, and the
        routed utilization reads 68.6% to about 73.6% with six groups.
      - Documents only, no run.
+
+Closure of the base layout
+--------------------------
+
+The whole sign-off of run signoff-second left setup, slew and load open in
+the register block, and its layout was sensitive to small changes. Each class
+below gives the cause found in the reports, the congestion map or the
+layout, the fixes, and the run that measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Setup in the register block, -0.591 ns on 18 endpoints: the core
+       reset from one synchronizer into the counters' clock gates, and the
+       counters' carry chains, spread along the read multiplexer with one
+       net of 864 fF.
+     - high
+     - The register block's reset goes through a registered copy released a
+       cycle later (commit ff78a20), each counter has registered byte
+       carries (commit c6b43b7), and the north pins start at the first
+       macro's middle, so that the block spreads along the strip and leaves
+       the corridor (commit cc1606e). The misses in the block fell from 18
+       endpoints to 5 (worst -0.398 ns, the held request into a counter's
+       top bits, then the reset copy into clock gates at -0.326 ns), since
+       the spread block's reset copy now runs along 1.8 mm of strip; the
+       worst paths moved to lane 1's arithmetic in the band. Not closed.
+     - Runs route-mouths, north-pins and signoff-third; assertions
+       ``no_pulse_in_block_reset``, ``block_release_order`` and
+       ``ones_match`` in every bench run.
+   * - K2
+     - 83 pins over the 1 ns slew limit and 8 over their load limit on long
+       register-block nets in the north-east.
+     - high
+     - The same spread of the block, then repair on the routed layout with
+       the kit's maximum rules, hold repair with its minimum rules, and the
+       limits again after the hold cells (commits 715d95e to 6af9112).
+       The pins left over in run signoff-third stay open.
+     - Runs north-pins and signoff-third.
+   * - K3
+     - One pin moved by a track gave 17,400 tracks of placed overflow
+       against 15.
+     - high
+     - One repair pass while placing and no register spreading (commit
+       3d4856d) made that case hold (run place-stability). The same
+       sensitivity came back on the present netlist: rounding the lane pins
+       from a start on a track, which moved them by up to half a track, gave
+       687 placed and 3,877 after the tree against 1 and 356. The lane pins
+       stay as the floorplan rounds them, and the engineering change moves
+       the 45 that stood one track apart. Not closed.
+     - Run north-pins.
+   * - K4
+     - Mean clock insertion 4.2 ns at ss with 0.85 ns of skew, and the AXI
+       root padded with delay cells.
+     - medium
+     - doc/clock_tree.rst derives about 4.9 ns as the least insertion this
+       outline allows and what the skew costs. The 60 um bound on sink
+       clusters doubled the clock buffers on the present placement and was
+       dropped (commit 084686f). The trees of run signoff-third pass
+       sign-off's clock check, port skew included.
+     - Runs clock-trees, north-pins and signoff-third; ``make
+       timing-report``.
+   * - K5
+     - The SRAM read paths, the requirements' named risk, with ten
+       ``dout0`` pins over the macro's load limit at placement.
+     - medium
+     - ``make timing-report`` reports each macro's ``dout`` capture at ss
+       and ff, and the README gives the figures. None is within 0.5 ns of
+       failing, so the capture registers are left to the placer.
+     - ``make timing-report`` on the layout of run signoff-third.
+   * - K6
+     - Hold at every corner and mode with 50 ps uncertainty.
+     - medium
+     - Hold repaired at ss, tt and ff after the tree and on the global
+       routes, and on the routed layout with the kit's minimum rules to
+       0.10 ns, because sign-off read the held access into a counter 0.07 ns
+       tighter than the repair did.
+     - Run signoff-third.

@@ -15,3 +15,6 @@ place-stability,3d4856d (pin case uncommitted),place,+0.247,0,-0.237 (ideal cloc
 route-mouths,2450b18 (netlist of f755347),GDS and sign-off slack/electrical/routing/antenna/clocks,-2.073 (sign-off),-39.18,+0.083 (sign-off),"13 placed, 1,648 after tree and repair",0 (router after ECO),823353,route-mouths.rst
 clock-trees,5b0b723 (options in a scratch hook),clock tree,-,-,-,-,-,823353,clock-trees.rst
 strip-density,e50d643 (netlist of c6b43b7),place,-,-,-,"943 to 35,543",-,834324,strip-density.rst
+north-pins,cc1606e to 6af9112 (experiments in scratch copies),GDS and sign-off slack/electrical/routing/antenna/clocks,-0.599 (sign-off),-6.775,-0.0095 (ff),"1 placed, 356 after tree and repair",0 (router after ECO),834324,north-pins.rst
+energy-place,6b6dc0a (revision patches; floorplan from the layout of north-pins),place,+0.807 (placed),0,-0.275 (ideal clocks),"42,442 placed",-,899714,energy-place.rst
+signoff-third,6af9112 (make signoff from an empty build folder),whole sign-off and project checks,-0.600,-6.39,-0.021 (ff),-,0 (deck and router),834324,signoff-third.rst

@@ -1,0 +1,94 @@
+Clock trees
+===========
+
+The block has two clock trees. ``core_clk`` enters at ``clk`` on the south
+edge (x = 1075.7 um) and reaches 15,883 registers, the 20 SRAM clock pins and
+about 460 clock gates over the whole die. ``axi_clk`` enters at ``axi_aclk``
+on the north edge and reaches the 94 registers of the AXI slave behind the
+pins. The flow builds both trees after placement (``flow/cts.tcl``) and then
+delays the root of the earlier one with delay cells until their mean arrivals
+at the slow corner agree within 0.1 ns, so that the crossings see only the
+0 to 1.0 ns window of the integration (interface, "Ports").
+
+Insertion delay that the outline needs
+--------------------------------------
+
+A register of ``core_clk`` can lie up to 3.07 mm from the clock pin along the
+routes (the north-east end of the strip: 1.14 mm east and 1.93 mm north). At
+the slow corner a ``clkbuf_16`` stage with its wire takes 0.25 to 0.5 ns, and
+the routed trunks of the trees so far covered about 0.65 ns per mm. The
+figures below give the latest register its budget:
+
+=============================================  ==========
+Part of the path (ss_100C_1v60)                Delay (ns)
+=============================================  ==========
+port and root buffer                           0.5
+trunk, 3.07 mm at 0.65 ns per mm               2.0
+levels down to a clock gate                    1.0
+clock gate                                     0.4
+levels behind the gate and the leaf buffer     1.0
+=============================================  ==========
+
+So about 4.9 ns is the least mean insertion that this outline, with its clock
+pin on the south edge and its gated banks, can have at ss, since a balanced
+tree brings every register to its latest one. The ``axi_clk`` tree needs about
+2 ns and is padded to the core tree's mean.
+
+Skew that the design can take
+-----------------------------
+
+Sign-off holds every register on a port path within 0.5 ns of its clock's
+mean arrival at every corner (3% of the period or 0.5 ns, with macros), which
+caps the spread of the port registers at 1.0 ns and asks for margin against
+routing. Inside the core the skew moves setup and hold slack one for one, so
+the tree is built with a skew bound of 0.2 ns, and the builder adds its own
+reserve for routing.
+
+What the tree costs
+-------------------
+
+* Setup. The 5% OCV derate applies to the parts of the launch and capture
+  clock paths that are not shared. For two registers whose paths part near the
+  root of a 5.9 ns tree, that is about 0.55 ns, and about 0.45 ns in a 4.9 ns
+  tree. Every nanosecond of insertion above the need costs up to 0.1 ns of
+  setup on such paths.
+* Port skew. The deeper tree of run route-mouths (17 to 19 cells, mean arrival
+  6.63 ns at sign-off) left 144 of 1,053 port registers more than 0.5 ns from
+  the mean (0.56 ns), so sign-off's clock check failed.
+* Hold. The tree's skew is repaired by hold buffers at ss, tt and ff; the cell
+  count by class (``make check-cells``) gives their number for each layout.
+
+Rebuilding to the budget
+------------------------
+
+The builder pads near sinks with chains of buffers to the latency of the far
+ones. Bounding its sink clusters to 60 um kept the leaf nets short and cut
+the latency on one placement from 5.73 to 5.97 ns down to 4.39 to 4.76 ns
+(run clock-trees). On the placement with the strip at half density the same
+bound took 4,935 clock buffers against 3,052 without it, and 100 um gave a
+later tree (5.08 ns mean at ss against 4.61 ns), with no less overflow either
+way (run north-pins). The clusters are now left unbounded, and the skew bound
+of 0.2 ns stays. With the register block spread along the whole strip
+(run north-pins) the flow's estimate after the tree was 5.36 ns at ss. On
+the routed layout of run signoff-third, ``make timing-report`` gives:
+
+==========  ==========================  =======  =====  =====  =====  =====
+Clock       Pins                        Count    Min    Mean   Max    Skew
+==========  ==========================  =======  =====  =====  =====  =====
+core_clk    registers                   15,971   6.077  6.347  6.694  0.617
+core_clk    SRAM clock pins, rising     20       6.227  6.520  6.766  0.539
+axi_clk     registers                   94       5.720  5.765  5.832  0.112
+==========  ==========================  =======  =====  =====  =====  =====
+
+The mean insertion of ``core_clk`` is about 1.4 ns above the need derived
+above and its skew 0.62 ns. The farthest register is no farther than before
+(about 3.0 mm along the routes from the clock pin), and what makes the routed
+tree later than the estimate (wire on the routes against the placement's
+estimate, and the gated banks of the strip) has not been taken apart. The
+port registers stay within sign-off's 0.5 ns of their clock's mean, and the
+clock check passes (run signoff-third). The mean arrivals of the two trees at
+ss differ by 0.58 ns, which the crossings see on top of the integration
+window.
+
+``make timing-report`` gives, for the final layout, the insertion and spread
+of each clock at ss at the registers and at the SRAM clock pins.
