@@ -36,3 +36,11 @@ converge, and the outline is locked. Design review finding C3 (room for the
 revision in the band) is thereby confirmed as open. A revision that fits
 would need one of: a larger outline, fewer compare points of the sum, or the
 sum moved out of the band; none was tried.
+
+The revision's function was judged by
+``signoff run signoff/fef_energy.toml --only bench,coverage`` on the patched
+sources of commit 94e69e5: the twelve bench runs passed, among them
+``+energy=examples`` on the flash run and ``+energy=traffic`` on the light run
+with late AXI accesses, with the workload at 500 lane events and 1,000 output
+records per 1,000 cycles; coverage was 99.5% of lines and 98.7% of branches.
+Mutants were not run on the revision.
