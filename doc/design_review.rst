@@ -251,9 +251,10 @@ the requirements, the plan and those documents.
      - The group-energy revision adds about 74,700 um2 of placed cells to a
        band that is already at 0.76 of its rows.
      - high
-     - Open. A trial placement of the revision's netlist on the frozen outline
-       comes before RTL freeze.
-     - not run yet
+     - Open. The trial placement of the revision's netlist in the frozen
+       outline gave 42,442 tracks of overflow at 58.10% against 1 for the
+       base, so the revision does not fit this floorplan.
+     - Run energy-place.
    * - C4
      - The sizing record gave a stale floorplan limit, and depth 28 fits.
      - medium
@@ -406,8 +407,9 @@ the plan by hand, not failing runs.
        worse than the base's at the same stage. Otherwise the operands are
        clamped in the window (32 bits a lane fewer), or the gates and group
        adders move beside the window's amplitude registers.
-     - Trial placement and global route in the frozen outline (C3). Not run
-       yet.
+     - Trial placement in the frozen outline (C3), run energy-place: the
+       criterion failed (42,442 tracks against 1), and neither fallback was
+       tried.
    * - E7
      - Lane 3's energy pulse runs from its judge in the south of the band to
        counter 0xBC in the north strip, beside counters that already miss
