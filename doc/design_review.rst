@@ -573,7 +573,11 @@ layout, the fixes, and the run that measured them.
      - medium
      - ``make timing-report`` reports each macro's ``dout`` capture at ss
        and ff, and the README gives the figures. None is within 0.5 ns of
-       failing, so the capture registers are left to the placer.
+       failing on the macro's Liberty view, so the capture registers were
+       left to the placer, which put the worst up to 2.30 ns of buffers and
+       wire from its pin. With the ngspice read time at ss the read would
+       then miss by about 1.4 ns. Placing the registers against the pins
+       was not done. Open.
      - ``make timing-report`` on the layout of run signoff-third.
    * - K6
      - Hold at every corner and mode with 50 ps uncertainty.

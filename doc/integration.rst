@@ -5,23 +5,21 @@ The false-event filter (``fef_top``) is delivered as a hard block of
 2528.24 x 1944.80 um with 847 signal pins on its four edges, two supply nets
 and a 300 x 300 um keep-out at its north-east corner. It runs on two clocks
 from one source, has one reset for each clock domain, and is tested by full
-scan in 16 chains. Two revisions are delivered in the same outline and pins.
-The base revision comes first. The group-energy revision follows as a change
-to the base's layout. This document tells you what the chip must provide at
-the block's boundary and what the hand-off views model.
+scan in 16 chains. Two revisions are planned in the same outline and pins,
+but only the base revision has a layout, so this document covers the base.
+It tells you what the chip must provide at the block's boundary and what the
+hand-off views model.
 
-The figures for the base revision come from the layout of run route-pass11
-(commit c37ef9a) and from the whole sign-off run on that layout, run
-signoff-second. Both are recorded in runs/. The block is not signed off.
-Setup at ss misses by 0.591 ns on 18 register-block paths, and 83 pins exceed
-the 1 ns slew limit at ss (run signoff-second, ``signoff/pending``). The RTL
-of the register block has changed since that layout. Its core registers take
-a registered copy of the core reset (see Resets), and each counter has
-registered carries between its bytes. Run route-mouths laid out the netlist
-with the reset copy, and sign-off's slack check then failed by 2.073 ns in
-the counters' carry chains, which the carries answer. No layout with the
-carries has been routed yet, so the figures below describe the earlier
-layouts named with them.
+The figures come from the layout of commit 6af9112, built from an empty build
+folder, and from the whole sign-off run on it, run signoff-third. Both are
+recorded in runs/. The layout holds the present RTL, including the register
+block's reset copy and the counters' byte carries. Where a figure comes from
+an earlier layout, the text names that run and says that it was not
+remeasured. The block is not signed off. In run signoff-third setup at ss
+misses by 0.600 ns on 36 endpoints (31 in the lanes' arithmetic, 5 in the
+register block), hold at ff misses by 0.021 ns on one path into a counter,
+and 4 pins exceed the 1 ns slew limit at ss, with 1.30 ns at worst
+(``signoff/pending``).
 
 Hand-off views
 --------------
@@ -30,10 +28,11 @@ Hand-off views
 ``build/flow/views/handoff``, and ``make gds`` writes the layout to
 ``build/flow/final.gds``. Each corner is written in a session of its own,
 with only that corner's libraries loaded, and the slow corner's session also
-writes the views that have no corner. The present view script (commit
-1e6da34) was run on the layout of run route-pass11, and its models were
-checked against timing reports at ss and ff. No views of a later layout have
-been written.
+writes the views that have no corner. The views described here were written
+by the view script of commit 1e6da34 from the layout of run signoff-third,
+the same database that sign-off read. The models of run route-pass11 were
+checked against timing reports at ss and ff (see Timing models). That check
+was not repeated on the present views.
 
 =========================  ================================  =============================================
 View                       File                              Content
@@ -60,8 +59,8 @@ Ports
 
 The meaning of every port is given in the interface description
 (doc/interface.rst). The table gives what you need to connect and time them.
-The input load is the pin capacitance in the slow corner's timing model of
-run route-pass11.
+The input load is the pin capacitance in the slow corner's func model of
+run signoff-third.
 
 .. list-table::
    :header-rows: 1
@@ -79,56 +78,56 @@ run route-pass11.
      - west, met3
      - ``core_clk``
      - 4.0
-     - 3.7 to 78.6
+     - 4.3 to 97.9
    * - Filtered stream
      - ``out_valid``, ``out_ready``, ``out_data[63:0]``
      - 66
      - east, met3
      - ``core_clk``
      - 5.0
-     - 11.4
+     - 5.0
    * - Attitude
      - ``att_*``
      - 29
      - north, met2
      - ``core_clk``
      - 4.8
-     - 4.9 to 16.2
+     - 4.2 to 49.7
    * - AXI4-Lite
      - ``s_axi_*``
      - 98
      - north, met2
      - ``axi_clk``
      - 8.5
-     - 0.5 to 49.6
+     - 0.5 to 54.3
    * - AXI clock and reset
      - ``axi_aclk``, ``axi_aresetn``
      - 2
      - north, met2
      - clock, asynchronous
      -
-     - 5.9, 4.6
+     - 7.0, 5.4
    * - Core clock and reset
      - ``clk``, ``rst_n``
      - 2
      - south, met2
      - clock, asynchronous
      -
-     - 25.3, 3.7
+     - 5.3, 3.8
    * - Test controls
      - ``test_mode``, ``scan_en``
      - 2
      - south, met2
      - static
      -
-     - 12.5, 4.1
+     - 3.5, 6.0
    * - Scan
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
      - south, met2
      - the chain's clock
      - 4.8 in func, 10.0 in shift
-     - 3.7 to 15.7
+     - 3.3 to 18.8
 
 Every minimum delay is 0 ns. The delays count from the mean arrival of the
 block's clock at its registers, not from the clock pin (see Clocks).
@@ -147,13 +146,16 @@ Clocks
 ==========  ============  ===================================  =================  ============================
 Clock       Port          func                                 shift              Mean arrival, ss / tt / ff
 ==========  ============  ===================================  =================  ============================
-core_clk    ``clk``       9.615 ns (104 MHz)                   40 ns (25 MHz)     4.568 / 2.529 / 1.672 ns
-axi_clk     ``axi_aclk``  ``clk`` divided by 2 (19.23 ns)      40 ns, with clk    4.486 / 2.476 / 1.624 ns
+core_clk    ``clk``       9.615 ns (104 MHz)                   40 ns (25 MHz)     6.431 / 3.517 / 2.306 ns
+axi_clk     ``axi_aclk``  ``clk`` divided by 2 (19.23 ns)      40 ns, with clk    5.831 / 3.230 / 2.113 ns
 ==========  ============  ===================================  =================  ============================
 
-The mean arrivals are those of run signoff-second, from the clock pin to the
-block's registers. Both trees were balanced to the same mean arrival at ss,
-and they differ there by 0.08 ns.
+The mean arrivals are those of run signoff-third, from the clock pin to the
+block's registers. The flow balances the two trees to the same mean arrival
+at ss on its estimate after the clock tree (5.364 and 5.340 ns in the same
+build), but on the routed layout ``core_clk`` arrives 0.60 ns later than ``axi_clk`` at ss,
+0.29 ns at tt and 0.19 ns at ff. Sign-off times the crossings with these
+arrivals, on top of the window below.
 
 ``axi_aclk`` must come from a divide-by-two of ``clk`` and rise on every other
 rising edge of ``clk``. At the block's pins it must rise 0 to 1.0 ns after the
@@ -177,21 +179,25 @@ Within one clock                    0.3 ns     0.05 ns
 ``axi_clk`` to ``core_clk``         1.3 ns     0.05 ns
 ==================================  =========  =========
 
-Sign-off timed every crossing path with these at ss, tt and ff. Hold passed
-at every corner, by +0.118 ns at worst (ff), and the only setup misses are
-the register-block paths named above (run signoff-second).
+Sign-off timed every crossing path with these at ss, tt and ff. Setup
+passed on all of them, by +2.449 ns at worst (ss, ``core_clk`` to
+``axi_clk``). Hold passed at ss and tt (+0.082 ns at tt) and failed at ff by
+0.021 ns on one path, the held access from ``u_regs.u_hold_data`` into a
+counter (``axi_clk`` to ``core_clk``, a two-cycle path). That is the hold
+miss named above (run signoff-third).
 
 The port budgets count from the mean arrival, so your clock tree must reach
 the block's clock pins earlier than your registers at its boundary by that
-arrival, for example 4.57 ns at ss for ``clk``. The timing models carry the
+arrival, for example 6.43 ns at ss for ``clk``. The timing models carry the
 block's tree as clock-tree-path arcs, which your clock tree builder can use
 as the pins' insertion delay. The block's registers at its ports lie within
-0.407 ns (``core_clk``) and 0.118 ns (``axi_clk``) of the mean at ss, against
-0.5 ns and 0.577 ns allowed (run signoff-second).
+0.350 ns (``core_clk``, 1,055 registers) and 0.060 ns (``axi_clk``, 87
+registers) of the mean at ss, against 0.5 ns and 0.577 ns allowed (run
+signoff-third).
 
 In shift the tester drives both clock pins at 40 ns. The shift constraints
 take them in phase. No capture mode is timed of its own. A capture cycle uses
-the functional paths, whose hold was closed with ``axi_aclk`` 0 to 1.0 ns after
+the functional paths, whose hold is timed with ``axi_aclk`` 0 to 1.0 ns after
 ``clk``, so keep the test clocks within that window as well.
 
 Resets
@@ -201,13 +207,14 @@ Resets
 asserted asynchronously and released through a two-flop synchronizer on its
 own clock. The register block's core registers (the counters, the access
 handshake and the source of the core-reset flag) take a registered copy of
-the synchronized core reset, which is placed with them. The copy is asserted
-together with the core reset and released one ``clk`` cycle later. No event
-can be counted in that cycle, and the minimum lengths do not change. The copy
-was added after run route-pass11 to shorten the reset net into the counters'
-clock gates, where sign-off found the setup miss. On the layout of run
-route-mouths, which has the copy, sign-off's worst setup path ran through a
-counter's carry chain instead (-2.073 ns).
+the synchronized core reset. The copy is asserted together with the core
+reset and released one ``clk`` cycle later. No event can be counted in that
+cycle, and the minimum lengths do not change. The copy shortens the reset
+net into the counters' clock gates. On the layout of run signoff-third the
+register block runs along the whole north strip, and four of its five setup
+misses at ss still run from the copy into counters' clock gates, by
+0.326 ns at worst. These paths are internal to the block and set no
+requirement at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +245,8 @@ the core reset reaches the AXI domain through a synchronizer on
 ``rst_n`` is low and for two cycles of ``clk`` after it rises. The AXI ready
 signals are low while ``axi_aresetn`` is low, and from the fourth rising edge
 of ``axi_aclk`` after ``rst_n`` falls until the AXI domain sees the core out of
-reset. The four-state run on the routed netlist of run route-pass11 found
-none of the 11 control outputs unknown after reset.
+reset. The four-state run on the routed netlist of run signoff-third
+(``make reset-x``) found none of the 11 control outputs unknown after reset.
 
 The constraints bound the delay from each reset pin to its registers at
 4.0 ns in func and 20 ns in shift, and check no hold on them. Drive both
@@ -272,33 +279,32 @@ high, and both clocks at 40 ns. The shift constraints give every port 10 ns
 outside the block, a quarter of the period, against the clock of its chain.
 Every clock gate takes ``scan_en`` as its test enable, so all gates are open
 in shift. In test mode the resets reach every register directly, within the
-20 ns bound, with 10.8 ns to spare at ss (run signoff-second). Change them no
-later than 20 ns before a rising clock edge.
+20 ns bound, with 6.52 ns to spare at ss (``rst_n``, run signoff-third).
+Change them no later than 20 ns before a rising clock edge.
 
-=========================  ============  ===========  =============
-Chains                     Clock         Flops each   Polarity
-=========================  ============  ===========  =============
-0 to 3, 7, 8, 12, 13       ``clk``       1,057        non-inverting
-4 to 6, 9 to 11, 14        ``clk``       1,058        non-inverting
-15                         ``axi_aclk``  94           non-inverting
-=========================  ============  ===========  =============
+=================================  ============  ===========  =============
+Chains                             Clock         Flops each   Polarity
+=================================  ============  ===========  =============
+0, 1, 3, 4, 6 to 8, 10, 12 to 14   ``clk``       1,065        non-inverting
+2, 5, 9, 11                        ``clk``       1,064        non-inverting
+15                                 ``axi_aclk``  94           non-inverting
+=================================  ============  ===========  =============
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from
-the chain trace of the routed netlist of run route-pass11 (``make
-scan-flush``, which then flushed every chain), and the floorplan check of that
-run found the same lengths in its placed layout. The chains hold all 15,956
-flops. The longest needs 1,058 shift cycles, or 42.3 us at 25 MHz. The
-registered reset copy and the counters' byte carries add 109 flops on
-``clk`` (one for the copy and three for each of the 36 counters), so the
-chains on ``clk`` will grow by about seven flops each. The lengths are to be
-confirmed on the next routed layout.
+the chain trace of the routed netlist of run signoff-third (``make
+scan-flush``, which then flushed every chain with no wrong or unknown bit),
+and the floorplan check of that run found the same lengths in its placed
+layout. The chains hold all 16,065 flops. The longest needs 1,065 shift
+cycles, or 42.6 us at 25 MHz.
 
 ``scan_en`` is held by case analysis in each timed mode, at 0 in func and at
 1 in shift, so sign-off gives it no budget. It has a buffer tree of its own
-to the 16,416 scan-enable pins of the flops and clock gates. The table gives
-its timing on the layout of run route-pass11, with each corner's parasitics
-from the views, both clocks at 40 ns in phase, and neither derates nor
-uncertainty. This measurement is not part of sign-off.
+to the 16,525 scan-enable pins of the 16,065 flops and 460 clock gates in the
+netlist of run signoff-third. The table gives its timing on the earlier
+layout of run route-pass11, with each corner's parasitics from that run's
+views, both clocks at 40 ns in phase, and neither derates nor uncertainty.
+This measurement is not part of sign-off and was not remeasured on the
+layout of run signoff-third.
 
 ======  ==================================  ================================  ===============================
 Corner  Reaches its pins after the port     Earliest change after a clk edge  Latest change before the next
@@ -308,9 +314,14 @@ tt      0.80 to 3.37 ns                     1.39 ns                           1.
 ff      0.52 to 2.21 ns                     0.95 ns                           1.01 ns
 ======  ==================================  ================================  ===============================
 
-Change ``scan_en`` only between 3 ns after a rising edge of ``clk`` and 3 ns
-before the next, at the block's pins. The tester's usual change at a quarter
-of the period (10 ns) lies well inside. Hold it at 0 in use.
+On the layout of run route-pass11 this allowed a change of ``scan_en`` between
+3 ns after a rising edge of ``clk`` and 3 ns before the next, at the block's
+pins. The earliest change is set by the latest clock arrival at the flops,
+which is about 1.9 ns later at ss on the present layout (mean 6.43 ns against
+4.57 ns on the route-pass11 layout), so that bound has probably moved later
+by about as much. Change ``scan_en`` at a quarter of the period (10 ns after
+the rising edge of ``clk``), as testers usually do, and treat the window as
+unconfirmed until it is measured on the present layout. Hold it at 0 in use.
 
 The ten SRAM macros are not on the chains and have neither a bypass nor a
 self-test. They keep their clock in test, so their contents are lost in
@@ -344,24 +355,26 @@ derived in doc/power_grid.rst.
 =================================================  =============================  ================
 Figure                                             Value                          Source
 =================================================  =============================  ================
-Power on the workload at tt                        170.8 mW, 117.7 mW of it the   signoff-second
+Power on the workload at tt                        172.9 mW, 117.7 mW of it the   signoff-third
                                                    macros
-Current per rail at 1.8 V, from that power         about 95 mA                    signoff-second
+Current per rail at 1.8 V, from that power         about 96 mA                    signoff-third
 Power of each macro assumed for the drop           6 mW                           specification
-Static drop, ``VPWR``                              0.59% (10.7 mV), at a lane-1   signoff-second
+Static drop, ``VPWR``                              0.44% (7.95 mV), at a lane-1   signoff-third
                                                    queue macro
-Static drop, ``VGND``                              0.44% (7.95 mV), in the        signoff-second
-                                                   corridor beside the keep-out
-Limit on each rail                                 3%
+Static drop, ``VGND``                              0.51% (9.1 mV), at the same    signoff-third
+                                                   point
+Limit on each rail                                 3%                             specification
 =================================================  =============================  ================
 
 The drop was computed with ideal supplies at the feed points, and your
 grid's drop up to those points adds to it. If the 3% is to hold from the chip's
-supply, your share at the block's feeds is 2.4% on ``VPWR`` and 2.5% on
-``VGND``. The macros' power rests on the specification's assumption and their
-typical view, so these figures are estimates. No dynamic drop was analysed,
-and the block holds no decoupling cells (route-pass11 placed 128,643 fill
-cells and no decap cells).
+supply, your share at the block's feeds is 2.5% on ``VPWR`` and 2.4% on
+``VGND``. The worst point of both rails lies at 1808.95, 1628.11 um, in the
+north row's macro ``u_lane1.u_queue.u_sram_lo``, about 400 um west of the
+keep-out. The macros' power rests on the specification's assumption and their typical
+view, so these figures are estimates. No dynamic drop was analysed, and the
+block holds no decoupling cells (the layout of run signoff-third holds
+123,333 fill cells and no decap cells).
 
 Keep-out and layers
 -------------------
@@ -370,10 +383,10 @@ The keep-out is the 300 x 300 um square at the north-east corner of the core,
 extended to the die edge, which in die coordinates is x 2218.04 to 2528.24 um
 and y 1633.92 to 1944.80 um. It has no rows, a hard placement blockage and
 routing obstructions on met1 to met5, so no cell, signal wire or supply strap
-enters it. The placed and the routed layout of run route-pass11 have none
-there. It is kept for the chip's total-dose monitor and its analog routing. The abstract
-leaves it open on every layer, and the views of run route-pass11 report the
-opening from 2218.04, 1633.92 um.
+enters it. The placed and the routed layout of run signoff-third have none
+there. It is kept for the chip's total-dose monitor and its analog routing.
+The abstract leaves it open on every layer, and the views of run
+signoff-third report the opening from 2218.04, 1633.92 um.
 
 Everywhere else the abstract blocks nwell, pwell, li1 and met1 to met5 over
 the whole die, so no chip wire may cross the block outside the keep-out.
@@ -387,7 +400,7 @@ The slow corner's view session writes ``fef_top.pins``, one line for each
 pin shape at the die edge, with port, direction, edge, layer and centre in um
 from the die's lower-left corner. It lists the edges in the order west,
 north, east, south, and each edge from west to east or from south to north.
-A supply net has a line at each strap end. For run route-pass11 it holds 964
+A supply net has a line at each strap end. For run signoff-third it holds 964
 pins of 849 ports.
 
 .. list-table::
@@ -400,18 +413,18 @@ pins of 849 ports.
    * - west, south to north
      - ``lane3_data[151]`` to ``lane3_data[0]``, ``lane3_ready``,
        ``lane3_valid``, then lanes 2, 1 and 0 in the same order
-     - y 536.86 to 1373.26
+     - y 521.90 to 1358.30
      - 1.36
    * - north, west to east
      - ``att_valid``, ``att_ready``, ``att_frame``, ``att_motion_x``,
        ``att_motion_y``, ``axi_aclk``, ``axi_aresetn``, then the AW, W, B, AR
        and R channels, each with valid and ready first and bit 0 first
-     - x 1126.77 to 2186.61
-     - 8.28
+     - x 416.99 to 2183.39
+     - 13.80
    * - east, south to north
      - ``out_data[63]`` to ``out_data[32]``, ``out_ready``, ``out_valid``,
        ``out_data[31]`` to ``out_data[0]``
-     - y 534.82 to 1374.62
+     - y 519.86 to 1359.66
      - 12.92
    * - south, west to east
      - ``rst_n``, ``test_mode``, ``scan_en``, then ``scan_in[i]`` and
@@ -420,8 +433,14 @@ pins of 849 ports.
      - x 22.31 to 350.75
      - 9.66
 
-The routed layout moves ``lane3_data[47]`` one track to 678.30 um to clear
-its neighbour, and the pin order file gives it there.
+The north pins spread over the 1,836 um from the middle of the north row's
+first macro to the keep-out (commit cc1606e). The floorplan spreads the lane
+pins two met3 tracks apart and rounds each to a track, which left 31 pairs
+one track apart. The engineering-change stage moves 45 lane pins one track
+(0.68 um) north, 31 of lane 3, 10 of lane 2 and 4 of lane 1, so that every
+lane pin of the routed layout stands 1.36 um from the next (run north-pins).
+The abstract and the pin order file give the moved places. The floorplan's
+own places differ for those 45 pins, so take the pins from the views.
 
 Timing models
 -------------
@@ -439,39 +458,41 @@ without the 5% OCV derate, so that your chip applies its own OCV once. The
 every corner, and every figure that includes them is an estimate. Note that
 the model writer applies derates only to the check arcs and to the clock's
 minimum period and pulse width. The clock-to-output and clock-tree-path arcs
-are the same with and without the 5% derate, so only the others changed
-from the route-pass11 models.
+came out the same with and without the 5% derate when both were written for
+the layout of run route-pass11.
 
-Taking the derate out changed the slow corner's model of the route-pass11
-layout as follows. The figures are for input slews of 0 ns and a load of
-2.2 fF.
+The slow corner's func model of run signoff-third gives these arcs, for
+input slews of 0 ns and a load of 2.3 fF:
 
-=======================================  ===============  ===============
-Arc at ss (ns)                           With 5% derate   Without
-=======================================  ===============  ===============
-Setup, ``lane0_data[20]`` falling        -2.760           -2.999
-Hold, ``lane0_data[20]`` rising          3.428            3.185
-Setup, ``s_axi_wdata[0]`` rising         -2.873           -3.132
-``clk`` to ``out_valid`` rising          5.337            5.337
-Minimum period of ``clk``                9.952            9.335
-Minimum high pulse of ``clk``            1.618            1.203
-Clock tree path of ``clk``, min / max    3.545 / 4.508    3.545 / 4.508
-=======================================  ===============  ===============
+=======================================  ===============
+Arc at ss                                ns
+=======================================  ===============
+Setup, ``lane0_data[20]`` falling        -4.743
+Hold, ``lane0_data[20]`` rising          4.963
+Setup, ``s_axi_wdata[0]`` rising         -4.553
+``clk`` to ``out_valid`` rising          8.099
+Minimum period of ``clk``                9.792
+Minimum high pulse of ``clk``            1.597
+Clock tree path of ``clk``, min / max    5.922 / 6.611
+=======================================  ===============
 
-Each setup and hold figure agrees within 1 ps with a timing report of the
-same path from the netlist and the corner's parasitics, with the derate for
-the old model and without it for the new one, at ss and at ff. The minimum
-period of ``clk`` is its period less the worst slack between the block's
-registers, with the 0.3 ns uncertainty and the two-cycle paths of the
-register block counted as the constraints give them.
+The minimum period of ``clk`` is its period less the worst slack between the
+block's registers, with the 0.3 ns uncertainty and the two-cycle paths of the
+register block counted as the constraints give them. At 9.792 ns it lies
+0.18 ns above the 9.615 ns period, so the setup miss inside the block (see
+the introduction) remains at ss without the derate, and a timer that checks
+the model's minimum period will report ``clk`` at ss. The setup and hold arcs of
+the route-pass11 models agreed within 1 ps with timing reports of the same
+paths from the netlist and the corner's parasitics, at ss and at ff. That
+comparison was not repeated on the models of run signoff-third.
 
 The two modes' models differ only where shift changes the block's timing. In
 shift the resets reach every register through the synchronizer bypass, so
-at ss ``rst_n`` must settle 5.82 ns before a rising ``clk`` edge, against
--2.87 ns in func. ``axi_aclk`` is a clock of its own in shift and gets its own
+at ss ``rst_n`` must be released 7.14 ns before a rising ``clk`` edge, against
+-5.95 ns in func. ``axi_aclk`` is a clock of its own in shift and gets its own
 minimum period. Neither model times ``scan_en`` or ``test_mode``, which both
-modes hold constant, so keep to the ``scan_en`` window given under Test mode
-and scan chains. The kit's scan flops check their data and scan inputs
+modes hold constant, so keep to the ``scan_en`` timing given under Test
+mode and scan chains. The kit's scan flops check their data and scan inputs
 whatever the scan enable, so both models carry setup and hold arcs for the
 functional and the scan inputs.
 
@@ -483,19 +504,23 @@ count from the clock's arrival at a register near its mean. The file gives
 that arrival at its own corner as a number in every input and output delay,
 early for ``-min`` and late for ``-max``, and names the register in its
 header. So use the file of the corner that you time, with that corner's
-SPEF. At ff the slow corner's register would shift the port slacks by up to
-16 ps. To time test mode at the chip, use the netlist, the SPEF and the shift
-constraints of each corner.
+SPEF. In run signoff-third the slow corner's register arrives 31 ps earlier
+at ff than the fast corner's own, so the slow corner's file would shift the
+``core_clk`` port slacks at ff by that much. To time test mode at the chip,
+use the netlist, the SPEF and the shift constraints of each corner.
 
 SRAM read access
 ----------------
 
 Each macro reads while its clock is low, and its read data is captured at the
 next rising edge. So the read must finish within the low phase, which leaves
-4.39 ns from the falling edge at the macro's clock pin. The macro's typical
-Liberty view gives 0.41 ns, and timing with it passes. A circuit simulation
-of the kit's netlist of the macro tells a different story
-(doc/sram_read_access.rst):
+4.39 ns from the falling edge at the macro's clock pin when the capture
+register stands beside the macro's pins. The macro's typical Liberty view
+gives 0.41 ns, and timing with it passes. On the layout of run signoff-third
+the worst read path has +1.229 ns of setup slack at ss (lane 3, high macro)
+and the worst +5.060 ns of hold slack at ff (output buffer, low macro)
+(``make timing-report``). A circuit simulation of the kit's netlist of the
+macro tells a different story (doc/sram_read_access.rst):
 
 =================================  ======  ======================================  ==============
 Netlist                            Corner  Falling edge to valid data, worst bit   Run
@@ -509,62 +534,82 @@ The extracted netlist still leaves out the wiring between the macro's cells,
 so it is optimistic. All of these are estimates, and they say that the
 macros may read wrong data at 104 MHz in slow silicon. Neither sign-off nor
 the timing models show this risk. A longer low phase of ``clk`` would help at
-tt (about 5.5 ns, not simulated) but not at ss. The item stays open
-(``sram_read_access`` in ``signoff/pending``).
+tt (about 5.5 ns, not simulated) but not at ss.
+
+The present layout leaves the macro less time than that budget. The capture
+registers are placed by the placer, and on the worst path the read data
+passes five buffers and inverters and takes 2.30 ns at ss from the macro's
+``dout0[1]`` to its register. With sign-off's constraints the read on that
+path may therefore take at most about 1.68 ns from the falling edge (the
+view's 0.45 ns plus the slack). If the macro read as slowly as the kit's
+netlist does at ss (3.06 ns on port 0, which the queues read), that path
+would miss by about 1.4 ns, and the worst paths of most other macros would
+miss by less. This rests on the same estimates and was not simulated. The
+item stays open (``sram_read_access`` in ``signoff/pending``).
 
 Group-energy revision
 ---------------------
 
 The group-energy revision adds a drop of coherent events whose group
-amplitude stays below a programmable threshold. It is delivered as a change
-to the base's routed layout. The outline, pins, pin order, macro placement,
-power grid and feed points stay frozen, and only the standard cells are
-placed anew. It has its own sign-off configuration (``signoff/fef_energy.toml``,
-not yet written) with the base's limits. You can therefore plan the chip with
-the base's abstract and pin order. The netlists, timing models, parasitics
-and constraints will change. The register map does not change, but
-``ENERGY_MIN`` and the energy-drop counters, which read zero in the base
-revision, become live (interface description, "Group-energy revision").
+amplitude stays below a programmable threshold. It is planned as a change to
+the base's routed layout, with the outline, pins, pin order, macro
+placement, power grid and feed points frozen and only the standard cells
+placed anew. Its sign-off configuration (``signoff/fef_energy.toml``) holds
+the base's limits and freezes the outline, pins, pin order and met5 grid.
+The register map does not change, but ``ENERGY_MIN`` and the energy-drop
+counters, which read zero in the base revision, become live (interface
+description, "Group-energy revision").
 
-No run of the revision exists yet. Rows marked **open** are to come from its
-layout and sign-off run.
+The revision has no layout and no views. Its netlist was placed in this
+outline by run energy-place and reached 58.10% utilization with 42,442
+tracks of placed overflow, against 1 track for the base. The router would
+not converge on that, so the revision was not taken further. Its logic lands
+in the matcher's band, which the base already fills to the router's limit
+(doc/design_review.rst, C3). These notes therefore cover the base only. A
+revision that fits would need a larger outline, fewer compare points in the
+sum, or the sum moved out of the band, so do not take the frozen abstract
+and pin order as settled for it.
 
 ================================  ===============================  ==================================
 Figure                            Base                             Group-energy revision
 ================================  ===============================  ==================================
-Die                               2528.24 x 1944.80 um             same, frozen
-                                  (route-pass11)
-Signal pins and their order       847 (route-pass11)               same, frozen
-Utilization                       53.2% (route-pass11)             **open**, planned at about 57%
-Placed standard cells             107,595 (route-pass11)           **open**
-Setup at ss, hold at ff           -0.591 ns, +0.118 ns             **open**
-                                  (signoff-second)
-Static drop, ``VPWR``             0.59% (signoff-second)           **open**
-Power on the workload at tt       170.8 mW (signoff-second)        **open**
-Scan chain lengths                as above (route-pass11)          **open**
-Timing models and parasitics      route-pass11                     **open**
-Sign-off                          OPEN (signoff-second)            **open**
+Die                               2528.24 x 1944.80 um             same outline in run energy-place
+                                  (signoff-third)
+Signal pins and their order       847 (signoff-third)              same pins in run energy-place
+Synthesized cells                 89,687 (signoff-third)           96,856 (energy-place)
+Utilization                       53.88% (signoff-third)           58.10% (energy-place), planned at
+                                                                   about 57%
+Placed overflow                   1 track (signoff-third)          42,442 tracks (energy-place)
+Placed standard cells             113,874 (signoff-third)          none, no layout
+Setup at ss, hold at ff           -0.600 ns, -0.021 ns             none, not routed
+                                  (signoff-third)
+Static drop, ``VGND``             0.51% (signoff-third)            none, not routed
+Power on the workload at tt       172.9 mW (signoff-third)         none, not routed
+Scan chain lengths                as above (signoff-third)         none, not routed
+Timing models and parasitics      signoff-third                    none, no views
+Sign-off                          OPEN (signoff-third)             bench and coverage pass, the
+                                                                   rest not run (energy-place)
 ================================  ===============================  ==================================
-
-The revision's logic lands in the matcher's band, which is already the most
-crowded part of the block, and no trial placement of it has been run
-(doc/design_review.rst, C3).
 
 Open points
 -----------
 
 These affect the chip and are not yet settled:
 
-* Setup at ss and the slew of long register-block nets miss their limits in
-  run signoff-second (Clocks). On the layout of run route-mouths setup missed
-  by 2.073 ns in the counters' carry chains, and the byte carries that answer
-  this have not been routed yet.
-* Every view of the base, and every figure here, comes from a layout without
-  the counters' byte carries (Hand-off views). The scan chain lengths will
-  change with the added flops (Test mode and scan chains).
-* The SRAM read may fail in slow silicon (SRAM read access).
-* The ``scan_en`` window rests on a measurement outside sign-off (Test mode
-  and scan chains).
+* Setup at ss misses by 0.600 ns on 36 endpoints inside the block, hold at ff
+  misses by 0.021 ns on the held access into one counter, a path from
+  ``axi_clk`` to ``core_clk``, and 4 pins exceed the 1 ns slew limit at ss
+  (run signoff-third, Clocks). The slow corner's model gives a minimum period
+  of 9.792 ns for ``clk`` (Timing models).
+* The SRAM read may fail in slow silicon, and on the present layout the read
+  paths leave the macro less time than the 4.39 ns budget (SRAM read access).
+* The ``scan_en`` window rests on a measurement outside sign-off, made on the
+  layout of run route-pass11 and not repeated (Test mode and scan chains).
+* The models of run signoff-third were not compared with timing reports, as
+  those of run route-pass11 were (Timing models).
+* On the routed layout ``core_clk`` reaches its registers 0.60 ns later than
+  ``axi_clk`` at ss, although the flow balances the two trees (Clocks).
 * The block holds no decoupling cells and no dynamic drop was analysed
   (Power).
-* Every figure of the group-energy revision is still to come.
+* The group-energy revision has no layout or views, because it does not fit
+  this outline (Group-energy revision).
