@@ -86,7 +86,7 @@ $(FLOW)/pdn.odb: $(KEYS)/pdn.key
 # Placement
 place: $(FLOW)/place.odb
 
-$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) $(call stage_hooks,report) flow/place.tcl flow/report.tcl flow/scan.tcl flow/sram_drivers.tcl $(SDC) FORCE
+$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) $(call stage_hooks,report) flow/place.tcl flow/report.tcl flow/scan.tcl flow/sram_drivers.tcl flow/sram_capture.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 # The timing reports by path group are written in func mode, in a session of their own.

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] sram_drivers.tcl]
+source [file join [file dirname [info script]] sram_capture.tcl]
 file mkdir $build/reports
 
 # Swap the flip-flops for scan flops
@@ -112,6 +113,9 @@ global_placement -density $place_density -timing_driven -keep_resize_below_overf
 foreach limit $limits {
     odb::dbBlockage_destroy $limit
 }
+
+# Place the read capture registers at their pins
+place_capture_registers $srams $sram_capture_gap
 
 # Stitch the scan chains
 stitch_scan_chains $scan_chains

@@ -106,6 +106,8 @@ set mouth_density 30
 # nine such pairs, each with an and2_0.
 set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set sram_driver_chain {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16}
+# The read capture registers stand this far, in um, outside the macro edge of their data pin.
+set sram_capture_gap 2.0
 set scan_chains 16
 
 # Height of the bands that a scan chain runs along
