@@ -55,6 +55,10 @@ proc crowded_pins {} {
 }
 
 # Move the crowded pins and route their nets again
+# Every change from here to the routing below falls inside one incremental global route, so that
+# the nets of moved pins, of new buffers and of cells that legalization moves are all routed
+# again. Buffers inserted before it once left a port net of run north-pins partly unrouted.
+global_route -start_incremental
 set moved_nets {}
 foreach move [crowded_pins] {
     lassign $move bterm axis shift
@@ -120,15 +124,26 @@ if {[llength $port_buffers]} {
 }
 
 # Route the changed nets again
-if {[llength $moved_nets]} {
-    global_route -start_incremental
-    foreach item $moved_nets {
-        if {[$item getWire] ne "NULL"} {
-            odb::dbWire_destroy [$item getWire]
-        }
+foreach item $moved_nets {
+    if {[$item getWire] ne "NULL"} {
+        odb::dbWire_destroy [$item getWire]
     }
-    global_route -end_incremental
-    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+
+# Stop on a net left without wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] nets without wires, such as [join [lrange $unrouted 0 4] {, }]"
 }
 
 # Repair antennas
