@@ -112,8 +112,12 @@ foreach bterm [$block getBTerms] {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set x [expr {min(max($x, [$core xMin] / double($dbu) + 5.0), [$core xMax] / double($dbu) - 5.0)}]
     set y [expr {min(max($y, [$core yMin] / double($dbu) + 5.0), [$core yMax] / double($dbu) - 5.0)}]
+    # Name the buffer without the bus brackets
+    # An instance named att_motion_x[4]_port left sign-off's parasitics check reading its two nets
+    # as partly without parasitics.
+    regsub -all {[][]} [$bterm getName] _ base
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -location [list $x $y] \
-        -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port]
+        -buffer_name ${base}_port -net_name ${base}_port]
     lappend port_buffers [get_full_name $buffer]
     lappend moved_nets $net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
     puts "flow: eco buffered input [$bterm getName]"
