@@ -70,24 +70,30 @@ later tree (5.08 ns mean at ss against 4.61 ns), with no less overflow either
 way (run north-pins). The clusters are now left unbounded, and the skew bound
 of 0.2 ns stays. With the register block spread along the whole strip
 (run north-pins) the flow's estimate after the tree was 5.36 ns at ss. On
-the routed layout of run signoff-third, ``make timing-report`` gives:
+the routed layouts of runs signoff-third and signoff-fourth (the second with
+the SRAM capture registers at their pins), ``make timing-report`` gives:
 
-==========  ==========================  =======  =====  =====  =====  =====
-Clock       Pins                        Count    Min    Mean   Max    Skew
-==========  ==========================  =======  =====  =====  =====  =====
-core_clk    registers                   15,971   6.077  6.347  6.694  0.617
-core_clk    SRAM clock pins, rising     20       6.227  6.520  6.766  0.539
-axi_clk     registers                   94       5.720  5.765  5.832  0.112
-==========  ==========================  =======  =====  =====  =====  =====
+==============  ==========  =======================  =======  =====  =====  =====  =====
+Run             Clock       Pins                     Count    Min    Mean   Max    Skew
+==============  ==========  =======================  =======  =====  =====  =====  =====
+signoff-third   core_clk    registers                15,971   6.077  6.347  6.694  0.617
+signoff-third   core_clk    SRAM clock pins, rising  20       6.227  6.520  6.766  0.539
+signoff-third   axi_clk     registers                94       5.720  5.765  5.832  0.112
+signoff-fourth  core_clk    registers                15,971   6.071  6.463  6.672  0.601
+signoff-fourth  core_clk    SRAM clock pins, rising  20       6.282  6.454  6.726  0.443
+signoff-fourth  axi_clk     registers                94       5.728  5.779  5.910  0.182
+==============  ==========  =======================  =======  =====  =====  =====  =====
 
-The mean insertion of ``core_clk`` is about 1.4 ns above the need derived
-above and its skew 0.62 ns. The farthest register is no farther than before
+The mean insertion of ``core_clk`` is 1.4 to 1.6 ns above the need derived
+above and its skew about 0.6 ns. The farthest register is no farther than before
 (about 3.0 mm along the routes from the clock pin), and what makes the routed
 tree later than the estimate (wire on the routes against the placement's
 estimate, and the gated banks of the strip) has not been taken apart. The
-port registers stay within sign-off's 0.5 ns of their clock's mean, and the
-clock check passes (run signoff-third). The mean arrivals of the two trees at
-ss differ by 0.58 ns, which the crossings see on top of the integration
+port registers stay within sign-off's 0.5 ns of their clock's mean. The clock
+check passed in run signoff-third; in run signoff-fourth 41 counter
+registers behind their clock gates in the strip had a clock-pin slew of up
+to 155.7 ps at tt against 150 ps. The mean arrivals of the two trees at ss
+differ by 0.58 to 0.68 ns, which the crossings see on top of the integration
 window.
 
 ``make timing-report`` gives, for the final layout, the insertion and spread

@@ -528,10 +528,11 @@ layout, the fixes, and the run that measured them.
        carries (commit c6b43b7), and the north pins start at the first
        macro's middle, so that the block spreads along the strip and leaves
        the corridor (commit cc1606e). The misses in the block fell from 18
-       endpoints to 5 (worst -0.398 ns, the held request into a counter's
-       top bits, then the reset copy into clock gates at -0.326 ns), since
-       the spread block's reset copy now runs along 1.8 mm of strip; the
-       worst paths moved to lane 1's arithmetic in the band. Not closed.
+       endpoints to 5 in run signoff-third and 2 in run signoff-fourth
+       (-0.171 ns, the reset copy into two counters' clock gates, which now
+       runs along 1.8 mm of strip). With the capture registers at their pins
+       the whole design misses on 5 endpoints by -0.171 ns at worst. Not
+       closed.
      - Runs route-mouths, north-pins and signoff-third; assertions
        ``no_pulse_in_block_reset``, ``block_release_order`` and
        ``ones_match`` in every bench run.
@@ -542,8 +543,9 @@ layout, the fixes, and the run that measured them.
      - The same spread of the block, then repair on the routed layout with
        the kit's maximum rules, hold repair with its minimum rules, and the
        limits again after the hold cells (commits 715d95e to 6af9112).
-       The pins left over in run signoff-third stay open.
-     - Runs north-pins and signoff-third.
+       Two clock-gate enable pins stay over, at 1.019 ns (run
+       signoff-fourth). Not closed.
+     - Runs north-pins, signoff-third and signoff-fourth.
    * - K3
      - One pin moved by a track gave 17,400 tracks of placed overflow
        against 15.
@@ -563,8 +565,10 @@ layout, the fixes, and the run that measured them.
      - doc/clock_tree.rst derives about 4.9 ns as the least insertion this
        outline allows and what the skew costs. The 60 um bound on sink
        clusters doubled the clock buffers on the present placement and was
-       dropped (commit 084686f). The trees of run signoff-third pass
-       sign-off's clock check, port skew included.
+       dropped (commit 084686f). The trees of run signoff-third passed
+       sign-off's clock check; in run signoff-fourth port skew passed
+       (0.338 ns) but the clock-pin slew at tt reached 155.7 ps on 41
+       counter registers. Not closed.
      - Runs clock-trees, north-pins and signoff-third; ``make
        timing-report``.
    * - K5
@@ -573,17 +577,20 @@ layout, the fixes, and the run that measured them.
      - medium
      - ``make timing-report`` reports each macro's ``dout`` capture at ss
        and ff, and the README gives the figures. None is within 0.5 ns of
-       failing on the macro's Liberty view, so the capture registers were
-       left to the placer, which put the worst up to 2.30 ns of buffers and
-       wire from its pin. With the ngspice read time at ss the read would
-       then miss by about 1.4 ns. Placing the registers against the pins
-       was not done. Open.
-     - ``make timing-report`` on the layout of run signoff-third.
+       failing on the macro's Liberty view, but the placer had put the worst
+       register 2.30 ns of buffers and wire from its pin, and with the
+       ngspice read time at ss that read would miss by about 1.4 ns. The
+       placement script now moves each capture register, with the buffers
+       before it, to its pin (commit 98a06b2): the worst read is +3.624 ns
+       at ss, about +1.0 ns on the ngspice estimate.
+     - ``make timing-report`` on the layouts of runs signoff-third and
+       signoff-fourth.
    * - K6
      - Hold at every corner and mode with 50 ps uncertainty.
      - medium
      - Hold repaired at ss, tt and ff after the tree and on the global
        routes, and on the routed layout with the kit's minimum rules to
        0.10 ns, because sign-off read the held access into a counter 0.07 ns
-       tighter than the repair did.
-     - Run signoff-third.
+       tighter than the repair did. Hold failed by 21 ps in run
+       signoff-third and passed in run signoff-fourth (+0.025 ns at ff).
+     - Runs signoff-third and signoff-fourth.

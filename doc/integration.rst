@@ -11,7 +11,10 @@ It tells you what the chip must provide at the block's boundary and what the
 hand-off views model.
 
 The figures come from the layout of commit 6af9112, built from an empty build
-folder, and from the whole sign-off run on it, run signoff-third. Both are
+folder, and from the whole sign-off run on it, run signoff-third. The present
+layout (run signoff-fourth) places the SRAM capture registers at their pins,
+which moved timing: its setup, hold, slew, clock and read-path figures are in
+the README and supersede those below, which were not redone. Both are
 recorded in runs/. The layout holds the present RTL, including the register
 block's reset copy and the counters' byte carries. Where a figure comes from
 an earlier layout, the text names that run and says that it was not

@@ -2,14 +2,11 @@ SRAM read access
 ================
 
 Every SRAM read in the block is captured by a register at the rising edge
-that follows the read. The plan places that register against the macro's data
-pins, but the layout of run signoff-third leaves it to the placer: on the
-worst read path (lane 3's high macro, ``dout0[1]``) the data passes four
-buffers and inverters and about 0.5 pF of wire and reaches its register
-2.30 ns after the pin at ss, against the half cycle of 4.81 ns. The 0.89 ns
-that the estimates below leave at ss assume a register beside the pins, so
-with this wire the read would miss by about 1.4 ns at ss on the kit's
-netlist. This document
+that follows the read, placed against the macro's data pin by the placement
+script (commit 98a06b2). Before that the placer put the registers anywhere,
+and in the layout of run signoff-third the worst read passed four buffers and
+inverters and reached its register 2.30 ns after the pin at ss, which would
+have missed the half cycle by about 1.4 ns on the estimates below. This document
 estimates the read access time of ``sky130_sram_2kbyte_1rw1r_32x512_8`` with
 ngspice on the kit's SPICE netlist, and checks the capture against the core
 clock (104 MHz, 9.615 ns period, 50% duty cycle) at ss, 1.60 V, 100 C. It

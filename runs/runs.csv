@@ -18,3 +18,4 @@ strip-density,e50d643 (netlist of c6b43b7),place,-,-,-,"943 to 35,543",-,834324,
 north-pins,cc1606e to 6af9112 (experiments in scratch copies),GDS and sign-off slack/electrical/routing/antenna/clocks,-0.599 (sign-off),-6.775,-0.0095 (ff),"1 placed, 356 after tree and repair",0 (router after ECO),834324,north-pins.rst
 energy-place,6b6dc0a (revision patches; floorplan from the layout of north-pins),place,+0.807 (placed),0,-0.275 (ideal clocks),"42,442 placed",-,899714,energy-place.rst
 signoff-third,6af9112 (make signoff from an empty build folder),whole sign-off and project checks,-0.600,-6.39,-0.021 (ff),-,0 (deck and router),834324,signoff-third.rst
+signoff-fourth,1ada3c8 (make signoff; power and IR again on cfe1223),whole sign-off and project checks,-0.171,-0.40,+0.025 (ff),"1 placed, 393 after tree and repair",0 (deck and router),834324,signoff-fourth.rst

@@ -4,17 +4,16 @@ fef,bench_lane_events_per_kcycle,500
 fef,bench_out_records_per_kcycle,1000
 fef,bench_workload_end_ns,33883
 fef,bench_workload_start_ns,837
-fef,cell_area_um2,1.09985e+06
+fef,cell_area_um2,1.10257e+06
 fef,core_area_um2,4.82283e+06
 fef,die_area_um2,4.91692e+06
-fef,excepted_endpoints,9878
+fef,excepted_endpoints,9882
 fef,exceptions,10
-fef,hold_slack_ns,-0.020538
+fef,hold_slack_ns,0.024647
 fef,max_delays_ns,24
 fef,multicycles,3
 fef,period_ns,9.615
-fef,power_mw,172.919
-fef,setup_slack_ns,-0.600243
+fef,setup_slack_ns,-0.171456
 fef,synth_cells,89687
-fef,timed_endpoints,72856
-fef,wire_length_um,6.2983e+06
+fef,timed_endpoints,72858
+fef,wire_length_um,6.25548e+06
