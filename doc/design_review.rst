@@ -290,22 +290,54 @@ the requirements, the plan and those documents.
        sees the request high. ``test=axi`` now writes only the upper three
        bytes of lane 0's hit counter eight times while hits arrive back to
        back, and byte 0 may lose at most one increment for each write. The
-       RTL loses 8 and the mutant 32, so the mutant is caught. Mutants 95 and
-       98 (``extra_ahead`` of the refusal ranges of lanes 2 and 0) and 100
-       (``share_left`` of lane 0's queue) are proved equal at the outputs of
-       their own module, as far as the next logic reads them, by ``make
-       mutant-proofs`` (tb/formal), and each check finds its control mutation
-       different. The proofs assume that a window copy refused in the cycle
-       of a lane refusal of another frame lies one to four frames behind the
-       lane position (95, 98). For 100 they assume that the lane position
-       never moves back, steps at most three frames in a cycle, lies at most
-       three frames behind every record that the queue writes or checks, now
-       and a cycle earlier, and reaches a written record's frame in the next
-       cycle. The interface does not guarantee these. Vectors of five more
-       frames accepted while a full output buffer holds the lanes, for
-       example, pull the newest position back to the held frame, and the lane
-       positions then stay there until the frame tag comes round again. So
-       sign-off still lists the three as survivors.
+       RTL loses 8 and the mutant 32, so the mutant is caught.
+
+       Mutant 100 (``share_left`` of lane 0's queue) is caught by the last
+       phase of ``test=refusals``. Lane 0 takes an event of frame 0, and the
+       vectors of frames 1 to 4 follow in consecutive cycles while the event
+       is still in the lane's tests. The lane position then stays in frame 0,
+       and the modulo frame compare reads frame 4 neither as ahead of it nor
+       as behind it. Of the 140 passing events of frame 4 that follow, the 12
+       beyond the queue share must leave as queue full, and lane 0's
+       queue-full counter must read 12. The mutant forgets the share in every
+       cycle without a write and passes none of them. Its earlier proof at
+       the outputs of the queue assumed that the lane position lies at most
+       three frames behind every record that the queue writes, which this
+       legal sequence breaks, so the proof was taken out of ``make
+       mutant-proofs``.
+
+       Mutants 95 and 98 (``extra_ahead`` of the refusal ranges of lanes 2
+       and 0) stay undecided. ``make mutant-proofs`` (tb/formal) proves them
+       equal at the outputs of their own module, under the assumption that a
+       window copy refused in the cycle of a lane refusal of another frame
+       lies one to four frames behind the lane position, and finds the
+       control mutation different. They change the ranges only when that
+       copy lies in the lane position's own frame (95 and 98) or up to three
+       frames ahead of it (98). In ordinary traffic a lane refuses only
+       records of its position's frame, because a late event of an earlier
+       frame would break the attitude port's order and the queue shares keep
+       the queue from running out of space, while the refused copies are
+       replays of frames n - 1 and n - 2. A lane held back as in the case
+       above could break the assumption, for example with an A copy of row 0
+       or 1 of the held frame that waits at a full window and is refused in
+       the cycle of a late event of frames 5 to 7. No bench case builds that
+       cycle, and the block is too large for a proof at its ports, so
+       sign-off still lists 95 and 98 as survivors. Note that the bench
+       never has a lane refusal and a window refusal of the same frame in
+       one cycle either (coverage leaves lines 93 to 97 of the refusal
+       ranges unreached).
+
+       Run function-remnants (``signoff run --only bench,coverage,mutants``,
+       runs/function-remnants.rst): 12 bench runs pass, coverage reaches 99.49% of lines
+       and 98.67% of branches, and the mutant check catches 30 of 30 in the
+       whole draw (3 more proved equivalent) and 18 of 20 in control logic,
+       with 95 and 98 surviving. Run function-remnants-energy, the same
+       checks with signoff/fef_energy.toml, gives the same for the group-energy revision:
+       12 bench runs pass, coverage reaches 99.51% of lines and 98.74% of
+       branches, and 30 of 30 (2 more proved equivalent) and 18 of 20 are
+       caught. Its survivors are again 95 and 98, the same expressions in the
+       refusal ranges, which the revision does not change, so the proof and
+       the reasoning above hold for it as well.
    * - C7
      - The AXI gap after a core reset was stated one edge short.
      - low
@@ -535,7 +567,19 @@ layout, the fixes, and the run that measured them.
        closed.
      - Runs route-mouths, north-pins and signoff-third; assertions
        ``no_pulse_in_block_reset``, ``block_release_order`` and
-       ``ones_match`` in every bench run.
+       ``ones_match`` in every bench run. Sign-off's mutant check reads the
+       RTL without its assertions, so ``block_release_order`` could not
+       catch mutant 12 (the reset copy's bypass select inverted, which
+       releases the block together with the rest of the core). The
+       testbench now checks at the AXI ports that no ready rises before the
+       core-reset flag can have cleared, that is before the third
+       ``axi_aclk`` edge counted from the first one at or after the fourth
+       ``clk`` edge after ``rst_n`` rises. ``test=resets`` releases ``rst_n``
+       in both phases of ``axi_aclk`` with a read and a write waiting. In
+       one phase the mutant raises ARREADY one ``axi_aclk`` cycle early, and
+       it is caught by ``test=resets`` in runs function-remnants and
+       function-remnants-energy (runs/function-remnants.rst), where the
+       revision's draw numbers it 13.
    * - K2
      - 83 pins over the 1 ns slew limit and 8 over their load limit on long
        register-block nets in the north-east.

@@ -20,8 +20,6 @@ done
 
 ranges_files=(rtl/fef_pkg.sv rtl/fef_register_bank.sv rtl/fef_clock_gate.sv tb/models/kit_cells.v
               rtl/fef_refusal_ranges.sv tb/formal/ranges_check.v)
-queue_files=(rtl/fef_pkg.sv rtl/fef_register_bank.sv rtl/fef_clock_gate.sv tb/models/kit_cells.v
-             tb/formal/sram_free.v rtl/fef_sram_512x32.sv rtl/fef_replay_buffer.sv tb/formal/queue_share_check.v)
 
 # Run one task of one case and print its status
 # The controls are mutations that the same checks must find different, so that a proof that
@@ -52,7 +50,7 @@ failed=0
 printf '%-16s %-6s %-8s %-8s %s\n' case task expected result log
 
 # Prove each survivor equal under the assumptions, and show that its checks can be reached
-for entry in "m95 ranges" "m98 ranges" "m100 queue" "ranges_control ranges" "queue_control queue"; do
+for entry in "m95 ranges" "m98 ranges" "ranges_control ranges"; do
     read -r case kind <<< "$entry"
     if [[ $case == *control ]]; then
         tasks="prove:FAIL"
@@ -74,4 +72,4 @@ done
 if [[ $failed -ne 0 ]]; then
     fail "$failed results differ from the expected ones"
 fi
-echo "mutant-proofs: PASS, mutants 95, 98 and 100 equal under the stated assumptions"
+echo "mutant-proofs: PASS, mutants 95 and 98 equal under the stated assumptions"

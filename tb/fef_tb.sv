@@ -189,6 +189,7 @@ module fef_tb;
   int responses [string];
   longint fall_axi_edge;
   int core_low_edges;
+  int flag_edges;
   bit axi_low_previous;
   bit b_hold;
   logic [1:0] b_hold_resp;
@@ -730,6 +731,14 @@ module fef_tb;
         fail("AXI response valid during AXI reset");
       end
 
+      // closed after rst_n rises until the core-reset flag can have cleared
+      if (rst_n && flag_edges < 3) begin
+        if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) begin
+          fail($sformatf("AXI ready high %0d cycles of clk after rst_n rose, before the core-reset flag can clear (aw %b w %b ar %b)",
+            since_core_release, s_axi_awready, s_axi_wready, s_axi_arready), "AXI ready after core reset");
+        end
+      end
+
       // responses held until taken
       if (axi_aresetn && !axi_low_previous) begin
         if (b_hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_hold_resp)) begin
@@ -739,6 +748,16 @@ module fef_tb;
           fail("RVALID, RRESP or RDATA changed before RREADY");
         end
       end
+    end
+
+    // Count the edges at which the flag's source can already be set. The register block leaves
+    // reset one cycle of clk after the core synchronizer, so the source is set at the fourth clk
+    // edge after rst_n rises at the earliest, or at the first in test_mode. The flag needs two
+    // more edges to clear, and a ready then rises at the edge after that.
+    if (!rst_n) begin
+      flag_edges = 0;
+    end else if (flag_edges < 3 && since_core_release >= (test_mode ? 1 : 4)) begin
+      flag_edges++;
     end
     b_hold = s_axi_bvalid === 1'b1 && !s_axi_bready && axi_aresetn;
     b_hold_resp = s_axi_bresp;
@@ -1804,6 +1823,50 @@ module fef_tb;
       end
     endfunction
 
+    // Lane 0 takes an event of frame 0, and the vectors of frames 1 to 4 follow in consecutive
+    // cycles while it is still in the lane's tests. The newest position then lies four frames
+    // ahead of the lane position, which the modulo compare reads as behind, so the lane position
+    // stays in frame 0. The lane then takes 140 passing events of frame 4, which are neither late
+    // nor able to move it. A gap cycle follows every event, so that the queue sees cycles
+    // without a write.
+    function void plan_held_case();
+      for (int f = 0; f <= 4; f++) begin
+        plan_frame(f, 1);
+      end
+      void'(plan_event(0, 500, 10, KIND_PASS));
+      for (int k = 0; k < FRAME_SHARE + 12; k++) begin
+        void'(plan_event(4, 5 + k / 50, 2 + 4 * (k % 50), KIND_PASS, 1));
+      end
+    endfunction
+
+    // Every record beyond the frame's share of the queue must leave as queue full.
+    task check_held_case();
+      int refused;
+      int left;
+      logic [31:0] value;
+      fef_event e;
+      refused = 0;
+      left = 0;
+      for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+        e = model.events[i];
+        if (e.lane != 0 || e.frame != 4 || !e.share_refused) begin
+          continue;
+        end
+        refused++;
+        if (e.seen && e.cause == CAUSE_QUEUE_FULL) begin
+          left++;
+        end
+      end
+      $display("cycle %0d: lane held in frame 0, %0d records of frame 4 beyond the share, %0d left as queue full", cycle, refused, left);
+      if (refused != 12 || left != refused) begin
+        fail($sformatf("lane held four frames back: %0d of %0d records beyond the queue share left as queue full", left, refused));
+      end
+      read_ok(counter_address(0, COUNT_QUEUE_FULL), value);
+      if (value !== 32'(refused)) begin
+        fail($sformatf("lane held four frames back: queue-full counter of lane 0 reads %0d, expected %0d", value, refused));
+      end
+    endtask
+
     task test_refusals();
       out_mode = OUT_HIGH;
       new_phase("queue share and late events, N 1", 1, 1);
@@ -1843,6 +1906,17 @@ module fef_tb;
       run_traffic();
       flush();
       settle("full window, N 1");
+
+      // The held lane moves again only when the frame tag comes round, so the phase is checked
+      // without a flush and ends with a core reset.
+      new_phase("lane position held four frames back, N 3", 1, 3);
+      row_pace = 0;
+      vector_gap = 0;
+      plan_held_case();
+      run_traffic();
+      wait_output_quiet();
+      check_held_case();
+      core_reset(8);
     endtask
 
     // motion vectors: missing, offered as reset ends, offered during a reset
@@ -2083,6 +2157,19 @@ module fef_tb;
       clear_plan();
       newest_raster = NO_RASTER;
       access_after_reset("core reset inside AXI reset", 0);
+      run_traffic();
+
+      // Release rst_n in each phase of axi_aclk with a read and a write waiting, so that the
+      // first ready shows the earliest edge at which the core-reset flag clears.
+      for (int phase = 0; phase < 2; phase++) begin
+        $display("cycle %0d: core reset released in phase %0d of axi_aclk, accesses waiting", cycle, phase);
+        @(posedge axi_aclk);
+        repeat (phase) @(posedge clk);
+        core_reset(8);
+        clear_plan();
+        newest_raster = NO_RASTER;
+        access_after_reset($sformatf("core reset released in phase %0d of axi_aclk", phase), 0);
+      end
       run_traffic();
 
       // traffic after all of it, exact
