@@ -5,5 +5,9 @@
 # read setup -0.673 ns and 46 pins at their limits where sign-off, with the kit's maximum rules
 # at ss, found -0.599 ns and 49 pins over. These rounds extract as sign-off does at ss, and hold
 # waits for the next call.
-repair_routed_timing -rounds 4 -skip_hold \
+# The repair had stopped at -0.264 ns on its own reckoning, where further steps priced area above
+# the period's worth (RSZ-9933), with 60.6% of the core free. Area is priced lower here, and a
+# round is routed for any gain.
+set_opt_config -area_per_period 20
+repair_routed_timing -rounds 4 -skip_hold -all_gains \
     -extract_args [list -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre]
