@@ -29,7 +29,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA))
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report mutant-proofs energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report mutant-proofs energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -186,8 +186,10 @@ $(call view_corner,ff_n40C_1v95) &: $(KEYS)/views.key
 # checks that no control output is unknown after reset.
 NETLIST_SIM_NETLIST ?= $(FLOW)/final.v
 
+NETLIST_SIM_OUT ?= build/netlist_sim
+
 scan-flush reset-x: $(NETLIST_SIM_NETLIST)
-	$(call run_netlist_sim,$@,$<,build/netlist_sim/$@)
+	$(call run_netlist_sim,$@,$<,$(NETLIST_SIM_OUT)/$@)
 
 # Equivalence
 # The final netlist is proven equal to the RTL with scan_en held low and the scan outputs
@@ -226,18 +228,23 @@ $(REPORTS)/placed.png: $(FLOW)/place.odb flow/picture.tcl
 	@test -s $@ -a -s $(REPORTS)/placed_congestion.png || { echo "make picture: no image written" >&2; exit 1; }
 
 # Whole sign-off
-# The layout and the hand-off views are rebuilt where their inputs changed, the sign-off command
-# runs every check in both modes at all three corners and records its figures, and then the
-# project's own checks run on the final layout. A project check that signoff/pending lists under
+# Both revisions' layouts and hand-off views are rebuilt where their inputs changed, the sign-off
+# command runs every check in both modes at all three corners on the base, where it records its
+# figures, and then on the group-energy revision, one run after the other, and then the project's
+# own checks run on each final layout. A project check that signoff/pending lists under
 # its name (dashes as underscores) is a listed miss: its failure is reported and does not fail
 # the target, and a pass does, since the list would then be wrong.
 SIGNOFF_OUT ?= build/signoff/fef
 PROJECT_CHECKS := check-floorplan check-cells scan-flush reset-x equiv bench-quiet-gap
+ENERGY_SIGNOFF_CONFIG := signoff/fef_energy.toml
+ENERGY_SIGNOFF_OUT ?= build/signoff/fef_energy
+ENERGY_PROJECT_CHECKS := energy-check-cells energy-scan-flush energy-reset-x
 
-signoff: gds views
+signoff: gds views energy-gds energy-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || status=1; \
-	for step in $(PROJECT_CHECKS); do \
+	signoff run $(ENERGY_SIGNOFF_CONFIG) --out $(ENERGY_SIGNOFF_OUT) || status=1; \
+	for step in $(PROJECT_CHECKS) $(ENERGY_PROJECT_CHECKS); do \
 		key=$$(echo $$step | tr - _); \
 		listed=$$(grep -c "^$$key " signoff/pending || true); \
 		echo "signoff: $$step"; \
@@ -360,7 +367,7 @@ ENERGY_STAGES := pdn place cts groute route eco final gds views
 # see the make command inside the call, and would leave it out of make -n and the job server.
 ENERGY_RTL = $(ENERGY_SRC)/rtl/fef_pkg.sv $$(filter-out %/fef_pkg.sv,$$(sort $$(wildcard $(ENERGY_SRC)/rtl/*.sv)))
 energy_make = $(MAKE) --no-print-directory FLOW=$(ENERGY_FLOW) ENERGY_BASE_FLOW=$(ENERGY_BASE_FLOW) \
-	RTL_FILES='$(ENERGY_RTL)' -o $(ENERGY_FLOW)/floorplan.odb $(1)
+	RTL_FILES='$(ENERGY_RTL)' NETLIST_SIM_OUT=$(ENERGY)/netlist_sim -o $(ENERGY_FLOW)/floorplan.odb $(1)
 
 energy-synth: energy-src
 	+$(call energy_make,synth)
@@ -388,6 +395,10 @@ ENERGY_PLANNED := CELLS_PLANNED_CELLS=94360 CELLS_PLANNED_AREA=883418 CELLS_PLAN
 
 energy-check-cells:
 	+$(ENERGY_PLANNED) $(call energy_make,check-cells)
+
+# Netlist runs of the revision
+energy-scan-flush energy-reset-x: energy-final
+	+$(call energy_make,$(patsubst energy-%,%,$@))
 
 clean:
 	rm -rf $(FLOW)
