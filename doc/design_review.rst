@@ -253,8 +253,14 @@ the requirements, the plan and those documents.
      - high
      - Open. The trial placement of the revision's netlist in the frozen
        outline gave 42,442 tracks of overflow at 58.10% against 1 for the
-       base, so the revision does not fit this floorplan.
-     - Run energy-place.
+       base, so the revision does not fit this floorplan. Three more
+       placements aimed at the causes (the register block fenced into the
+       strip, with the placer's routability mode, and with the strip's west
+       end open to it) placed with 33,571 to 37,455 tracks but gave 66,846
+       to 81,030 after the tree, against 53,869 for the unchanged script.
+       The revision is built with the unchanged script and routed to the
+       best that the router reaches, and it is not signed off.
+     - Runs energy-place and energy-attempts, and the release run.
    * - C4
      - The sizing record gave a stale floorplan limit, and depth 28 fits.
      - medium
