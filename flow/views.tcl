@@ -155,8 +155,13 @@ if {$slow_session} {
 }
 
 # Extract the corner's parasitics
+# The tools' hook file may add options of the extraction.
+set extract_args {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/views.tcl]} {
+    source $::env(FLOW_HOOKS)/views.tcl
+}
 define_process_corner -ext_model_index 0 $rules_file
-extract_parasitics -ext_model_file $rules_file
+extract_parasitics -ext_model_file $rules_file {*}$extract_args
 set spef_file $views/${design_top}_$corner.spef
 write_spef $spef_file
 read_spef $spef_file
