@@ -229,10 +229,10 @@ $(REPORTS)/placed.png: $(FLOW)/place.odb flow/picture.tcl
 	@test -s $@ -a -s $(REPORTS)/placed_congestion.png || { echo "make picture: no image written" >&2; exit 1; }
 
 # Whole sign-off
-# Both revisions' layouts and hand-off views are rebuilt where their inputs changed, the sign-off
-# command runs every check in both modes at all three corners on the base, where it records its
-# figures, and then on the group-energy revision, one run after the other, and then the project's
-# own checks run on each final layout. A project check that signoff/pending lists under
+# Both revisions' layouts and hand-off views are rebuilt where their inputs changed. The sign-off
+# command runs every check in both modes at all three corners on the base and then on the
+# group-energy revision, one run after the other, each recording its figures, and then the
+# project's own checks run on each final layout. A project check that signoff/pending lists under
 # its name (dashes as underscores) is a listed miss: its failure is reported and does not fail
 # the target, and a pass does, since the list would then be wrong.
 SIGNOFF_OUT ?= build/signoff/fef
@@ -241,10 +241,10 @@ ENERGY_SIGNOFF_CONFIG := signoff/fef_energy.toml
 ENERGY_SIGNOFF_OUT ?= build/signoff/fef_energy
 ENERGY_PROJECT_CHECKS := energy-check-cells energy-scan-flush energy-reset-x
 
-signoff: gds views energy-gds energy-views
+signoff: gds views energy-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || status=1; \
-	signoff run $(ENERGY_SIGNOFF_CONFIG) --out $(ENERGY_SIGNOFF_OUT) || status=1; \
+	signoff run $(ENERGY_SIGNOFF_CONFIG) --record --out $(ENERGY_SIGNOFF_OUT) || status=1; \
 	for step in $(PROJECT_CHECKS) $(ENERGY_PROJECT_CHECKS); do \
 		key=$$(echo $$step | tr - _); \
 		listed=$$(grep -c "^$$key " signoff/pending || true); \
@@ -386,6 +386,13 @@ energy-floorplan: energy-synth $(ENERGY_START)
 
 $(addprefix energy-,$(ENERGY_STAGES)): energy-%: energy-floorplan
 	+$(call energy_make,$*)
+
+# Build the revision's stages one make at a time
+# Each energy target calls a make of its own on the same folder, and under make -j two of them
+# built every stage at once in run release, with their logs interleaved.
+energy-views: energy-gds
+energy-gds: energy-final
+energy-final: energy-eco
 
 # Floorplan stage of the inner make
 ifeq ($(FLOW),$(ENERGY_FLOW))

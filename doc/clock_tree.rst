@@ -70,8 +70,9 @@ later tree (5.08 ns mean at ss against 4.61 ns), with no less overflow either
 way (run north-pins). The clusters are now left unbounded, and the skew bound
 of 0.2 ns stays. With the register block spread along the whole strip
 (run north-pins) the flow's estimate after the tree was 5.36 ns at ss. On
-the routed layouts of runs signoff-third and signoff-fourth (the second with
-the SRAM capture registers at their pins), ``make timing-report`` gives:
+the routed layouts of runs signoff-third, signoff-fourth (the second with
+the SRAM capture registers at their pins) and release, ``make timing-report``
+gives:
 
 ==============  ==========  =======================  =======  =====  =====  =====  =====
 Run             Clock       Pins                     Count    Min    Mean   Max    Skew
@@ -82,6 +83,9 @@ signoff-third   axi_clk     registers                94       5.720  5.765  5.83
 signoff-fourth  core_clk    registers                15,971   6.071  6.463  6.672  0.601
 signoff-fourth  core_clk    SRAM clock pins, rising  20       6.282  6.454  6.726  0.443
 signoff-fourth  axi_clk     registers                94       5.728  5.779  5.910  0.182
+release         core_clk    registers                15,971   6.070  6.470  6.728  0.658
+release         core_clk    SRAM clock pins, rising  20       6.325  6.497  6.790  0.464
+release         axi_clk     registers                94       5.726  5.776  5.907  0.180
 ==============  ==========  =======================  =======  =====  =====  =====  =====
 
 The mean insertion of ``core_clk`` is 1.4 to 1.6 ns above the need derived
@@ -95,6 +99,14 @@ registers behind their clock gates in the strip had a clock-pin slew of up
 to 155.7 ps at tt against 150 ps. The mean arrivals of the two trees at ss
 differ by 0.58 to 0.68 ns, which the crossings see on top of the integration
 window.
+
+The engineering change now sizes the clock cells that drive register clock
+pins over 140 ps at tt, after the routed setup repair, which may move clocks
+itself: the leaf buffer, or the buffer or clock gate ahead of it where the
+leaf is already a ``clkbuf_16`` (runs eco-antload to eco-near-gates). On the
+release layout 14 buffers were sized, and 7 registers of one counter stay at
+153 ps, behind a leaf buffer and a buffer ahead of it that are both the
+largest clock buffer, so their leaf net would have to be split.
 
 ``make timing-report`` gives, for the final layout, the insertion and spread
 of each clock at ss at the registers and at the SRAM clock pins.

@@ -569,8 +569,13 @@ layout, the fixes, and the run that measured them.
        endpoints to 5 in run signoff-third and 2 in run signoff-fourth
        (-0.171 ns, the reset copy into two counters' clock gates, which now
        runs along 1.8 mm of strip). With the capture registers at their pins
-       the whole design misses on 5 endpoints by -0.171 ns at worst. Not
-       closed.
+       the whole design misses on 5 endpoints by -0.171 ns at worst. The
+       engineering change then priced area lower in the routed setup repair
+       and took out antenna load gates that later repair had left far from
+       their nets (runs eco-antload to eco-near-gates): in run release the
+       design misses on 7 endpoints by -0.107 ns at worst, the reset copy
+       into a counter's clock gate. Moving the copy among its loads at
+       placement made the layout worse (run reset-copy-place). Not closed.
      - Runs route-mouths, north-pins and signoff-third; assertions
        ``no_pulse_in_block_reset``, ``block_release_order`` and
        ``ones_match`` in every bench run. Sign-off's mutant check reads the
@@ -594,7 +599,10 @@ layout, the fixes, and the run that measured them.
        the kit's maximum rules, hold repair with its minimum rules, and the
        limits again after the hold cells (commits 715d95e to 6af9112).
        Two clock-gate enable pins stay over, at 1.019 ns (run
-       signoff-fourth). Not closed.
+       signoff-fourth). Both sat on a net that an antenna load gate 626 um
+       away had lengthened; with such gates taken out, 4 pins of the routed
+       repair's own buffers stay at up to 1.010 ns in run release. Not
+       closed.
      - Runs north-pins, signoff-third and signoff-fourth.
    * - K3
      - One pin moved by a track gave 17,400 tracks of placed overflow
@@ -618,7 +626,10 @@ layout, the fixes, and the run that measured them.
        dropped (commit 084686f). The trees of run signoff-third passed
        sign-off's clock check; in run signoff-fourth port skew passed
        (0.338 ns) but the clock-pin slew at tt reached 155.7 ps on 41
-       counter registers. Not closed.
+       counter registers. The engineering change sizes the clock cells of
+       register clock pins over 140 ps at tt after the setup repair; in run
+       release 7 registers stay at 153 ps behind two ``clkbuf_16``, and port
+       skew passes (0.346 ns). Not closed.
      - Runs clock-trees, north-pins and signoff-third; ``make
        timing-report``.
    * - K5
@@ -642,5 +653,6 @@ layout, the fixes, and the run that measured them.
        routes, and on the routed layout with the kit's minimum rules to
        0.10 ns, because sign-off read the held access into a counter 0.07 ns
        tighter than the repair did. Hold failed by 21 ps in run
-       signoff-third and passed in run signoff-fourth (+0.025 ns at ff).
-     - Runs signoff-third and signoff-fourth.
+       signoff-third, passed in run signoff-fourth (+0.025 ns at ff), and
+       fails by 4 ps at ff on one path in run release. Not closed.
+     - Runs signoff-third, signoff-fourth and release.

@@ -19,3 +19,11 @@ north-pins,cc1606e to 6af9112 (experiments in scratch copies),GDS and sign-off s
 energy-place,6b6dc0a (revision patches; floorplan from the layout of north-pins),place,+0.807 (placed),0,-0.275 (ideal clocks),"42,442 placed",-,899714,energy-place.rst
 signoff-third,6af9112 (make signoff from an empty build folder),whole sign-off and project checks,-0.600,-6.39,-0.021 (ff),-,0 (deck and router),834324,signoff-third.rst
 signoff-fourth,1ada3c8 (make signoff; power and IR again on cfe1223),whole sign-off and project checks,-0.171,-0.40,+0.025 (ff),"1 placed, 393 after tree and repair",0 (deck and router),834324,signoff-fourth.rst
+function-remnants,f0186a1,"sign-off lock, design, bench, coverage, mutants (both revisions)",-,-,-,-,-,-,function-remnants.rst
+eco-antload,029804c with the stage of run eco-antload (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.035 (sign-off),-0.08,+0.023 (ff),"1 placed, 393 after tree and repair",-,834324,eco-antload.rst
+reset-copy-place,acb6069 with the placement change (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.721 (sign-off),-15.98,-0.120 (tt),"0 placed, 603 after tree and repair",-,834324,reset-copy-place.rst
+eco-clock-after,acb6069 with the stage of run eco-clock-after (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.148 (sign-off),-0.19,+0.009 (ff),"1 placed, 393 after tree and repair",-,834324,eco-clock-after.rst
+eco-gates-free,acb6069 with the stage of run eco-gates-free (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.141 (sign-off),-0.14,+0.018 (ff),"1 placed, 393 after tree and repair",-,834324,eco-gates-free.rst
+eco-near-gates,5afffc1,GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.107 (sign-off),-0.19,-0.004 (ff),"1 placed, 393 after tree and repair",-,834324,eco-near-gates.rst
+energy-attempts,6b6dc0a revision with placement changes (scratch copies),global route after the tree (one attempt routed),-3.576 to -8.720 (global route),-,-,"33,571 to 42,442 placed, 53,869 to 81,030 after the tree","330,308 (router, attempt 3)",899714,energy-attempts.rst
+release,ce1d3e5 (clean clone; first call on f748944),"whole sign-off of both revisions and project checks",-0.107 (base; revision -2.161),-0.19 (base),-0.004 (ff; revision -0.595),"1 placed, 393 after tree (base); 41,420 placed (revision)","0 (base deck and router); 37,952 deck, 303,515 router (revision)",834324 (revision 899714),release.rst
