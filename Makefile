@@ -259,9 +259,9 @@ signoff: gds views energy-views
 
 # Continuous integration
 # Sign-off's function checks, the flow at full size through detailed routing, the early sign-off
-# run on the placed layout, the floorplan check, and sign-off's constraint, macro, supply,
-# routing and slack checks on the routed layout. Each step reports, and the last line counts
-# them. A failure that signoff/pending lists leaves a sign-off step open, not failed.
+# run on the placed layout, the floorplan check, sign-off's constraint, macro, supply, routing
+# and slack checks on the routed layout, and the proof of the final netlist against the RTL.
+# Each step reports, and the last line counts them. A failure that signoff/pending lists leaves a sign-off step open, not failed.
 SIGNOFF_CONFIG := signoff/fef.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ROUTED_CHECKS ?= sdc,constrained,macros,grid,routing,slack
@@ -277,7 +277,7 @@ ci-routed: $(FLOW)/final.gds
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function place ci-early check-floorplan gds ci-routed; do \
+	for step in ci-function place ci-early check-floorplan gds ci-routed equiv; do \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
