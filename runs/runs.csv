@@ -27,3 +27,10 @@ eco-gates-free,acb6069 with the stage of run eco-gates-free (scratch copy),GDS a
 eco-near-gates,5afffc1,GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.107 (sign-off),-0.19,-0.004 (ff),"1 placed, 393 after tree and repair",-,834324,eco-near-gates.rst
 energy-attempts,6b6dc0a revision with placement changes (scratch copies),global route after the tree (one attempt routed),-3.576 to -8.720 (global route),-,-,"33,571 to 42,442 placed, 53,869 to 81,030 after the tree","330,308 (router, attempt 3)",899714,energy-attempts.rst
 release,ce1d3e5 (clean clone; first call on f748944),"whole sign-off of both revisions and project checks",-0.107 (base; revision -2.161),-0.19 (base),-0.004 (ff; revision -0.595),"1 placed, 393 after tree (base); 41,420 placed (revision)","0 (base deck and router); 37,952 deck, 303,515 router (revision)",834324 (revision 899714),release.rst
+eco-reset-clock,a749d2f with the stage of run eco-reset-clock (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.474 (sign-off),-1.10,+0.023 (ff),"1 placed, 393 after tree and repair",-,-,eco-reset-clock.rst
+eco-skew,a749d2f with the stage of run eco-skew (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.047 (sign-off),-0.12,+0.014 (ff),"1 placed, 393 after tree and repair",-,-,eco-skew.rst
+eco-antenna-read,a749d2f with the stage of run eco-antenna-read (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.047 (sign-off),-0.13,+0.0005 (ff),"1 placed, 393 after tree and repair",-,-,eco-antenna-read.rst
+eco-hold-limits,a749d2f with the stage of run eco-hold-limits (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.061 (sign-off),-0.18,+0.008 (ff),"1 placed, 393 after tree and repair",-,-,eco-hold-limits.rst
+eco-skew-wider,a749d2f with the stage of run eco-skew-wider (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.037 (sign-off),-0.07,+0.003 (ff),"1 placed, 393 after tree and repair",-,-,eco-skew-wider.rst
+eco-skew-hold,a749d2f with the stage of run eco-skew-hold (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.051 (sign-off),-0.14,+0.033 (ff),"1 placed, 393 after tree and repair",-,-,eco-skew-hold.rst
+eco-skew-balance,7ced205 (the stage as run in a scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,+0.020 (sign-off),0,+0.028 (ff),"1 placed, 393 after tree and repair",0 (router),-,eco-skew-balance.rst
