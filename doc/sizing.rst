@@ -143,6 +143,32 @@ Repair removed or rebuilt 5,426 of the 88,520 synthesized cells, so the
 synthesized logic class holds 83,094. Taps (24,970), fill (128,643) and the
 ten macros are not counted.
 
+The signed-off layout of run signoff-closure, on the netlist of 89,687 cells
+with the counters' byte carries, holds 113,788 placed standard cells, 26.9%
+more than its netlist:
+
+==============================  ========  =======
+Class                           Cells     Share
+==============================  ========  =======
+Synthesized logic               86,032    75.6%
+Clock trees                     2,687     2.4%
+Hold repair                     2,752     2.4%
+Fanout and slew repair          15,760    13.9%
+Logic rebuilt by setup repair   3,762     3.3%
+Port buffers                    776       0.7%
+SRAM pin drivers                512       0.4%
+Tie cells                       384       0.3%
+Antenna diodes                  841       0.7%
+Antenna buffers and loads       282       0.2%
+Total                           113,788   100.0%
+==============================  ========  =======
+
+The clock trees now include the buffers that delay 21 clock gates, the SRAM
+pin drivers the 188 buffers at SRAM inputs driven from far away, and the
+antenna buffers those that end a long run that sign-off reads over the
+ratio (doc/clock_tree.rst, runs/eco-skew-balance.rst). These classes are
+counted by the script as extended after that run (runs/signoff-closure.rst).
+
 Checking the size
 -----------------
 

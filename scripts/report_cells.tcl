@@ -128,6 +128,7 @@ set classes {
 set name_patterns {
     clock     {^clkbuf_\w+$}
     clock     {^(clk|axi_aclk)_balance\d*$}
+    clock     {^skew\d+$}
     hold      {^hold\d+$}
     repair    {^(rebuffer|load_slew|max_cap|fanout|wire)\d+$}
     rebuilt   {^remap\d+$}
@@ -135,7 +136,8 @@ set name_patterns {
     ports     {^test_mode_buffer\d*$}
     ports     {^\w+_port\d+$}
     drivers   {^sram_driver_\d+_\d+$}
-    antenna   {^(antbuf|antload)\d+$}
+    drivers   {^sram_in\d+$}
+    antenna   {^(antbuf|antload|antenna_end)\d+$}
 }
 
 # Sort the instances
