@@ -7,7 +7,7 @@ its registers' outputs, gets clock buffers for half the difference (up to
 what its inputs lack, one to three ``clkbuf_2`` at about 0.22 ns each). Since
 the stage's extraction reads data paths slower and clocks faster than
 sign-off's by similar amounts on both sides of a gate, the difference carries
-over where the figures do not. Twenty gates were delayed, among them lane 3's
+over where the figures do not. Twenty-one gates were delayed, among them lane 3's
 product gate:
 
 .. code-block:: text

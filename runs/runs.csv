@@ -34,3 +34,4 @@ eco-hold-limits,a749d2f with the stage of run eco-hold-limits (scratch copy),GDS
 eco-skew-wider,a749d2f with the stage of run eco-skew-wider (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.037 (sign-off),-0.07,+0.003 (ff),"1 placed, 393 after tree and repair",-,-,eco-skew-wider.rst
 eco-skew-hold,a749d2f with the stage of run eco-skew-hold (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.051 (sign-off),-0.14,+0.033 (ff),"1 placed, 393 after tree and repair",-,-,eco-skew-hold.rst
 eco-skew-balance,7ced205 (the stage as run in a scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,+0.020 (sign-off),0,+0.028 (ff),"1 placed, 393 after tree and repair",0 (router),-,eco-skew-balance.rst
+signoff-closure,bb8e6ca (clean clone),"whole sign-off of both revisions and project checks",+0.020 (base; revision -1.936),0 (base),+0.028 (ff; revision -0.604 at ss),"1 placed, 393 after tree (base); 42,607 placed, 52,212 after tree (revision)","0 (base deck and router); 38,130 deck, 280,950 router (revision)",834324 (revision 899714),signoff-closure.rst

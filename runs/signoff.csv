@@ -4,17 +4,36 @@ fef,bench_lane_events_per_kcycle,500
 fef,bench_out_records_per_kcycle,1000
 fef,bench_workload_end_ns,33883
 fef,bench_workload_start_ns,837
-fef,cell_area_um2,1.10254e+06
+fef,cell_area_um2,1.10526e+06
 fef,core_area_um2,4.82283e+06
 fef,die_area_um2,4.91692e+06
-fef,excepted_endpoints,9884
+fef,excepted_endpoints,9882
 fef,exceptions,10
-fef,hold_slack_ns,-0.0038
+fef,hold_slack_ns,0.027727
 fef,max_delays_ns,24
 fef,multicycles,3
 fef,period_ns,9.615
-fef,power_mw,171.878
-fef,setup_slack_ns,-0.107134
+fef,power_mw,172.08
+fef,setup_slack_ns,0.020171
 fef,synth_cells,89687
-fef,timed_endpoints,72859
-fef,wire_length_um,6.25198e+06
+fef,timed_endpoints,72858
+fef,wire_length_um,6.27138e+06
+fef_energy,bench_cycles,43785
+fef_energy,bench_lane_events_per_kcycle,500
+fef_energy,bench_out_records_per_kcycle,1000
+fef_energy,bench_workload_end_ns,172897
+fef_energy,bench_workload_start_ns,139850
+fef_energy,cell_area_um2,1.24279e+06
+fef_energy,core_area_um2,4.82283e+06
+fef_energy,die_area_um2,4.91692e+06
+fef_energy,excepted_endpoints,10486
+fef_energy,exceptions,10
+fef_energy,hold_slack_ns,-0.603666
+fef_energy,max_delays_ns,24
+fef_energy,multicycles,3
+fef_energy,period_ns,9.615
+fef_energy,power_mw,168.66
+fef_energy,setup_slack_ns,-1.93603
+fef_energy,synth_cells,96856
+fef_energy,timed_endpoints,75408
+fef_energy,wire_length_um,8.29081e+06
