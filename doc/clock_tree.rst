@@ -100,13 +100,38 @@ to 155.7 ps at tt against 150 ps. The mean arrivals of the two trees at ss
 differ by 0.58 to 0.68 ns, which the crossings see on top of the integration
 window.
 
-The engineering change now sizes the clock cells that drive register clock
-pins over 140 ps at tt, after the routed setup repair, which may move clocks
-itself: the leaf buffer, or the buffer or clock gate ahead of it where the
-leaf is already a ``clkbuf_16`` (runs eco-antload to eco-near-gates). On the
-release layout 14 buffers were sized, and 7 registers of one counter stay at
-153 ps, behind a leaf buffer and a buffer ahead of it that are both the
-largest clock buffer, so their leaf net would have to be split.
+The engineering change sizes the clock cells that drive register clock pins
+over 140 ps at tt, after the routed setup repair, which may move clocks
+itself (runs eco-antload to eco-near-gates). On the release layout 7
+registers of one counter stayed at 153 ps, 300 um from a leaf ``clkbuf_16``.
+A leaf already at the largest size is now split: a copy fed from the same net
+stands among the slow registers and drives them, and ahead of a clock gate at
+its largest size the buffer that clocks it grows. Two leaves were split in
+run eco-antenna-read, and the clock check passed at 139.5 ps in run
+eco-skew-balance.
+
+Clock gates and useful skew
+---------------------------
+
+The builder balances the registers behind each clock gate, not the gates, so
+a gate's own clock pin comes earlier than the registers around it, by up to
+2.9 ns for the counters' gates in the strip. A gate's enable, and the inputs
+of its registers, are then checked against an early edge. In run release this
+cost setup on the register block's reset copy into two counters' clock gates
+(-0.107 ns) and on lane 3's jitter product registers (-0.023 ns), whose gate
+is clocked 0.7 ns before the lookup registers that feed them. An earlier clock
+at the reset copy itself took the removal slack of its near loads, and the
+hold repair then delayed the whole reset (run eco-reset-clock).
+
+The engineering change now gives such gates a later clock after the setup
+repair. A gate whose enable or registers' inputs have under 0.2 ns of setup
+slack, and whose registers' outputs have 0.2 ns more, gets one to three
+``clkbuf_2`` ahead of its clock pin (about 0.22 ns each at ss), for half the
+difference between the two, and the hold repair that follows restores hold.
+The rule evens out slack rather than aiming at a figure, because the flow's
+extraction reads clocks about 0.3 ns earlier and data paths about 0.2 ns
+later than sign-off's (run eco-skew-wider). In run eco-skew-balance 21 gates
+were delayed, by 0.17 to 0.30 ns, and setup passed at +0.020 ns.
 
 ``make timing-report`` gives, for the final layout, the insertion and spread
 of each clock at ss at the registers and at the SRAM clock pins.

@@ -575,8 +575,19 @@ layout, the fixes, and the run that measured them.
        their nets (runs eco-antload to eco-near-gates): in run release the
        design misses on 7 endpoints by -0.107 ns at worst, the reset copy
        into a counter's clock gate. Moving the copy among its loads at
-       placement made the layout worse (run reset-copy-place). Not closed.
-     - Runs route-mouths, north-pins and signoff-third; assertions
+       placement made the layout worse (run reset-copy-place), and an earlier
+       clock at the copy cut the removal slack of its near loads, which the
+       hold repair then mended on the whole reset (run eco-reset-clock). The
+       cause is the counters' gates, clocked 2.9 ns before the copy because
+       the tree balances the registers behind a gate and not the gate. The
+       engineering change now gives gates whose enable or inputs lack slack
+       a later clock, for half the difference between their inputs' and
+       outputs' slack (doc/clock_tree.rst, runs eco-skew to
+       eco-skew-balance). Setup passed at +0.020 ns in run eco-skew-balance;
+       the whole sign-off of run signoff-closure passed with it
+       (SIGNOFF PASS). Closed, with a thin margin.
+     - Runs route-mouths, north-pins, signoff-third, eco-skew-balance and
+       signoff-closure; assertions
        ``no_pulse_in_block_reset``, ``block_release_order`` and
        ``ones_match`` in every bench run. Sign-off's mutant check reads the
        RTL without its assertions, so ``block_release_order`` could not
@@ -601,9 +612,14 @@ layout, the fixes, and the run that measured them.
        Two clock-gate enable pins stay over, at 1.019 ns (run
        signoff-fourth). Both sat on a net that an antenna load gate 626 um
        away had lengthened; with such gates taken out, 4 pins of the routed
-       repair's own buffers stay at up to 1.010 ns in run release. Not
-       closed.
-     - Runs north-pins, signoff-third and signoff-fourth.
+       repair's own buffers stayed at up to 1.010 ns in run release. The
+       routed repair read those nets under the limit where sign-off's
+       extraction read them up to 4% over, and its last rounds were undone
+       for hold at -0.03 ns. The repairs now keep slews 8% under the limit
+       and keep hold in those rounds (run eco-skew-hold). No pin is over a limit in runs eco-skew-hold,
+       eco-skew-balance and signoff-closure. Closed.
+     - Runs north-pins, signoff-third, signoff-fourth, eco-hold-limits and
+       eco-skew-hold.
    * - K3
      - One pin moved by a track gave 17,400 tracks of placed overflow
        against 15.
@@ -628,10 +644,13 @@ layout, the fixes, and the run that measured them.
        (0.338 ns) but the clock-pin slew at tt reached 155.7 ps on 41
        counter registers. The engineering change sizes the clock cells of
        register clock pins over 140 ps at tt after the setup repair; in run
-       release 7 registers stay at 153 ps behind two ``clkbuf_16``, and port
-       skew passes (0.346 ns). Not closed.
-     - Runs clock-trees, north-pins and signoff-third; ``make
-       timing-report``.
+       release 7 registers stayed at 153 ps behind two ``clkbuf_16``, and
+       port skew passed (0.346 ns). A leaf at the largest size is now split
+       among its slow registers (run eco-antenna-read). The clock check passed in run signoff-closure
+       (139.5 ps at tt, port skew 0.353 ns). The mean
+       insertion stays about 1.5 ns above the derived need.
+     - Runs clock-trees, north-pins, signoff-third, eco-antenna-read and
+       signoff-closure; ``make timing-report``.
    * - K5
      - The SRAM read paths, the requirements' named risk, with ten
        ``dout0`` pins over the macro's load limit at placement.
@@ -654,5 +673,23 @@ layout, the fixes, and the run that measured them.
        0.10 ns, because sign-off read the held access into a counter 0.07 ns
        tighter than the repair did. Hold failed by 21 ps in run
        signoff-third, passed in run signoff-fourth (+0.025 ns at ff), and
-       fails by 4 ps at ff on one path in run release. Not closed.
-     - Runs signoff-third, signoff-fourth and release.
+       failed by 4 ps at ff on one path in run release. Read with sign-off's
+       parasitics, that path's clocks arrive 0.12 to 0.23 ns later than with
+       the flow's extraction, so the routed hold repair now aims at 0.15 ns
+       (run eco-skew-hold). Hold passes at every corner and mode in run
+       signoff-closure (+0.028 ns at ff). Closed.
+     - Runs signoff-third, signoff-fourth, release, eco-antenna-read,
+       eco-skew-hold and signoff-closure.
+   * - K7
+     - Antennas: one net into an SRAM data input (run release) and one into
+       a matcher register (run eco-skew) over the met4 side-area ratio at
+       sign-off, where the flow's own check passed them.
+     - medium
+     - The flow reads the kit's technology and cell LEF, sign-off the
+       platform's, and with those the same wires read 4 to 8 times higher
+       on met4. The engineering change buffers SRAM inputs driven from over
+       100 um at the pin, and a second layout session reads the stage's DEF
+       with sign-off's LEF and mends each pin that breaks a rule there
+       (run eco-antenna-read). No net is over the ratio in runs
+       eco-antenna-read to signoff-closure. Closed.
+     - Runs release, eco-skew, eco-antenna-read and signoff-closure.

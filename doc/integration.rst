@@ -11,20 +11,24 @@ is the one to build the chip with. The group-energy revision adds one test,
 but its layout does not route, so it is not signed off and only its boundary
 can be used for planning (see Group-energy revision).
 
-The figures come from run release, ``make signoff`` in a clean clone whose
-layout and sign-off inputs are those of commit ce1d3e5 (runs/release.rst),
-which built both revisions from synthesis to GDS and hand-off
-views and ran sign-off and the project's own checks (floorplan, scan flush,
-four-state reset and equivalence) on each. Where a figure could not be
-measured again from its outputs, the text names the earlier run that gave it
-and says that it was not remeasured.
+The figures come from run signoff-closure, ``make signoff`` in a clean clone
+of commit bb8e6ca (runs/signoff-closure.rst), which built both revisions from
+synthesis to GDS and hand-off views and ran sign-off on each, then the
+project's own checks (floorplan, cell count, scan flush, four-state reset and
+equivalence on the base, and cell count, scan flush and four-state reset on
+the revision).
+Where a figure could not be measured again from its outputs, the text names
+the earlier run that gave it and says that it was not remeasured.
 
-The base revision is not signed off. Its sign-off in run release ended OPEN.
-Setup at ss misses by 0.107 ns on 7 endpoints inside the block, hold at ff
-misses by 0.004 ns on one path in lane 1, 4 pins exceed the 1 ns slew limit
-at ss (1.010 ns), 7 register clock pins reach 153 ps at tt against 150 ps,
-and one net into an SRAM data input exceeds its antenna ratio
-(``signoff/pending``). DRC, LVS, routing, power and the static drop passed.
+The base revision is signed off. Its sign-off in run signoff-closure ended
+SIGNOFF PASS, with 29 checks passed. The timing margins are thin. Setup at ss
+passes by +0.020 ns, inside lane 1's jitter test, and hold at ff by
++0.028 ns, at the input ``lane3_data[15]``. No pin exceeds the 1 ns slew
+limit, the register clock pins reach at most 139.5 ps at tt against 150 ps,
+and no net exceeds its antenna ratio. DRC, LVS, routing, power and the static
+drop passed. The SRAM read paths are timed with the macro's typical view
+alone, and circuit simulation of the macro's read estimates that it may not
+finish in time at the slow corner (see SRAM read access).
 
 Hand-off views
 --------------
@@ -34,10 +38,10 @@ Hand-off views
 ``build/flow/final.gds``. Each corner is written in a session of its own,
 with only that corner's libraries loaded, and the slow corner's session also
 writes the views that have no corner. The views described here are those of
-run release, written from the same database that its sign-off read. The
-models of run route-pass11 were checked against timing reports at ss and ff
-(see Timing models). That check was not repeated on the views of run
-release.
+run signoff-closure, written from the same database that its sign-off read.
+The models of run route-pass11 were checked against timing reports at ss and
+ff (see Timing models). That check was not repeated on the views of run
+signoff-closure.
 
 =========================  ================================  =============================================
 View                       File                              Content
@@ -68,7 +72,7 @@ Ports
 The meaning of every port is given in the interface description
 (doc/interface.rst). The table gives what you need to connect and time them.
 The input load is the pin capacitance in the slow corner's func model of
-run release.
+run signoff-closure.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +90,7 @@ run release.
      - west, met3
      - ``core_clk``
      - 4.0
-     - 3.8 to 87.3
+     - 3.8 to 86.9
    * - Filtered stream
      - ``out_valid``, ``out_ready``, ``out_data[63:0]``
      - 66
@@ -128,7 +132,7 @@ run release.
      - south, met2
      - static
      -
-     - 3.6, 3.7
+     - 3.6, 3.1
    * - Scan
      - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
@@ -154,18 +158,18 @@ Clocks
 ==========  ============  ===================================  =================  ============================
 Clock       Port          func                                 shift              Mean arrival, ss / tt / ff
 ==========  ============  ===================================  =================  ============================
-core_clk    ``clk``       9.615 ns (104 MHz)                   40 ns (25 MHz)     6.470 / 3.485 / 2.273 ns
-axi_clk     ``axi_aclk``  ``clk`` divided by 2 (19.23 ns)      40 ns, with clk    5.775 / 3.158 / 2.074 ns
+core_clk    ``clk``       9.615 ns (104 MHz)                   40 ns (25 MHz)     6.479 / 3.489 / 2.275 ns
+axi_clk     ``axi_aclk``  ``clk`` divided by 2 (19.23 ns)      40 ns, with clk    5.778 / 3.161 / 2.076 ns
 ==========  ============  ===================================  =================  ============================
 
-The mean arrivals are those of run release, from the clock pin to a register
-near each clock's mean, as the constraint files name them without derates.
-``make timing-report`` on the same layout gives 6.470 and 5.776 ns as the
-mean over all registers at ss. The flow balances the two trees to the same
-mean arrival at ss on its estimate after the clock tree (5.495 and 5.453 ns
-in the same build), but on the routed layout ``core_clk`` arrives 0.70 ns
-later than ``axi_clk`` at ss, 0.33 ns at tt and 0.20 ns at ff. Sign-off times
-the crossings with these arrivals, on top of the window below.
+The mean arrivals are those of run signoff-closure, from the clock pin to a
+register near each clock's mean, as the constraint files name them without
+derates. ``make timing-report`` on the same layout gives 6.479 and 5.780 ns as
+the mean over all registers at ss. The flow balances the two trees to the same
+mean arrival at ss on its estimate after the clock tree (5.495 and 5.453 ns in
+the same build), but on the routed layout ``core_clk`` arrives 0.70 ns later
+than ``axi_clk`` at ss, 0.33 ns at tt and 0.20 ns at ff. Sign-off times the
+crossings with these arrivals, on top of the window below.
 
 ``axi_aclk`` must come from a divide-by-two of ``clk`` and rise on every other
 rising edge of ``clk``. At the block's pins it must rise 0 to 1.0 ns after the
@@ -190,19 +194,19 @@ Within one clock                    0.3 ns     0.05 ns
 ==================================  =========  =========
 
 Sign-off timed every crossing path with these at ss, tt and ff. In run
-release setup passed on all of them, by +2.603 ns at worst (ss,
-``core_clk`` to ``axi_clk``), and hold passed at every corner, by +0.053 ns
+signoff-closure setup passed on all of them, by +2.622 ns at worst (ss,
+``core_clk`` to ``axi_clk``), and hold passed at every corner, by +0.091 ns
 at worst (ff, ``axi_clk`` to ``core_clk``, the held access from
 ``u_regs.u_hold_data`` into a threshold register, a two-cycle path).
 
 The port budgets count from the mean arrival, so your clock tree must reach
 the block's clock pins earlier than your registers at its boundary by that
-arrival, for example 6.47 ns at ss for ``clk``. The timing models carry the
+arrival, for example 6.48 ns at ss for ``clk``. The timing models carry the
 block's tree as clock-tree-path arcs, which your clock tree builder can use
 as the pins' insertion delay. The block's registers at its ports lie within
-0.346 ns (``core_clk``, 1,053 registers) and 0.128 ns (``axi_clk``, 87
+0.353 ns (``core_clk``, 1,053 registers) and 0.127 ns (``axi_clk``, 87
 registers) of the mean at ss, against 0.5 ns and 0.577 ns allowed (run
-release).
+signoff-closure).
 
 In shift the tester drives both clock pins at 40 ns. The shift constraints
 take them in phase. No capture mode is timed of its own. A capture cycle uses
@@ -220,9 +224,9 @@ the synchronized core reset. The copy is asserted together with the core
 reset and released one ``clk`` cycle later. No event can be counted in that
 cycle, and the minimum lengths do not change. The copy shortens the reset
 net into the counters' clock gates. The register block runs along the whole
-north strip, and in run release the worst setup miss at ss still runs
-from the copy into a counter's clock gate, by 0.107 ns. These paths are
-internal to the block and set no requirement at its pins.
+north strip, so the paths from the copy into the counters' clock gates stay
+tight. In run signoff-closure they pass setup at ss by +0.046 ns. These paths
+are internal to the block and set no requirement at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +257,7 @@ the core reset reaches the AXI domain through a synchronizer on
 ``rst_n`` is low and for two cycles of ``clk`` after it rises. The AXI ready
 signals are low while ``axi_aresetn`` is low, and from the fourth rising edge
 of ``axi_aclk`` after ``rst_n`` falls until the AXI domain sees the core out of
-reset. The four-state run on the routed netlist of run release
+reset. The four-state run on the routed netlist of run signoff-closure
 (``make reset-x``) found none of the 11 control outputs unknown after reset.
 
 The constraints bound the delay from each reset pin to its registers at
@@ -287,7 +291,7 @@ high, and both clocks at 40 ns. The shift constraints give every port 10 ns
 outside the block, a quarter of the period, against the clock of its chain.
 Every clock gate takes ``scan_en`` as its test enable, so all gates are open
 in shift. In test mode the resets reach every register directly, within the
-20 ns bound, with 8.96 ns to spare at ss (``rst_n``, run release).
+20 ns bound, with 8.98 ns to spare at ss (``rst_n``, run signoff-closure).
 Change them no later than 20 ns before a rising clock edge.
 
 =================================  ============  ===========  =============
@@ -299,20 +303,20 @@ Chains                             Clock         Flops each   Polarity
 =================================  ============  ===========  =============
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come
-from the chain trace of the routed netlist of run release (``make
+from the chain trace of the routed netlist of run signoff-closure (``make
 scan-flush``, which then flushed every chain with no wrong or unknown bit),
 and the floorplan check of that run found the same lengths in its placed
 layout. The chains hold all 16,065 flops. The longest needs 1,065 shift
 cycles, or 42.6 us at 25 MHz.
 
-``scan_en`` is held by case analysis in each timed mode, at 0 in func and at
-1 in shift, so sign-off gives it no budget. It has a buffer tree of its own
-to the 16,525 scan-enable pins of the 16,065 flops and 460 clock gates in the
-netlist of run release. The table gives its timing on the earlier layout of
-run route-pass11, with each corner's parasitics from that run's views, both
-clocks at 40 ns in phase, and neither derates nor uncertainty. This
-measurement is not part of sign-off and was not remeasured on the layout of
-run release.
+``scan_en`` is held by case analysis in each timed mode, at 0 in func and at 1
+in shift, so sign-off gives it no budget. It has a buffer tree of its own to
+the 16,525 scan-enable pins of the 16,065 flops and 460 clock gates in the
+netlist of run signoff-closure. The table gives its timing on the earlier
+layout of run route-pass11, with each corner's parasitics from that run's
+views, both clocks at 40 ns in phase, and neither derates nor uncertainty.
+This measurement is not part of sign-off and was not remeasured on the layout
+of run signoff-closure.
 
 ======  ==================================  ================================  ===============================
 Corner  Reaches its pins after the port     Earliest change after a clk edge  Latest change before the next
@@ -325,12 +329,12 @@ ff      0.52 to 2.21 ns                     0.95 ns                           1.
 On the layout of run route-pass11 this allowed a change of ``scan_en`` between
 3 ns after a rising edge of ``clk`` and 3 ns before the next, at the block's
 pins. The earliest change is set by the latest clock arrival at the flops,
-which is about 1.9 ns later at ss on the layout of run release (mean 6.47 ns
-against 4.57 ns on the route-pass11 layout), so that bound has probably moved
-later by about as much. Change ``scan_en`` at a quarter of the period (10 ns
-after the rising edge of ``clk``), as testers usually do, and treat the window
-as unconfirmed until it is measured on the present layout. Hold it at 0 in
-use.
+which is about 1.9 ns later at ss on the layout of run signoff-closure (mean
+6.48 ns against 4.57 ns on the route-pass11 layout), so that bound has
+probably moved later by about as much. Change ``scan_en`` at a quarter of the
+period (10 ns after the rising edge of ``clk``), as testers usually do, and
+treat the window as unconfirmed until it is measured on the present layout.
+Hold it at 0 in use.
 
 The ten SRAM macros are not on the chains and have neither a bypass nor a
 self-test. They keep their clock in test, so their contents are lost in
@@ -357,22 +361,22 @@ Net         West edge   East edge   Points
 The straps in the top 300 um end at the keep-out, so they have no east end and
 are fed from the west only. Each feed point lies on its strap, 1.6 um in from
 the die edge. The points are listed in ``signoff/fef.power.toml``, and the
-strap ends stand as supply pins in the pin order file. In run release the
-grid stage of both revisions wrote the same 117 points as the configuration
-holds. The drop below was computed with the block fed at these points and
-nowhere else. The grid is derived in doc/power_grid.rst.
+strap ends stand as supply pins in the pin order file. In run signoff-closure
+the grid stage of both revisions wrote the same 117 points as the
+configuration holds. The drop below was computed with the block fed at these
+points and nowhere else. The grid is derived in doc/power_grid.rst.
 
 =================================================  =============================  ================
 Figure                                             Value                          Source
 =================================================  =============================  ================
-Power on the workload at tt                        171.9 mW, 117.7 mW of it the   release
+Power on the workload at tt                        172.1 mW, 117.7 mW of it the   signoff-closure
                                                    macros
-Current per rail at 1.8 V, from that power         about 95 mA                    release
+Current per rail at 1.8 V, from that power         about 96 mA                    signoff-closure
 Power of each macro assumed for the drop           6 mW, added to its typical     specification
                                                    view's 5.8 mW
-Static drop, ``VPWR``                              0.45% (8.08 mV), at a lane-1   release
+Static drop, ``VPWR``                              0.45% (8.08 mV), at a lane-1   signoff-closure
                                                    queue macro
-Static drop, ``VGND``                              0.51% (9.26 mV), at the same   release
+Static drop, ``VGND``                              0.51% (9.26 mV), at the same   signoff-closure
                                                    point
 Limit on each rail                                 3%                             specification
 =================================================  =============================  ================
@@ -387,8 +391,8 @@ rails lies at 1808.95, 1628.11 um, in the north row's macro
 ``u_lane1.u_queue.u_sram_lo``, about 400 um west of the keep-out. The macros'
 power rests on the specification's assumption and their typical view, so
 these figures are estimates. No dynamic drop was analysed, and the block
-holds no decoupling cells (the layout of run release holds 123,336 fill
-cells and no decap cells).
+holds no decoupling cells (the layout of run signoff-closure holds 122,933
+fill cells and no decap cells).
 
 Keep-out and layers
 -------------------
@@ -398,15 +402,15 @@ extended to the die edge, which in die coordinates is x 2218.04 to 2528.24 um
 and y 1633.92 to 1944.80 um. It has no rows, a hard placement blockage and
 routing obstructions on met1 to met5, so no cell, signal wire or supply strap
 enters it. It is kept for the chip's total-dose monitor and its analog
-routing. The final layout of run release has no cell, wire or strap there,
-and its abstract leaves the keep-out open on every layer from 2218.04,
+routing. The final layout of run signoff-closure has no cell, wire or strap
+there, and its abstract leaves the keep-out open on every layer from 2218.04,
 1633.92 um.
 
 Everywhere else the abstract blocks nwell, pwell, li1 and met1 to met5 over
 the whole die, so no chip wire may cross the block outside the keep-out.
 Inside, signals use met1 to met4 and met5 carries only the supply straps (the
-layout of run release has no signal wire on met5). The pins are 2 um deep on
-met2 (north and south) and met3 (west and east).
+layout of run signoff-closure has no signal wire on met5). The pins are 2 um
+deep on met2 (north and south) and met3 (west and east).
 
 Pin order
 ---------
@@ -415,8 +419,8 @@ The slow corner's view session writes ``fef_top.pins``, one line for each
 pin shape at the die edge, with port, direction, edge, layer and centre in um
 from the die's lower-left corner. It lists the edges in the order west,
 north, east, south, and each edge from west to east or from south to north.
-A supply net has a line at each strap end. For run release it holds 964
-pins of 849 ports.
+A supply net has a line at each strap end. For run signoff-closure it holds
+964 pins of 849 ports.
 
 .. list-table::
    :header-rows: 1
@@ -450,13 +454,13 @@ pins of 849 ports.
 
 The north pins spread over the 1,836 um from the middle of the north row's
 first macro to the keep-out (commit cc1606e). The floorplan spreads the lane
-pins two met3 tracks apart and rounds each to a track, which left 31 pairs
-one track apart. The engineering-change stage moves 45 lane pins one track
+pins two met3 tracks apart and rounds each to a track, which left 31 pairs one
+track apart. The engineering-change stage moves 45 lane pins one track
 (0.68 um) north, 31 of lane 3, 10 of lane 2 and 4 of lane 1, so that every
 lane pin of the routed layout stands 1.36 um from the next (runs north-pins
-and release). The abstract and the pin order file give the moved places. The
-floorplan's own places differ for those 45 pins, so take the pins from the
-views.
+and signoff-closure). The abstract and the pin order file give the moved
+places. The floorplan's own places differ for those 45 pins, so take the pins
+from the views.
 
 Timing models
 -------------
@@ -481,58 +485,59 @@ leaves out every path exception that names an end point or a through point,
 which takes in the register block's two-cycle paths, so the models time
 those paths in one cycle and can be tighter than the block there.
 
-The slow corner's func model of run release gives these arcs, for input
-slews of 0 ns and the smallest load of each table (3.0 fF at ``out_valid``):
+The slow corner's func model of run signoff-closure gives these arcs, for
+input slews of 0 ns and the smallest load of each table (3.0 fF at
+``out_valid``):
 
 =======================================  ===============
 Arc at ss                                ns
 =======================================  ===============
-Setup, ``lane0_data[20]`` falling        -4.755
-Hold, ``lane0_data[20]`` rising          4.977
-Setup, ``s_axi_wdata[0]`` rising         -4.130
-``clk`` to ``out_valid`` rising, late    7.724
-Minimum period of ``clk``                9.263
-Minimum high pulse of ``clk``            1.570
-Clock tree path of ``clk``, min / max    5.813 / 6.532
+Setup, ``lane0_data[20]`` falling        -4.759
+Hold, ``lane0_data[20]`` rising          4.980
+Setup, ``s_axi_wdata[0]`` rising         -4.143
+``clk`` to ``out_valid`` rising, late    7.667
+Minimum period of ``clk``                9.234
+Minimum high pulse of ``clk``            1.555
+Clock tree path of ``clk``, min / max    5.814 / 6.616
 =======================================  ===============
 
 The minimum period of ``clk`` is its period less the worst slack between the
-block's registers, with the 0.3 ns uncertainty. At 9.263 ns it lies
-0.35 ns below the 9.615 ns period, so without the derate the block meets
+block's registers, with the 0.3 ns uncertainty. At 9.234 ns it lies
+0.38 ns below the 9.615 ns period, so without the derate the block meets
 setup at ss, and a timer that checks the model's minimum period will not
-report ``clk``. Sign-off, with the 5% derate, misses by 0.107 ns on these
-paths (run release). No model arc shows that miss, and the OCV of your
-chip's timing does not reach paths inside the model, so only the block's own
-sign-off reports it.
+report ``clk``. Sign-off, with the 5% derate, passes on these paths by only
++0.020 ns (run signoff-closure). No model arc shows how thin that margin is,
+and the OCV of your chip's timing does not reach paths inside the model, so
+only the block's own sign-off covers it.
 The setup and hold arcs of the route-pass11 models agreed within 1 ps with
 timing reports of the same paths from the netlist and the corner's
 parasitics, at ss and at ff. That comparison was not repeated on the models
-of run release.
+of run signoff-closure.
 
 The two modes' models differ only where shift changes the block's timing. In
 shift the resets reach every register through the synchronizer bypass, so
-at ss ``rst_n`` must be released 4.79 ns before a rising ``clk`` edge, against
--5.88 ns in func. ``axi_aclk`` is a clock of its own in shift and gets its own
-minimum period (7.475 ns at ss). Neither model times ``scan_en`` or
+at ss ``rst_n`` must be released 4.58 ns before a rising ``clk`` edge, against
+-5.89 ns in func. ``axi_aclk`` is a clock of its own in shift and gets its own
+minimum period (7.447 ns at ss). Neither model times ``scan_en`` or
 ``test_mode``, which both modes hold constant, so keep to the ``scan_en``
 timing given under Test mode and scan chains. The kit's scan flops check
 their data and scan inputs whatever the scan enable, so both models carry
 setup and hold arcs for the functional and the scan inputs.
 
 The constraints of each mode are also written for each corner, as
-``fef_top_func_<corner>.sdc`` and ``fef_top_shift_<corner>.sdc``. They are
-the block's sign-off constraints, derates and driving cells included, and
-read in a timer with only the netlist and the kit's Liberty. The port budgets
-count from the clock's arrival at a register near its mean. The file gives
-that arrival at its own corner as a number in every input and output delay,
-early for ``-min`` and late for ``-max``, and names the register in its
-header. Each corner names a different register, so use the file of the
-corner that you time, with that corner's SPEF. In the sign-off of run
-release the register that the slow corner's file names arrives about
-0.04 ns later at ff than the one that the fast corner's file names, so the
-slow corner's file would shift the ``core_clk`` port slacks at ff by that
-much. To time test mode at the chip, use the netlist, the SPEF and the shift
-constraints of each corner.
+``fef_top_func_<corner>.sdc`` and ``fef_top_shift_<corner>.sdc``. They are the
+block's sign-off constraints, derates and driving cells included, and read in
+a timer with only the netlist and the kit's Liberty. The port budgets count
+from the clock's arrival at a register near its mean. The file gives that
+arrival at its own corner as a number in every input and output delay, early
+for ``-min`` and late for ``-max``, and names the register in its header. Each
+corner names a different register, so use the file of the corner that you
+time, with that corner's SPEF. In the sign-off of run signoff-closure the
+register that the slow corner's file names arrives at ff within 1 ps of the
+one that the fast corner's file names, but the two can differ by tens of
+picoseconds on another layout, and the slow corner's file would then shift the
+``core_clk`` port slacks at ff by that much. To time test mode at the chip,
+use the netlist, the SPEF and the shift constraints of each corner.
 
 SRAM read access
 ----------------
@@ -542,10 +547,11 @@ next rising edge. So the read must finish within the low phase, which leaves
 4.39 ns from the falling edge at the macro's clock pin when the capture
 register stands beside the macro's pins, as every capture register does since
 commit 98a06b2. The macro's typical Liberty view gives 0.41 ns, and timing
-with it passes. On the layout of run release the worst read path has
-+3.670 ns of setup slack at ss (lane 3, high macro, port 0) and the worst
-+4.790 ns of hold slack at ff (lane 3, low macro) (``make timing-report``).
-The output buffer reads on port 1, and its worst read has +3.680 ns at ss.
+with it passes. On the layout of run signoff-closure the worst read path has
++3.620 ns of setup slack at ss (output buffer, low macro, port 1) and the
+worst +4.791 ns of hold slack at ff (lane 3, low macro) (``make
+timing-report``). The queues read on port 0, and their worst read has
++3.719 ns at ss (lane 3, high macro).
 A circuit simulation of the kit's netlist of the macro tells a different
 story (doc/sram_read_access.rst):
 
@@ -557,16 +563,16 @@ leaf cells extracted from layout   tt      5.03 ns (0.64 ns short of 4.39 ns)   
 leaf cells extracted from layout   ss      wrong data on port 0                    extracted-ss
 =================================  ======  ======================================  ==============
 
-With the block's constraints the worst read may take at most about 4.1 ns
-from the falling edge (the view's 0.45 ns with its derate, plus the slack
-above) on either port. The kit's netlist at ss leaves about 1.1 ns of that
-on port 0 and 0.6 ns on port 1. The extracted netlist still leaves out the wiring
-between the macro's cells, so it is optimistic, and at tt it already misses.
-All of these are estimates, and they say that the macros may read wrong data
-at 104 MHz in slow silicon. Neither sign-off nor the timing models show this
-risk. A longer low phase of ``clk`` would help at tt (about 5.5 ns, not
-simulated) but not at ss. The item stays open (``sram_read_access`` in
-``signoff/pending``).
+With the block's constraints the worst read may take at most about 4.1 ns from
+the falling edge on port 1 and 4.2 ns on port 0 (the view's 0.45 ns with its
+derate, plus the slacks above). The kit's netlist at ss leaves about 1.1 ns of
+that on port 0 and 0.6 ns on port 1. The extracted netlist still leaves out
+the wiring between the macro's cells, so it is optimistic, and at tt it
+already misses. All of these are estimates, and they say that the macros may
+read wrong data at 104 MHz in slow silicon. Neither sign-off nor the timing
+models show this risk. A longer low phase of ``clk`` would help at tt (about
+5.5 ns, not simulated) but not at ss. The item stays open
+(``sram_read_access`` in ``signoff/pending``).
 
 Group-energy revision
 ---------------------
@@ -582,23 +588,24 @@ outline, pins, pin order and met5 grid.
 
 Its logic lands in the matcher's band, which the base already fills to the
 router's limit (doc/design_review.rst, C3). Four placements in the frozen
-outline left 33,571 to 42,442 tracks of placed overflow against 1 for the
-base (runs energy-place and energy-attempts). Run release built the revision
-with the base's unchanged scripts and routed it to the best that the router
-reaches, which leaves 303,515 violations of the router's own count. Its
-parasitics and views were extracted from that layout with the faults let
-through, and sign-off ended FAIL. A revision that fits would need a larger
-outline, fewer compare points in the sum, or the sum moved out of the band.
+outline left 33,571 to 42,442 tracks of placed overflow against 1 for the base
+(runs energy-place and energy-attempts). Run signoff-closure built the
+revision with the base's unchanged scripts and routed it to the point where
+the router rests, at 280,950 violations of the router's own count, and the
+engineering-change stage left 355,965. Its parasitics and views were extracted
+from that layout with the faults let through, and sign-off ended FAIL. A
+revision that fits would need a larger outline, fewer compare points in the
+sum, or the sum moved out of the band.
 
 You may rely on these for the revision:
 
 * The outline, every pin's layer and place, the pin order, the keep-out, the
   macro placement and the met5 straps with their feed points. Sign-off's
   frozen check found no change of the outline, pins, pin order, met5 or via4
-  against the base, the final layouts of run release place the ten macros
-  alike, and the revision's abstract and pin order file equal the base's
-  apart from the antenna data of the pins. The same feeds therefore serve
-  both revisions.
+  against the base, the final layouts of run signoff-closure place the ten
+  macros alike, and the revision's abstract and pin order file equal the
+  base's apart from the antenna data of the pins. The same feeds therefore
+  serve both revisions.
 * The register map and the port behaviour of the interface description
   ("Group-energy revision"). ``ENERGY_MIN`` at 0x10 holds ``T`` (bits 15:0,
   reset to 0 by ``rst_n``, which turns the test off), and the energy-drop
@@ -608,21 +615,21 @@ You may rely on these for the revision:
   the base's records and counters, so the base's software runs on both. The
   revision passed sign-off's testbench (the workload at 500 lane events and
   1,000 output records per 1,000 cycles), coverage, mutants and equivalence
-  checks in run release.
+  checks in run signoff-closure.
 
-You may not rely on anything that depends on the revision's wires. Its
-timing models, parasitics and constraints come from a layout whose wires
-short, so their figures mean nothing. Its clock trees differ from the base's
-(a mean arrival of ``clk`` at 5.84 ns at ss in its constraints, against
-6.47 ns), so every port budget would move with a layout that routes. Its
-GDS fails DRC and LVS and must not be taped out, and its antenna data and
-power are those of that layout. In the netlist runs of run release its 16
-scan chains flushed without fault and no control output was unknown after
-reset, but the chain lengths follow the placement and would change with it. Plan the chip with
-the base's views and treat the revision's timing as unknown.
+You may not rely on anything that depends on the revision's wires. Its timing
+models, parasitics and constraints come from a layout whose wires short, so
+their figures mean nothing. Its clock trees differ from the base's (a mean
+arrival of ``clk`` at 5.87 ns at ss in its constraints, against 6.48 ns), so
+every port budget would move with a layout that routes. Its GDS fails DRC and
+LVS and must not be taped out, and its antenna data and power are those of
+that layout. In the netlist runs of run signoff-closure its 16 scan chains
+flushed without fault and no control output was unknown after reset, but the
+chain lengths follow the placement and would change with it. Plan the chip
+with the base's views and treat the revision's timing as unknown.
 
 ================================  ===============================  ==================================
-Figure (run release)              Base                             Group-energy revision
+Figure (run signoff-closure)      Base                             Group-energy revision
 ================================  ===============================  ==================================
 Die, pins, pin order, met5        as above                         no change (frozen check)
 Synthesized cells                 89,687                           96,856
@@ -631,19 +638,19 @@ Scan flops and chains             16,065 in 16                     16,625 in 16,
                                                                    1,103 and 94 on ``axi_aclk``
 Placed overflow                   1 track                          41,420 tracks
 Overflow after tree and repair    393 tracks                       52,212 tracks
-Placed standard cells             113,250                          127,400
-Router's violations               0                                303,515
-Sign-off routing check            clean                            45,601 rule violations,
-                                                                   106,622 shorts
-DRC markers, LVS                  0, clean                         37,952, 2,403 shorts
-Setup at ss                       -0.107 ns on 7 endpoints         -2.161 ns on 368 endpoints
-Hold at ff                        -0.004 ns on 1 endpoint          -0.354 ns on 84 endpoints
-Pins over the 1 ns slew at ss     4                                97
-Antenna nets                      1                                1,161
+Placed standard cells             113,788                          127,682
+Router's violations               0                                355,965
+Sign-off routing check            clean                            49,006 rule violations,
+                                                                   112,482 shorts
+DRC markers, LVS                  0, clean                         38,130, 2,408 shorts
+Setup at ss                       +0.020 ns                        -1.936 ns on 240 endpoints
+Hold at ff                        +0.028 ns                        -0.354 ns on 93 endpoints
+Pins over the 1 ns slew at ss     0                                82
+Antenna nets                      0                                1,187
 Scan flush, four-state reset      pass, pass                       pass, pass
-Power on the workload at tt       171.9 mW                         168.2 mW
-Static drop, ``VGND``             0.51%                            0.52%
-Sign-off                          OPEN                             FAIL
+Power on the workload at tt       172.1 mW                         168.7 mW
+Static drop, ``VGND``             0.51%                            0.53%
+Sign-off                          PASS                             FAIL
 ================================  ===============================  ==================================
 
 The revision's timing, slew, power and drop figures rest on parasitics
@@ -655,18 +662,17 @@ Open points
 
 These affect the chip and are not yet settled:
 
-* In run release setup at ss misses by 0.107 ns on 7 endpoints inside the
-  block, hold at ff misses by 0.004 ns on one path in lane 1, 4 pins exceed
-  the 1 ns slew limit at ss, 7 clock pins exceed 150 ps at tt, and one net
-  into an SRAM data input exceeds its antenna ratio. The slow corner's model
-  gives a minimum period of 9.263 ns for ``clk`` and does not show the setup
-  miss (Timing models).
+* The base passes sign-off in run signoff-closure by thin margins, +0.020 ns
+  of setup at ss inside the block and +0.028 ns of hold at ff at a lane
+  input. The slow corner's model gives a minimum period of 9.234 ns for
+  ``clk`` and does not show how thin the setup margin is (Timing models).
 * The SRAM read may fail in slow silicon, although the read paths leave the
-  macro about 4.1 ns of the 4.39 ns budget (SRAM read access).
+  macro about 4.1 ns (port 1) and 4.2 ns (port 0) of the 4.39 ns budget
+  (SRAM read access).
 * The ``scan_en`` window rests on a measurement outside sign-off, made on the
   layout of run route-pass11 and not repeated (Test mode and scan chains).
-* The models of run release were not compared with timing reports, as those
-  of run route-pass11 were (Timing models).
+* The models of run signoff-closure were not compared with timing reports,
+  as those of run route-pass11 were (Timing models).
 * On the routed layout ``core_clk`` reaches its registers 0.70 ns later than
   ``axi_clk`` at ss, although the flow balances the two trees (Clocks).
 * The block holds no decoupling cells and no dynamic drop was analysed
