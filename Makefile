@@ -266,21 +266,32 @@ SIGNOFF_CONFIG := signoff/fef.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ROUTED_CHECKS ?= sdc,constrained,macros,grid,routing,slack
 
+CI_FUNCTION_JOBS ?= 4
+CI_ROUTED_JOBS ?= 6
+
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_JOBS) --only $(CI_CHECKS) --out build/signoff/ci-function
 
 ci-early: $(FLOW)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out build/signoff/ci-early
 
 ci-routed: $(FLOW)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_ROUTED_CHECKS) --out build/signoff/ci-routed
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTED_JOBS) --only $(CI_ROUTED_CHECKS) --out build/signoff/ci-routed
 
+# Run the function checks beside the flow
+# They need no layout, and the flow's stages leave cores free, so CI stays near its 30 minutes.
+# Their output is kept apart and shown when they end.
 ci:
-	@passed=0; failed=0; \
-	for step in ci-function place ci-early check-floorplan gds ci-routed equiv; do \
+	@mkdir -p build; passed=0; failed=0; \
+	echo "ci: ci-function, beside the flow (build/ci-function.log)"; \
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_job=$$!; \
+	for step in place ci-early check-floorplan gds ci-routed equiv; do \
 		echo "ci: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	if wait $$function_job; then passed=$$((passed + 1)); status=passed; else failed=$$((failed + 1)); status=failed; fi; \
+	cat build/ci-function.log; \
+	echo "ci: ci-function $$status"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
