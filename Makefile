@@ -30,7 +30,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)) \
 	$(if $(VIEWS_ALLOW_FAULTS),VIEWS_ALLOW_FAULTS=1)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report mutant-proofs energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-doc-picture clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-doc-picture clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -334,12 +334,6 @@ $(REPORTS)/timing_%.rpt: $(VIEWS)/$(TOP)_%.spef $(FLOW_SRAM_VIEW) $(FLOW_SRAM_LE
 		FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) FLOW_SRAM_LEF=$(FLOW_SRAM_LEF) \
 		openroad -exit scripts/report_timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_$*.log; exit 1; }
 	grep -h "^timing:" $(LOGS)/timing_$*.log
-
-# Mutant proofs
-# Survivors of sign-off's mutant check are proved equal at the ports of their own module, under
-# the assumptions that tb/formal states there, and each check must find its control mutation.
-mutant-proofs:
-	scripts/mutant_proofs.sh
 
 # Group-energy revision
 # The revision's sources are a copy of the base's with the patches of eco/energy applied in

@@ -313,37 +313,42 @@ the requirements, the plan and those documents.
        mutant-proofs``.
 
        Mutants 95 and 98 (``extra_ahead`` of the refusal ranges of lanes 2
-       and 0) stay undecided. ``make mutant-proofs`` (tb/formal) proves them
-       equal at the outputs of their own module, under the assumption that a
-       window copy refused in the cycle of a lane refusal of another frame
-       lies one to four frames behind the lane position, and finds the
-       control mutation different. They change the ranges only when that
-       copy lies in the lane position's own frame (95 and 98) or up to three
-       frames ahead of it (98). In ordinary traffic a lane refuses only
-       records of its position's frame, because a late event of an earlier
-       frame would break the attitude port's order and the queue shares keep
-       the queue from running out of space, while the refused copies are
-       replays of frames n - 1 and n - 2. A lane held back as in the case
-       above could break the assumption, for example with an A copy of row 0
-       or 1 of the held frame that waits at a full window and is refused in
-       the cycle of a late event of frames 5 to 7. No bench case builds that
-       cycle, and the block is too large for a proof at its ports, so
-       sign-off still lists 95 and 98 as survivors. Note that the bench
-       never has a lane refusal and a window refusal of the same frame in
-       one cycle either (coverage leaves lines 93 to 97 of the refusal
-       ranges unreached).
+       and 0) are caught by the last phase of ``test=refusals``. Lanes 0 and
+       2 fill the queue share of frame 2 with rows 0 and 1, so that their
+       records at rows 1035 and 1039 are refused by the queue. Every lane
+       then takes an event at row 1039, and the vectors of frames 3 to 6
+       follow in consecutive cycles, which holds every lane position in
+       frame 2. The A copies of rows 0 and 1 are then due, but lanes 0 and 2
+       take 134 passing events of frame 6 back to back, whose live copies
+       fill the window and take the slot first. The A copy that waits when
+       the first frame-6 record beyond the share leaves the commit stage is
+       refused in the same cycle as that queue refusal, so the range of
+       frame 2 takes a window refusal of the position's own frame beside a
+       lane refusal of another frame. The RTL widens the range, while both
+       mutants clear it and start it afresh at row 0 or 1, which loses the
+       queue refusals. A probe (1, 1036) in each lane has no neighbour and is
+       held back by twenty replay-B records until after that cycle. It must
+       leave as refused neighbour, and each mutant drops its own lane's
+       probe. The phase builds only the own-frame half of mutant 98, because
+       a window copy ahead of the position can't occur while replays wait
+       for it. The case rests on the arbitration's timing (live copies ahead
+       of replay A, about 60 cycles of margin for the probe), so an RTL
+       change there can leave the RTL passing and the mutants no longer told
+       apart, which only a mutant run shows. The earlier proofs of 95 and 98
+       at the outputs of their module assumed that such a copy lies one to
+       four frames behind the lane position, which this legal sequence
+       breaks, so ``make mutant-proofs`` and ``tb/formal`` were taken out.
+       Lines 93 to 97 of the refusal ranges (a lane refusal and a window
+       refusal of the same frame in one cycle) stay unreached.
 
-       Run function-remnants (``signoff run --only bench,coverage,mutants``,
-       runs/function-remnants.rst): 12 bench runs pass, coverage reaches 99.49% of lines
-       and 98.67% of branches, and the mutant check catches 30 of 30 in the
-       whole draw (3 more proved equivalent) and 18 of 20 in control logic,
-       with 95 and 98 surviving. Run function-remnants-energy, the same
-       checks with signoff/fef_energy.toml, gives the same for the group-energy revision:
-       12 bench runs pass, coverage reaches 99.51% of lines and 98.74% of
-       branches, and 30 of 30 (2 more proved equivalent) and 18 of 20 are
-       caught. Its survivors are again 95 and 98, the same expressions in the
-       refusal ranges, which the revision does not change, so the proof and
-       the reasoning above hold for it as well.
+       Run own-frame-refusal (``signoff run --only bench,coverage,mutants``
+       on the RTL of commit 5df5c0f with the new phase): 12 bench runs pass,
+       coverage reaches 99.49% of lines and 98.67% of branches, and the
+       mutant check catches 30 of 30 in the whole draw (3 more proved
+       equivalent) and 20 of 20 in control logic. The revision's bench patch
+       still applies, and the revision's ``test=refusals`` passes with the
+       new phase. The earlier runs function-remnants and
+       function-remnants-energy had left 95 and 98 surviving.
    * - C7
      - The AXI gap after a core reset was stated one edge short.
      - low

@@ -1867,6 +1867,95 @@ module fef_tb;
       end
     endtask
 
+    // Lanes 0 and 2 fill the queue share of frame 2 with rows 0 and 1, so that their records
+    // at rows 1035 and 1039 are refused by the queue. Every lane takes an event at row 1039, and
+    // the vectors of frames 3 to 6 follow in consecutive cycles, which holds every lane position
+    // in frame 2. The A copies of rows 0 and 1 are then due. Lanes 0 and 2 take 134 passing
+    // events of frame 6 back to back, whose live copies fill the window and keep the A copies
+    // waiting until the first record beyond the frame-6 share leaves the commit stage. The A
+    // copy waiting then is refused in the same cycle as that lane refusal of another frame,
+    // and it lies in the position's own frame. Each lane's probe (1, 1036) waits for replay B,
+    // which has twenty records of (0, 1033) to go, and is judged after that cycle. The probe
+    // has no neighbour and must pass as refused neighbour by the range of frame 2. Lanes 1 and
+    // 3 are held too, because a position in frame 6 reads as four frames from the probe's and
+    // would never release it.
+    function void plan_own_frame_case();
+      for (int f = 0; f <= 6; f++) begin
+        plan_frame(f, 1);
+      end
+      for (int lane = 0; lane < LANES; lane += 2) begin
+        // replay B backlog and probe
+        for (int k = 0; k < 20; k++) begin
+          void'(plan_event(0, 1033, lane * LANE_COLUMNS + 20 + 5 * k, KIND_PASS));
+        end
+        void'(plan_event(1, 1036, own_frame_probe_column(lane), KIND_PASS));
+
+        // Fill the frame-2 share with rows 0 and 1, a while after the frame opens, so that the
+        // window has judged the backlog's candidates and can evict their neighbours meanwhile.
+        for (int k = 0; k < FRAME_SHARE; k++) begin
+          void'(plan_event(2, k % 2, lane * LANE_COLUMNS + 2 + 3 * (k / 2), KIND_PASS, 1, 0, -1, 200));
+        end
+        void'(plan_event(2, 1035, lane * LANE_COLUMNS + 200, KIND_PASS));
+        model.allow_window_full(lane, 2, 0);
+        model.allow_window_full(lane, 2, 1);
+
+        // frame 6 back to back, six records beyond the share
+        for (int k = 0; k < FRAME_SHARE + 6; k++) begin
+          void'(plan_event(6, 5 + k / 80, lane * LANE_COLUMNS + 2 + 3 * (k % 80), KIND_PASS));
+        end
+        model.allow_window_full(lane, 6, 5);
+        model.allow_window_full(lane, 6, 6);
+      end
+
+      // hold every lane in frame 2
+      for (int lane = 0; lane < LANES; lane++) begin
+        void'(plan_event(2, 1039, lane * LANE_COLUMNS + 230, KIND_PASS));
+        if (lane % 2 == 1) begin
+          void'(plan_event(6, 5, lane * LANE_COLUMNS + 230, KIND_HIT));
+        end
+      end
+
+      // The positions must stay below row 1031 of frame 2 until row 1035 arrives, or replay B
+      // would insert its backlog early.
+      for (int f = 0; f <= 2; f++) begin
+        plan_clock(f, 0, f < 2 ? ROWS - 1 : 1028);
+      end
+    endfunction
+
+    function int own_frame_probe_column(int lane);
+      return lane * LANE_COLUMNS + 120;
+    endfunction
+
+    // Each probe must leave as the model predicts, a refused-neighbour pass with no neighbour.
+    task check_own_frame_case();
+      int expect_cause;
+      int expect_count;
+      fef_event e;
+      for (int lane = 0; lane < LANES; lane += 2) begin
+        e = null;
+        for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+          if (model.events[i].lane == lane && model.events[i].frame == 1 && model.events[i].row == 1036 &&
+              model.events[i].column == own_frame_probe_column(lane)) begin
+            e = model.events[i];
+          end
+        end
+        if (e == null) begin
+          fail($sformatf("window refusal in the position's frame: probe of lane %0d was not accepted", lane));
+          continue;
+        end
+        model.predict(e, expect_cause, expect_count);
+        $display("cycle %0d: probe of lane %0d %s cause %0d count %0d, expected cause %0d count %0d", cycle, lane,
+          choose(e.seen, "left with", "never left,"), e.cause, e.count, expect_cause, expect_count);
+        if (expect_cause != CAUSE_REFUSED || expect_count != 0) begin
+          fail($sformatf("bench fault: probe of lane %0d predicted with cause %0d count %0d", lane, expect_cause, expect_count));
+        end
+        if (!e.seen || e.cause != expect_cause || e.count != expect_count) begin
+          fail($sformatf("window refusal in the position's frame: probe of lane %0d %s cause %0d count %0d, expected cause %0d count %0d", lane,
+            choose(e.seen, "left with", "never left,"), e.cause, e.count, expect_cause, expect_count));
+        end
+      end
+    endtask
+
     task test_refusals();
       out_mode = OUT_HIGH;
       new_phase("queue share and late events, N 1", 1, 1);
@@ -1916,6 +2005,17 @@ module fef_tb;
       run_traffic();
       wait_output_quiet();
       check_held_case();
+      core_reset(8);
+
+      // The lanes stay held, so this phase also ends with a core reset.
+      new_phase("window refusal in the position's own frame, N 3", 1, 3);
+      model.deferred = 1;
+      row_pace = 0;
+      vector_gap = 0;
+      plan_own_frame_case();
+      run_traffic();
+      wait_output_quiet();
+      check_own_frame_case();
       core_reset(8);
     endtask
 
