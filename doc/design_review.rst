@@ -635,8 +635,19 @@ layout, the fixes, and the run that measured them.
        from a start on a track, which moved them by up to half a track, gave
        687 placed and 3,877 after the tree against 1 and 356. The lane pins
        stay as the floorplan rounds them, and the engineering change moves
-       the 45 that stood one track apart. Not closed.
-     - Run north-pins.
+       the 45 that stood one track apart. Run place-basins repeated both pin
+       moves on the signed-off netlist (393 tracks after the tree nominal,
+       3,383 and 5,292 moved) and on a second netlist of the same function
+       (194 nominal, 287 and 4,191 moved). The thread count changes nothing.
+       The runs part at the placer's first timing-driven step and settle in
+       one of a few arrangements of the band, which the counters' mean
+       position tells apart: east of about 1,650 um the overflow gathers in
+       the corridor, the north row's first channel and the south row's
+       channel by the clock pin. A hold under the south row, regions for the
+       windows, and the AXI read pins moved west were tried and not kept
+       (the last narrowed the spread to 443, 442 and 1,250 tracks but
+       doubled the nominal). Not closed.
+     - Runs north-pins and place-basins.
    * - K4
      - Mean clock insertion 4.2 ns at ss with 0.85 ns of skew, and the AXI
        root padded with delay cells.

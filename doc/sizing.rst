@@ -96,6 +96,15 @@ register block, measured with scan flops, grew by the same amount (run
 strip-density). ``make check-cells`` therefore fails on both the cell count
 and the utilization, and the miss stays listed. The check and its bands stay
 as they are, so that the deviation stays visible.
+
+Run synth-draws measured how much of the deviation is the byte carries. On
+their own, the 36 counters' carries cost about 6,840 um\ :sup:`2` (0.44
+points), and the rest of the 10,971 um\ :sup:`2` is the draw of synthesis.
+Draws of one RTL at other seeds differ by up to 1.8% in area and 3.7% in
+cell count, more than the check's bands. A form of the carries that loads
+them from the loaded word gives 88,524 cells and 53.45%, which passes, but
+its layout did not reach a closed engineering change, so the RTL stays as
+signed off.
 ``make check-floorplan`` allows 52 to 54%, which 53.88% meets.
 
 Placed cells by class
