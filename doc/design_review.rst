@@ -607,6 +607,17 @@ layout, the fixes, and the run that measured them.
        it is caught by ``test=resets`` in runs function-remnants and
        function-remnants-energy (runs/function-remnants.rst), where the
        revision's draw numbers it 13.
+
+       The byte carries are also checked at the ports. A phase of
+       ``test=axi`` loads each drop counter in four rounds, by full and
+       byte-strobed writes, with a start value whose lower bits are all ones
+       but one, or all ones through byte 2, or just below a byte-0 carry.
+       Traffic then makes every lane count every cause, and each counter
+       must read its start value plus the model's count. Every bit of bytes
+       0 to 2, stuck at 0 and at 1, in both the written-word and the
+       increment carry logic, is exercised on some counter, but each counter
+       sees only 3 or 4 of the 24 stuck-at-1 faults of the written-word
+       carries. Run counter-carries-bench.
    * - K2
      - 83 pins over the 1 ns slew limit and 8 over their load limit on long
        register-block nets in the north-east.

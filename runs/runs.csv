@@ -21,6 +21,7 @@ signoff-third,6af9112 (make signoff from an empty build folder),whole sign-off a
 signoff-fourth,1ada3c8 (make signoff; power and IR again on cfe1223),whole sign-off and project checks,-0.171,-0.40,+0.025 (ff),"1 placed, 393 after tree and repair",0 (deck and router),834324,signoff-fourth.rst
 function-remnants,f0186a1,"sign-off lock, design, bench, coverage, mutants (both revisions)",-,-,-,-,-,-,function-remnants.rst
 own-frame-refusal,5df5c0f with the new bench phase (clean copy),"sign-off bench, coverage, mutants (base)",-,-,-,-,-,-,own-frame-refusal.rst
+counter-carries-bench,689ddc3 with the new bench phase,"sign-off bench, coverage, mutants (base)",-,-,-,-,-,-,counter-carries-bench.rst
 eco-antload,029804c with the stage of run eco-antload (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.035 (sign-off),-0.08,+0.023 (ff),"1 placed, 393 after tree and repair",-,834324,eco-antload.rst
 reset-copy-place,acb6069 with the placement change (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.721 (sign-off),-15.98,-0.120 (tt),"0 placed, 603 after tree and repair",-,834324,reset-copy-place.rst
 eco-clock-after,acb6069 with the stage of run eco-clock-after (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.148 (sign-off),-0.19,+0.009 (ff),"1 placed, 393 after tree and repair",-,834324,eco-clock-after.rst

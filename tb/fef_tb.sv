@@ -2542,6 +2542,239 @@ module fef_tb;
 
     // AXI registers
 
+    // Lane l floods its window in frame 1 at this row. The rows from 6 before it to 80 after it
+    // hold no other stored record of the lane in frames 0 to 2, because a copy that met the full
+    // window would be refused without a record to show it.
+    function int flood_row(int lane);
+      return 300 + 180 * lane;
+    endfunction
+
+    function bit near_flood(int lane, int row);
+      return row >= flood_row(lane) - 6 && row <= flood_row(lane) + 80;
+    endfunction
+
+    // first late row of lane l in frame 0
+    function int late_row(int lane);
+      return 34 + 240 * lane;
+    endfunction
+
+    function void plan_single(int frame, int row, int column);
+      if (!plan_event(frame, row, column, KIND_PASS)) begin
+        fail($sformatf("bench could not place an event at frame %0d row %0d column %0d", frame, row, column));
+      end
+    endfunction
+
+    // Every lane counts every cause in frames 0 to 2, at N 1. Frame 0 holds pairs, which pass as
+    // coherent, and a run of 130 late events and one more, with a probe on each side that passes
+    // as refused neighbour. In frame 1, 44 candidates in one row overflow the window when their
+    // A copies arrive, so some pass as window full and the rest as refused neighbour, and
+    // isolated events are dropped as incoherent. Frame 2 has no vector and 258 events for a
+    // share of 128, so 128 pass as no vector and 130 as queue full. Frames 0 and 1 hold 130
+    // jitter events. The late and queue-full runs stand in one row of their own for each lane,
+    // so that one lane at a time sends direct passes. The rows after a run arrive faster than
+    // the window can judge, so the queue-full runs come after the floods.
+    function void plan_carry_traffic();
+      int band;
+      int column;
+      int lane;
+      int incoherent;
+      plan_frame(0, 1);
+      plan_frame(1, 1);
+      plan_frame(2, 0);
+      for (int l = 0; l < LANES; l++) begin
+        // coherent pairs
+        for (int r = 10; r < ROWS; r += 16) begin
+          if (near_flood(l, r)) begin
+            continue;
+          end
+          column = l * LANE_COLUMNS + 30 + (r / 16 * 37) % 180;
+          plan_single(0, r, column);
+          plan_single(0, r, column + 1);
+          if (r % 64 == 10) begin
+            column = l * LANE_COLUMNS + 120 + (r / 16 * 29) % 90;
+            plan_single(1, r, column);
+            plan_single(1, r, column + 1);
+          end
+        end
+
+        // jitter drops
+        for (int r = 14; r < ROWS; r += 16) begin
+          for (int f = 0; f < 2; f++) begin
+            void'(plan_event(f, r, l * LANE_COLUMNS + 215 + (r / 16) % 20, KIND_JITTER));
+          end
+        end
+
+        // late events and refused neighbours
+        band = late_row(l);
+        plan_single(0, band - 2, l * LANE_COLUMNS + 3);
+        for (int k = 0; k < 130; k++) begin
+          if (!plan_event(0, band, l * LANE_COLUMNS + 60 + k, KIND_PASS, k == 0 ? 12 : 0, 1, raster(0, band + 4))) begin
+            fail($sformatf("bench could not place a late event at row %0d lane %0d", band, l));
+          end
+        end
+        void'(plan_event(0, band + 4, ((l + 2) % LANES) * LANE_COLUMNS + 200 + pick(40), KIND_HIT));
+        plan_late(0, band + 6, l);
+        plan_single(0, band + 8, l * LANE_COLUMNS + 6);
+
+        // window flood
+        for (int k = 0; k < 44; k++) begin
+          plan_single(1, flood_row(l), l * LANE_COLUMNS + 20 + 4 * k);
+        end
+        model.allow_window_full(l, 1, flood_row(l));
+
+        // incoherent drops
+        incoherent = 0;
+        for (int r = 4; r < ROWS && incoherent < 48; r += 16) begin
+          if (!near_flood(l, r)) begin
+            plan_single(1, r, l * LANE_COLUMNS + 222 + (r / 16) % 20);
+            incoherent++;
+          end
+        end
+
+        // no-vector passes and queue refusals
+        for (int r = 0; r < FRAME_SHARE; r++) begin
+          plan_single(2, r, l * LANE_COLUMNS + 5 + (r * 7) % 200);
+        end
+        for (int k = 0; k < 130; k++) begin
+          plan_single(2, 1000 + 4 * l, l * LANE_COLUMNS + 60 + k);
+        end
+      end
+
+      // Move the positions with a failing event every fourth row. Around its late events a lane
+      // takes none, because a late event waits for the newest position two rows beyond the next
+      // event that the lane holds.
+      for (int f = 0; f < 3; f++) begin
+        for (int r = 0; r < ROWS; r += 4) begin
+          lane = (r / 4) % LANES;
+          if (f == 0 && r >= late_row(lane) - 2 && r <= late_row(lane) + 10) begin
+            lane = (lane + 2) % LANES;
+          end
+          void'(plan_event(f, r, lane * LANE_COLUMNS + 100 + (r / 4) % 50, KIND_HIT));
+        end
+      end
+    endfunction
+
+    // Start value of a counter in a round. The bits below the chosen one are set and the chosen
+    // bit is clear, or bytes 0 to 2 are all ones (pattern 24), so a carry bit loaded from the
+    // written word that misreads one bit makes the next increment jump by 256, 65,536 or 2^24,
+    // or stall. In round 0 the pattern lies in bytes 1 and 2 and byte 0 starts low enough for the
+    // counter to count through the top of byte 0 and carry into byte 1, which checks the carry
+    // bits that an increment loads. Byte 0 starts at 0x7F, or at 0x80 for the no-vector counters,
+    // which count exactly 128, and at 0xF4 for the incoherent, window-full and refused-neighbour
+    // counters, which count 12 or more.
+    function logic [31:0] carry_start(int round, int lane, int cause, output int pattern);
+      int index;
+      logic [31:0] value;
+      index = cause < COUNT_ENERGY ? lane * COUNT_ENERGY + cause : LANES * COUNT_ENERGY + lane;
+      pattern = round == 0 ? 8 + (5 * index) % 17 : (7 * index + 9 * round) % 25;
+      value = next_random();
+      if (pattern == 24) begin
+        value[23:0] = 24'hffffff;
+      end else begin
+        for (int b = 0; b < pattern / 8; b++) begin
+          value[8 * b +: 8] = 8'hff;
+        end
+        value[8 * (pattern / 8) +: 8] = ~(8'h01 << (pattern % 8));
+      end
+      if (round == 0) begin
+        case (cause)
+          COUNT_NO_VECTOR: value[7:0] = 8'h80;
+          COUNT_INCOHERENT, COUNT_WINDOW_FULL, COUNT_REFUSED: value[7:0] = 8'hf4;
+          default: value[7:0] = 8'h7f;
+        endcase
+      end
+      return value;
+    endfunction
+
+    // Load a start value in one of four ways. The byte strobes make the carry bits come from a
+    // merged word: the pattern byte written over all ones, bytes 0 to 2 written over the inverse,
+    // or byte 3 alone written over the pattern.
+    task write_start(logic [7:0] address, logic [31:0] value, int pattern, int mode);
+      int pattern_byte;
+      pattern_byte = pattern >= 24 ? 2 : pattern / 8;
+      case (mode)
+        0: begin
+          write_ok(address, value);
+        end
+        1: begin
+          write_ok(address, value | (32'hff << (8 * pattern_byte)));
+          write_ok(address, value, 4'(1 << pattern_byte));
+        end
+        2: begin
+          write_ok(address, ~value);
+          write_ok(address, value, 4'b0111);
+        end
+        default: begin
+          write_ok(address, value ^ 32'h5a00_0000);
+          write_ok(address, value, 4'b1000);
+        end
+      endcase
+    endtask
+
+    // Each counter must read its start value plus the events that the model counted for it, and
+    // every counter of causes 0 to 8 must have counted.
+    task check_carries(string phase);
+      int expected [LANES][COUNTER_CAUSES];
+      logic [7:0] address;
+      logic [31:0] start;
+      logic [31:0] value;
+      model.finish_epoch(expected, 1);
+      flushed = 1;
+      $display("cycle %0d: %s settled, errors so far %0d", cycle, phase, model.errors);
+      for (int l = 0; l < LANES; l++) begin
+        $display("  lane %0d: hit %0d jitter %0d incoherent %0d coherent %0d window %0d queue %0d late %0d vector %0d refused %0d", l,
+          expected[l][0], expected[l][1], expected[l][2], expected[l][3], expected[l][4], expected[l][5], expected[l][6], expected[l][7], expected[l][8]);
+        for (int c = 0; c < COUNTER_CAUSES; c++) begin
+          address = counter_address(l, c);
+          start = shadow.exists(int'(address)) ? shadow[int'(address)] : 32'h0;
+          read_ok(address, value);
+          if (value !== start + 32'(expected[l][c])) begin
+            fail($sformatf("%s: counter lane %0d cause %0d reads %h, expected %h from %h and %0d events", phase, l, c, value,
+              start + 32'(expected[l][c]), start, expected[l][c]), "counter carries");
+          end
+          if (c < COUNT_ENERGY && expected[l][c] == 0) begin
+            fail($sformatf("bench fault: %s: counter lane %0d cause %0d never counted", phase, l, c));
+          end
+        end
+      end
+    endtask
+
+    // Four rounds load every counter with a start value just below a byte boundary, by full and
+    // byte-strobed writes, count every cause on every lane and read the counters back.
+    task test_counter_carries();
+      logic [31:0] value;
+      int pattern;
+      string phase;
+      for (int round = 0; round < 4; round++) begin
+        phase = $sformatf("counter carries, round %0d", round);
+        new_phase(phase, 1, 1);
+        model.deferred = 1;
+
+        // load and read back the start values
+        for (int l = 0; l < LANES; l++) begin
+          for (int c = 0; c < COUNTER_CAUSES; c++) begin
+            value = carry_start(round, l, c, pattern);
+            write_start(counter_address(l, c), value, pattern, (l * COUNTER_CAUSES + c + round) % 4);
+          end
+        end
+        for (int l = 0; l < LANES; l++) begin
+          $display("  lane %0d starts: %h %h %h %h %h %h %h %h %h", l, shadow[int'(counter_address(l, 0))], shadow[int'(counter_address(l, 1))],
+            shadow[int'(counter_address(l, 2))], shadow[int'(counter_address(l, 3))], shadow[int'(counter_address(l, 4))],
+            shadow[int'(counter_address(l, 5))], shadow[int'(counter_address(l, 6))], shadow[int'(counter_address(l, 7))],
+            shadow[int'(counter_address(l, 8))]);
+          for (int c = 0; c < COUNTER_CAUSES; c++) begin
+            read_expect(counter_address(l, c), shadow[int'(counter_address(l, c))], $sformatf("%s, start value", phase));
+          end
+        end
+
+        // count and read back
+        plan_carry_traffic();
+        run_traffic();
+        flush();
+        check_carries(phase);
+      end
+    endtask
+
     task test_axi();
       axi_result_t result;
       axi_result_t other;
@@ -2606,6 +2839,9 @@ module fef_tb;
       // counter writes and reads while the counter is counting
       test_counter_race();
       test_counter_strobes();
+
+      // carries of every counter across byte boundaries
+      test_counter_carries();
 
       // a fresh core reset clears the counters and thresholds
       new_phase("registers after reset", 1, 2, 'h28, 'h90);
