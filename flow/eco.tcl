@@ -606,7 +606,7 @@ proc signoff_antenna_faults {round} {
 
 # Mend each pin that sign-off's reading breaks
 # Three rounds at most, each checked again. A pin with 0.25 ns of setup slack gets a buffer beside it, which ends the long run at the
-# buffer's input; a pin with less gets a diode beside it.
+# buffer's input; a pin with less, or of a cell held from change such as an SRAM input buffer, gets a diode beside it.
 for {set round 1} {$round <= 4} {incr round} {
     set faults [signoff_antenna_faults $round]
     puts "flow: eco sign-off antenna round $round, [llength $faults] pins over the ratio"
@@ -630,7 +630,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set py [expr {([$box yMin] + [$box yMax]) / 2}]
         set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
         lappend changed_nets $net
-        if {$slack ne "" && $slack > 0.25} {
+        if {$slack ne "" && $slack > 0.25 && ![$inst isDoNotTouch]} {
             set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [sta::db_to_sta_pin $iterm] \
                 -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] -buffer_name antenna_end -net_name antenna_end]
             lappend antenna_buffers [get_full_name $buffer]
