@@ -90,9 +90,15 @@ release         axi_clk     registers                94       5.726  5.776  5.90
 
 The mean insertion of ``core_clk`` is 1.4 to 1.6 ns above the need derived
 above and its skew about 0.6 ns. The farthest register is no farther than before
-(about 3.0 mm along the routes from the clock pin), and what makes the routed
-tree later than the estimate (wire on the routes against the placement's
-estimate, and the gated banks of the strip) has not been taken apart. The
+(about 3.0 mm along the routes from the clock pin). Run tree-slew took the
+latest clock path apart: five ``clkbuf_8`` cells of its trunk drive 0.12 to
+0.27 pF of wire with slews up to 0.71 ns and take 3.6 ns of its 7.5 ns, and
+the near branches are padded to match with chains of small buffers. With the
+builder aiming at 0.25 ns of slew at the register clock pins, the routed
+mean fell to 5.08 ns with 400 fewer clock buffers, and the flow's setup after
+routing improved slightly, but the skew doubled to 1.35 ns and 928 register
+clock pins were over 140 ps at tt before the engineering change. That tree
+has not been through sign-off, so the flow keeps the tree described above. The
 port registers stay within sign-off's 0.5 ns of their clock's mean. The clock
 check passed in run signoff-third; in run signoff-fourth 41 counter
 registers behind their clock gates in the strip had a clock-pin slew of up
