@@ -37,6 +37,7 @@ eco-skew-wider,a749d2f with the stage of run eco-skew-wider (scratch copy),GDS a
 eco-skew-hold,a749d2f with the stage of run eco-skew-hold (scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,-0.051 (sign-off),-0.14,+0.033 (ff),"1 placed, 393 after tree and repair",-,-,eco-skew-hold.rst
 eco-skew-balance,7ced205 (the stage as run in a scratch copy),GDS and sign-off slack/electrical/clocks/antenna/parasitics,+0.020 (sign-off),0,+0.028 (ff),"1 placed, 393 after tree and repair",0 (router),-,eco-skew-balance.rst
 signoff-closure,bb8e6ca (clean clone),"whole sign-off of both revisions and project checks",+0.020 (base; revision -1.936),0 (base),+0.028 (ff; revision -0.604 at ss),"1 placed, 393 after tree (base); 42,607 placed, 52,212 after tree (revision)","0 (base deck and router); 38,130 deck, 280,950 router (revision)",834324 (revision 899714),signoff-closure.rst
+signoff-bench,1c3775f (clean clone),"whole sign-off of both revisions and project checks",+0.020 (base; revision -1.936),0 (base),+0.028 (ff; revision -0.604 at ss),"1 placed, 393 after tree (base); revision as signoff-closure","0 (base deck and router); 38,130 deck (revision)",834324 (revision 899714),signoff-bench.rst
 synth-draws,6f02860 RTL and variants (scratch copies),"synthesis draws; one variant through routing, engineering change stopped",-1.163 (global route; -0.470 routed),-13.10 (global route),-,"0 placed, 194 after tree (variant)",0 (router before the change),827744 (variant),synth-draws.rst
 place-basins,bb8e6ca and the synth-draws variant with moved pins (scratch copies),global route after the tree,-,-,-,"1 to 1,784 placed, 194 to 6,487 after tree (plan changes tried: up to 214,564 placed)",-,834324,place-basins.rst
 tree-slew,689ddc3 with the tree builder's settings changed (scratch copies),"engineering change and timing report (first change); global route (second)",-0.230 (routed; flow),-2.64 (routed; flow),-,"406 after tree",-,834324,tree-slew.rst
