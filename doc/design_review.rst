@@ -609,15 +609,15 @@ layout, the fixes, and the run that measured them.
        revision's draw numbers it 13.
 
        The byte carries are also checked at the ports. A phase of
-       ``test=axi`` loads each drop counter in four rounds, by full and
+       ``test=axi`` loads each drop counter in five rounds, by full and
        byte-strobed writes, with a start value whose lower bits are all ones
        but one, or all ones through byte 2, or just below a byte-0 carry.
        Traffic then makes every lane count every cause, and each counter
-       must read its start value plus the model's count. Every bit of bytes
-       0 to 2, stuck at 0 and at 1, in both the written-word and the
-       increment carry logic, is exercised on some counter, but each counter
-       sees only 3 or 4 of the 24 stuck-at-1 faults of the written-word
-       carries. Run counter-carries-bench.
+       must read its start value plus the model's count. The rounds after
+       the first start each counter from the one-bit-clear values that it
+       has not yet counted on from, so that every counter meets all 8 of
+       byte 0's, but only 112 of the 576 of bytes 1 and 2 are met over all
+       counters. Runs counter-carries-bench and counter-carries-rounds.
    * - K2
      - 83 pins over the 1 ns slew limit and 8 over their load limit on long
        register-block nets in the north-east.
@@ -720,3 +720,17 @@ layout, the fixes, and the run that measured them.
        (run eco-antenna-read). No net is over the ratio in runs
        eco-antenna-read to signoff-closure. Closed.
      - Runs release, eco-skew, eco-antenna-read and signoff-closure.
+   * - K8
+     - The synthesized netlist is 1.32% over the corrected plan of 88,520
+       cells and fills 53.88% of the frozen outline, against 1% and
+       53% +- 0.5 points, after the reset copy and the byte carries of K1.
+     - low
+     - None kept. Three attempts failed: other synthesis draws and options
+       of the signed-off RTL (53.88% to 54.29%), a cheaper form of the
+       carries that meets the plan (88,524 cells, 53.45%) but whose layout
+       stalled twice in the engineering change, at -0.43 ns of setup and on
+       a routing knot beside a macro, and a second form that placed in the
+       congested arrangement of K3. ``make check-cells`` stays a listed
+       miss. Not closed.
+     - Runs synth-draws, carry-form-eco and place-basins; ``make
+       check-cells``.

@@ -103,7 +103,9 @@ points), and the rest of the 10,971 um\ :sup:`2` is the draw of synthesis.
 Draws of one RTL at other seeds differ by up to 1.8% in area and 3.7% in
 cell count, more than the check's bands. A form of the carries that loads
 them from the loaded word gives 88,524 cells and 53.45%, which passes, but
-its layout did not reach a closed engineering change, so the RTL stays as
+its layout did not reach a closed engineering change in two runs (runs
+synth-draws and carry-form-eco): setup stayed at -0.43 ns in the change's
+rounds, and its routes stuck in the channel beside a macro. The RTL stays as
 signed off.
 ``make check-floorplan`` allows 52 to 54%, which 53.88% meets.
 

@@ -41,3 +41,5 @@ signoff-bench,1c3775f (clean clone),"whole sign-off of both revisions and projec
 synth-draws,6f02860 RTL and variants (scratch copies),"synthesis draws; one variant through routing, engineering change stopped",-1.163 (global route; -0.470 routed),-13.10 (global route),-,"0 placed, 194 after tree (variant)",0 (router before the change),827744 (variant),synth-draws.rst
 place-basins,bb8e6ca and the synth-draws variant with moved pins (scratch copies),global route after the tree,-,-,-,"1 to 1,784 placed, 194 to 6,487 after tree (plan changes tried: up to 214,564 placed)",-,834324,place-basins.rst
 tree-slew,689ddc3 with the tree builder's settings changed (scratch copies),"engineering change and timing report (first change); global route (second)",-0.230 (routed; flow),-2.64 (routed; flow),-,"406 after tree",-,834324,tree-slew.rst
+counter-carries-rounds,928d83e with the extended bench,"function checks (design, bench, gatesim, coverage, mutants)",-,-,-,-,-,-,counter-carries-bench.rst
+carry-form-eco,928d83e with the first carry form (scratch clone),"engineering change, stopped",-0.430 (change rounds; -0.470 routed),-2.64 (change rounds),+0.052 (change rounds),"0 placed, 194 after tree","2 to 21 in the change (router)",827744,carry-form-eco.rst

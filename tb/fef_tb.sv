@@ -2654,19 +2654,34 @@ module fef_tb;
       end
     endfunction
 
-    // Start value of a counter in a round. The bits below the chosen one are set and the chosen
-    // bit is clear, or bytes 0 to 2 are all ones (pattern 24), so a carry bit loaded from the
-    // written word that misreads one bit makes the next increment jump by 256, 65,536 or 2^24,
-    // or stall. In round 0 the pattern lies in bytes 1 and 2 and byte 0 starts low enough for the
-    // counter to count through the top of byte 0 and carry into byte 1, which checks the carry
-    // bits that an increment loads. Byte 0 starts at 0x7F, or at 0x80 for the no-vector counters,
-    // which count exactly 128, and at 0xF4 for the incoherent, window-full and refused-neighbour
-    // counters, which count 12 or more.
-    function logic [31:0] carry_start(int round, int lane, int cause, output int pattern);
+    // An input of a byte's AND stuck at 1 sets that byte's carry bit wrongly only when the loaded
+    // byte has exactly this bit clear and the bytes below it are all ones, and the next increment
+    // then jumps. Such a load is position 8 * byte + bit. Position 24 is bytes 0 to 2 all ones,
+    // where an input stuck at 0 loses the carry into byte 3.
+    function int carry_position(logic [31:0] value);
+      for (int b = 0; b < 3; b++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (value[8 * b +: 8] == ~(8'h01 << k)) begin
+            return 8 * b + k;
+          end
+        end
+        if (value[8 * b +: 8] != 8'hff) begin
+          return -1;
+        end
+      end
+      return 24;
+    endfunction
+
+    // Start value of a counter in round 0. Bytes 1 and 2 hold one of the positions 8 to 24, and byte
+    // 0 starts low enough for the counter to count through the top of byte 0 and carry into byte 1,
+    // which checks the carry bits that an increment loads. Byte 0 starts at 0x7F, or at 0x80 for the
+    // no-vector counters, which count exactly 128, at 0xDC for the incoherent and refused-neighbour
+    // counters, which count 36 or more, and at 0xF4 for the window-full counters, which count 12.
+    function logic [31:0] first_carry_start(int lane, int cause, output int pattern);
       int index;
       logic [31:0] value;
       index = cause < COUNT_ENERGY ? lane * COUNT_ENERGY + cause : LANES * COUNT_ENERGY + lane;
-      pattern = round == 0 ? 8 + (5 * index) % 17 : (7 * index + 9 * round) % 25;
+      pattern = 8 + (5 * index) % 17;
       value = next_random();
       if (pattern == 24) begin
         value[23:0] = 24'hffffff;
@@ -2676,12 +2691,69 @@ module fef_tb;
         end
         value[8 * (pattern / 8) +: 8] = ~(8'h01 << (pattern % 8));
       end
-      if (round == 0) begin
-        case (cause)
-          COUNT_NO_VECTOR: value[7:0] = 8'h80;
-          COUNT_INCOHERENT, COUNT_WINDOW_FULL, COUNT_REFUSED: value[7:0] = 8'hf4;
-          default: value[7:0] = 8'h7f;
-        endcase
+      case (cause)
+        COUNT_NO_VECTOR: value[7:0] = 8'h80;
+        COUNT_INCOHERENT, COUNT_REFUSED: value[7:0] = 8'hdc;
+        COUNT_WINDOW_FULL: value[7:0] = 8'hf4;
+        default: value[7:0] = 8'h7f;
+      endcase
+      return value;
+    endfunction
+
+    // Start value of a counter in a later round, from the positions that it has not met and the
+    // events that it counted in the round before. Byte 0 starts at the missing position from which
+    // the count passes the most missing ones. If the count then carries out of byte 0, bytes 1 and 2
+    // hold a missing position, all ones first, and otherwise they are all ones. A counter that has
+    // met every position of byte 0 starts at 0xFF there, so that its first increment carries. The
+    // search through positions 8 to 23 begins at a rotation that differs from counter to counter,
+    // so that together they spread over both bytes.
+    function logic [31:0] next_carry_start(bit met [25], int count, int rotation, output int pattern);
+      logic [31:0] value;
+      int passed;
+      int most;
+      int upper;
+      value = next_random();
+
+      // choose byte 0
+      pattern = -1;
+      most = 0;
+      for (int k = 7; k >= 0; k--) begin
+        if (met[k]) begin
+          continue;
+        end
+        passed = 0;
+        for (int j = 0; j <= k; j++) begin
+          if (!met[j] && (1 << k) - (1 << j) < count) begin
+            passed++;
+          end
+        end
+        if (passed > most) begin
+          most = passed;
+          pattern = k;
+        end
+      end
+      value[7:0] = pattern >= 0 ? ~(8'h01 << pattern) : 8'hff;
+
+      // choose bytes 1 and 2
+      value[23:8] = 16'hffff;
+      if (int'(value[7:0]) + count > 255) begin
+        upper = met[24] ? -1 : 24;
+        for (int i = 0; i < 16 && upper < 0; i++) begin
+          if (!met[8 + (rotation + i) % 16]) begin
+            upper = 8 + (rotation + i) % 16;
+          end
+        end
+        if (upper >= 16 && upper < 24) begin
+          value[23:16] = ~(8'h01 << (upper - 16));
+        end else if (upper >= 8 && upper < 16) begin
+          value[15:8] = ~(8'h01 << (upper - 8));
+        end
+        if (pattern < 0) begin
+          pattern = upper;
+        end
+      end
+      if (pattern < 0) begin
+        pattern = 24;
       end
       return value;
     endfunction
@@ -2713,8 +2785,7 @@ module fef_tb;
 
     // Each counter must read its start value plus the events that the model counted for it, and
     // every counter of causes 0 to 8 must have counted.
-    task check_carries(string phase);
-      int expected [LANES][COUNTER_CAUSES];
+    task check_carries(string phase, output int expected [LANES][COUNTER_CAUSES]);
       logic [7:0] address;
       logic [31:0] start;
       logic [31:0] value;
@@ -2739,13 +2810,25 @@ module fef_tb;
       end
     endtask
 
-    // Four rounds load every counter with a start value just below a byte boundary, by full and
-    // byte-strobed writes, count every cause on every lane and read the counters back.
+    // Five rounds load every counter, by full and byte-strobed writes, count every cause on every
+    // lane and read the counters back. Each round marks the positions that every counter met, and
+    // the rounds after the first start each counter from those that it still misses.
     task test_counter_carries();
+      bit met [LANES][COUNTER_CAUSES][25];
+      int counted [LANES][COUNTER_CAUSES];
+      int total [4];
       logic [31:0] value;
       int pattern;
+      int position;
       string phase;
-      for (int round = 0; round < 4; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < COUNTER_CAUSES; c++) begin
+          for (int p = 0; p < 25; p++) begin
+            met[l][c][p] = 0;
+          end
+        end
+      end
+      for (int round = 0; round < 5; round++) begin
         phase = $sformatf("counter carries, round %0d", round);
         new_phase(phase, 1, 1);
         model.deferred = 1;
@@ -2753,7 +2836,11 @@ module fef_tb;
         // load and read back the start values
         for (int l = 0; l < LANES; l++) begin
           for (int c = 0; c < COUNTER_CAUSES; c++) begin
-            value = carry_start(round, l, c, pattern);
+            if (round == 0) begin
+              value = first_carry_start(l, c, pattern);
+            end else begin
+              value = next_carry_start(met[l][c], counted[l][c], l * COUNTER_CAUSES + c, pattern);
+            end
             write_start(counter_address(l, c), value, pattern, (l * COUNTER_CAUSES + c + round) % 4);
           end
         end
@@ -2771,8 +2858,38 @@ module fef_tb;
         plan_carry_traffic();
         run_traffic();
         flush();
-        check_carries(phase);
+        check_carries(phase, counted);
+
+        // mark every loaded value that an increment followed
+        for (int l = 0; l < LANES; l++) begin
+          for (int c = 0; c < COUNTER_CAUSES; c++) begin
+            value = shadow.exists(int'(counter_address(l, c))) ? shadow[int'(counter_address(l, c))] : 32'h0;
+            for (int i = 0; i < counted[l][c]; i++) begin
+              position = carry_position(value + 32'(i));
+              if (position >= 0) begin
+                met[l][c][position] = 1;
+              end
+            end
+          end
+        end
       end
+
+      // report the positions met, and fail on a counter that missed one in byte 0
+      total = '{0, 0, 0, 0};
+      for (int l = 0; l < LANES; l++) begin
+        for (int c = 0; c < COUNT_ENERGY; c++) begin
+          for (int p = 0; p < 25; p++) begin
+            total[p / 8] += int'(met[l][c][p]);
+          end
+          for (int k = 0; k < 8; k++) begin
+            if (!met[l][c][k]) begin
+              fail($sformatf("bench fault: counter lane %0d cause %0d never counted on from a byte 0 with only bit %0d clear", l, c, k));
+            end
+          end
+        end
+      end
+      $display("cycle %0d: counter carries met %0d of %0d positions in byte 0, %0d in byte 1 and %0d in byte 2, and all ones in bytes 0 to 2 in %0d counters",
+        cycle, total[0], 8 * LANES * COUNT_ENERGY, total[1], total[2], total[3]);
     endtask
 
     task test_axi();
