@@ -2,7 +2,7 @@ Clock trees
 ===========
 
 The block has two clock trees. ``core_clk`` enters at ``clk`` on the south
-edge (x = 1075.7 um) and reaches 15,883 registers, the 20 SRAM clock pins and
+edge (x = 1075.7 um) and reaches 15,971 registers (run signoff-closure), the 20 SRAM clock pins and
 about 460 clock gates over the whole die. ``axi_clk`` enters at ``axi_aclk``
 on the north edge and reaches the 94 registers of the AXI slave behind the
 pins. The flow builds both trees after placement (``flow/cts.tcl``) and then
@@ -71,39 +71,42 @@ way (run north-pins). The clusters are now left unbounded, and the skew bound
 of 0.2 ns stays. With the register block spread along the whole strip
 (run north-pins) the flow's estimate after the tree was 5.36 ns at ss. On
 the routed layouts of runs signoff-third, signoff-fourth (the second with
-the SRAM capture registers at their pins) and release, ``make timing-report``
-gives:
+the SRAM capture registers at their pins), release and signoff-closure (the
+signed-off layout), ``make timing-report`` gives:
 
-==============  ==========  =======================  =======  =====  =====  =====  =====
-Run             Clock       Pins                     Count    Min    Mean   Max    Skew
-==============  ==========  =======================  =======  =====  =====  =====  =====
-signoff-third   core_clk    registers                15,971   6.077  6.347  6.694  0.617
-signoff-third   core_clk    SRAM clock pins, rising  20       6.227  6.520  6.766  0.539
-signoff-third   axi_clk     registers                94       5.720  5.765  5.832  0.112
-signoff-fourth  core_clk    registers                15,971   6.071  6.463  6.672  0.601
-signoff-fourth  core_clk    SRAM clock pins, rising  20       6.282  6.454  6.726  0.443
-signoff-fourth  axi_clk     registers                94       5.728  5.779  5.910  0.182
-release         core_clk    registers                15,971   6.070  6.470  6.728  0.658
-release         core_clk    SRAM clock pins, rising  20       6.325  6.497  6.790  0.464
-release         axi_clk     registers                94       5.726  5.776  5.907  0.180
-==============  ==========  =======================  =======  =====  =====  =====  =====
+===============  ==========  =======================  =======  =====  =====  =====  =====
+Run              Clock       Pins                     Count    Min    Mean   Max    Skew
+===============  ==========  =======================  =======  =====  =====  =====  =====
+signoff-third    core_clk    registers                15,971   6.077  6.347  6.694  0.617
+signoff-third    core_clk    SRAM clock pins, rising  20       6.227  6.520  6.766  0.539
+signoff-third    axi_clk     registers                94       5.720  5.765  5.832  0.112
+signoff-fourth   core_clk    registers                15,971   6.071  6.463  6.672  0.601
+signoff-fourth   core_clk    SRAM clock pins, rising  20       6.282  6.454  6.726  0.443
+signoff-fourth   axi_clk     registers                94       5.728  5.779  5.910  0.182
+release          core_clk    registers                15,971   6.070  6.470  6.728  0.658
+release          core_clk    SRAM clock pins, rising  20       6.325  6.497  6.790  0.464
+release          axi_clk     registers                94       5.726  5.776  5.907  0.180
+signoff-closure  core_clk    registers                15,971   6.071  6.479  6.872  0.801
+signoff-closure  core_clk    SRAM clock pins, rising  20       6.285  6.456  6.725  0.440
+signoff-closure  axi_clk     registers                94       5.728  5.780  5.911  0.183
+===============  ==========  =======================  =======  =====  =====  =====  =====
 
 The mean insertion of ``core_clk`` is 1.4 to 1.6 ns above the need derived
-above and its skew about 0.6 ns. The farthest register is no farther than before
+above and its skew 0.6 to 0.8 ns. The farthest register is no farther than before
 (about 3.0 mm along the routes from the clock pin). Run tree-slew took the
 latest clock path apart: five ``clkbuf_8`` cells of its trunk drive 0.12 to
 0.27 pF of wire with slews up to 0.71 ns and take 3.6 ns of its 7.5 ns, and
 the near branches are padded to match with chains of small buffers. With the
 builder aiming at 0.25 ns of slew at the register clock pins, the routed
 mean fell to 5.08 ns with 400 fewer clock buffers, and the flow's setup after
-routing improved slightly, but the skew doubled to 1.35 ns and 928 register
+routing improved slightly, but the skew rose from 0.80 to 1.35 ns and 928 register
 clock pins were over 140 ps at tt before the engineering change. That tree
 has not been through sign-off, so the flow keeps the tree described above. The
 port registers stay within sign-off's 0.5 ns of their clock's mean. The clock
 check passed in run signoff-third; in run signoff-fourth 41 counter
 registers behind their clock gates in the strip had a clock-pin slew of up
 to 155.7 ps at tt against 150 ps. The mean arrivals of the two trees at ss
-differ by 0.58 to 0.68 ns, which the crossings see on top of the integration
+differ by 0.58 to 0.70 ns, which the crossings see on top of the integration
 window.
 
 The engineering change sizes the clock cells that drive register clock pins

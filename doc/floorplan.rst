@@ -326,7 +326,7 @@ inverters and 563 other cells in the halos. The tie cells serve the
 tied port-1 pins, and most of the buffers are repeaters on nets through the
 channels, which have no other room. A hard halo was tried with the taps and the
 pin drivers fixed inside it, since the drivers must stand within a few microns
-of their pins (run halo-trial). The legalizer refuses fixed cells under a hard
+of their pins (run halo-trial, whose figures are recorded only here). The legalizer refuses fixed cells under a hard
 blockage, so the halos were hard for the legalizer alone:
 
 =====================  ============  ==================  =========
@@ -478,8 +478,8 @@ does not change. The global placement is sensitive to small changes of its
 inputs. A one-track change of the west pins' rounding, with everything else
 the same, gave 17,400 tracks of overflow where the flow before had 15, because
 a lane's counters went to the band below the north row. So the rounding stays
-as it was, and the one pin that it leaves a track from its neighbour is moved
-after routing (see Routing). The runs that ended far from the others had a late
+as it was, and the 45 lane pins that it leaves one track from a neighbour are
+moved one track after routing (see Routing). The runs that ended far from the others had a late
 second repair pass or registers spread along late paths in the placer's log.
 The placer now repairs once and spreads no registers, and the two pin cases
 then differ by 0.2% in wire (run place-stability).
@@ -487,7 +487,7 @@ then differ by 0.2% in wire (run place-stability).
 The fanout limit of 20 in the constraints makes repair build the trees. The
 core reset from the synchronizer reaches about 3,300 reset pins and the
 enables of the 460 clock gates across the die, and ``scan_en`` reaches all
-15,947 scan flops and the gates. After repair no data net has more than 20
+16,065 scan flops (run signoff-closure) and the gates. After repair no data net has more than 20
 loads. Case analysis holds ``test_mode``, and repair then leaves its net alone
 although sign-off checks its slew, so the port gets a buffer and the case is
 lifted while repairing.
@@ -597,8 +597,12 @@ Stage              What it does
                    hold on the global routes and routes the repaired cells
 ``route.tcl``      routes in detail, repairs antennas in up to three rounds,
                    repairs timing on extracted wires and fills the rows
-``eco.tcl``        moves a pin that stands closer to its neighbour than its
-                   layer's spacing one track on and routes its net again
+``eco.tcl``        moves the lane pins that stand one track from a neighbour,
+                   buffers ports and far SRAM inputs at their pins, repairs
+                   antennas, setup, limits and hold on extracted wires, gives
+                   clock gates whose inputs lack slack a later clock, sizes or
+                   splits slow clock leaves, mends the antenna faults that
+                   sign-off's abstract shows, and routes each change
 ``final.tcl``      writes the database, the DEF and the netlists for sign-off
 =================  ==============================================================
 
@@ -608,8 +612,9 @@ a south-row macro, which the router could not reach without breaking met4
 spacing. The floorplan's pin rounding left ``lane3_data[47]`` one met3 track
 (0.68 um) from ``lane3_data[48]``, and sign-off's DRC found the pins 0.08 um
 apart (m3.2). Changing the rounding moved the global placement far (see
-Placement), so the engineering-change stage moves that pin one track on after
-routing and routes its net again.
+Placement), so the engineering-change stage moves each of the 45 lane pins
+that stand one track from a neighbour one track north after routing and
+routes their nets again (doc/integration.rst).
 
 Checks
 ------

@@ -71,7 +71,7 @@ less than about 819,800 um\ :sup:`2` no longer holds the east block
 Deviation after RTL freeze
 --------------------------
 
-The RTL changed twice after the freeze to close timing, each time for a
+The RTL's logic changed twice after the freeze to close timing, each time for a
 setup miss that sign-off reported in the register block. The register block
 took a registered copy of the core reset (commit ff78a20), and each counter
 took registered carries between its bytes (commit c6b43b7). The outline

@@ -20,6 +20,7 @@ Global route, setup WNS / TNS          -0.946 / -2.98 ns     -1.163 / -13.10 ns
 Routed, setup WNS / TNS                -0.289 / -6.99 ns     -0.470 / -9.00 ns
 Routed, recovery                       met                   -0.125 ns
 Engineering change, setup rounds       -0.273 to -0.257 ns   -0.474 to -0.430 ns
+Change, last round's TNS / hold        -3.69 ns / +0.058 ns  -2.636 ns / +0.052 ns
 Detailed routes in the change          13 calls, 162 s       18 calls, 1,542 s
                                                              (stopped)
 =====================================  ====================  ====================
@@ -49,13 +50,10 @@ before repair.
 
 Every detailed route of the change after the first setup round left 2 to
 21 violations in one pocket, the 30 um channel between the west core edge
-and the south-west corner of ``u_lane0.u_queue.u_sram_lo``:
-
-::
-
-   11 at ( 35.50 1423.43 ) - ( 40.63 1427.56 ): more nets than tracks
-    4 at ( 39.64 1427.51 ) - ( 40.78 1431.89 ): more nets than tracks
-
+and the south-west corner of ``u_lane0.u_queue.u_sram_lo``. The router's
+report put 11 of 21 at (35.50, 1423.43) to (40.63, 1427.56) um and 4 more
+at (39.64, 1427.51) to (40.78, 1431.89) um, each with more nets than
+tracks, and two small groups near (1,061, 460) and (1,090, 494) um.
 Lane 0's first stage and jitter logic are packed there against the macro,
 and the repeaters of the setup rounds filled what was left. Each call then
 ran up to 11 minutes. The first antenna round left 7 nets, the second 4,
@@ -69,8 +67,8 @@ Not kept. The RTL stays as signed off, and ``make check-cells`` stays a
 listed miss. With run synth-draws this is the third well-founded attempt
 at the cell plan that failed: other synthesis draws and options of the
 signed-off RTL, the first form through the layout twice, and the second
-form, whose placement fell into the congested arrangement (run
-place-basins). Closing this form would need its own closure work on the
+form, which placed with 884 tracks of overflow and 5,148 after the tree
+(run synth-draws). Closing this form would need its own closure work on the
 jitter products' skew and room in the west channel, and then the whole
 sign-off again.
 

@@ -60,6 +60,11 @@ refused-neighbour counters start byte 0 at 0xDC in round 0, so that their 36
 or more events pass 0xDF to 0xFE. The phase fails as a bench fault if any
 counter misses a byte-0 position.
 
+A position is met when a load leaves a byte with only that bit clear (and
+the bytes below it all ones) and an increment follows. This is the case
+that an input of a carry's AND stuck at 1 needs, counted over increments as
+well as writes, so it differs from the write-side model's figures above.
+
 =====================================  ==================  ==================
 Figure                                 Four rounds         Five rounds
 =====================================  ==================  ==================

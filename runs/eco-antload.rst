@@ -15,7 +15,7 @@ Causes read from run signoff-fourth:
   of their net, one on a clock net 369 um away.
 - The setup repair stopped at -0.264 ns on its own reckoning with 60.6% of
   the core free, because further steps cost more area than the period was
-  worth at the default price (RSZ-9933).
+  worth at the default price.
 - The clock-pin slew at tt (152 to 156 ps) sat on three leaf nets behind
   clock gates, driven by ``clkbuf_8`` or by a ``clkbuf_16`` with a slow input.
 

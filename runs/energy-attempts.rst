@@ -45,8 +45,8 @@ Attempt   Strip to band     Placed overflow          After the tree  Setup at gl
 .. code-block:: text
 
    attempt 1  Total  1827178  1252935  68.57%   8 / 38 / 53869   (global route after the tree)
-   attempt 2  [INFO GRT-9011] Tightest area (1407.6, 1794.0) (1435.2, 1821.6) um: 1009% of what detailed routing can fill; 42.1% of the die is above 100%.
-   attempt 3  [WARNING DRT-9910] 330308 violations are left after 2 rounds; this layout does not close.
+   attempt 2  tightest gcells (1407.6, 1794.0) to (1435.2, 1821.6) um at 1009% of capacity, 42.1% of the die above 100%
+   attempt 3  detailed routing stopped with 330,308 violations after 2 rounds
 
 None of the four comes near a layout that routes: the base itself fills the
 band to the router's limit, and the revision adds 65,390 um2 of adder trees

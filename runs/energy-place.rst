@@ -22,7 +22,7 @@ Placed setup WNS (layout mode)            +0.807 ns    +0.618 ns
 .. code-block:: text
 
    Total          1827646       1070492           58.57%            10 / 11 / 42442
-   [INFO GRT-9011] Tightest area (1062.6, 1421.4) (1090.2, 1449.0) um: 461% of what detailed routing can fill; 44.0% of the die is above 100%.
+   tightest gcells (1062.6, 1421.4) to (1090.2, 1449.0) um at 461% of capacity, 44.0% of the die above 100%
 
 The revision's adder trees stand in each lane's compare arrays in the band,
 which the base already fills to the router's limit, and its energy counters

@@ -60,7 +60,7 @@ The older netlist overflowed as much in this flow, so the byte carries were
 not the cause. Opening the west part of the strip did not draw the block
 there while the pins ended at the keep-out, and asking for routability
 changed nothing, because the placer already looks at routes and took its
-swelling back (GPL-9034). The pins had started at the middle of the second
+swelling back. The pins had started at the middle of the second
 macro, so the AXI slave and the counters that its read path gathers were
 drawn against the keep-out, and the part of the block in the pocket reached
 the part in the strip only through the corridor. Starting the pins at the

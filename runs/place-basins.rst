@@ -5,7 +5,7 @@ place-basins
 pins or the netlist, to see how far the placement of this outline moves on
 small changes (design review K3) and why. The first set ran on the netlist of
 the signed-off base (commit bb8e6ca), the second on the netlist with the
-counters' new carries (run counter-carries). Each case was judged at
+counters' new carries (the first form of run synth-draws). Each case was judged at
 placement and after the clock tree at global route. None of the changes to
 the placement plan below was kept.
 

@@ -40,8 +40,10 @@ Fix
    flow: strip west of 1126.63 um held to 20% while placing globally
    flow: placed setup WNS 0.466 ns, TNS 0.000 ns, hold worst -0.269 ns (func mode)
    Total          1840621        691525           37.57%             3 /  7 / 1149
-   [INFO GRT-9011] Tightest area (2125.2, 1628.4) (2152.8, 1656.0) um: 263% of what
-   detailed routing can fill; 11.7% of the die is above 100%.
+
+The global router's tightest area lay at (2125.2, 1628.4) to (2152.8, 1656.0)
+um, at 263% of what detailed routing can fill, and 11.7% of the die was above
+100%.
 
 =============================  ================  ================
 Figure                         place-repair      place-channels

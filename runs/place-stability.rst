@@ -24,7 +24,6 @@ elsewhere before the routes were considered.
    run before route-pass11, one pin a track off (17,400 tracks):
    [INFO GPL-0107] Timing-driven: repair_design delta area: 73678.163 um^2 (+8.18%)
    [INFO GPL-0107] Timing-driven: repair_design delta area: 16818.631 um^2 (+1.73%)
-   [INFO GPL-9052] Long wires made paths late: 1172 register(s) and gates by them move to share out the time.
    [INFO GPL-0107] Timing-driven: repair_design delta area: 12065.322 um^2 (+1.22%)
 
 Fix

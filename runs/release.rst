@@ -7,7 +7,7 @@ checks. Its figures stand in the README for release 1.0.
 
 The first call, on commit f748944, built the base through its views and the
 revision through its layout, and stopped at the revision's views: the
-extraction kept no parasitics of a layout with 31,549 faults (RCX-0577).
+extraction kept no parasitics of a layout with 31,549 faults.
 Commits 2b2dcbe and 9580764 let the extraction keep them for the revision
 alone, and the second call, on those files, wrote both revisions' views
 again (the base's came out the same) and ran the rest. The clone then stood

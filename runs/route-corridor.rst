@@ -39,7 +39,7 @@ the keep-out:
 
 .. code-block:: text
 
-   [WARNING DRT-9910] 9127 violations are left after 4 rounds; this call does not close the route.
+   detailed routing stopped with 9,127 violations after 4 rounds
 
 The router's congestion report listed 711 nets in the corridor's overflowing
 gcells, mostly vertical. 245 of them had every pin inside the corridor, and

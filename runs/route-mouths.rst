@@ -17,7 +17,6 @@ detailed routing with one violation, which the engineering change removed.
    Total          1840490        838073           45.54%             4 /  4 / 1648
    flow: antenna round 1, 840 nets over the ratio
    flow: antenna round 2, 0 nets over the ratio
-   [INFO RCX-0911] Round 1 kept: setup slack -1.657, total -37.732, hold slack 0.045, pins at or over limits 92.
 
 Sign-off on this layout:
 

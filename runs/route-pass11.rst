@@ -44,7 +44,6 @@ Results
    Total          1840019        806861           43.85%             4 /  4 / 2256
    flow: antenna round 1, 842 nets over the ratio
    flow: antenna round 2, 0 nets over the ratio
-   [INFO RCX-0911] Round 4 kept: setup slack 0.028, total 0.000, hold slack 0.151, pins at or over limits 80.
    flow: eco moved pin lane3_data[47] to 1.00 678.30 on met3
 
 ================================  ===============  ==============

@@ -42,4 +42,7 @@ synth-draws,6f02860 RTL and variants (scratch copies),"synthesis draws; one vari
 place-basins,bb8e6ca and the synth-draws variant with moved pins (scratch copies),global route after the tree,-,-,-,"1 to 1,784 placed, 194 to 6,487 after tree (plan changes tried: up to 214,564 placed)",-,834324,place-basins.rst
 tree-slew,689ddc3 with the tree builder's settings changed (scratch copies),"engineering change and timing report (first change); global route (second)",-0.230 (routed; flow),-2.64 (routed; flow),-,"406 after tree",-,834324,tree-slew.rst
 counter-carries-rounds,928d83e with the extended bench,"function checks (design, bench, gatesim, coverage, mutants)",-,-,-,-,-,-,counter-carries-bench.rst
-carry-form-eco,928d83e with the first carry form (scratch clone),"engineering change, stopped",-0.430 (change rounds; -0.470 routed),-2.64 (change rounds),+0.052 (change rounds),"0 placed, 194 after tree","2 to 21 in the change (router)",827744,carry-form-eco.rst
+carry-form-eco,928d83e with the first carry form (scratch clone),"engineering change, stopped",-0.430 (change rounds; -0.470 routed),-2.636 (change rounds),+0.052 (change rounds),"0 placed, 194 after tree","2 to 21 in the change (router)",827744,carry-form-eco.rst
+rtl-timing,624a953 (RTL of 32e67d5 before),place,+0.227 (-3.20 before),-,-,-,-,-,rtl-timing.rst
+check-floorplan-fault,fc32fb5 (damaged copies of a placed DEF),floorplan check on bad inputs,-,-,-,-,-,-,check-floorplan-fault.rst
+halo-trial,netlist of 805192 um2 (seed 1; scratch),"global route, soft and hard-for-legalizing halos",-5.98 (soft; -8.76 hard),-,-,"33,606 (soft); 48,821 (hard)",-,805192,doc/floorplan.rst (no record of its own)

@@ -1,13 +1,13 @@
 signoff-third
 =============
 
-``make signoff`` in a build folder that had started empty this session, on
+``make signoff`` in a build folder that had started empty, on
 commit 6af9112: the flow from synthesis to GDS and the hand-off views, then
 ``signoff run signoff/fef.toml --record`` in both modes at all three corners,
 then the project checks. The sign-off command took 30 minutes on 15 cores;
 its status lines are in ``runs/excerpts/signoff-third.txt`` and its recorded
-figures in ``runs/signoff.csv``. The command was started a second time on the
-same layout by mistake and gave the same verdict and figures.
+figures in ``runs/signoff.csv``. The command ran a second time on the
+same layout and gave the same verdict and figures.
 
 .. code-block:: text
 

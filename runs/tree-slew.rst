@@ -44,20 +44,21 @@ Setup after detailed routing (flow)            -0.289 /        -0.230 /        -
                                                -6.99 ns        -2.64 ns
 Register clock pins over 140 ps at tt, before  55              928             -
 the engineering change
-``core_clk`` registers, routed: min / mean /   6.070 / 6.470   4.470 / 5.075   -
-max at ss (ns)                                 / 6.728         / 5.821
-``core_clk`` skew at its registers, routed     0.658 ns        1.350 ns        -
+``core_clk`` registers, routed: min / mean /   6.071 / 6.479   4.470 / 5.075   -
+max at ss (ns)                                 / 6.872         / 5.821
+``core_clk`` skew at its registers, routed     0.801 ns        1.350 ns        -
 Worst SRAM read path at ss                     +3.620 ns       +3.315 ns       -
 =============================================  ==============  ==============  ==============
 
-The signed-off column's routed figures are those of run release, from
-``make timing-report``, which the routed layout of run signoff-closure
-repeats. Run 2 made the tree later and was stopped after the tree.
+The signed-off column's routed figures come from the timing report's script
+(``scripts/report_timing.tcl``, the recipe of ``make timing-report``) on the
+final layout and slow-corner parasitics of run signoff-closure, run again
+for this record. Run 2 made the tree later and was stopped after the tree.
 
 Run 1 brings the routed mean insertion to 5.08 ns, 0.2 ns above the derived
 need, with 400 fewer clock buffers, and the flow's setup after routing
 improves by 0.06 ns in WNS and 4.4 ns in TNS. Its skew at the registers
-doubles, and after the tree 928 register clock pins are over the 140 ps
+rises from 0.80 to 1.35 ns, and after the tree 928 register clock pins are over the 140 ps
 that the engineering change aims at under sign-off's 150 ps at tt, where the
 signed-off flow had 55. The engineering change split 12 leaf buffers (2 on
 the signed-off layout) and ended its antenna rounds clean, after the fix of
