@@ -257,10 +257,12 @@ the requirements, the plan and those documents.
        placements aimed at the causes (the register block fenced into the
        strip, with the placer's routability mode, and with the strip's west
        end open to it) placed with 33,571 to 37,455 tracks but gave 66,846
-       to 81,030 after the tree, against 53,869 for the unchanged script.
-       The revision is built with the unchanged script and routed to the
-       best that the router reaches, and it is not signed off.
-     - Runs energy-place and energy-attempts, and the release run.
+       to 81,030 after the tree, against 53,869 for the unchanged script
+       (52,212 in run signoff-closure). The revision is built with the
+       unchanged script and routed to the best that the router reaches, and
+       it is not signed off.
+     - Runs energy-place, energy-attempts, release, signoff-closure and
+       signoff-bench.
    * - C4
      - The sizing record gave a stale floorplan limit, and depth 28 fits.
      - medium
@@ -371,7 +373,11 @@ the requirements, the plan and those documents.
        bits and never wraps at any allowed depth, so it needs no saturation (E1,
        E14). The revision's check gets a window of its own, and the drop is
        measured at the strip.
-     - not run yet
+     - In run signoff-bench ``test=flash energy=examples`` passes the
+       full-scale flash at ``T`` = 55,269 and drops it at 55,270, and the
+       worst IR drop (0.53%) lies in the strip west of the keep-out. ``make
+       energy-check-cells`` fails, listed, at 58.10% against 57% +- 0.5
+       points (run signoff-closure).
 
 Review of the group-energy plan
 -------------------------------
@@ -399,11 +405,14 @@ the plan by hand, not failing runs.
      - Six groups of at most six slots, ``ceil(D/6)`` at depth ``D``, give
        the count cycle three adder levels. The sum cycle adds the six group
        sums, the candidate's own amplitude and ``~T`` in four levels and
-       forms only bit 17 of the sum. Synthesis times these paths 0.3 ns
-       tighter, and the sign-off constraints do not change.
-     - The revision's synthesized netlist with at least +0.3 ns on both
-       cycles before the trial placement, then sign-off setup at ss. Not run
-       yet.
+       forms only bit 17 of the sum. The planned synthesis setting that
+       times these paths 0.3 ns tighter was not made, and the sign-off
+       constraints do not change.
+     - No run reports the two cycles after synthesis, and the placed
+       netlist had +0.807 ns (run energy-place). Sign-off at ss on the
+       unfinished routes gives -0.727 ns on the count cycle (39 of 328
+       group-sum bits) and -0.037 to -0.593 ns on the sum cycle of every
+       judge (run signoff-bench).
    * - E2
      - The fallback stage after the sum cycle left the count cycle as it was
        and delayed eviction. With the window full at ``T = 0``, a copy that
@@ -411,8 +420,10 @@ the plan by hand, not failing runs.
      - medium
      - The fallback splits the count cycle. Any change of latency goes back
        into the specification and through a new review.
-     - The test-off case against the base model, the sustained workload
-       included. Not run yet.
+     - The base phases of the revision's twelve bench runs at ``T = 0``,
+       where the model gives the base's outcomes. In ``test=workload`` the
+       phase "sustained workload, test off" gives 500 and 1,000 per 1,000
+       cycles and no energy drop (run signoff-bench). No stage was added.
    * - E3
      - Utilization came from the 104 MHz sketch, which missed timing, and
        the margin from the 5.5 ns sketch, of unknown area. An energy path 21%
@@ -420,8 +431,9 @@ the plan by hand, not failing runs.
      - medium
      - Utilization is taken from the netlist that the revision's RTL builds,
        the one that also gives the timing margins.
-     - The revision's synthesis, checked against 57% with a band of 0.5
-       points. Not run yet.
+     - ``make energy-check-cells`` fails and is listed. The revision's
+       synthesis gives 96,856 cells and 58.10%, against 57% with a band of
+       0.5 points (runs energy-place, signoff-closure and signoff-bench).
    * - E4
      - With ``moved_q`` a cycle late, the held match bits stay put while the
        window evicts slot 3, so ``E`` adds the entries of the wrong slots.
@@ -431,16 +443,20 @@ the plan by hand, not failing runs.
        edge that starts it. An assertion checks that the aligned match vector
        equals a fresh compare against the current window in every held
        cycle.
-     - The stall case with its own amplitude for every record, the cover
-       point for a window move while the count stage holds, and the
-       assertion in every case. Not run yet.
+     - Phase "output stall in judging" of ``test=light energy=traffic``
+       passes, and so do both assertions, which all twelve runs build in
+       (run signoff-bench). Coverage counts lines and branches only, so the
+       cover point is not counted.
    * - E5
      - The cases "``E`` stays 750" and "``E`` as the model" named an internal
        value that neither the records nor the counters show.
      - medium
      - Each case that depends on ``E`` runs at ``T = E`` and ``T = E + 1``,
        both from the model.
-     - The clamp-and-lanes and stall cases. Not run yet.
+     - The phases "group-energy examples at E = 750" and "at E + 1 = 751"
+       of ``test=flash energy=examples`` pass (run signoff-bench). The stall
+       phase runs at ``T`` = 383 alone, not at ``E`` and ``E + 1`` of its
+       held candidates, so that part is not run.
    * - E6
      - Routing in the band had no pass criterion and no fallback, with the
        rows going from 0.76 to about 0.81 and 416 more bits leaving each
@@ -450,19 +466,22 @@ the plan by hand, not failing runs.
        worse than the base's at the same stage. Otherwise the operands are
        clamped in the window (32 bits a lane fewer), or the gates and group
        adders move beside the window's amplitude registers.
-     - Trial placement in the frozen outline (C3), run energy-place: the
-       criterion failed (42,442 tracks against 1), and neither fallback was
-       tried.
+     - Run energy-place failed the criterion (42,442 tracks against 1), and
+       neither fallback was tried. Three other placements gave 66,846 to
+       81,030 tracks after the tree (run energy-attempts), and the routes
+       stop at 280,950 violations (run signoff-closure).
    * - E7
      - Lane 3's energy pulse runs from its judge in the south of the band to
        counter 0xBC in the north strip, beside counters that already miss
        setup by up to 0.59 ns (run signoff-second).
      - high
      - The pulse ends at the register block's pulse register, as the base's
-       pulses do. The placement gathers each of the revision's counters with
-       its pulse register, clock gate and increment, as it does the base's.
-     - Sign-off setup at ss on the revision's counter endpoints. Not run
-       yet.
+       pulses do. The counters are placed by the base's unchanged script,
+       which does not gather counters (run counter-placement).
+     - Sign-off at ss on the unfinished routes (run signoff-bench) gives the
+       energy-drop counters of lanes 1 to 3 at least +0.745 ns, and lane 0's
+       -0.285 ns on one bit, from the access request. The pulses reach the
+       pulse register with at least +5.62 ns (lane 3 +7.77 ns).
    * - E8
      - The resets case left out both resets together, the minimum lengths, a
        random start state and ``rst_n`` in each cycle of an ``ENERGY_MIN``
@@ -471,7 +490,10 @@ the plan by hand, not failing runs.
      - All four are in the resets case. The cut write gets SLVERR or its
        normal response, as the specification says, and ``T`` reads 0 with
        the test off afterwards.
-     - The resets case. Not run yet.
+     - ``test=resets`` (seeds 6 and 7, the second from a random start state)
+       in "AXI reset in traffic", "core reset in traffic" and "minimum
+       resets", and ``test=crossing`` in "core reset swept over an ENERGY_MIN
+       write" and "traffic after a cut ENERGY_MIN write" (run signoff-bench).
    * - E9
      - The test-off case excepted only the ``ENERGY_MIN`` register case, so
        a base case that expects 0x44, 0x6C, 0x94 and 0xBC to read 0 after a
@@ -479,14 +501,19 @@ the plan by hand, not failing runs.
      - medium
      - The reads of ``ENERGY_MIN``, the cause-9 counters and ID (E16) are
        excepted and expected as the revision gives them.
-     - The test-off case. Not run yet.
+     - The base phases of the revision's twelve bench runs, with no energy
+       drop, and phase "registers" of ``test=axi``, which reads ID,
+       ``ENERGY_MIN`` and the 40 counters at reset, writes every register and
+       sets ``ENERGY_MIN`` back to 0 (run signoff-bench).
    * - E10
      - The same records with the test on and off do not follow from correct
        RTL. Dropped candidates no longer compete at the merge, so holds,
        evictions and window-full refusals can differ.
      - medium
      - Each run is compared with the model candidate by candidate.
-     - The on-and-off case. Not run yet.
+     - Phases "flash stream, test off" and "flash stream at the median group
+       energy 20476" of ``test=light energy=traffic``, each scored candidate
+       by candidate against the model (run signoff-bench).
    * - E11
      - The write in traffic could not show a mix of bytes, because the
        values were not chosen for it.
@@ -494,14 +521,19 @@ the plan by hand, not failing runs.
      - ``T`` goes from 0x0100 to 0x00FF with candidates of ``E`` 256 to 510,
        which only the mix 0x01FF drops, and of ``E`` = 255 in every lane. A
        write of bytes 2 and 3 only leaves ``T`` as it was.
-     - The changed-in-traffic case. Not run yet.
+     - Phase "ENERGY_MIN written in traffic" of ``test=light energy=traffic``
+       (run signoff-bench). In every lane 22 events of ``E`` = 255 drop
+       before the write and 116 pass after it, none of ``E`` 256 to 510
+       drops, and the write of bytes 2 and 3 leaves 0x00FF.
    * - E12
      - The sustained workload could pass with no energy drop, since most of
        its records pass as window full, and its activity would then leave out
        the adder trees.
      - low
      - Every lane's energy-drop counter must reach 20 in that run.
-     - The sustained workload. Not run yet.
+     - The bench checks it. Phase "sustained workload at the median group
+       energy 5128" of ``test=workload`` counts 32 energy drops in every lane
+       and gives 500 and 1,000 per 1,000 cycles (run signoff-bench).
    * - E13
      - No case ran ``T`` = 65,535 with window-full, ``no vector``, late and
        queue-full records, so a window-full pass gated by a stale energy
@@ -509,7 +541,11 @@ the plan by hand, not failing runs.
      - low
      - The sustained workload also runs at ``T`` = 65,535 against the model,
        with a ``no vector`` candidate added.
-     - The highest-threshold case. Not run yet.
+     - Phase "sustained workload at the highest threshold" of
+       ``test=workload`` gives no coherent record and, in every lane,
+       window-full, queue-full, late and ``no vector`` passes within the
+       model's bounds. Phase "highest threshold beside refusals" of
+       ``test=light energy=traffic`` scores them exactly (run signoff-bench).
    * - E14
      - Groups of ten at depth 40 need five levels (about 9.7 ns), and depths
        that are not a multiple of four had no grouping.
@@ -525,13 +561,18 @@ the plan by hand, not failing runs.
      - low
      - Both decisions and their reasons are in the specification
        ("Group-energy test").
-     - The clamp-and-lanes and refused-neighbour cases. Not run yet.
+     - Phases "group-energy examples at E = 750" and "at E + 1 = 751" of
+       ``test=flash energy=examples`` (run signoff-bench). The example passes
+       at 750, which its literal sum of 710 would drop, and beside a late
+       event it passes at 751 with cause 5 and count 5.
    * - E16
      - Telling the revisions apart by writing a non-zero ``ENERGY_MIN``
        turns the test on, and both revisions read ID FEF00001.
      - low
      - The revision reads ID 0xFEF00002, and the base keeps 0xFEF00001.
-     - The register reads of the test-off case. Not run yet.
+     - ``test=axi`` reads 0xFEF00002 at reset and after its write sweep,
+       and ``test=resets`` after the power-on reset (run signoff-bench). The
+       base's own bench reads 0xFEF00001 in the same run.
    * - E17
      - C9 named a saturating sum, the plan spoke of skid registers that the
        specification does not define, the energy-drop counters' reset read
@@ -673,11 +714,15 @@ layout, the fixes, and the run that measured them.
        register clock pins over 140 ps at tt after the setup repair; in run
        release 7 registers stayed at 153 ps behind two ``clkbuf_16``, and
        port skew passed (0.346 ns). A leaf at the largest size is now split
-       among its slow registers (run eco-antenna-read). The clock check passed in run signoff-closure
-       (139.5 ps at tt, port skew 0.353 ns). The mean
-       insertion stays about 1.5 ns above the derived need.
-     - Runs clock-trees, north-pins, signoff-third, eco-antenna-read and
-       signoff-closure; ``make timing-report``.
+       among its slow registers (run eco-antenna-read). The clock check
+       passed in run signoff-closure (139.5 ps at tt, port skew 0.353 ns).
+       The mean insertion there is 6.48 ns at ss with 0.80 ns of skew, about
+       1.5 ns above the derived need. The latest path's trunk drives long
+       wires with slow edges; a tree built for 0.25 ns of slew reached a
+       routed mean of 5.08 ns, but with 1.35 ns of skew and 928 slow clock
+       pins, and was not kept (run tree-slew). Not closed.
+     - Runs clock-trees, north-pins, signoff-third, eco-antenna-read,
+       signoff-closure and tree-slew; ``make timing-report``.
    * - K5
      - The SRAM read paths, the requirements' named risk, with ten
        ``dout0`` pins over the macro's load limit at placement.
@@ -689,9 +734,11 @@ layout, the fixes, and the run that measured them.
        ngspice read time at ss that read would miss by about 1.4 ns. The
        placement script now moves each capture register, with the buffers
        before it, to its pin (commit 98a06b2): the worst read is +3.624 ns
-       at ss, about +1.0 ns on the ngspice estimate.
-     - ``make timing-report`` on the layouts of runs signoff-third and
-       signoff-fourth.
+       at ss in run signoff-fourth and +3.620 ns in run signoff-closure (the
+       output buffer's port 1), which leaves about 0.6 ns on the ngspice
+       estimate (doc/integration.rst).
+     - ``make timing-report`` on the layouts of runs signoff-third,
+       signoff-fourth and signoff-closure.
    * - K6
      - Hold at every corner and mode with 50 ps uncertainty.
      - medium
@@ -729,8 +776,7 @@ layout, the fixes, and the run that measured them.
        of the signed-off RTL (53.88% to 54.29%), a cheaper form of the
        carries that meets the plan (88,524 cells, 53.45%) but whose layout
        stalled twice in the engineering change, at -0.43 ns of setup and on
-       a routing knot beside a macro, and a second form that placed in the
-       congested arrangement of K3. ``make check-cells`` stays a listed
-       miss. Not closed.
-     - Runs synth-draws, carry-form-eco and place-basins; ``make
-       check-cells``.
+       a routing knot beside a macro, and a second form that placed with
+       884 tracks of overflow and 5,148 after the tree. ``make check-cells``
+       stays a listed miss. Not closed.
+     - Runs synth-draws and carry-form-eco; ``make check-cells``.

@@ -129,7 +129,11 @@ against the unchanged clock. To get there, synthesis times the paths into
 the group-sum and energy-result registers against a clock 0.3 ns shorter, so
 that it does not trade that margin for area. This is a synthesis setting
 only. Sign-off times the revision with the base's constraints and no
-exception for these paths, and its setup check at ss decides.
+exception for these paths, and its setup check at ss decides. The setting
+was not made: the revision's synthesis reads the base's constraints
+unchanged, and on the unfinished routes sign-off reads the count cycle at
+-0.727 ns and the sum cycle at up to -0.593 ns (run signoff-bench,
+doc/design_review.rst E1).
 
 The threshold copy in each judge keeps the wire from the register block out
 of the sum cycle, as the lanes' copies of ``K`` and ``F`` do. The outcome
@@ -227,8 +231,9 @@ File or step                Change
 ``tb/``                     the model's ``E`` and outcome order, the register
                             values of the revision, the assertions and the cases
                             below
-ECO placement               each new counter gathered with its pulse register,
-                            clock gate and increment, as the base's are
+ECO placement               the base's placement script, unchanged (the plan
+                            gathered each new counter with its pulse register,
+                            clock gate and increment, which was not done)
 ==========================  ======================================================
 
 Test plan
@@ -344,10 +349,13 @@ Risks
   (runs/signoff-second.rst). Lane 3's energy pulse starts in its judge in the
   south of the band and ends at counter 0xBC in the north strip. It is
   therefore registered in the register block's pulse register, like the
-  base's pulses, so that the increment starts beside its counter. The base's
-  placement gathers each counter with its pulse register, clock gate and
-  increment, and the revision's four counters are gathered the same way.
-  Sign-off setup at ss on the revision's counter endpoints decides it.
+  base's pulses, so that the increment starts beside its counter. The plan
+  gathered each counter with its pulse register, clock gate and increment,
+  but the base's placement does not (run counter-placement), and the
+  revision uses the base's script unchanged. Sign-off setup at ss on the
+  revision's counter endpoints decides it: on the unfinished routes lane 0's
+  energy counter misses by 0.285 ns on a path from the access request, and
+  the pulses themselves keep 5.62 ns or more (run signoff-bench).
 * Timing of the count and sum cycles, which must leave synthesis with at
   least +0.3 ns as shown above.
 * Utilization must land within 0.5 points of 57%. The netlist can grow by
