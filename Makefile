@@ -278,17 +278,37 @@ ci-early: $(FLOW)/place.odb
 ci-routed: $(FLOW)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_ROUTED_JOBS) --only $(CI_ROUTED_CHECKS) --out build/signoff/ci-routed
 
-# Run the function checks beside the flow
-# They need no layout, and the flow's stages leave cores free, so CI stays near its 30 minutes.
-# Their output is kept apart and shown when they end.
+# Run checks beside the flow
+# The function checks need no layout, the placed checks only the placement, and the proof only
+# the final netlist, so they run beside the flow's later stages and the routed checks, and CI
+# takes less time. Each side job names the layout file that it reads as old (-o), so that it
+# never refreshes the stage keys that the flow is refreshing. Its output is kept apart and shown
+# when the flow's steps end.
 ci:
 	@mkdir -p build; passed=0; failed=0; \
 	echo "ci: ci-function, beside the flow (build/ci-function.log)"; \
 	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_job=$$!; \
-	for step in place ci-early check-floorplan gds ci-routed equiv; do \
+	echo "ci: place"; \
+	if $(MAKE) --no-print-directory place; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: place failed"; fi; \
+	echo "ci: ci-early and check-floorplan, beside the tree and routing (build/ci-placed.log)"; \
+	( placed_failed=0; \
+	  for step in ci-early check-floorplan; do \
 		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
-	done; \
+		$(MAKE) --no-print-directory -o $(FLOW)/place.odb $$step || { placed_failed=$$((placed_failed + 1)); echo "ci: $$step failed"; }; \
+	  done; \
+	  exit $$placed_failed ) > build/ci-placed.log 2>&1 & placed_job=$$!; \
+	echo "ci: gds"; \
+	if $(MAKE) --no-print-directory gds; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: gds failed"; fi; \
+	echo "ci: equiv, beside ci-routed (build/ci-equiv.log)"; \
+	$(MAKE) --no-print-directory -o $(FLOW)/final.def equiv > build/ci-equiv.log 2>&1 & equiv_job=$$!; \
+	echo "ci: ci-routed"; \
+	if $(MAKE) --no-print-directory ci-routed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: ci-routed failed"; fi; \
+	wait $$placed_job; placed_failed=$$?; \
+	cat build/ci-placed.log; \
+	passed=$$((passed + 2 - placed_failed)); failed=$$((failed + placed_failed)); \
+	if wait $$equiv_job; then passed=$$((passed + 1)); status=passed; else failed=$$((failed + 1)); status=failed; fi; \
+	cat build/ci-equiv.log; \
+	echo "ci: equiv $$status"; \
 	if wait $$function_job; then passed=$$((passed + 1)); status=passed; else failed=$$((failed + 1)); status=failed; fi; \
 	cat build/ci-function.log; \
 	echo "ci: ci-function $$status"; \
