@@ -287,12 +287,18 @@ the requirements, the plan and those documents.
      - medium
      - The core-reset flag withdraws the request at once, and after its reset
        the core serves a request only once it has seen it low.
-     - A directed run with ``rst_n`` falling at each of 24 offsets of a write
-       and BREADY held low for 10 AXI cycles (the write took effect at offset
-       1 before the fix). It is not yet in the bench: ``test=crossing`` sweeps
-       writes 0 to 7 cycles after ``rst_n`` falls with BREADY low, and 36
-       accesses in test mode, but did not show the fault on the RTL before
-       the fix. Mutant 4 of sign-off's mutant check (``request_low`` stuck at
+     - ``test=crossing`` (run reset-request-fault). Its phase of 36
+       accesses after ``rst_n`` falls in test mode, where the reset reaches
+       the core without its synchronizer, fails on the RTL before the fix
+       (the parent of commit 1f9783f): a write at offsets 0 and -2 is
+       performed after the reset, and JITTER_FRAC reads the written value in
+       place of its default. In func mode the fault was not reached: a
+       scratch sweep of 480 writes with ``rst_n`` falling at 24 offsets and
+       10 phases of a cycle, with BREADY held low for 10 and for 3 AXI
+       cycles, passed on that RTL, so no such sweep was added to the bench.
+       The directed run that first showed the fault at offset 1 is not in the
+       project. Each half of the fix alone (the withdrawal, or the wait for a
+       low request) keeps the bench passing. Mutant 4 of sign-off's mutant check (``request_low`` stuck at
        1) stands for the same gap. After a reset it is out of reach at the
        specified reset lengths, but it repeats an access while the core still
        sees the request high. ``test=axi`` now writes only the upper three
