@@ -16,10 +16,10 @@ change at 12.
 =========================  ==================================  =========================
 Stage                      signoff-rounds, 8 threads (loaded)  This run, 12 threads (idle)
 =========================  ==================================  =========================
-Synthesis to global route  4 min 51 s                          3 min 37 s
+Synthesis to global route  4 min 22 s                          3 min 37 s
 Detailed routing           16 min 20 s                         13 min 12 s
-Change, final layout, GDS  6 min 0 s                           4 min 5 s
-Whole flow                 27 min 10 s                         20 min 54 s
+Change, final layout, GDS  5 min 59 s                          4 min 5 s
+Whole flow                 26 min 41 s                         20 min 54 s
 =========================  ==================================  =========================
 
 The 8-thread times were taken while sign-off's function checks of the same
