@@ -30,7 +30,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)) \
 	$(if $(VIEWS_ALLOW_FAULTS),VIEWS_ALLOW_FAULTS=1)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-doc-picture clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report scan-en-window energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-doc-picture clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -354,6 +354,21 @@ $(REPORTS)/timing_%.rpt: $(VIEWS)/$(TOP)_%.spef $(FLOW_SRAM_VIEW) $(FLOW_SRAM_LE
 		FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) FLOW_SRAM_LEF=$(FLOW_SRAM_LEF) \
 		openroad -exit scripts/report_timing.tcl > $(LOGS)/timing_$*.log 2>&1 || { tail -n 20 $(LOGS)/timing_$*.log; exit 1; }
 	grep -h "^timing:" $(LOGS)/timing_$*.log
+
+# scan_en window
+# scan_en is held constant in both timed modes, so sign-off does not time it. Each corner is
+# timed in a session of its own from the hand-off netlist and that corner's parasitics, with
+# scan_en free. SCAN_EN_VIEWS names the views of another build.
+SCAN_EN_VIEWS ?= $(VIEWS)
+SCAN_EN_REPORTS ?= $(REPORTS)
+
+scan-en-window: $(foreach corner,$(VIEW_CORNERS),$(SCAN_EN_REPORTS)/scan_en_$(corner).rpt)
+
+$(SCAN_EN_REPORTS)/scan_en_%.rpt: $(SCAN_EN_VIEWS)/$(TOP)_%.spef $(SCAN_EN_VIEWS)/$(TOP).v scripts/scan_en_window.tcl $(SDC) flow/settings.tcl
+	@mkdir -p $(LOGS) $(SCAN_EN_REPORTS)
+	SCAN_EN_CORNER=$* SCAN_EN_VIEWS=$(SCAN_EN_VIEWS) SCAN_EN_REPORT=$@ \
+		sta -no_init -no_splash -exit scripts/scan_en_window.tcl > $(LOGS)/scan_en_$*.log 2>&1 || { tail -n 20 $(LOGS)/scan_en_$*.log; exit 1; }
+	grep -h "^scan_en:" $(LOGS)/scan_en_$*.log
 
 # Group-energy revision
 # The revision's sources are a copy of the base's with the patches of eco/energy applied in

@@ -311,30 +311,61 @@ cycles, or 42.6 us at 25 MHz.
 
 ``scan_en`` is held by case analysis in each timed mode, at 0 in func and at 1
 in shift, so sign-off gives it no budget. It has a buffer tree of its own to
-the 16,525 scan-enable pins of the 16,065 flops and 460 clock gates in the
-netlist of run signoff-closure. The table gives its timing on the earlier
-layout of run route-pass11, with each corner's parasitics from that run's
-views, both clocks at 40 ns in phase, and neither derates nor uncertainty.
-This measurement is not part of sign-off and was not remeasured on the layout
-of run signoff-closure.
+the 16,525 scan-enable pins of the 16,065 flops and 460 clock gates.
+``make scan-en-window`` times that tree at each corner in a session of its
+own, from the hand-off netlist and that corner's parasitics. It reads the
+shift constraints, keeps ``test_mode`` at 1, frees ``scan_en`` and times both
+clocks at 40 ns in phase with their trees propagated, without derates or
+uncertainty. Set ``SCAN_EN_VIEWS`` to time the views of another build.
 
-======  ==================================  ================================  ===============================
-Corner  Reaches its pins after the port     Earliest change after a clk edge  Latest change before the next
-======  ==================================  ================================  ===============================
-ss      1.31 to 6.03 ns                     2.59 ns                           2.35 ns
-tt      0.80 to 3.37 ns                     1.39 ns                           1.54 ns
-ff      0.52 to 2.21 ns                     0.95 ns                           1.01 ns
-======  ==================================  ================================  ===============================
+The times are taken at the block's pins, after the ``sky130_fd_sc_hd__buf_2``
+that the constraints place in front of every input, and an edge is the rising
+edge at the clock's own pin. The earliest change after an edge is the largest,
+over every scan-enable pin and both directions of ``scan_en``, of the clock's
+delay from its pin plus the hold time less the delay of ``scan_en`` from its
+pin. The latest change before the next edge is the largest, over the same, of
+the delay of ``scan_en`` plus the setup time less the clock's delay, counted
+back from that edge. A change of ``scan_en`` between the two meets hold and
+setup at every scan-enable pin. The table gives run scan-en-window, on the
+hand-off views of run signoff-rounds, whose layout is that of run
+signoff-closure.
 
-On the layout of run route-pass11 this allowed a change of ``scan_en`` between
-3 ns after a rising edge of ``clk`` and 3 ns before the next, at the block's
-pins. The earliest change is set by the latest clock arrival at the flops,
-which is about 1.9 ns later at ss on the layout of run signoff-closure (mean
-6.48 ns against 4.57 ns on the route-pass11 layout), so that bound has
-probably moved later by about as much. Change ``scan_en`` at a quarter of the
-period (10 ns after the rising edge of ``clk``), as testers usually do, and
-treat the window as unconfirmed until it is measured on the present layout.
-Hold it at 0 in use.
+======  ==============  ==================  ===================  ====================  ===============
+Corner  Clock           Scan-enable pins    Reached after the    Earliest change       Latest change
+                                            port (ns)            after an edge (ns)    before the next
+                                                                                       edge (ns)
+======  ==============  ==================  ===================  ====================  ===============
+ss      ``clk``         16,428              1.872 to 6.648       4.218                 1.098
+ss      ``axi_aclk``    97                  2.976 to 5.528       1.715                 0.492
+tt      ``clk``         16,428              1.007 to 3.564       2.336                 0.622
+tt      ``axi_aclk``    97                  1.645 to 3.099       1.057                 0.293
+ff      ``clk``         16,428              0.662 to 2.376       1.514                 0.412
+ff      ``axi_aclk``    97                  1.060 to 2.071       0.693                 0.136
+======  ==============  ==================  ===================  ====================  ===============
+
+Every bound of the block is set by ``clk``. At ss ``scan_en`` reaches
+``u_matcher.u_window3.g_entry[26].stored[29]`` 1.872 ns after its pin, and the
+clock reaches that flop through its entry's clock gate 6.437 ns after the
+clock pin, which sets the earliest change. The latest change is set by the
+clock gate of a drop counter (``u_regs.g_lane[3].g_cause[4].u_counter.u_gate``),
+which the clock reaches at 3.991 ns and ``scan_en`` at 4.625 ns. The bounds
+of ``axi_aclk`` stay inside those of ``clk`` even when ``axi_aclk`` rises
+1.0 ns after ``clk``, the latest that the clock window allows (see Clocks).
+
+The hand measurement on the layout of run route-pass11 gave 2.59 ns and
+2.35 ns at ss. On the signed-off layout the clock trees arrive about 1.9 ns
+later (mean 6.48 ns against 4.57 ns), so the earliest change has moved 1.63 ns
+later and the latest change 1.25 ns closer to the next edge. The inputs of
+that measurement were not kept, so it could not be repeated on its own layout.
+
+Change ``scan_en`` 10 ns after the rising edge of ``clk`` at the block's pins,
+a quarter of the period. At ss this lies 5.78 ns after the earliest change and
+28.90 ns before the latest, and the margins are larger at tt and ff. The
+margin must hold the skew between your ``clk`` and ``scan_en`` at the block's
+pins and the on-chip variation that the measurement leaves out. The
+window assumes the 40 ns tester clock at every edge, the capture edge
+included, so a capture with pulses at the functional period is not covered.
+Hold ``scan_en`` at 0 in use.
 
 The ten SRAM macros are not on the chains and have neither a bypass nor a
 self-test. They keep their clock in test, so their contents are lost in
@@ -671,8 +702,10 @@ These affect the chip and are not yet settled:
 * The SRAM read may fail in slow silicon, although the read paths leave the
   macro about 4.1 ns (port 1) and 4.2 ns (port 0) of the 4.39 ns budget
   (SRAM read access).
-* The ``scan_en`` window rests on a measurement outside sign-off, made on the
-  layout of run route-pass11 and not repeated (Test mode and scan chains).
+* The ``scan_en`` window is measured outside sign-off, without derates or
+  uncertainty (run scan-en-window). No check fails when a later layout moves
+  it, so run ``make scan-en-window`` on the views that you take (Test mode and
+  scan chains).
 * The models of run signoff-closure were not compared with timing reports,
   as those of run route-pass11 were (Timing models).
 * On the routed layout ``core_clk`` reaches its registers 0.70 ns later than

@@ -49,3 +49,4 @@ halo-trial,netlist of 805192 um2 (seed 1; scratch),"global route, soft and hard-
 signoff-rounds,43fb15b (clean clone),"whole sign-off of both revisions and project checks",+0.020 (base; revision -1.936),0 (base),+0.028 (ff; revision -0.604 at ss),"1 placed, 393 after tree (base); revision as signoff-closure","0 (base deck and router); 38,130 deck (revision)",834324 (revision 899714),signoff-rounds.rst
 reset-request-fault,dd93861 (scratch RTL copies with the fault),"bench test=crossing, seed 8",-,-,-,-,-,-,reset-request-fault.rst
 threads-twelve,dd93861 (flow_threads 12; scratch),gds and sign-off routing check,as signoff-rounds (bit for bit),-,-,as signoff-rounds,0 (routing check),834324,threads-twelve.rst
+scan-en-window,43fb15b (views of run signoff-rounds),"scan_en window at ss, tt and ff, timer only",-,-,-,-,-,-,scan-en-window.rst
