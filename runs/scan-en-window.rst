@@ -3,12 +3,12 @@ scan-en-window
 
 ``make scan-en-window`` with ``SCAN_EN_VIEWS`` set to the hand-off views of
 run signoff-rounds (a clean clone of commit 43fb15b, whose final DEF is that
-of run signoff-closure), with ``-j3``, at commit 62a86ef's scripts. ``scripts/scan_en_window.tcl`` timed
-``scan_en`` at ss, tt and ff, each in a session of its own, in about a minute
-and 1.1 GB each. The run was made because the ``scan_en`` window in the
-integration notes had been measured by hand on the layout of run
-route-pass11, and the clock trees of the signed-off layout arrive about
-1.9 ns later.
+of run signoff-closure), with ``-j3`` and the script of commit 9feff5b.
+``scripts/scan_en_window.tcl`` timed ``scan_en`` at ss, tt and ff, each in a
+session of its own, in about a minute and 1.1 GB each. The run was made
+because the ``scan_en`` window in the integration notes had been measured by
+hand on the layout of run route-pass11, and the clock trees of the signed-
+off layout arrive about 1.9 ns later.
 
 Each session reads the hand-off netlist, the kit's Liberty of its corner, the
 SRAM's typical view and the corner's parasitics, and stops if a driver with a
