@@ -7,8 +7,8 @@ of run signoff-closure), with ``-j3`` and the script of commit 9feff5b.
 ``scripts/scan_en_window.tcl`` timed ``scan_en`` at ss, tt and ff, each in a
 session of its own, in about a minute and 1.1 GB each. The run was made
 because the ``scan_en`` window in the integration notes had been measured by
-hand on the layout of run route-pass11, and the clock trees of the signed-
-off layout arrive about 1.9 ns later.
+hand on the layout of run route-pass11, and the clock trees of the
+signed-off layout arrive about 1.9 ns later.
 
 Each session reads the hand-off netlist, the kit's Liberty of its corner, the
 SRAM's typical view and the corner's parasitics, and stops if a driver with a
