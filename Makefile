@@ -30,7 +30,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)) \
 	$(if $(VIEWS_ALLOW_FAULTS),VIEWS_ALLOW_FAULTS=1)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report scan-en-window energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-doc-picture clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report scan-en-window check-models energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-doc-picture clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -369,6 +369,25 @@ $(SCAN_EN_REPORTS)/scan_en_%.rpt: $(SCAN_EN_VIEWS)/$(TOP)_%.spef $(SCAN_EN_VIEWS
 	SCAN_EN_CORNER=$* SCAN_EN_VIEWS=$(SCAN_EN_VIEWS) SCAN_EN_REPORT=$@ \
 		sta -no_init -no_splash -exit scripts/scan_en_window.tcl > $(LOGS)/scan_en_$*.log 2>&1 || { tail -n 20 $(LOGS)/scan_en_$*.log; exit 1; }
 	grep -h "^scan_en:" $(LOGS)/scan_en_$*.log
+
+# Timing model check
+# Each model is timed against the netlist, its corner's parasitics and the constraints that it
+# was written from, in a session of its own for each corner and mode. MODEL_FLOW names the
+# flow folder of another build.
+MODEL_FLOW ?= $(FLOW)
+MODEL_REPORTS ?= $(REPORTS)
+MODEL_CHECKS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(MODEL_REPORTS)/models_$(mode)_$(corner).rpt))
+
+check-models: $(MODEL_CHECKS)
+
+$(MODEL_CHECKS): $(MODEL_REPORTS)/models_%.rpt: $(foreach corner,$(VIEW_CORNERS),$(MODEL_FLOW)/views/handoff/$(TOP)_$(corner).spef) scripts/check_models.tcl
+	@mkdir -p $(LOGS) $(MODEL_REPORTS)
+	@stem=$*; MODEL_FLOW=$(MODEL_FLOW) MODEL_MODE=$${stem%%_*} MODEL_CORNER=$${stem#*_} \
+		sta -no_init -no_splash -threads 1 -exit scripts/check_models.tcl > $(LOGS)/models_$*.log 2>&1; \
+		status=$$?; grep "^models:" $(LOGS)/models_$*.log > $@.new; \
+		if [ $$status -ne 0 ]; then grep "^models: FAIL" $@.new || tail -n 20 $(LOGS)/models_$*.log; rm -f $@.new; \
+		else tail -n 1 $@.new; mv $@.new $@; fi; \
+		exit $$status
 
 # Group-energy revision
 # The revision's sources are a copy of the base's with the patches of eco/energy applied in

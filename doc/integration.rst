@@ -39,9 +39,10 @@ Hand-off views
 with only that corner's libraries loaded, and the slow corner's session also
 writes the views that have no corner. The views described here are those of
 run signoff-closure, written from the same database that its sign-off read.
-The models of run route-pass11 were checked against timing reports at ss and
-ff (see Timing models). That check was not repeated on the views of run
-signoff-closure.
+``make check-models`` compares each timing model with timing reports of the
+netlist at the model's own corner (see Timing models). In run model-check
+every compared arc of the func and shift models of all three corners agreed
+with them within the check's tolerance.
 
 =========================  ================================  =============================================
 View                       File                              Content
@@ -509,9 +510,13 @@ without the 5% OCV derate, so that your chip applies its own OCV once. The
 10% derate on the macros stays, because their typical view stands in for
 every corner, and every figure that includes them is an estimate. Note that
 the model writer applies derates only to the check arcs and to the clock's
-minimum period and pulse width. The clock-to-output and clock-tree-path arcs
-came out the same with and without the 5% derate when both were written for
-the layout of run route-pass11, which was not checked again. The writer also
+minimum period and pulse width. The clock-to-output arcs of the present models
+equal the timing of the netlist without the derate. With the 5% derate the
+timer moves ``clk`` to ``out_valid`` by 0.383 ns at ss, later on the late side
+and earlier on the early side, so the models hold none of it (run
+model-check). Whether the writer would also leave the derate out of these arcs
+if the constraints kept it was seen only on the layout of run route-pass11,
+where both were written. The writer also
 leaves out every path exception that names an end point or a through point,
 which takes in the register block's two-cycle paths, so the models time
 those paths in one cycle and can be tighter than the block there.
@@ -540,10 +545,45 @@ report ``clk``. Sign-off, with the 5% derate, passes on these paths by only
 +0.020 ns (run signoff-closure). No model arc shows how thin that margin is,
 and the OCV of your chip's timing does not reach paths inside the model, so
 only the block's own sign-off covers it.
-The setup and hold arcs of the route-pass11 models agreed within 1 ps with
-timing reports of the same paths from the netlist and the corner's
-parasitics, at ss and at ff. That comparison was not repeated on the models
-of run signoff-closure.
+``make check-models`` times the netlist of each corner with the kit's
+Liberty of that corner, the SRAM's typical view, the corner's SPEF and the
+constraints that the model was written from, in a session for each corner
+and mode. It reads the same arcs from the model at an input slew of 0 ns and
+the least load, which is the output net's own capacitance, and fails when an
+arc differs by more than 3 ps, or by more than 15 ps for a late
+clock-to-output arc and a minimum period, or when an arc or a report line is
+missing. A model that took another corner's delays, a driving cell on a
+clock pin or the 5% derate would each move these arcs by 25 ps or more.
+
+Run model-check compared the models of the signed-off layout. The table
+gives each func arc in the model and, in parentheses, the model less the
+timing report:
+
+=========================================  ==================  ==================  ==================
+Arc (func)                                 ss (ns, ps)         tt (ns, ps)         ff (ns, ps)
+=========================================  ==================  ==================  ==================
+Setup, ``lane0_data[20]`` falling          -4.759 (-0.0)       -2.548 (+0.2)       -1.677 (+0.1)
+Hold, ``lane0_data[20]`` rising            4.980 (+0.0)        2.618 (-0.2)        1.721 (-0.1)
+Setup, ``s_axi_wdata[0]`` rising           -4.143 (-0.7)       -2.350 (-0.5)       -1.580 (-0.2)
+Hold, ``s_axi_wdata[0]`` rising            4.223 (+0.7)        2.379 (+0.5)        1.594 (+0.2)
+``clk`` to ``out_valid`` rising, early     7.657 (-0.4)        4.089 (-0.1)        2.660 (-0.1)
+``clk`` to ``out_valid`` rising, late      7.667 (+9.8)        4.093 (+4.2)        2.661 (+1.0)
+Minimum period of ``clk``                  9.234 (+1.3)        4.868 (+0.5)        3.269 (+0.0)
+=========================================  ==================  ==================  ==================
+
+Both edges of each input were compared, and the falling edge of
+``out_valid``. Every setup, hold and early clock-to-output arc agreed within
+1.5 ps, and the shift models gave the same arcs. Their minimum periods agreed
+within 2.1 ps (``axi_aclk`` at ss, 7.447 ns). Each corner's model carries its
+own delays, for example ``clk`` to ``out_valid`` at 2.661 ns at ff against
+7.667 ns at ss.
+
+The late clock-to-output arcs are the exception. The model gives each output
+a late arc 4 to 13 ps above its early arc at ss (under 8 ps at tt and 3.2 ps
+at ff), where the timer without derates gives a single arrival, so the late
+arc of ``out_valid`` stands 9.8 ps above the timing at ss. The cause is not
+known. The gap makes the models slightly pessimistic for your setup checks
+at the block's outputs.
 
 The two modes' models differ only where shift changes the block's timing. In
 shift the resets reach every register through the synchronizer bypass, so
@@ -706,8 +746,9 @@ These affect the chip and are not yet settled:
   uncertainty (run scan-en-window). No check fails when a later layout moves
   it, so run ``make scan-en-window`` on the views that you take (Test mode and
   scan chains).
-* The models of run signoff-closure were not compared with timing reports,
-  as those of run route-pass11 were (Timing models).
+* The late clock-to-output arcs of the models stand up to 13 ps above the
+  early ones at ss, where timing reports give one arrival. The cause is not
+  known (Timing models).
 * On the routed layout ``core_clk`` reaches its registers 0.70 ns later than
   ``axi_clk`` at ss, although the flow balances the two trees (Clocks).
 * The block holds no decoupling cells and no dynamic drop was analysed

@@ -50,3 +50,4 @@ signoff-rounds,43fb15b (clean clone),"whole sign-off of both revisions and proje
 reset-request-fault,dd93861 (scratch RTL copies with the fault),"bench test=crossing, seed 8",-,-,-,-,-,-,reset-request-fault.rst
 threads-twelve,dd93861 (flow_threads 12; scratch),gds and sign-off routing check,as signoff-rounds (bit for bit),-,-,as signoff-rounds,0 (routing check),834324,threads-twelve.rst
 scan-en-window,43fb15b (views of run signoff-rounds),"scan_en window at ss, tt and ff, timer only",-,-,-,-,-,-,scan-en-window.rst
+model-check,43fb15b (views of signoff-rounds; make check-models),"timing models against timing reports, func and shift at ss, tt and ff, both revisions",-,-,-,-,-,-,model-check.rst
