@@ -260,9 +260,15 @@ the requirements, the plan and those documents.
        to 81,030 after the tree, against 53,869 for the unchanged script
        (52,212 in run signoff-closure). The revision is built with the
        unchanged script and routed to the best that the router reaches, and
-       it is not signed off.
-     - Runs energy-place, energy-attempts, release, signoff-closure and
-       signoff-bench.
+       it is not signed off. In an outline sized by the same floorplan script
+       for the revision's own area (2.8% more die, 53.4%) it placed with 114
+       tracks and 1,176 after the tree, and routed to 44 violations, 35 of
+       them at crowded lane pins that the engineering change moves. So the
+       cause is the outline's size, which the lock holds, and not the
+       floorplan's plan. That layout's engineering change ground in its
+       antenna rounds and was stopped, and its timing was not closed.
+     - Runs energy-place, energy-attempts, release, signoff-closure,
+       signoff-bench and energy-outline.
    * - C4
      - The sizing record gave a stale floorplan limit, and depth 28 fits.
      - medium

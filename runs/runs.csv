@@ -51,3 +51,4 @@ reset-request-fault,dd93861 (scratch RTL copies with the fault),"bench test=cros
 threads-twelve,dd93861 (flow_threads 12; scratch),gds and sign-off routing check,as signoff-rounds (bit for bit),-,-,as signoff-rounds,0 (routing check),834324,threads-twelve.rst
 scan-en-window,43fb15b (views of run signoff-rounds),"scan_en window at ss, tt and ff, timer only",-,-,-,-,-,-,scan-en-window.rst
 model-check,43fb15b (views of signoff-rounds; make check-models),"timing models against timing reports, func and shift at ss, tt and ff, both revisions",-,-,-,-,-,-,model-check.rst
+energy-outline,0c4de17 (revision RTL; outline for 899714 um2; scratch),"engineering change, stopped in its antenna rounds",-0.881 (routed),-8.996 (routed),-0.079 (routed),"114 placed, 1,176 after tree",44 router (35 at crowded pins),899714,energy-outline.rst
