@@ -669,9 +669,9 @@ signoff-closure and, with every miss listed in ``signoff/pending``, OPEN in run
 signoff-bench.
 
 The revision comes close to fitting a slightly larger outline. Sized by the
-base's floorplan script for the revision's own synthesized area (899,714 um\
-:sup:`2`, 53.4%), the die becomes 2563.60 x 1972.00 um, 2.8% more than the
-frozen one, and the north strip gains a row. In that outline the revision
+base's floorplan script for the revision's own synthesized area (899,714
+um\ :sup:`2`, 53.4%), the die becomes 2563.60 x 1972.00 um, 2.8% more than
+the frozen one, and the north strip gains a row. In that outline the revision
 placed with 114 tracks of overflow and 1,176 after the tree, against 42,442
 and 53,869 in the frozen one, and its detailed routes ended with 44
 violations, 35 of them at lane pins that the engineering change moves (run
