@@ -74,7 +74,8 @@
       "+test=crossing +seed=8",
       "+test=wrap +seed=9",
       "+test=axi +seed=10",
-      "+test=light +seed=11 +neighbours=2 +axi_late"
+      "+test=light +seed=11 +neighbours=2 +axi_late",
+      "+test=frames_apart +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -381,8 +381,8 @@ module fef_tb;
         fail($sformatf("out_valid is %b in or just after core reset", out_valid));
       end
     end
-    if (checks_on && rst_n && since_core_release > 5 && att_ready !== 1'b1) begin
-      fail("att_ready low while the core is out of reset");
+    if (checks_on && rst_n && since_core_release > 5 && att_ready !== 1'b1 && att_ready !== 1'b0) begin
+      fail($sformatf("att_ready is %b while the core is out of reset", att_ready));
     end
 
     // sample handshakes
@@ -461,7 +461,11 @@ module fef_tb;
             att_frame <= 3'(next_frame.frame);
             att_motion_x <= 12'(next_frame.motion_x);
             att_motion_y <= 12'(next_frame.motion_y);
-            if (rst_n && since_core_release > 8 && !open_at.exists(next_frame.frame)) begin
+            // Open the frame with the offer, so that its first event can be taken in the same
+            // cycle as the vector, only while att_ready is high and no vector was taken at this
+            // edge, because att_ready can fall only after a vector has been taken. Otherwise
+            // the frame opens when the vector is taken.
+            if (rst_n && since_core_release > 8 && att_ready === 1'b1 && !att_fire && !open_at.exists(next_frame.frame)) begin
               open_at[next_frame.frame] = cycle;
             end
           end else if (!open_at.exists(next_frame.frame)) begin
@@ -1254,11 +1258,18 @@ module fef_tb;
       end
     endfunction
 
-    task run_traffic(int limit = 200000);
+    // Run the planned traffic. With a phase name, report each frame as it opens.
+    task run_traffic(int limit = 200000, string phase = "");
       longint start;
+      int opened;
       start = cycle;
+      opened = open_at.num();
       while (traffic_busy()) begin
         @(posedge clk);
+        if (phase != "" && open_at.num() != opened) begin
+          opened = open_at.num();
+          report_progress(phase);
+        end
         if (cycle - start > limit) begin
           fail($sformatf("traffic still queued after %0d cycles (lane queues %0d %0d %0d %0d, frames %0d)", limit,
             lane_queue[0].size(), lane_queue[1].size(), lane_queue[2].size(), lane_queue[3].size(), frame_queue.size()));
@@ -1306,17 +1317,49 @@ module fef_tb;
       wait_output_quiet();
     endtask
 
+    // events of the present epoch accepted on a lane
+    function int accepted_on(int lane);
+      int count;
+      count = 0;
+      for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+        if (model.events[i].lane == lane) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // Each counter must read as the model counted, and a lane's counters must add up to the
+    // events that it accepted, since every accepted event is resolved exactly once.
     task compare_counters(int expected [LANES][COUNTER_CAUSES]);
       logic [31:0] value;
+      longint sum;
       for (int l = 0; l < LANES; l++) begin
+        sum = 0;
         for (int c = 0; c < COUNTER_CAUSES; c++) begin
           read_ok(counter_address(l, c), value);
+          sum += longint'(value);
           if (value !== 32'(expected[l][c])) begin
             fail($sformatf("counter lane %0d cause %0d reads %0d, expected %0d", l, c, value, expected[l][c]));
           end
         end
+        if (sum != longint'(accepted_on(l))) begin
+          fail($sformatf("lane %0d counters add up to %0d, but the lane accepted %0d events", l, sum, accepted_on(l)), "counter sum");
+        end
       end
     endtask
+
+    // one line on the progress of a phase
+    function void report_progress(string phase);
+      int frame;
+      int accepted;
+      int passing;
+      int seen;
+      frame = -1;
+      void'(open_at.last(frame));
+      model.totals(accepted, passing, seen);
+      $display("cycle %0d: %s: frame %0d open, %0d events accepted, %0d records out, errors so far %0d", cycle, phase, frame, accepted, seen, model.errors);
+    endfunction
 
     task settle(string phase, bit read_counters = 1);
       int expected [LANES][COUNTER_CAUSES];
@@ -2540,6 +2583,211 @@ module fef_tb;
       settle("output stall");
     endtask
 
+    // frames compared four or more apart
+
+    // passing event that must be placed
+    function void plan_pass(int frame, int row, int column, int gap = 0, int not_before = 0);
+      if (!plan_event(frame, row, column, KIND_PASS, gap, 0, -1, not_before)) begin
+        fail($sformatf("bench could not place an event at frame %0d row %0d column %0d", frame, row, column));
+      end
+    endfunction
+
+    // Lane 1 takes 21 events at the end of frame f, one every two cycles, and three early in
+    // frame f + 1, where every position then stops. Frames f + 2 and f + 3 pass with neither a
+    // vector nor an event, so that the vector of f + 4 moves the positions four frames beyond
+    // the candidates of frame f that still wait. At N 0 every candidate must pass as coherent.
+    task frames_apart_skipped();
+      int first;
+      int coherent;
+      fef_event e;
+      out_mode = OUT_HIGH;
+      new_phase("two frames passed over", 1, 0, 'h30, 'h200);
+      first = 3;
+      vector_gap = 600;
+      for (int f = first; f <= first + 4; f++) begin
+        plan_frame(f, f != first + 2 && f != first + 3, 0, 0);
+      end
+      plan_frame(first + 5, 1);
+
+      // lane 1 alone in frames f and f + 1
+      for (int k = 0; k < 21; k++) begin
+        plan_pass(first, 900 + 5 * k, 270 + 10 * k, 1, 1);
+      end
+      for (int k = 0; k < 3; k++) begin
+        plan_pass(first + 1, 10 + 10 * k, 300 + 60 * k);
+      end
+
+      // every lane in frame f + 4 as soon as its vector is taken, then an ordinary frame
+      for (int r = 100; r <= 1000; r += 100) begin
+        for (int l = 0; l < LANES; l++) begin
+          plan_pass(first + 4, r, l * LANE_COLUMNS + 20 + r / 10, 0, 1);
+        end
+      end
+      plan_sparse(first + 5, 8, KIND_ANY);
+      plan_clock(first + 5);
+      run_traffic(200000, "two frames passed over");
+      flush();
+      settle("two frames passed over");
+
+      // count lane 1's coherent records of frames f and f + 1
+      coherent = 0;
+      for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+        e = model.events[i];
+        if (e.lane == 1 && (e.frame == first || e.frame == first + 1) && e.seen && e.cause == CAUSE_COHERENT) begin
+          coherent++;
+        end
+      end
+      $display("cycle %0d: lane 1 put out %0d of its 24 records of frames %0d and %0d as coherent", cycle, coherent, first, first + 1);
+      if (coherent != 24) begin
+        fail($sformatf("two frames passed over: lane 1 put out %0d of 24 records as coherent", coherent));
+      end
+    endtask
+
+    // The same shape in random traffic, repeated: a full frame, a frame of at most six records a
+    // lane that all come early in it, and two frames with neither a vector nor an event. Windows
+    // can refuse copies when a whole frame is replayed at once, so outcomes are bounded.
+    task frames_apart_skipped_random(int rounds);
+      int frame;
+      int row;
+      string phase;
+      out_mode = OUT_RANDOM;
+      out_ready_percent = 50;
+      phase = $sformatf("two frames passed over %0d times in random traffic", rounds);
+      new_phase(phase, 0, 2, 'h30, 'h200);
+      row_pace = 1;
+      for (int round = 0; round < rounds; round++) begin
+        frame = 4 * round;
+        plan_frame(frame, 1);
+        plan_frame(frame + 1, 1);
+        plan_frame(frame + 2, 0, 0, 0);
+        plan_frame(frame + 3, 0, 0, 0);
+
+        // full frame
+        for (int i = 0; i < 40; i++) begin
+          plan_clump(frame, 1, pick(1037), pick(997), 2 + pick(5));
+        end
+        plan_sparse(frame, 12, KIND_ANY);
+        plan_clock(frame);
+
+        // short frame, over by row 40
+        for (int l = 0; l < LANES; l++) begin
+          for (int k = 1 + pick(6); k > 0; k--) begin
+            row = pick(40);
+            void'(plan_event(frame + 1, row, l * LANE_COLUMNS + pick(LANE_COLUMNS), KIND_PASS));
+          end
+        end
+      end
+      run_traffic(200000, phase);
+      flush();
+      settle(phase);
+    endtask
+
+    // The output is held from the start while sixteen frames of moderate traffic go on. It is
+    // released once the newest position is twelve frames on, or once every offer has been held
+    // for 2,000 cycles, which is how the block holds its sources back when it can't keep up.
+    task frames_apart_stalled();
+      longint progress;
+      longint marker;
+      longint start;
+      int idle;
+      int opened;
+      bit held;
+      string phase;
+      phase = "output held while frames go on";
+      out_mode = OUT_LOW;
+      new_phase(phase, 0, 2, 'h30, 'h200);
+      model.backpressure = 1;
+      row_pace = 0;
+      vector_gap = 300;
+      for (int f = 0; f < 16; f++) begin
+        plan_frame(f, 1);
+        for (int i = 0; i < 40; i++) begin
+          plan_clump(f, 1, pick(1037), pick(997), 2 + pick(5));
+        end
+        plan_sparse(f, 10, KIND_ANY);
+        plan_clock(f);
+      end
+
+      // run with the output held, and release it
+      idle = 0;
+      progress = -1;
+      opened = 0;
+      start = cycle;
+      while (traffic_busy()) begin
+        @(posedge clk);
+        marker = longint'(model.events.size()) + last_vector_cycle;
+        held = att_valid;
+        for (int l = 0; l < LANES; l++) begin
+          held |= lane_valid[l];
+        end
+        idle = marker == progress && held ? idle + 1 : 0;
+        progress = marker;
+        if (open_at.num() != opened) begin
+          opened = open_at.num();
+          report_progress(phase);
+        end
+        if (out_mode == OUT_LOW && ((model.newest_valid && model.newest_frame >= 12) || idle >= 2000)) begin
+          $display("cycle %0d: output released with the newest position in frame %0d, after %0d cycles in which every offer was held", cycle,
+            model.newest_frame, idle);
+          out_mode = OUT_HIGH;
+        end
+        if (cycle - start > 200000) begin
+          fail("output held while frames go on: traffic still queued after 200000 cycles");
+          print_heads();
+          clear_plan();
+          break;
+        end
+      end
+      flush();
+      settle(phase);
+    endtask
+
+    // Every lane is offered an event in every cycle, half of them passing, so that the records
+    // beyond the queue share take the merge ahead of the candidates of earlier frames.
+    task frames_apart_overload(int frames, int per_lane);
+      int kind;
+      string phase;
+      phase = $sformatf("lanes offered an event every cycle, %0d frames of %0d events a lane", frames, per_lane);
+      out_mode = OUT_HIGH;
+      new_phase(phase, 0, 0, 'h30, 'h200);
+      model.backpressure = 1;
+      row_pace = 0;
+      vector_gap = 0;
+      for (int f = 0; f < frames; f++) begin
+        plan_frame(f, 1);
+        for (int l = 0; l < LANES; l++) begin
+          for (int k = 0; k < per_lane; k++) begin
+            kind = k % 2 == 0 ? KIND_PASS : (k % 4 == 1 ? KIND_HIT : KIND_JITTER);
+            void'(plan_event(f, k * ROWS / per_lane, l * LANE_COLUMNS + pick(LANE_COLUMNS), kind));
+          end
+        end
+      end
+      run_traffic(300000, phase);
+      flush();
+      settle(phase);
+    endtask
+
+    // +only=skipped, stalled or overload runs one part
+    task test_frames_apart();
+      string only;
+      if (!$value$plusargs("only=%s", only)) begin
+        only = "";
+      end
+      if (only != "" && only != "skipped" && only != "stalled" && only != "overload") begin
+        fail($sformatf("unknown part %s of test frames_apart", only));
+      end
+      if (only == "" || only == "skipped") begin
+        frames_apart_skipped();
+        frames_apart_skipped_random(8);
+      end
+      if (only == "" || only == "stalled") begin
+        frames_apart_stalled();
+      end
+      if (only == "" || only == "overload") begin
+        frames_apart_overload(8, 400);
+      end
+    endtask
+
     // AXI registers
 
     // Lane l floods its window in frame 1 at this row. The rows from 6 before it to 80 after it
@@ -3364,6 +3612,7 @@ module fef_tb;
       "resets": test.test_resets();
       "crossing": test.test_crossing();
       "wrap": test.test_wrap();
+      "frames_apart": test.test_frames_apart();
       "axi": test.test_axi();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -75,7 +75,8 @@
       "+test=crossing +seed=8",
       "+test=wrap +seed=9",
       "+test=axi +seed=10",
-      "+test=light +seed=11 +neighbours=2 +axi_late +energy=traffic"
+      "+test=light +seed=11 +neighbours=2 +axi_late +energy=traffic",
+      "+test=frames_apart +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
