@@ -21,6 +21,11 @@ module fef_lane
   input  logic [7:0][MOTION_W-1:0] vector_x,
   input  logic [7:0][MOTION_W-1:0] vector_y,
 
+  // frame limit
+  input  logic                     limit_valid,
+  input  logic [FRAME_W-1:0]       limit_frame,
+  output logic                     parked,
+
   // position
   input  logic                     pos_valid,
   input  logic [FRAME_W-1:0]       pos_frame,
@@ -87,6 +92,13 @@ module fef_lane
   logic [IN_W-1:0]    s0_data;
   event_t             s0_event;
   logic               s0_late;
+  logic               s0_has_vector;
+  logic               s0_fresh;
+  logic               lane_limit_valid;
+  logic [FRAME_W-1:0] lane_limit_frame;
+  logic               step0;
+  logic               park_taken;
+  logic               park_kept;
 
   // first test stage
   logic               s1_valid;
@@ -138,6 +150,24 @@ module fef_lane
   assign advance = !hold;
   assign accept = in_valid && in_ready;
 
+  // Copy the frame limit into the lane
+  // The copy is a cycle late, which only parks an event longer, because the limit never falls
+  // once it counts. It keeps the long wires from the position block out of the stage enables.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_limit_valid <= 1'b0;
+      lane_limit_frame <= '0;
+    end else begin
+      lane_limit_valid <= limit_valid;
+      lane_limit_frame <= limit_frame;
+    end
+  end
+
+  // Park an event beyond the frame limit in the input register
+  // The stages behind it go on, so that the older events still reach the window.
+  assign parked = s0_valid && lane_limit_valid && frame_after(s0_event.frame, lane_limit_frame);
+  assign step0 = advance && s0_valid && !parked;
+
   // Input register
   fef_register_bank #(.WIDTH(IN_W)) u_input (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
@@ -148,6 +178,23 @@ module fef_lane
                      s0_data[IN_COL_LSB +: COL_W],
                      s0_data[IN_ROW_LSB +: ROW_W],
                      s0_data[IN_FRAME_LSB +: FRAME_W]};
+
+  // Note whether the event's vector was there in its first cycle in the input register
+  // The table then holds every vector accepted up to the event's handshake. An event that stays
+  // longer must not take a vector that came after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_fresh <= 1'b0;
+    end else begin
+      s0_fresh <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_fresh) begin
+      s0_has_vector <= vector_valid[s0_event.frame];
+    end
+  end
 
   // Mark an event behind the lane position as late
   assign s0_late = pos_valid && pos_after(pos_frame, pos_row, s0_event.frame, s0_event.row);
@@ -165,7 +212,7 @@ module fef_lane
   fef_hit_test u_hit_test (
     .clk      (clk),
     .scan_en  (scan_en),
-    .load     (advance && s0_valid),
+    .load     (step0),
     .patch    (s0_data[IN_PATCH_LSB +: 9*AMP_W]),
     .scale    (advance && s1_valid),
     .hit_mult (lane_hit_mult),
@@ -176,11 +223,11 @@ module fef_lane
   fef_jitter_test u_jitter_test (
     .clk          (clk),
     .scan_en      (scan_en),
-    .load         (advance && s0_valid),
+    .load         (step0),
     .frame        (s0_event.frame),
     .gradient_x   (s0_data[IN_GRADX_LSB +: GRAD_W]),
     .gradient_y   (s0_data[IN_GRADY_LSB +: GRAD_W]),
-    .vector_valid (vector_valid),
+    .vector_valid ((s0_fresh || s0_has_vector) ? vector_valid : 8'd0),
     .vector_x     (vector_x),
     .vector_y     (vector_y),
     .scale        (advance && s1_valid),
@@ -192,7 +239,7 @@ module fef_lane
 
   fef_register_bank #(.WIDTH(EVENT_W + 1)) u_stage1 (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (advance && s0_valid), .d ({s0_late, s0_event}), .q ({s1_late, s1_event})
+    .enable (step0), .d ({s0_late, s0_event}), .q ({s1_late, s1_event})
   );
 
   fef_register_bank #(.WIDTH(EVENT_W + 1)) u_stage2 (
@@ -232,8 +279,8 @@ module fef_lane
       commit_valid <= 1'b0;
     end else begin
       if (advance) begin
-        s0_valid <= accept;
-        s1_valid <= s0_valid;
+        s0_valid <= accept || parked;
+        s1_valid <= s0_valid && !parked;
         s2_valid <= s1_valid;
         s3_valid <= s2_valid;
       end
@@ -308,14 +355,21 @@ module fef_lane
     direct_rec[OUT_CAUSE_LSB +: 3] = direct0[EVENT_W] ? CAUSE_LATE : CAUSE_QUEUE_FULL;
   end
 
-  // Predict the stall, so that ready comes from a flop
+  // Predict the stall and the parking, so that ready comes from a flop
+  // The limit never falls once it counts, so a prediction from this cycle's limit can only be
+  // early. Both cases are formed beside each other, and the handshake only chooses, which keeps
+  // the lane input's path to the flop short.
+  assign park_taken = limit_valid && frame_after(in_data[IN_FRAME_LSB +: FRAME_W], lane_limit_frame);
+  assign park_kept = (advance ? parked : s0_valid) && limit_valid && frame_after(s0_event.frame, lane_limit_frame);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       direct_count <= 2'd0;
       in_ready <= 1'b0;
     end else begin
       direct_count <= direct_count_next;
-      in_ready <= !(commit_valid_next && commit_direct_next && (direct_count_next == 2'd2));
+      in_ready <= !(commit_valid_next && commit_direct_next && (direct_count_next == 2'd2))
+               && !(accept ? park_taken : park_kept);
     end
   end
 
@@ -349,6 +403,9 @@ module fef_lane
     end else if (s1_valid && !s1_late) begin
       oldest_frame = s1_event.frame;
       oldest_row = s1_event.row;
+    end else if (parked) begin
+      oldest_frame = lane_limit_frame;
+      oldest_row = ROW_W'(ROWS_PER_FRAME - 1);
     end else if (s0_valid) begin
       oldest_frame = s0_event.frame;
       oldest_row = s0_event.row;

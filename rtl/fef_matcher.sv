@@ -32,6 +32,9 @@ module fef_matcher
   input  logic [LANES-1:0][FRAME_W-1:0]                b_prog_frame,
   input  logic [LANES-1:0][ROW_W-1:0]                  b_prog_row,
 
+  // oldest frame that each lane still needs
+  output logic [LANES-1:0][FRAME_W-1:0]                open_frame,
+
   // refusals from the lanes
   input  logic [LANES-1:0]                             refuse_valid,
   input  logic [LANES-1:0][FRAME_W-1:0]                refuse_frame,
@@ -166,6 +169,21 @@ module fef_matcher
         earliest_frontier[j] <= earliest3(frontier[(j > 0) ? j - 1 : j], frontier[j],
                                           frontier[(j < LANES - 1) ? j + 1 : j]);
         evict_limit[j] <= pos_add_rows(earliest_frontier[j].frame, earliest_frontier[j].row, -2);
+      end
+    end
+  end
+
+  // Report the oldest frame that each lane still needs
+  // That is the frame of the judged frontier, or the frame after replay B's progress, whose
+  // records still serve the candidates of that frame, whichever is earlier.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_frame <= '0;
+    end else begin
+      for (int j = 0; j < LANES; j++) begin
+        logic [FRAME_W-1:0] b_target;
+        b_target = b_prog_q[j].frame + 1'b1;
+        open_frame[j] <= frame_after(frontier[j].frame, b_target) ? b_target : frontier[j].frame;
       end
     end
   end

@@ -22,6 +22,15 @@ module fef_position
   input  logic                           vector_accept,
   input  logic [FRAME_W-1:0]             vector_frame,
 
+  // oldest open frame of each lane, and the lanes that hold an event beyond the limit
+  input  logic [LANES-1:0][FRAME_W-1:0]  open_frame,
+  input  logic [LANES-1:0]               lane_parked,
+
+  // frame limit, and a vector held back by it
+  output logic                           limit_valid,
+  output logic [FRAME_W-1:0]             limit_frame,
+  output logic                           vector_wait,
+
   // positions
   output logic [LANES-1:0]               pos_valid,
   output logic [LANES-1:0][FRAME_W-1:0]  pos_frame,
@@ -57,10 +66,6 @@ module fef_position
   position_t accept_latest_q;
   logic      vector_q;
   logic [FRAME_W-1:0] vector_frame_q;
-  logic      vector_jump;
-  logic      after_newest;
-  logic      after_vector;
-  logic      event_move;
   logic      newest_move;
   logic      floor_valid;
   logic [FRAME_W-1:0] floor_frame;
@@ -76,6 +81,34 @@ module fef_position
   logic [FRAME_W-1:0] frames_entered;
   logic               previous_valid;
   logic [FRAME_W-1:0] previous_frame;
+  logic [LANES-1:0]   input_beyond;
+  logic               vector_beyond_q;
+  logic               pending_valid;
+  logic [FRAME_W-1:0] pending_frame;
+  logic               pending_beyond;
+  logic               apply_vector;
+  logic [FRAME_W-1:0] apply_frame;
+  logic               held;
+  logic [FRAME_W-1:0] limit_previous;
+  position_t          held_target;
+  position_t          vector_target;
+  position_t          move_first;
+  position_t          move_second;
+  logic [2:0]         settle_count;
+  logic               settled;
+  logic [FRAME_W-1:0] limit_reg;
+  logic [FRAME_W-1:0] limit_here;
+  logic               open_valid;
+  logic [FRAME_W-1:0] open_earliest;
+  logic               open_valid_q;
+  logic [FRAME_W-1:0] open_earliest_q;
+  logic [FRAME_W-1:0] limit_raw;
+  logic [FRAME_W-1:0] limit_new;
+
+  // A frame beyond the limit must wait. Every frame compared here lies within three of it.
+  function automatic logic beyond(input logic [FRAME_W-1:0] frame);
+    return newest.valid && frame_after(frame, limit_here);
+  endfunction
 
   // Take the newest accepted position
   // The latest of the four lanes is registered before it meets the newest position, which
@@ -96,30 +129,59 @@ module fef_position
       accept_latest_q <= '0;
       vector_q <= 1'b0;
       vector_frame_q <= '0;
+      vector_beyond_q <= 1'b0;
     end else begin
       accept_latest_q <= accept_latest;
       vector_q <= vector_accept;
       vector_frame_q <= vector_frame;
+      vector_beyond_q <= beyond(vector_frame);
     end
   end
 
-  // A vector for frame f sets the newest position to (f, 0) unless it already lies in frame
-  // f. It is assigned, not compared, because after three quiet frames the new frame lies four
-  // ahead, which the modulo compare reads as four behind, and the newest position would stick.
-  assign vector_jump = vector_q && !(newest.valid && (newest.frame == vector_frame_q));
+  // Hold a vector beyond the limit
+  // The vector table takes the vector at once. Only its move of the newest position waits,
+  // and the attitude port takes no other vector meanwhile.
+  assign vector_wait = (vector_accept && beyond(vector_frame)) || (pending_valid && beyond(pending_frame));
 
-  // Compare the events with the newest position and with (f, 0) side by side
-  assign after_newest = !newest.valid || pos_after(accept_latest_q.frame, accept_latest_q.row, newest.frame, newest.row);
-  assign after_vector = pos_after(accept_latest_q.frame, accept_latest_q.row, vector_frame_q, '0);
-  assign event_move = accept_latest_q.valid && (vector_jump ? after_vector : after_newest);
-  assign newest_move = event_move || vector_jump;
-
-  always_comb begin
-    newest_next = accept_latest_q;
-    if (!event_move) begin
-      newest_next = '{valid: 1'b1, frame: vector_frame_q, row: '0};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_frame <= '0;
+    end else begin
+      pending_valid <= vector_wait;
+      if (vector_accept) begin
+        pending_frame <= vector_frame;
+      end
     end
   end
+
+  assign pending_beyond = pending_valid && beyond(pending_frame);
+  assign apply_vector = (vector_q && !vector_beyond_q) || (pending_valid && !pending_beyond);
+  assign apply_frame = pending_valid ? pending_frame : vector_frame_q;
+
+  // Move to the end of a limit frame while a lane or the vector waits
+  // A waiting event or vector of a later frame means that every lane has left the frames
+  // before it, less the rows that a lane may trail by. A lane parks by its own copy of the
+  // limit, a cycle late, so its event only vouches for the end of that older limit frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_previous <= '0;
+    end else begin
+      limit_previous <= limit_here;
+    end
+  end
+
+  assign held = pending_beyond || (|lane_parked);
+  assign held_target = '{valid: held, frame: pending_beyond ? limit_here : limit_previous, row: ROW_W'(ROWS_PER_FRAME - 1)};
+
+  // Take the latest of the events, the vector's (f, 0), the held target and the newest position
+  // Every one of them lies within three frames of the others, which the compare reads
+  // correctly.
+  assign vector_target = '{valid: apply_vector, frame: apply_frame, row: '0};
+  assign move_first = later(accept_latest_q, vector_target);
+  assign move_second = later(held_target, newest);
+  assign newest_next = later(move_first, move_second);
+  assign newest_move = accept_latest_q.valid || apply_vector || held;
 
   fef_register_bank #(.WIDTH(POS_W + 1), .USE_RESET(1'b1)) u_newest (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
@@ -151,7 +213,7 @@ module fef_position
   // Keep the frame of the last vector as the frame floor
   fef_register_bank #(.WIDTH(FRAME_W + 1), .USE_RESET(1'b1)) u_floor (
     .clk (clk), .rst_n (rst_n), .scan_en (scan_en),
-    .enable (vector_q), .d ({1'b1, vector_frame_q}), .q ({floor_valid, floor_frame})
+    .enable (apply_vector), .d ({1'b1, apply_frame}), .q ({floor_valid, floor_frame})
   );
 
   // Hold idle lanes two rows behind the newest position, or at the frame floor
@@ -175,6 +237,55 @@ module fef_position
     end
   end
 
+  // Take the oldest open frame of the lanes that hold a position
+  always_comb begin
+    open_valid = 1'b0;
+    open_earliest = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_pos[lane].valid && (!open_valid || frame_after(open_earliest, open_frame[lane]))) begin
+        open_valid = 1'b1;
+        open_earliest = open_frame[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid_q <= 1'b0;
+      open_earliest_q <= '0;
+    end else begin
+      open_valid_q <= open_valid;
+      open_earliest_q <= open_earliest;
+    end
+  end
+
+  // Limit the newest position to two frames after the oldest open frame
+  // Everything still compared then lies between the frame before the oldest open frame and
+  // the limit, three frames apart at most, which the modulo compare reads correctly. The
+  // limit waits eight cycles after the first position, until the open frames have come
+  // through their registers, and meanwhile stays in the newest position's frame. It never
+  // lies before the newest position.
+  assign limit_raw = open_earliest_q + FRAME_W'(2);
+  assign limit_new = (open_valid_q && ((limit_raw - newest.frame) <= FRAME_W'(2))) ? limit_raw : newest.frame;
+  assign settled = settle_count == 3'd7;
+  assign limit_here = (settled && frame_after(limit_reg, newest.frame)) ? limit_reg : newest.frame;
+  assign limit_frame = limit_here;
+  assign limit_valid = newest.valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+      limit_reg <= '0;
+    end else begin
+      if (newest.valid && !settled) begin
+        settle_count <= settle_count + 1'b1;
+      end
+      if (!settled || frame_after(limit_new, limit_reg)) begin
+        limit_reg <= limit_new;
+      end
+    end
+  end
+
   // Register the lane inputs
   // An event at a lane input counts a cycle later. It is then either still waiting at the
   // input, or in the lane's input register, whose bound comes first. The lane ports so
@@ -187,9 +298,18 @@ module fef_position
     end
   end
 
+  // An event beyond the limit bounds its lane at the end of the limit frame.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      input_beyond[lane] = beyond(input_frame[lane]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    input_frame_q <= input_frame;
-    input_row_q <= input_row;
+    for (int lane = 0; lane < LANES; lane++) begin
+      input_frame_q[lane] <= input_beyond[lane] ? limit_here : input_frame[lane];
+      input_row_q[lane] <= input_beyond[lane] ? ROW_W'(ROWS_PER_FRAME - 1) : input_row[lane];
+    end
   end
 
   // Move each lane to the later of its position and its bound

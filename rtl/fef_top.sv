@@ -87,6 +87,13 @@ module fef_top
   logic [LANES-1:0][FRAME_W-1:0]     accept_frame;
   logic [LANES-1:0][ROW_W-1:0]       accept_row;
 
+  // frame limit
+  logic [LANES-1:0][FRAME_W-1:0]     open_frame;
+  logic [LANES-1:0]                  lane_parked;
+  logic                              limit_valid;
+  logic [FRAME_W-1:0]                limit_frame;
+  logic                              vector_wait;
+
   // lanes to the matcher
   logic [LANES-1:0]                  live_valid;
   logic [LANES-1:0][REC_W-1:0]       live_rec;
@@ -161,6 +168,9 @@ module fef_top
     .vector_valid     (vector_valid),
     .vector_x         (vector_x),
     .vector_y         (vector_y),
+    .limit_valid      (limit_valid),
+    .limit_frame      (limit_frame),
+    .parked           (lane_parked[0]),
     .pos_valid        (pos_valid[0]),
     .pos_frame        (pos_frame[0]),
     .pos_row          (pos_row[0]),
@@ -208,6 +218,9 @@ module fef_top
     .vector_valid     (vector_valid),
     .vector_x         (vector_x),
     .vector_y         (vector_y),
+    .limit_valid      (limit_valid),
+    .limit_frame      (limit_frame),
+    .parked           (lane_parked[1]),
     .pos_valid        (pos_valid[1]),
     .pos_frame        (pos_frame[1]),
     .pos_row          (pos_row[1]),
@@ -255,6 +268,9 @@ module fef_top
     .vector_valid     (vector_valid),
     .vector_x         (vector_x),
     .vector_y         (vector_y),
+    .limit_valid      (limit_valid),
+    .limit_frame      (limit_frame),
+    .parked           (lane_parked[2]),
     .pos_valid        (pos_valid[2]),
     .pos_frame        (pos_frame[2]),
     .pos_row          (pos_row[2]),
@@ -302,6 +318,9 @@ module fef_top
     .vector_valid     (vector_valid),
     .vector_x         (vector_x),
     .vector_y         (vector_y),
+    .limit_valid      (limit_valid),
+    .limit_frame      (limit_frame),
+    .parked           (lane_parked[3]),
     .pos_valid        (pos_valid[3]),
     .pos_frame        (pos_frame[3]),
     .pos_row          (pos_row[3]),
@@ -353,6 +372,11 @@ module fef_top
     .accept_row    (accept_row),
     .vector_accept (vector_accept),
     .vector_frame  (att_frame),
+    .open_frame    (open_frame),
+    .lane_parked   (lane_parked),
+    .limit_valid   (limit_valid),
+    .limit_frame   (limit_frame),
+    .vector_wait   (vector_wait),
     .pos_valid     (pos_valid),
     .pos_frame     (pos_frame),
     .pos_row       (pos_row),
@@ -369,6 +393,7 @@ module fef_top
     .att_motion_x  (att_motion_x),
     .att_motion_y  (att_motion_y),
     .vector_accept (vector_accept),
+    .vector_wait   (vector_wait),
     .vector_clear  (vector_clear),
     .vector_valid  (vector_valid),
     .vector_x      (vector_x),
@@ -397,6 +422,7 @@ module fef_top
     .b_take            (b_take),
     .b_prog_frame      (b_prog_frame),
     .b_prog_row        (b_prog_row),
+    .open_frame        (open_frame),
     .refuse_valid      (refuse_valid),
     .refuse_frame      (refuse_frame),
     .refuse_row        (refuse_row),

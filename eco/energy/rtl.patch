@@ -450,7 +450,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
  
    // lane positions
    input  logic [LANES-1:0][FRAME_W-1:0]                pos_frame,
-@@ -47,9 +48,12 @@
+@@ -50,9 +51,12 @@
    output logic [LANES-1:0]                             count_coherent,
    output logic [LANES-1:0]                             count_window_full,
    output logic [LANES-1:0]                             count_no_vector,
@@ -464,7 +464,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
    // positions and progress
    pos_t [LANES-1:0] lane_pos;
    pos_t [LANES-1:0] a_prog;
-@@ -83,6 +87,8 @@
+@@ -86,6 +90,8 @@
    logic [LANES-1:0][WINDOW_DEPTH-1:0][FRAME_W-1:0] entry_frame;
    logic [LANES-1:0][WINDOW_DEPTH-1:0][ROW_W-1:0]   entry_row;
    logic [LANES-1:0][WINDOW_DEPTH-1:0][COL_W-1:0]   entry_col;
@@ -473,7 +473,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
  
    // candidates and counts, counts[i][k] from the window of lane i - 1 + k
    logic [LANES-1:0]                                receive_enable;
-@@ -93,6 +99,13 @@
+@@ -96,6 +102,13 @@
    logic [LANES-1:0][COL_W-1:0]                     cand_col;
    logic [LANES-1:0][2:0][COUNT_W-1:0]              counts;
  
@@ -487,7 +487,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
    // refusal ranges
    logic [LANES-1:0][7:0]                           range_valid;
    logic [LANES-1:0][7:0][ROW_W-1:0]                range_first;
-@@ -203,7 +216,9 @@
+@@ -221,7 +234,9 @@
      .entry_candidate (entry_candidate[0]),
      .entry_frame    (entry_frame[0]),
      .entry_row      (entry_row[0]),
@@ -498,7 +498,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
    );
  
    fef_window #(
-@@ -238,7 +253,9 @@
+@@ -256,7 +271,9 @@
      .entry_candidate (entry_candidate[1]),
      .entry_frame    (entry_frame[1]),
      .entry_row      (entry_row[1]),
@@ -509,7 +509,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
    );
  
    fef_window #(
-@@ -273,7 +290,9 @@
+@@ -291,7 +308,9 @@
      .entry_candidate (entry_candidate[2]),
      .entry_frame    (entry_frame[2]),
      .entry_row      (entry_row[2]),
@@ -520,7 +520,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
    );
  
    fef_window #(
-@@ -308,198 +327,290 @@
+@@ -326,198 +345,290 @@
      .entry_candidate (entry_candidate[3]),
      .entry_frame    (entry_frame[3]),
      .entry_row      (entry_row[3]),
@@ -832,7 +832,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
    );
  
    // edge lanes have no outer neighbour
-@@ -529,12 +640,14 @@
+@@ -547,12 +658,14 @@
  
      fef_judge #(
        .LANE    (i),
@@ -848,7 +848,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
        .next_valid        (next_valid[i]),
        .next_frame        (next_frame[i]),
        .next_row          (next_row[i]),
-@@ -552,6 +665,11 @@
+@@ -570,6 +683,11 @@
        .cand_row          (cand_row[i]),
        .cand_col          (cand_col[i]),
        .counts            (counts[i]),
@@ -860,7 +860,7 @@ diff -ruN a/rtl/fef_matcher.sv b/rtl/fef_matcher.sv
        .range_valid       (near_range_valid),
        .range_first       (near_range_first),
        .range_last        (near_range_last),
-@@ -566,7 +684,8 @@
+@@ -584,7 +702,8 @@
        .count_coherent    (count_coherent[i]),
        .count_window_full (count_window_full[i]),
        .count_no_vector   (count_no_vector[i]),
@@ -925,7 +925,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
  
    // motion vectors
    logic                              vector_accept;
-@@ -116,12 +117,13 @@
+@@ -123,12 +124,13 @@
    logic                              buffer_space;
  
    // counters
@@ -940,7 +940,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
  
    // Synchronize the resets
    fef_reset_sync u_core_reset_sync (
-@@ -383,6 +385,7 @@
+@@ -408,6 +410,7 @@
      .rst_n             (core_rst_n),
      .scan_en           (scan_en),
      .neighbour_min     (neighbour_min),
@@ -948,7 +948,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
      .pos_frame         (pos_frame),
      .pos_row           (pos_row),
      .live_valid        (live_valid),
-@@ -407,7 +410,8 @@
+@@ -433,7 +436,8 @@
      .count_coherent    (count_coherent),
      .count_window_full (count_window_full),
      .count_no_vector   (count_no_vector),
@@ -958,7 +958,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
    );
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_count
-@@ -416,6 +420,7 @@
+@@ -442,6 +446,7 @@
      assign count_pulse[lane][CNT_WINDOW_FULL] = count_window_full[lane];
      assign count_pulse[lane][CNT_NO_VECTOR] = count_no_vector[lane];
      assign count_pulse[lane][CNT_REFUSED] = count_refused[lane];
@@ -966,7 +966,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
    end
  
    // Output merge and buffer
-@@ -474,7 +479,8 @@
+@@ -500,7 +505,8 @@
      .count_pulse   (count_pulse),
      .neighbour_min (neighbour_min),
      .hit_mult      (hit_mult),
