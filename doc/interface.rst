@@ -68,14 +68,26 @@ Rules for the source of the lanes:
   frames with neither, the next frame's tag would read as four frames behind
   and the lane positions would not follow it.
 
+A lane's ready is low while its direct-pass buffer is full, which is how a
+full output buffer holds the lanes. It is also low from the cycle after the
+lane accepts an event of a frame beyond the frame limit, two frames after the
+oldest frame still being judged (specification, "Frame limit"), until two
+cycles after the limit reaches that frame. Frames of any length are
+accepted in this way, and no record is lost while the block holds its
+sources.
+
 Attitude port
 -------------
 
-One motion vector is offered for each frame, before the first event of that
-frame and only after every lane's last event of the previous frame has been
-accepted. ``att_ready`` is high whenever the core is out of reset. A vector
-for a tag that already holds one replaces it. A vector and an event of the
-same frame accepted in the same cycle: the event uses the vector.
+At most one motion vector is offered for each frame, and a frame may have
+none. A vector is offered before the first event of its frame and only after
+every lane's last event of the previous frame has been accepted.
+``att_ready`` is high whenever the core is out of reset, except from the
+cycle after it accepts a vector of a frame beyond the frame limit until the
+limit reaches that frame. Such a vector is written into the table at once,
+so events of its frame that are accepted after it use it. A vector for a tag
+that already holds one replaces it. A vector and an event of the same frame
+accepted in the same cycle: the event uses the vector.
 
 Stored and output records
 -------------------------
@@ -90,7 +102,7 @@ Bits           Field        Meaning
 37:36          lane         lane number
 40:38          cause        output: pass cause (below); stored: bit 38 is
                             ``no vector``, bits 40:39 zero
-47:41          count        output: neighbour count of a judged candidate, else 0
+47:41          count        output: neighbour count for causes 0 and 5, else 0
 63:48          reserved     zero
 ============= ============ ======================================================
 
@@ -138,20 +150,20 @@ Counter causes ``c``: 0 radiation hit, 1 jitter, 2 incoherent drop,
 writes in the base revision). The counters take 0x20 to 0xBF.
 
 A write to a counter loads it with the written bytes (``wstrb``). Register
-writes take the written bytes too.
+writes take the written bytes too. Bits above a register's width read zero and
+ignore writes. A write to ``ID`` is ignored, with response OKAY.
 
 Group-energy revision
    The following holds for the group-energy revision only. ``ENERGY_MIN``
-   holds ``T``, written bytewise like the other registers, and bits 31:16
-   read zero. A coherent candidate is dropped, or passes unfiltered with
-   cause 5 beside a refusal, when its group energy is below ``T``
-   (specification, "Group-energy test"). ``T`` resets to 0 with ``rst_n``,
-   which turns the test off. Each drop counts in the lane's energy-drop
-   counter, which behaves like every other counter. The record format does
-   not change. Cause 0 then also means that the candidate passed the test,
-   and a cause-5 record whose count is at least ``N`` fell short of ``T``.
-   You can tell the revisions apart by their ID (FEF00002 in this revision),
-   which leaves the test off.
+   holds ``T``, written bytewise like the other registers. A coherent
+   candidate is dropped, or passes unfiltered with cause 5 beside a refusal,
+   when its group energy is below ``T`` (specification, "Group-energy test").
+   ``T`` resets to 0 with ``rst_n``, which turns the test off. Each drop
+   counts in the lane's energy-drop counter, which behaves like every other
+   counter. The record format does not change. Cause 0 then also means that
+   the candidate passed the test, and a cause-5 record whose count is at
+   least ``N`` fell short of ``T``. You can tell the revisions apart by their
+   ID (FEF00002 in this revision), which leaves the test off.
 
    ====== ==============================
    Lane    Energy-drop counter (cause 9)
@@ -211,5 +223,8 @@ the next) until the core-reset flag has cleared in the AXI domain, ``awready``, 
 rises is answered with SLVERR and leaves the registers alone. An access
 accepted after both resets have ended is served normally.
 
-The AXI slave raises a ready one cycle after it sees the valid, takes AW
-and W together once both are valid, and serves one access at a time.
+On an idle slave a ready rises in the cycle after its valid. A valid that
+rises in the cycle after the previous response handshake gets its ready up to
+two cycles later, in the third cycle after the valid, while the core's
+acknowledge clears. The slave takes AW and W together once both are valid,
+and serves one access at a time.

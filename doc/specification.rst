@@ -22,7 +22,9 @@ Raster order
    Positions are pairs (frame, row). Frames are compared by their difference
    modulo 8, read as a signed number from -4 to +3, and rows by value within
    one frame. ``(f, r) + k rows`` is the position ``k`` rows later, and it
-   moves into frame ``f + 1`` past row 1039. Every comparison of positions
+   moves into frame ``f + 1`` past row 1039. The frame limit (below) keeps
+   every pair of frames that the block compares within three frames of each
+   other. Every comparison of positions
    below is in this order.
 
 Normal operation
@@ -68,12 +70,14 @@ then always dropped as jitter.
 
 The block keeps one motion vector for each of the eight frame tags, with a
 valid bit. A vector accepted on the attitude port is visible to every event
-accepted in the same cycle or later. An event whose frame has no valid vector
+accepted in the same cycle or later, and to no event accepted before it, even
+one that still waits in its lane's input register. An event whose frame has no valid vector
 is not jitter-tested. It is marked ``no vector`` in its stored record, takes
-part in the matcher as a neighbour, and at its release it passes unfiltered
-with cause ``no vector`` instead of being judged. When the newest position
-enters frame ``g``, by the vector of ``g`` or by an event, the vector of tag
-``g + 4`` (the one four frames old) is invalidated.
+part in the matcher as a neighbour, and passes unfiltered with cause
+``no vector`` when it is judged as a candidate. When the newest position
+enters frame ``g``, the vector of tag ``g + 4`` (the one four frames old) is
+invalidated, and so is the vector of tag ``h + 4`` for every frame ``h`` that
+the newest position passes over.
 
 Positions
 ---------
@@ -89,13 +93,14 @@ to the greatest of its own value and the following bound:
 - else, for an idle lane, the block's newest position less ``MAX_LAG_ROWS``
   (2) rows, or the frame floor if that is later.
 
-The newest position is set to ``(f, 0)`` when a vector for frame ``f`` is
-accepted, unless it already lies in frame ``f``, and it moves to any later
-(frame, row) of an event accepted on any lane. The frame floor is ``(f, 0)``
-while the newest position lies in the frame ``f`` of the last accepted
-vector, and has no effect otherwise. Because frame tags compare modulo 8,
-setting the newest position from the vector keeps it within a frame of the
-lane positions through quiet frames. The interface requires that an event offered on any lane is at
+The newest position moves to ``(f, 0)`` when a vector for frame ``f`` takes
+effect, unless it already lies beyond that, and to any later (frame, row) of
+an event accepted on any lane. A vector takes effect when it is accepted, or
+later if the frame limit holds it. The frame floor is ``(f, 0)``
+while the newest position lies in the frame ``f`` of the last vector that
+took effect, and has no effect otherwise. Setting the newest position from
+the vector keeps it within a frame of the lane positions through quiet
+frames. The interface requires that an event offered on any lane is at
 most ``MAX_LAG_ROWS`` rows behind the newest position, and that the vector
 for frame ``f + 1`` is offered only after every lane's last frame-``f`` event
 has been accepted. An attitude vector of a new frame therefore moves idle
@@ -105,6 +110,48 @@ predecessor be released.
 An event that is behind its lane's position when it is accepted is late. A
 late event still takes the lane tests. If it passes them, it goes straight
 to the merge unfiltered with cause ``late``, and it is recorded as refused.
+
+Frame limit
+-----------
+
+Frame tags compare modulo 8, so two frames can be compared only while they
+lie less than four frames apart. The block keeps every pair that it compares
+within that range by holding its inputs at a frame limit.
+
+A lane's open frame is the earlier of the frame of its judged frontier (see
+Eviction) and the frame after its replay B progress, whose records still
+serve the candidates of that frame. The block's open frame ``O`` is the
+earliest open frame of the lanes that hold a position, and the frame limit
+is ``O + 2``. While nothing passes the limit, the positions, the replays'
+progress, the judged frontiers, the window entries' target frames, the
+queue's frame share and the refusal ranges in use all lie from ``O - 1`` to
+``O + 2``, at most three frames apart.
+
+- An accepted event of a frame after the limit waits in the lane's input
+  register. The lane's later stages go on, and the lane's ready is low until
+  the limit reaches the event's frame. The event takes the vector that was
+  valid when it was accepted, never one accepted while it waits.
+- An accepted vector of a frame after the limit is written into the vector
+  table at once. Its move of the newest position waits until the limit
+  reaches its frame, and ``att_ready`` is low meanwhile.
+- While an event or a vector waits, the newest position is set to the last
+  row of the limit frame, ``(O + 2, 1039)``. A waiting event or vector of a
+  later frame shows that every lane has passed the earlier frames, less the
+  ``MAX_LAG_ROWS`` by which a lane may trail, so that the frames before can
+  be released and judged.
+
+A frame's last candidates are released a few rows into the frame two later
+(see Judging a candidate), so at 1,000 frames per second the limit is
+reached only when judging falls more than about a frame behind: when the
+output is held, when the lanes are offered more than the stated load, or
+when frames are far shorter than the block's work. The block then holds its
+sources instead of losing records.
+
+The open frames are registered on their way to the limit, so the limit
+follows ``O`` about three cycles late, which only holds the inputs longer.
+The limit never falls. For eight cycles after the first position following
+a reset it stays in the newest position's frame, until the lanes' open
+frames have come through their registers.
 
 Frame-delay queue
 -----------------
@@ -201,7 +248,8 @@ The outcome, in this order:
 4. otherwise it is dropped as incoherent.
 
 So no candidate is ever dropped for want of a neighbour that the block
-refused.
+refused. A ``no vector`` candidate is released and judged like the others, so
+it leaves in raster order among its lane's judged candidates.
 
 Pipeline latencies
 ------------------
@@ -249,12 +297,13 @@ refused by the window) is missing as a neighbour. Each lane keeps, for each
 of the eight frame tags, one row range (valid, first row, last row). A
 refusal of a record ``(f, x)`` widens the range of tag ``f`` to include
 ``x``. When the lane's position enters a frame ``g``, the range of tag ``g``
-is cleared first, so a range never outlives its frame. A refusal can come
-before the position has entered its frame (the first event of a new frame
-refused at the commit stage, for example). Such an early refusal clears the
-range and starts it afresh, and the later entry of the position into that
-frame then leaves the range alone. The range is a superset of the refused
-rows, so it can only add unfiltered passes, never remove a rightful one.
+is cleared first, and so is the range of every frame that the position passes
+over, so a range never outlives its frame. A refusal can come before the
+position has entered its frame (the first event of a new frame refused at the
+commit stage, for example). Such an early refusal clears the range and starts
+it afresh, and the later entry of the position into that frame then leaves
+the range alone. The range is a superset of the refused rows, so it can only
+add unfiltered passes, never remove a rightful one.
 
 Note that one range per frame is coarse. A few refusals spread over a frame
 make the range cover most of it, and the candidates of the neighbouring
@@ -286,8 +335,9 @@ The AXI4-Lite slave runs on ``axi_aclk``. The registers and the counters live
 in the core domain. Each access crosses by a four-phase request and
 acknowledge handshake whose request and acknowledge are each passed through
 a two-flop synchronizer on the receiving clock, while the address and data
-registers, which have no reset, stay stable. Every counter counts one event
-of one lane and one cause, wraps at 2^32, and is cleared by ``rst_n``. The
+registers, which have no reset, stay stable. Each accepted event is counted
+once, in its lane's counter for its outcome, so a refused live or B copy is
+not counted. Every counter wraps at 2^32 and is cleared by ``rst_n``. The
 register map is in the interface description.
 
 Resets
