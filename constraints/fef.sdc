@@ -77,8 +77,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram_master]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram_master]
 
 # Slew and fanout limits
-# The macros' 0.04 ns limit on their address and mask pins comes from the kit's own view in
-# sign-off and is met by a strong driver beside each pin, so it is not repeated here.
+# The macros' 0.04 ns limit on their address and mask pins can't be set here, because the
+# timer takes a slew limit only on the design, its ports and clocks. The layout stages check it
+# themselves, and sign-off reads it from the kit's view.
 set_max_transition 1.0 [current_design]
 
 # The fanout limit makes repair build buffer trees for the core reset, scan_en and the

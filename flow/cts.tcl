@@ -82,7 +82,8 @@ report_arrivals tree
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 
 # Repair setup and hold
-# Hold is repaired at both corners with scan_en free, so that shift paths get their cells too.
+# Hold is repaired at all three loaded corners with scan_en free, so that shift paths get their
+# cells too.
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -95,6 +96,6 @@ report_clock_skew > $build/reports/cts_skew.rpt
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "flow: clock tree setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns (layout mode, ss and ff)" $wns $tns $hold]
+puts [format "flow: clock tree setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns (layout mode, ss, tt and ff)" $wns $tns $hold]
 report_design_area
 save_stage cts

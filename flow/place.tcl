@@ -253,21 +253,8 @@ set tns [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "flow: placed setup WNS %.3f ns, TNS %.3f ns, hold worst %.3f ns (layout mode)" $wns $tns $hold]
 
-# Report the slews at the limited SRAM pins
-set out [open $build/reports/placed_sram_slew.rpt w]
-set worst 0.0
-foreach sram $srams {
-    foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
-        if {[lindex [split [lindex [split [get_full_name $pin] /] end] {[}] 0] ni $sram_driver_pins} {
-            continue
-        }
-        set slew [get_property $pin slew_max]
-        puts $out [format "%-60s %.4f" [get_full_name $pin] $slew]
-        set worst [expr {max($worst, $slew)}]
-    }
-}
-close $out
-puts [format "flow: worst slew at a limited SRAM pin (%s) %.4f ns, kit limit 0.04 ns" [join $sram_driver_pins {, }] $worst]
+# Check the slews at the limited SRAM pins
+check_sram_pin_slew $srams $sram_driver_pins [slew_limit_of $sram_kit_lib] $build/reports/placed_sram_slew.rpt
 
 # Report utilization by the plan's definition
 set cell_area 0.0

@@ -75,7 +75,7 @@ set electrical_margin 10
 set electrical_rounds 2
 
 # Clock tree
-# Hold is repaired to this margin at the fast and slow corners. The tools' hook file may add
+# Hold is repaired to this margin at the slow, typical and fast corners. The tools' hook file may add
 # options of the tree builder.
 set hold_margin 0.05
 set cts_extra_args {}

@@ -90,6 +90,52 @@ proc slew_limited_pins {liberty} {
     return $names
 }
 
+# Read the tightest slew limit that the kit's view sets on an SRAM input
+proc slew_limit_of {liberty} {
+    set limit ""
+    set file [open $liberty]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*max_transition\s*:\s*([0-9.]+)} $line -> value]} {
+            if {$limit eq "" || $value < $limit} {
+                set limit $value
+            }
+        }
+    }
+    close $file
+    if {$limit eq ""} {
+        error "flow: no max_transition in $liberty"
+    }
+    return $limit
+}
+
+# Write the slews at the limited SRAM pins and stop above the kit's limit
+# The flow's copy of the view leaves the limit out, so repair does not stall on it, and this
+# check holds it instead, at each stage that calls it.
+proc check_sram_pin_slew {srams pin_names limit report} {
+    set out [open $report w]
+    set worst 0.0
+    set over {}
+    foreach sram $srams {
+        foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
+            if {[lindex [split [lindex [split [get_full_name $pin] /] end] {[}] 0] ni $pin_names} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            puts $out [format "%-60s %.4f" [get_full_name $pin] $slew]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $limit} {
+                lappend over [get_full_name $pin]
+            }
+        }
+    }
+    close $out
+    puts [format "flow: worst slew at a limited SRAM pin (%s) %.4f ns, kit limit %.4f ns" [join $pin_names {, }] $worst $limit]
+    if {[llength $over]} {
+        error [format "flow: %d SRAM pins over the kit's %.4f ns slew limit, first %s (%s)" [llength $over] $limit [lindex $over 0] $report]
+    }
+    return $worst
+}
+
 # Drive each listed SRAM input from a strong inverter beside its pin
 # The kit's view limits the slew at the address and mask pins to 0.04 ns, measured from 10 to
 # 90%, which is 0.030 ns in the cells' 20 to 80% terms. Only a clkinv_16 close to the pin,
