@@ -1,9 +1,10 @@
 # Router settings
 
 # Bound the tree's skew
-# The tree builder trades skew for slack unless bounded. The port registers must stay within
-# 300 ps of their clock's mean arrival at sign-off. Neither tree waits for the other to save
-# hold cells, since the flow balances their mean arrivals itself.
+# The tree builder trades skew for slack unless bounded. With macros in the block, the port
+# registers must stay within 500 ps of their clock's mean arrival at sign-off, or 3% of the
+# period where that is more. Neither tree waits for the other to save hold cells, since the
+# flow balances their mean arrivals itself.
 # Sink clusters are left unbounded. On the placement of the strip at half density, clusters of at
 # most 60 um took 4,935 clock buffers against 3,052 without a bound, and 100 um took 4,124 with a
 # mean arrival of 5.08 ns at ss against 4.61 ns, for no less overflow (run north-pins).
