@@ -30,7 +30,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)) \
 	$(if $(VIEWS_ALLOW_FAULTS),VIEWS_ALLOW_FAULTS=1)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report scan-en-window check-models energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-doc-picture clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report scan-en-window check-models check-capture-skew energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-check-capture-skew energy-doc-picture clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -237,10 +237,10 @@ $(REPORTS)/placed.png: $(FLOW)/place.odb flow/picture.tcl
 # its name (dashes as underscores) is a listed miss: its failure is reported and does not fail
 # the target, and a pass does, since the list would then be wrong.
 SIGNOFF_OUT ?= build/signoff/fef
-PROJECT_CHECKS := check-floorplan check-cells scan-flush reset-x equiv bench-quiet-gap
+PROJECT_CHECKS := check-floorplan check-cells scan-flush reset-x equiv bench-quiet-gap check-capture-skew
 ENERGY_SIGNOFF_CONFIG := signoff/fef_energy.toml
 ENERGY_SIGNOFF_OUT ?= build/signoff/fef_energy
-ENERGY_PROJECT_CHECKS := energy-check-cells energy-scan-flush energy-reset-x
+ENERGY_PROJECT_CHECKS := energy-check-cells energy-scan-flush energy-reset-x energy-check-capture-skew
 
 signoff: gds views energy-views
 	@status=0; \
@@ -390,6 +390,26 @@ $(MODEL_CHECKS): $(MODEL_REPORTS)/models_%.rpt: $(foreach corner,$(VIEW_CORNERS)
 		else tail -n 1 $@.new; mv $@.new $@; fi; \
 		exit $$status
 
+# SRAM read capture skew
+# The kit's view launches read data at the falling edge, so the timer's hold check of the read
+# paths can't fail. Each capture register's clock is held instead to the bound on its lead over
+# the macro's clock pin that doc/sram_read_access.rst derives, at each corner in a session of its
+# own, from the hand-off netlist and that corner's parasitics. CAPTURE_SKEW_FLOW names the flow
+# folder of another build.
+CAPTURE_SKEW_FLOW ?= $(FLOW)
+CAPTURE_SKEW_REPORTS ?= $(CAPTURE_SKEW_FLOW)/reports
+CAPTURE_SKEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(CAPTURE_SKEW_REPORTS)/capture_skew_$(corner).rpt)
+
+check-capture-skew: $(CAPTURE_SKEW_CHECKS)
+
+$(CAPTURE_SKEW_CHECKS): $(CAPTURE_SKEW_REPORTS)/capture_skew_%.rpt: $(CAPTURE_SKEW_FLOW)/views/handoff/$(TOP)_%.spef \
+		$(CAPTURE_SKEW_FLOW)/views/handoff/$(TOP).v scripts/check_capture_skew.tcl $(SDC) flow/settings.tcl
+	@mkdir -p $(LOGS) $(CAPTURE_SKEW_REPORTS)
+	CAPTURE_SKEW_CORNER=$* CAPTURE_SKEW_FLOW=$(CAPTURE_SKEW_FLOW) CAPTURE_SKEW_REPORT=$@ \
+		sta -no_init -no_splash -exit scripts/check_capture_skew.tcl > $(LOGS)/capture_skew_$*.log 2>&1 \
+		|| { tail -n 30 $(LOGS)/capture_skew_$*.log; exit 1; }
+	grep -h "^capture_skew:" $(LOGS)/capture_skew_$*.log | tail -n 2
+
 # Group-energy revision
 # The revision's sources are a copy of the base's with the patches of eco/energy applied in
 # order, so that rtl/ and tb/ keep building the base. A patch must apply exactly, without fuzz,
@@ -475,6 +495,10 @@ energy-check-cells:
 # Netlist runs of the revision
 energy-scan-flush energy-reset-x: energy-final
 	+$(call energy_make,$(patsubst energy-%,%,$@))
+
+# SRAM read capture skew of the revision
+energy-check-capture-skew: energy-views
+	+$(call energy_make,check-capture-skew)
 
 clean:
 	rm -rf $(FLOW)

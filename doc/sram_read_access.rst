@@ -208,10 +208,9 @@ Capture scheme
 
 On the kit netlist the read fits the capture at the next rising edge at every
 corner, with 0.89 ns to spare at ss (port 1). The data stays valid for at
-least 1.05 ns after the next rising edge (ff, port 1), which covers the 50 ps
-hold uncertainty and any skew below about 1 ns between the macro's clock pin
-and the capture register. The capture therefore stays at the next rising
-edge.
+least 1.05 ns after the next rising edge (ff, port 1), which leaves room for
+the clock skew between the macro and its capture registers that the next
+section bounds. The capture therefore stays at the next rising edge.
 
 That result rests on a netlist without capacitance on its bitlines, and you
 should not take it as the read time of the macro. With only the layout's
@@ -223,6 +222,68 @@ read would need about 9 ns of low phase and port 0 fails regardless. The
 kit's Liberty view shows none of this, so a timing report built on it passes
 paths that these estimates say fail. R10 stays open until a read at ss is
 shown to work.
+
+Capture clock skew
+------------------
+
+The kit's Liberty view gives every ``dout`` arc from the falling edge. For
+hold the timer compares that launch with the rising edge before it, about
+half a period earlier, so its hold check of a read path passes on any layout.
+The real limit is the time for which ``dout`` stays valid after the next
+rising edge at the macro's clock pin. It is used up by the skew of the capture
+register, which is the clock arrival at the register's clock pin less the
+arrival at the clock pin of the macro port that it reads (``clk0`` for the
+queues, ``clk1`` for the output buffer). A positive skew means that the
+register is clocked later than the macro, which is the unsafe direction. The
+capture banks (``u_capture``) are clocked through their own clock gates, while
+the macros' clock pins are direct sinks of the tree, so the two arrivals can
+differ by several stages of the tree.
+
+===========================================================  ========
+Item                                                         ns
+===========================================================  ========
+``dout`` valid after the next rising edge (kit, ff, port 1)  1.050
+Hold uncertainty (specification)                             -0.050
+On-chip variation of the read, 5%                            -0.053
+Bound on the skew                                            0.947
+===========================================================  ========
+
+The constraints derate the early delay of every cell by 5%, so the data of any
+of the ten macros can turn invalid that much sooner than in the simulation.
+Their 10% on the macro's delays stands in for the corners that its typical
+view lacks, and the simulation is made at the fast corner itself, so it is not
+applied. The bound holds at every corner, because the window is longer at tt
+(1.33 ns) and ss (1.94 ns), and on port 0 (2.36 ns at ff). No credit is taken
+for the wire from ``dout`` to the register, which delays the change, or for
+the hold time of the register, which is below zero in every entry of the kit's
+tables at ff for the scan flip-flops that the capture registers use
+(``sdfxtp_1`` to ``sdfxtp_4``).
+
+``make check-capture-skew`` checks the bound on the final layout at ss, tt and
+ff, each in a timer session of its own with that corner's parasitics, the
+functional constraints and propagated clocks. ``make
+energy-check-capture-skew`` does the same on the group-energy revision, and
+``make signoff`` runs both. The script finds every register whose ``D`` pin a
+macro's ``dout`` pin drives, through any buffers that repair has added. It
+pairs the register's late arrival with the macro's early one and removes the
+spread between early and late at the last clock pin that both paths share, as
+the timer's own hold check does. It fails when a skew exceeds the bound, when
+a macro has no capture register or a count other than the table below, or
+when the layout or a corner's parasitics are missing. You can run it on
+another build with ``CAPTURE_SKEW_FLOW`` set to that build's flow folder.
+
+=============================  ====  =========
+Macro                          Port  Registers
+=============================  ====  =========
+``u_lane*.u_queue.u_sram_lo``  0     32
+``u_lane*.u_queue.u_sram_hi``  0     5
+``u_out_buffer.u_sram_lo``     1     32
+``u_out_buffer.u_sram_hi``     1     16
+=============================  ====  =========
+
+Each queue captures the 39 bits of its stored record, but nothing reads the
+two lane bits (36 and 37) after the capture, so synthesis removes their
+registers. The block holds 196 capture registers in all.
 
 What was not simulated
 ----------------------
