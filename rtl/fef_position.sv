@@ -90,6 +90,8 @@ module fef_position
   logic [FRAME_W-1:0] apply_frame;
   logic               held;
   logic [FRAME_W-1:0] limit_previous;
+  logic [FRAME_W-1:0] limit_older;
+  logic [LANES-1:0]   lane_parked_q;
   position_t          held_target;
   position_t          vector_target;
   position_t          move_first;
@@ -97,7 +99,6 @@ module fef_position
   logic [2:0]         settle_count;
   logic               settled;
   logic [FRAME_W-1:0] limit_reg;
-  logic [FRAME_W-1:0] limit_here;
   logic               open_valid;
   logic [FRAME_W-1:0] open_earliest;
   logic               open_valid_q;
@@ -107,7 +108,7 @@ module fef_position
 
   // A frame beyond the limit must wait. Every frame compared here lies within three of it.
   function automatic logic beyond(input logic [FRAME_W-1:0] frame);
-    return newest.valid && frame_after(frame, limit_here);
+    return limit_valid && frame_after(frame, limit_reg);
   endfunction
 
   // Take the newest accepted position
@@ -162,17 +163,22 @@ module fef_position
   // Move to the end of a limit frame while a lane or the vector waits
   // A waiting event or vector of a later frame means that every lane has left the frames
   // before it, less the rows that a lane may trail by. A lane parks by its own copy of the
-  // limit, a cycle late, so its event only vouches for the end of that older limit frame.
+  // limit, a cycle late, and its flag is registered here, so its event only vouches for the end
+  // of the limit frame of two cycles before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       limit_previous <= '0;
+      limit_older <= '0;
+      lane_parked_q <= '0;
     end else begin
-      limit_previous <= limit_here;
+      limit_previous <= limit_reg;
+      limit_older <= limit_previous;
+      lane_parked_q <= lane_parked;
     end
   end
 
-  assign held = pending_beyond || (|lane_parked);
-  assign held_target = '{valid: held, frame: pending_beyond ? limit_here : limit_previous, row: ROW_W'(ROWS_PER_FRAME - 1)};
+  assign held = pending_beyond || (|lane_parked_q);
+  assign held_target = '{valid: held, frame: pending_beyond ? limit_reg : limit_older, row: ROW_W'(ROWS_PER_FRAME - 1)};
 
   // Take the latest of the events, the vector's (f, 0), the held target and the newest position
   // Every one of them lies within three frames of the others, which the compare reads
@@ -262,15 +268,15 @@ module fef_position
   // Limit the newest position to two frames after the oldest open frame
   // Everything still compared then lies between the frame before the oldest open frame and
   // the limit, three frames apart at most, which the modulo compare reads correctly. The
-  // limit waits eight cycles after the first position, until the open frames have come
-  // through their registers, and meanwhile stays in the newest position's frame. It never
-  // lies before the newest position.
+  // limit counts from eight cycles after the first position, once the open frames have come
+  // through their registers, and never falls. It is taken from a register, so the newest
+  // position can lie a frame beyond it for a cycle after it starts to count, which only holds
+  // events of that frame a cycle longer.
   assign limit_raw = open_earliest_q + FRAME_W'(2);
   assign limit_new = (open_valid_q && ((limit_raw - newest.frame) <= FRAME_W'(2))) ? limit_raw : newest.frame;
   assign settled = settle_count == 3'd7;
-  assign limit_here = (settled && frame_after(limit_reg, newest.frame)) ? limit_reg : newest.frame;
-  assign limit_frame = limit_here;
-  assign limit_valid = newest.valid;
+  assign limit_frame = limit_reg;
+  assign limit_valid = settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,7 +313,7 @@ module fef_position
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      input_frame_q[lane] <= input_beyond[lane] ? limit_here : input_frame[lane];
+      input_frame_q[lane] <= input_beyond[lane] ? limit_reg : input_frame[lane];
       input_row_q[lane] <= input_beyond[lane] ? ROW_W'(ROWS_PER_FRAME - 1) : input_row[lane];
     end
   end
