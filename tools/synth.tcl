@@ -36,9 +36,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
-# Build
-synthesize -effort medium -stages $out_dir/stages
+# Build like the release's netlist
+# synth_choices.txt holds how the synthesis of release 1.3's RTL (commit a1d8c93) built each
+# operator, written there by report_choices. Building the operators the same way keeps a small
+# change of the RTL from drawing the whole netlist anew, which moves the placement between its
+# arrangements (design review K3). Each run writes its own choices for the next release.
+synthesize -effort medium -like [file join [file dirname [info script]] synth_choices.txt] -stages $out_dir/stages
 write_netlist -flat $out_dir/$top.v
+report_choices > $out_dir/choices.txt
 
 # Report
 report_results > $out_dir/results.rpt
