@@ -45,7 +45,7 @@ endef
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(KEYS)/synth.key: $(RTL_FILES) tools/synth.tcl $(SDC) FORCE
+$(KEYS)/synth.key: $(RTL_FILES) tools/synth.tcl tools/synth_choices.txt $(SDC) FORCE
 	$(call refresh_key,WINDOW_DEPTH=$(WINDOW_DEPTH) $(SYNTH_TOOL_VERSION))
 
 $(SYNTH_NETLIST): $(KEYS)/synth.key
@@ -88,7 +88,7 @@ $(FLOW)/pdn.odb: $(KEYS)/pdn.key
 # Placement
 place: $(FLOW)/place.odb
 
-$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) $(call stage_hooks,report) flow/place.tcl flow/report.tcl flow/scan.tcl flow/sram_drivers.tcl flow/sram_capture.tcl $(SDC) FORCE
+$(KEYS)/place.key: $(FLOW)/pdn.odb $(FLOW_SCRIPTS) $(call stage_hooks,report) flow/place.tcl flow/place_guide.txt flow/report.tcl flow/scan.tcl flow/sram_drivers.tcl flow/sram_capture.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 # The timing reports by path group are written in func mode, in a session of their own.

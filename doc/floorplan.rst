@@ -432,7 +432,12 @@ Placement
 The placement script (``flow/place.tcl``) swaps every flip-flop for its scan
 twin, fixes the SRAM pin drivers and the tie cells, places globally with timing,
 builds the buffer trees, legalizes and repairs setup. Hold waits for the clock
-tree. These settings steer it:
+tree. The flip-flops and clock gates start where they stood in the placement of
+release 1.3's inputs (``flow/place_guide.txt``, written from that placed DEF by
+``scripts/write_place_guide.py``), and the placer goes on from there with the
+other cells put among them. A small change of the netlist then keeps the
+arrangement of the band that routes (design review K3). A register that the
+guide does not name starts among the others. These settings steer it:
 
 =====================================  =======  ==========================================
 Setting                                Value    Reason
@@ -446,6 +451,9 @@ Corridor beside the keep-out, while    15%      its cells stood in a column whos
 placing (``corridor_density``)                  overflowed its vertical tracks
 Corridor's two ends, 60 um deep,       30%      the router's last violations lay where
 while placing (``mouth_density``)               the strip and the pocket meet the corridor
+Pocket below the keep-out, east of     20%      logic pushed there from the strip turns
+the corridor, while placing                     back through the corridor
+(``pocket_density``)
 Fanout limit (constraints)             20       trees for the resets, ``scan_en`` and the
                                                 clock-gate enables
 =====================================  =======  ==========================================

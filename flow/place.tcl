@@ -101,6 +101,46 @@ foreach box [list \
     puts [format "flow: corridor end %.2f %.2f to %.2f %.2f um held to %d%% while placing globally" {*}$region $mouth_density]
 }
 
+# Limit the density of the pocket below the keep-out
+# The pocket east of the corridor reaches the strip only through the corridor. Logic that the
+# placer pushes there from the strip turns back through the corridor, whose tracks then
+# overflow. The pocket keeps room for the east pins' own logic.
+set pocket_y0 [lindex $row_ys 0]
+foreach sram $srams {
+    set box [$sram getBBox]
+    if {[$box xMin] >= $block_x0 && [$box yMax] <= $corridor_y0} {
+        set pocket_y0 [expr {max($pocket_y0, [$box yMax])}]
+    }
+}
+set region [lmap value [list $corridor_x1 $pocket_y0 [$core xMax] $corridor_y0] {expr {$value / double($dbu)}}]
+lappend limits [create_blockage -region $region -max_density $pocket_density]
+puts [format "flow: pocket %.2f %.2f to %.2f %.2f um held to %d%% while placing globally" {*}$region $pocket_density]
+
+# Start the registers at their places in the release's placement
+# The guide lists the flip-flops and clock gates of release 1.3's placed layout. Those found
+# here start where they stood, and the placer goes on from there, with the other cells put
+# among them, so that a small change of the netlist keeps the arrangement of the band that
+# routes (design review K3).
+set guide_args {}
+set guide_file [file join [file dirname [info script]] place_guide.txt]
+if {[file exists $guide_file]} {
+    set guided 0
+    set file [open $guide_file]
+    while {[gets $file line] >= 0} {
+        lassign $line name x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr guided
+    }
+    close $file
+    puts "flow: $guided registers and clock gates start at their places in the guide"
+    set guide_args {-incremental}
+}
+
 # Place globally
 # The timing-driven placer buffers and sizes between its spreading steps, and can also spread
 # registers along paths that long wires make late. A second repair pass late in the spreading
@@ -109,7 +149,7 @@ foreach box [list \
 # overflow, after a change as small as one pin moved by a track. The placer now repairs once,
 # when the overflow has come down to a quarter (run place-stability). The tools' hook file turns
 # the spreading of registers off where the placer has it.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0.25 {*}$place_extra_args
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0.25 {*}$place_extra_args {*}$guide_args
 foreach limit $limits {
     odb::dbBlockage_destroy $limit
 }

@@ -98,6 +98,8 @@ set place_density 0.80
 set channel_density 40
 set strip_west_density 20
 set corridor_density 15
+# The pocket below the keep-out, east of the corridor, is held to pocket_density percent.
+set pocket_density 20
 # The corridor's two ends, corridor_mouth um deep, are held to mouth_density percent.
 set corridor_mouth 60.0
 set mouth_density 30
