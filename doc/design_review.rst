@@ -710,8 +710,14 @@ layout, the fixes, and the run that measured them.
        channel by the clock pin. A hold under the south row, regions for the
        windows, and the AXI read pins moved west were tried and not kept
        (the last narrowed the spread to 443, 442 and 1,250 tracks but
-       doubled the nominal). Not closed.
-     - Runs north-pins and place-basins.
+       doubled the nominal). The frame limit's netlist placed in other
+       arrangements in each of 13 cases, until synthesis built its operators
+       as the release's synthesis did and the placement started the
+       registers at their places in the release's placed layout (with the
+       pocket below the keep-out held to 20%), which gave 351 tracks after
+       the repair against 397. That holds the arrangement for small changes
+       of the netlist, not the cause. Not closed.
+     - Runs north-pins, place-basins and place-guide.
    * - K4
      - Mean clock insertion 4.2 ns at ss with 0.85 ns of skew, and the AXI
        root padded with delay cells.
@@ -792,3 +798,68 @@ layout, the fixes, and the run that measured them.
        884 tracks of overflow and 5,148 after the tree. ``make check-cells``
        stays a listed miss. Not closed.
      - Runs synth-draws and carry-form-eco; ``make check-cells``.
+
+Frame limit and SRAM capture
+----------------------------
+
+Cases worked through the specification and the RTL after release 1.3 showed
+that legal input could bring frame tags four or more frames apart, which the
+modulo compare misreads, and that two SRAM limits stood unchecked. The frame
+limit changes the architecture: the block now holds its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two frames with neither a vector nor an event while lane 1's frame-f
+       candidates wait: the vector of f + 4 moves the other lanes' frontiers
+       four frames ahead, the eviction limit reads as later than lane 1's
+       unjudged candidates, and two records leave the window unjudged.
+     - high
+     - The frame limit (specification, "Frame limit"): the inputs are held
+       so that the newest position stays within two frames of the oldest
+       open frame, and every compared pair lies within three frames.
+     - ``test=frames_apart``, phase ``skipped``: before the mend 22 of 24
+       lane-1 records come out and lane 1's counters miss 2 events (run
+       frame-limit).
+   * - F2
+     - ``out_ready`` held low while frames go on: the judges can't put out
+       their candidates while the lanes go on accepting, so records are lost,
+       and in the revision a record comes out under another event's frame.
+     - high
+     - The frame limit holds the lanes and the attitude port until judging
+       catches up.
+     - Phase ``stalled``: 730 events unresolved before the mend.
+   * - F3
+     - Every lane offered an event in every cycle: direct passes take the
+       merge while older candidates wait until a lane's position lies four
+       frames beyond them.
+     - high
+     - The frame limit.
+     - Phase ``overload``: 2,058 events lost before the mend.
+   * - F4
+     - The timer's hold check of each SRAM read path is against the rising
+       edge before the falling-edge launch and can't fail, while read data is
+       valid only about 1.05 ns after the next rising edge, and the capture
+       registers are clocked through their own gates.
+     - medium
+     - ``make check-capture-skew`` holds each capture register's clock
+       arrival to 0.947 ns after its macro's clock pin at ss, tt and ff
+       (doc/sram_read_access.rst, "Capture clock skew"), in ``make signoff``
+       for both revisions.
+     - ``make check-capture-skew``; fails with a bound of 0 ns, a missing
+       SPEF, a wrong register count or read port.
+   * - F5
+     - No layout stage held the kit's 0.04 ns slew limit on the macros'
+       address and mask pins, because the flow's copy of the view drops it
+       and the timer takes no slew limit on a pin.
+     - medium
+     - The placed, routed and final stages stop on a pin over the limit,
+       which they read from the kit's view.
+     - Flow stages; the check stops on 108 pins with a 0.030 ns limit.
