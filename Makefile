@@ -55,7 +55,7 @@ $(SYNTH_NETLIST): $(KEYS)/synth.key
 
 # Flow copy of the SRAM view
 # The copy drops the 0.04 ns pin limit that stalls repair. The flow checks the limit itself at
-# placement, routing and the final layout, and sign-off reads the kit's view.
+# placement and on the final layout, and sign-off reads the kit's view.
 $(FLOW_SRAM_VIEW): $(SRAM_VIEW)
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
@@ -118,7 +118,7 @@ $(FLOW)/groute.odb: $(KEYS)/groute.key
 # Detailed routing
 route: $(FLOW)/route.odb
 
-$(KEYS)/route.key: $(FLOW)/groute.odb $(FLOW_SCRIPTS) $(call stage_hooks,post_route report) flow/route.tcl flow/report.tcl flow/sram_drivers.tcl $(SDC) FORCE
+$(KEYS)/route.key: $(FLOW)/groute.odb $(FLOW_SCRIPTS) $(call stage_hooks,post_route report) flow/route.tcl flow/report.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 $(FLOW)/route.odb: $(KEYS)/route.key

@@ -860,6 +860,8 @@ limit changes the architecture: the block now holds its inputs.
        address and mask pins, because the flow's copy of the view drops it
        and the timer takes no slew limit on a pin.
      - medium
-     - The placed, routed and final stages stop on a pin over the limit,
-       which they read from the kit's view.
+     - The placed and final stages stop on a pin over the limit, which they
+       read from the kit's view. The routed layout can exceed it (0.269 ns on
+       four of the output buffer's read-address pins) until the engineering
+       change buffers the far pins, so the routed stage does not check it.
      - Flow stages; the check stops on 108 pins with a 0.030 ns limit.

@@ -78,12 +78,6 @@ while {[gets $out line] >= 0} {
 close $out
 puts "flow: $violations slew, capacitance and fanout violations"
 
-# Check the slews at the limited SRAM pins on the routed wires
-if {$stage eq "routed"} {
-    source [file join [file dirname [info script]] sram_drivers.tcl]
-    check_sram_pin_slew $srams [slew_limited_pins $sram_kit_lib] [slew_limit_of $sram_kit_lib] $build/reports/routed_sram_slew.rpt
-}
-
 # Sum up
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]

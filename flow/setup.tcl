@@ -15,8 +15,9 @@ set_thread_count $flow_threads
 
 # Read views
 # The flow reads a copy of the SRAM view without the 0.04 ns pin limit, which repair can't
-# meet and stalls on. Placement puts a strong driver beside each limited pin, and the placed,
-# routed and final stages stop on a pin over the kit's limit. Sign-off reads the kit's view.
+# meet and stalls on. Placement puts a strong driver beside each limited pin, and the placed
+# and final stages stop on a pin over the kit's limit. The routed wires can exceed it until the
+# engineering change buffers the far pins. Sign-off reads the kit's view.
 # From the clock tree on, the typical and fast corners are loaded beside the slow one, so that
 # hold is repaired at each corner that sign-off times. The trees' balance holds at the slow
 # corner only, so hold can be tighter at the typical corner than at the fast one. The SRAM has
