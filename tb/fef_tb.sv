@@ -2767,13 +2767,134 @@ module fef_tb;
       settle(phase);
     endtask
 
-    // +only=skipped, stalled or overload runs one part
+    // event of any kind that must be placed
+    function void plan_placed(int frame, int row, int column, int kind, int not_before = 0);
+      if (!plan_event(frame, row, column, kind, 0, 0, -1, not_before)) begin
+        fail($sformatf("bench could not place an event at frame %0d row %0d column %0d", frame, row, column));
+      end
+    endfunction
+
+    // Frames far shorter than the replays and judging of a frame: two passing events a frame,
+    // light, dense, vector-only and passed-over frames, and one lane offered an event in every
+    // cycle in frames of 250 cycles. Each vector is offered in the cycle after the previous
+    // frame's last event is taken, and each frame's first event with its vector or a cycle
+    // later. At N 0 every candidate must leave, and each outcome and count is checked exactly
+    // once the phase settles.
+    task frames_apart_short();
+      string phase;
+      int frame;
+      int lane;
+      int row;
+      int column;
+      int kind;
+      int shape;
+      int passed_over;
+      int shapes [5] = '{2, 3, 3, 0, 1};
+      phase = "short frames";
+      out_mode = OUT_HIGH;
+      new_phase(phase, 1, 0, 'h30, 'h200);
+      model.deferred = 1;
+      row_pace = 0;
+      vector_gap = 0;
+      frame = 0;
+
+      // two passing events on one lane, the first with the vector or a cycle after it
+      lane = 0;
+      row = 0;
+      column = 0;
+      for (int k = 0; k < 24; k++) begin
+        plan_frame(frame, 1);
+        if (k == 0 || pick(3) == 0) begin
+          lane = pick(LANES);
+          row = 10 + pick(ROWS - 20);
+          column = lane * LANE_COLUMNS + 2 + pick(LANE_COLUMNS - 4);
+        end else begin
+          // Stay beside the previous pair, so that the counts reach across frames.
+          row = row + pick_signed(1);
+          column = column + pick_signed(1);
+          row = row < 10 ? 10 : (row > ROWS - 10 ? ROWS - 10 : row);
+          column = column < lane * LANE_COLUMNS + 2 ? lane * LANE_COLUMNS + 2 : column;
+          column = column > lane * LANE_COLUMNS + LANE_COLUMNS - 3 ? lane * LANE_COLUMNS + LANE_COLUMNS - 3 : column;
+        end
+        plan_pass(frame, row, column, 0, pick(2));
+        plan_pass(frame, row + 1 + pick(2), column + pick_signed(2));
+        frame++;
+      end
+
+      // Mix light (0), dense (1), vector-only (2) and passed-over (3) frames. The first five
+      // shapes are fixed, so that every shape and two frames passed over in a row come up.
+      passed_over = 0;
+      for (int k = 0; k < 12; k++) begin
+        shape = k < 5 ? shapes[k] : pick(5) % 4;
+        if (shape == 3 && passed_over == 2) begin
+          shape = 0;
+        end
+        passed_over = shape == 3 ? passed_over + 1 : 0;
+        plan_frame(frame, shape != 3);
+        case (shape)
+          0: begin
+            for (int i = 1 + pick(4); i > 0; i--) begin
+              lane = pick(LANES);
+              void'(plan_event(frame, pick(ROWS), lane * LANE_COLUMNS + pick(LANE_COLUMNS), KIND_ANY));
+            end
+          end
+          1: begin
+            // Pass four events a lane. A window can hold copies from about six frames at once,
+            // and a fuller one would refuse a copy, which changes a count unseen.
+            for (int l = 0; l < LANES; l++) begin
+              for (int i = 0; i < 32; i++) begin
+                kind = i % 8 == 0 ? KIND_PASS : (i % 2 == 1 ? KIND_HIT : KIND_JITTER);
+                plan_placed(frame, 32 * i + pick(3), l * LANE_COLUMNS + 60 + pick(12), kind);
+              end
+            end
+          end
+          default: ;
+        endcase
+        frame++;
+      end
+
+      // Put two frames with a vector alone before the last part. The frame limit then holds
+      // its events until the frames before are judged, so its refusals can change no count.
+      for (int k = 0; k < 2; k++) begin
+        plan_frame(frame, 1);
+        frame++;
+      end
+
+      // One lane is offered an event in every cycle, half of them passing. That asks for three
+      // window insertions every two cycles, more than the window takes, so many candidates pass
+      // as window full, which is allowed here. Passing events lie eight rows apart, and in
+      // columns that change from frame to frame, so that a refused live or B copy changes no
+      // count.
+      lane = pick(LANES);
+      for (int k = 0; k < 14; k++) begin
+        plan_frame(frame, 1);
+        for (int i = 0; i < 250; i++) begin
+          row = 4 * i + pick(2);
+          kind = i % 2 == 0 ? KIND_PASS : (i % 4 == 1 ? KIND_HIT : KIND_JITTER);
+          plan_placed(frame, row, lane * LANE_COLUMNS + 20 + 80 * (k % 3) + pick(8), kind);
+          if (kind == KIND_PASS) begin
+            model.allow_window_full(lane, frame, row);
+          end
+        end
+        frame++;
+      end
+
+      // Release the last frames with three vectors alone.
+      for (int k = 0; k < 3; k++) begin
+        plan_frame(frame + k, 1);
+      end
+      run_traffic(40000, phase);
+      wait_output_quiet(200);
+      settle(phase);
+    endtask
+
+    // +only=skipped, stalled, overload or short runs one part
     task test_frames_apart();
       string only;
       if (!$value$plusargs("only=%s", only)) begin
         only = "";
       end
-      if (only != "" && only != "skipped" && only != "stalled" && only != "overload") begin
+      if (only != "" && only != "skipped" && only != "stalled" && only != "overload" && only != "short") begin
         fail($sformatf("unknown part %s of test frames_apart", only));
       end
       if (only == "" || only == "skipped") begin
@@ -2785,6 +2906,9 @@ module fef_tb;
       end
       if (only == "" || only == "overload") begin
         frames_apart_overload(8, 400);
+      end
+      if (only == "" || only == "short") begin
+        frames_apart_short();
       end
     endtask
 
