@@ -108,7 +108,7 @@ module fef_position
 
   // A frame beyond the limit must wait. Every frame compared here lies within three of it.
   function automatic logic beyond(input logic [FRAME_W-1:0] frame);
-    return limit_valid && frame_after(frame, limit_reg);
+    return limit_valid && frame_after(frame, limit_frame);
   endfunction
 
   // Take the newest accepted position
@@ -171,14 +171,14 @@ module fef_position
       limit_older <= '0;
       lane_parked_q <= '0;
     end else begin
-      limit_previous <= limit_reg;
+      limit_previous <= limit_frame;
       limit_older <= limit_previous;
       lane_parked_q <= lane_parked;
     end
   end
 
   assign held = pending_beyond || (|lane_parked_q);
-  assign held_target = '{valid: held, frame: pending_beyond ? limit_reg : limit_older, row: ROW_W'(ROWS_PER_FRAME - 1)};
+  assign held_target = '{valid: held, frame: pending_beyond ? limit_frame : limit_older, row: ROW_W'(ROWS_PER_FRAME - 1)};
 
   // Take the latest of the events, the vector's (f, 0), the held target and the newest position
   // Every one of them lies within three frames of the others, which the compare reads
@@ -267,16 +267,15 @@ module fef_position
 
   // Limit the newest position to two frames after the oldest open frame
   // Everything still compared then lies between the frame before the oldest open frame and
-  // the limit, three frames apart at most, which the modulo compare reads correctly. The
-  // limit counts from eight cycles after the first position, once the open frames have come
-  // through their registers, and never falls. It is taken from a register, so the newest
-  // position can lie a frame beyond it for a cycle after it starts to count, which only holds
-  // events of that frame a cycle longer.
+  // the limit, three frames apart at most, which the modulo compare reads correctly. For eight
+  // cycles after the first position, until the open frames have come through their registers,
+  // the limit is the newest position's own frame, which therefore stays put. Then the limit
+  // is the register, which has taken at least that frame, and it never falls.
   assign limit_raw = open_earliest_q + FRAME_W'(2);
   assign limit_new = (open_valid_q && ((limit_raw - newest.frame) <= FRAME_W'(2))) ? limit_raw : newest.frame;
   assign settled = settle_count == 3'd7;
-  assign limit_frame = limit_reg;
-  assign limit_valid = settled;
+  assign limit_frame = settled ? limit_reg : newest.frame;
+  assign limit_valid = newest.valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,7 +312,7 @@ module fef_position
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      input_frame_q[lane] <= input_beyond[lane] ? limit_reg : input_frame[lane];
+      input_frame_q[lane] <= input_beyond[lane] ? limit_frame : input_frame[lane];
       input_row_q[lane] <= input_beyond[lane] ? ROW_W'(ROWS_PER_FRAME - 1) : input_row[lane];
     end
   end
