@@ -52,3 +52,5 @@ threads-twelve,dd93861 (flow_threads 12; scratch),gds and sign-off routing check
 scan-en-window,43fb15b (views of run signoff-rounds),"scan_en window at ss, tt and ff, timer only",-,-,-,-,-,-,scan-en-window.rst
 model-check,43fb15b (views of signoff-rounds; make check-models),"timing models against timing reports, func and shift at ss, tt and ff, both revisions",-,-,-,-,-,-,model-check.rst
 energy-outline,0c4de17 (revision RTL; outline for 899714 um2; scratch),"engineering change, stopped in its antenna rounds",-0.881 (routed),-8.996 (routed),-0.079 (routed),"114 placed, 1,176 after tree",44 router (35 at crowded pins),899714,energy-outline.rst
+frame-limit,5604b50 and 2b5b55b (scratch copies; bench test=frames_apart),"bench, base and revision",-,-,-,-,-,-,frame-limit.rst
+place-guide,2b5b55b to 61fd1f7 (scratch copies; 15 cases),global route,-0.988 (best case),-4.09 (best case),-0.036 (best case),"351 after repair (best case), 397 reference",-,840246 (synthesized),place-guide.rst
