@@ -142,6 +142,8 @@ proc check_sram_pin_slew {srams pin_names limit report} {
 # fed from another clkinv_16, comes under that at the slow corner. A buffer shields
 # the pair from a slow net upstream, and the two inverters keep the polarity. Pins on tied
 # nets carry no transition and are left alone.
+# The chain's cells and the nets between them and the pin are held from repair, because a hold
+# buffer that repair put on the last net (0.27 ns at four read-address pins) undid the drive.
 proc insert_sram_drivers {srams chain pin_names reach_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -231,6 +233,7 @@ proc insert_sram_drivers {srams chain pin_names reach_um} {
         }
         $iterm connect $net
         set_dont_touch [get_cells "sram_driver_${index}_*"]
+        set_dont_touch [get_nets "sram_driver_${index}_*_out"]
         incr index
     }
     puts [format "sram drivers: %d pins driven, farthest last stage %.2f um from its pin, centre to centre" $index [expr {$farthest / double($dbu)}]]
