@@ -74,8 +74,7 @@
       "+test=crossing +seed=8",
       "+test=wrap +seed=9",
       "+test=axi +seed=10",
-      "+test=light +seed=11 +neighbours=2 +axi_late",
-      "+test=frames_apart +seed=3"
+      "+test=light +seed=11 +neighbours=2 +axi_late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3735,7 +3735,14 @@ module fef_tb;
       "vectors": test.test_vectors();
       "resets": test.test_resets();
       "crossing": test.test_crossing();
-      "wrap": test.test_wrap();
+      // Sign-off takes twelve runs, so the wrap run also takes the phases of frames four or more
+      // apart, which concern the same compare of frame tags.
+      "wrap": begin
+        test.test_wrap();
+        if (!quiet_gap) begin
+          test.test_frames_apart();
+        end
+      end
       "frames_apart": test.test_frames_apart();
       "axi": test.test_axi();
       default: fail($sformatf("unknown test %s", test_name));

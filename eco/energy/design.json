@@ -75,8 +75,7 @@
       "+test=crossing +seed=8",
       "+test=wrap +seed=9",
       "+test=axi +seed=10",
-      "+test=light +seed=11 +neighbours=2 +axi_late +energy=traffic",
-      "+test=frames_apart +seed=3"
+      "+test=light +seed=11 +neighbours=2 +axi_late +energy=traffic"
     ]
   },
   "spec": "doc/specification.rst",
