@@ -262,7 +262,8 @@ signoff: gds views energy-views
 # Sign-off's function checks, the flow at full size through detailed routing, the early sign-off
 # run on the placed layout, the floorplan check, sign-off's constraint, macro, supply, routing
 # and slack checks on the routed layout, and the proof of the final netlist against the RTL.
-# Each step reports, and the last line counts them. A failure that signoff/pending lists leaves a sign-off step open, not failed.
+# Each step reports, and the last line counts them. A failure that signoff/pending lists leaves a
+# sign-off step open, not failed, and a listed project check counts as make signoff counts it.
 SIGNOFF_CONFIG := signoff/fef.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ROUTED_CHECKS ?= sdc,constrained,macros,grid,routing,slack
@@ -295,7 +296,11 @@ ci:
 	( placed_failed=0; \
 	  for step in ci-early check-floorplan; do \
 		echo "ci: $$step"; \
-		$(MAKE) --no-print-directory -o $(FLOW)/place.odb $$step || { placed_failed=$$((placed_failed + 1)); echo "ci: $$step failed"; }; \
+		listed=$$(grep -c "^$$(echo $$step | tr - _) " signoff/pending || true); \
+		if $(MAKE) --no-print-directory -o $(FLOW)/place.odb $$step; then \
+			if [ "$$listed" -gt 0 ]; then placed_failed=$$((placed_failed + 1)); echo "ci: $$step passed, but signoff/pending lists it"; fi; \
+		elif [ "$$listed" -gt 0 ]; then echo "ci: $$step fails, listed in signoff/pending"; \
+		else placed_failed=$$((placed_failed + 1)); echo "ci: $$step failed"; fi; \
 	  done; \
 	  exit $$placed_failed ) > build/ci-placed.log 2>&1 & placed_job=$$!; \
 	echo "ci: gds"; \
