@@ -7,28 +7,30 @@ ten SRAM macros and a 300 x 300 um keep-out at its north-east corner. It runs
 on two clocks from one source, has one reset for each clock domain, and is
 tested by full scan in 16 chains. It comes in two revisions with the same
 outline, pins, pin order, macro placement and power grid. The base revision
-is the one to build the chip with. The group-energy revision adds one test,
-but its layout does not route, so it is not signed off and only its boundary
-can be used for planning (see Group-energy revision).
+is the one to build the chip with. It is not signed off in this release (see
+below). The group-energy revision adds one test, but its layout does not
+route, so it is not signed off and only its boundary can be used for planning
+(see Group-energy revision).
 
-The figures come from run signoff-closure, ``make signoff`` in a clean clone
-of commit bb8e6ca (runs/signoff-closure.rst), which built both revisions from
-synthesis to GDS and hand-off views and ran sign-off on each, then the
-project's own checks (floorplan, cell count, scan flush, four-state reset and
-equivalence on the base, and cell count, scan flush and four-state reset on
-the revision).
-Where a figure could not be measured again from its outputs, the text names
-the earlier run that gave it and says that it was not remeasured.
+The figures come from run signoff-limit, ``make signoff`` in a clone of
+commit ca1c1e6 brought forward to commit 3837846 without a change of a layout
+input (runs/signoff-limit.rst), which built both revisions from synthesis to
+GDS and hand-off views and ran sign-off on each, then the project's own
+checks. Where a figure could not be measured again from its outputs, the text
+names the earlier run that gave it and says that it was not remeasured.
 
-The base revision is signed off. Its sign-off in run signoff-closure ended
-SIGNOFF PASS, with 29 checks passed. The timing margins are thin. Setup at ss
-passes by +0.020 ns, inside lane 1's jitter test, and hold at ff by
-+0.028 ns, at the input ``lane3_data[15]``. No pin exceeds the 1 ns slew
-limit, the register clock pins reach at most 139.5 ps at tt against 150 ps,
-and no net exceeds its antenna ratio. DRC, LVS, routing, power and the static
-drop passed. The SRAM read paths are timed with the macro's typical view
-alone, and circuit simulation of the macro's read estimates that it may not
-finish in time at the slow corner (see SRAM read access).
+The base revision is not signed off. Its sign-off in run signoff-limit ended
+SIGNOFF FAIL with 27 checks passed. Setup at ss misses by -0.622 ns on 9
+endpoints, all in the register block (its reset copy into counters' clock
+gates, and counters' top-byte carries), and four register clock pins reach
+158.1 ps at tt against 150 ps. Both are listed in ``signoff/pending``. Hold
+at ff passes by +0.053 ns. No pin exceeds the 1 ns slew limit, and the
+macros' address and mask pins stay under 0.04 ns. DRC, LVS, routing, antennas,
+power and the static drop passed. The SRAM read paths are timed with the
+macro's typical view alone, and circuit simulation of the macro's read
+estimates that it may not finish in time at the slow corner (see SRAM read
+access). Release 1.3 (run signoff-rounds) was signed off, on the netlist
+before the frame limit.
 
 Hand-off views
 --------------
@@ -551,8 +553,9 @@ The minimum period of ``clk`` is its period less the worst slack between the
 block's registers, with the 0.3 ns uncertainty. At 9.234 ns it lies
 0.38 ns below the 9.615 ns period, so without the derate the block meets
 setup at ss, and a timer that checks the model's minimum period will not
-report ``clk``. Sign-off, with the 5% derate, passes on these paths by only
-+0.020 ns (run signoff-closure). No model arc shows how thin that margin is,
+report ``clk``. Sign-off, with the 5% derate, passed on these paths by only
++0.020 ns (run signoff-closure), and on the layout of run signoff-limit it
+misses by -0.622 ns in the register block. No model arc shows that margin,
 and the OCV of your chip's timing does not reach paths inside the model, so
 only the block's own sign-off covers it.
 ``make check-models`` times the netlist of each corner with the kit's
@@ -629,10 +632,16 @@ next rising edge. So the read must finish within the low phase, which leaves
 register stands beside the macro's pins, as every capture register does since
 commit 98a06b2. The macro's typical Liberty view gives 0.41 ns, and timing
 with it passes. On the layout of run signoff-closure the worst read path has
-+3.620 ns of setup slack at ss (output buffer, low macro, port 1) and the
-worst +4.791 ns of hold slack at ff (lane 3, low macro) (``make
-timing-report``). The queues read on port 0, and their worst read has
-+3.719 ns at ss (lane 3, high macro).
++3.620 ns of setup slack at ss (output buffer, low macro, port 1) (``make
+timing-report``; not remeasured on the layout of run signoff-limit, whose
+sign-off passes every read path). The queues read on port 0, and their worst
+read had +3.719 ns at ss (lane 3, high macro). The view launches ``dout`` at
+the falling edge, so the timer's hold check of a read path passes on any
+layout. Instead, each capture register's clock may arrive at most 0.947 ns
+after the clock pin of the macro that feeds it, at every corner
+(doc/sram_read_access.rst). On the layout of run signoff-limit the worst skew
+is +0.541 ns at ss (lane 0, high macro), +0.318 ns at tt and +0.211 ns at ff
+(lane 3, low macro) (``make check-capture-skew``).
 A circuit simulation of the kit's netlist of the macro tells a different
 story (doc/sram_read_access.rst):
 
