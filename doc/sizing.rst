@@ -34,6 +34,10 @@ WINDOW_DEPTH      Matcher cells     Block cells      Source
                                                      place-stability)
 32                                  89,687           synthesis of commit c6b43b7,
                                                      byte carries
+32                                  90,713           synthesis of commit 54523df,
+                                                     frame limit, built like
+                                                     c6b43b7's netlist (run
+                                                     signoff-limit)
 40                73,067            99,059           trial synthesis of the block
 ================ ================= ================ =============================
 
@@ -89,6 +93,12 @@ Synthesized cell area           823,818 um\ :sup:`2`  834,324 um\ :sup:`2`  no b
                                                       (+1.28%)
 Utilization                     53.20%                53.88%                53% within 0.5 points
 ==============================  ====================  ====================  ======================
+
+The frame limit (commit 54523df) adds 1,026 cells and about 4,700 um\ :sup:`2`
+to that netlist when synthesis builds its operators as that of commit
+a1d8c93 did: 90,713 cells (+2.48%) and 54.18% by the floorplan check's count
+in run signoff-limit, so both the cell count and the floorplan check's
+utilization miss and stay listed.
 
 The netlist with the reset copy had 823,353 um\ :sup:`2` (run
 place-stability). The byte carries added 10,971 um\ :sup:`2` to it, and the

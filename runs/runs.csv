@@ -54,3 +54,4 @@ model-check,43fb15b (views of signoff-rounds; make check-models),"timing models 
 energy-outline,0c4de17 (revision RTL; outline for 899714 um2; scratch),"engineering change, stopped in its antenna rounds",-0.881 (routed),-8.996 (routed),-0.079 (routed),"114 placed, 1,176 after tree",44 router (35 at crowded pins),899714,energy-outline.rst
 frame-limit,5604b50 and 2b5b55b (scratch copies; bench test=frames_apart),"bench, base and revision",-,-,-,-,-,-,frame-limit.rst
 place-guide,2b5b55b to 61fd1f7 (scratch copies; 15 cases),global route,-0.988 (best case),-4.09 (best case),-0.036 (best case),"351 after repair (best case), 397 reference",-,840246 (synthesized),place-guide.rst
+signoff-limit,ca1c1e6 to 3837846 (clean clone brought forward; layout inputs of ca1c1e6),"make signoff, both revisions",-0.622 (base ss),-2.883 (base),+0.053 (base ff),"351 after repair (base)",0 (base router and kit deck),839026 (base synthesized),signoff-limit.rst
