@@ -91,6 +91,10 @@ signoff-closure  core_clk    SRAM clock pins, rising  20       6.285  6.456  6.7
 signoff-closure  axi_clk     registers                94       5.728  5.780  5.911  0.183
 ===============  ==========  =======================  =======  =====  =====  =====  =====
 
+On the layout of run signoff-limit, with the frame limit, sign-off reads the
+mean arrival of ``core_clk`` at ss as 5.713 ns and its skew as 1.040 ns, by
+its own measure; ``make timing-report`` was not run on that layout.
+
 The mean insertion of ``core_clk`` is 1.4 to 1.6 ns above the need derived
 above and its skew 0.6 to 0.8 ns. The farthest register is no farther than before
 (about 3.0 mm along the routes from the clock pin). Run tree-slew took the
