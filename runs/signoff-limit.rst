@@ -74,3 +74,51 @@ Bench time: sign-off notes that the bench runs took 47 s in all, over the
 24.8 s in run signoff-rounds, on another machine and without the
 frames-apart phases. The function checks of commit 6a6f558, run by
 themselves on this machine, passed design, bench, coverage and mutants.
+
+Group-energy revision
+---------------------
+
+The revision is built with the base's scripts, so it is now placed from the
+base's register guide too. Its router rests at 946,092 violations after
+routing and 1,105,016 after the engineering change, against 280,950 and
+355,965 from the release's placement (run signoff-closure). Its final stage
+found three SRAM address pins at 0.0414 ns and went on, as a layout with
+faults may. Its sign-off failed on clocks, whose row was added after the
+run, and was open on antenna (1,083 nets), slack (recovery -2.447 ns, setup
+-2.038 ns, hold -0.550 ns at ss), electrical (28 pins over slew), LVS
+(at least 1,000 shorts, 2,198 wires on the macros' inner met4) and routing
+(15 of 19 rule items). Its design, bench, coverage, mutants (the same four
+control survivors), equivalence and gatesim passed. Its bench took 70 s in
+all by sign-off's note. Its DRC had not finished when this record was
+written, and the project checks that follow it in ``make signoff`` had not
+run.
+
+.. code-block:: text
+
+   FAIL  clocks       12 of 16 items passed, 1815 s
+           fail port_skew/func/ss_100C_1v60/core_clk: 1.0376 ns (at most 0.5), u_out_buffer.out_valid$_DFF_PN0_/CLK at 5.417, mean 6.455; 175 of 1063 port registers over
+           fail slew/func/tt_025C_1v80: 157.38 ps (at most 150), u_matcher.u_window3.g_entry[26].stored[30]$_DFF_P_/CLK; 8 of 16686 pins over
+
+Project checks
+--------------
+
+The project checks were run by hand on the run's final layouts, with the
+commands of their make targets, while the revision's sign-off ran:
+
+=============================  ==========================================================
+Check                          signoff-limit
+=============================  ==========================================================
+check-floorplan                fails on utilization alone, 54.18% (listed)
+check-cells                    fails: 90,713 cells, +2.48%, 54.18% (listed)
+check-capture-skew             pass: +0.541 ns at ss, +0.318 ns at tt, +0.211 ns at ff
+scan-flush, reset-x            pass: 16 chains; 11 outputs
+equiv                          proven, 41 s
+bench-quiet-gap                fails with 16 errors (listed)
+energy-check-cells             fails: 97,352 cells, +3.17%, 58.22% (listed)
+energy-check-capture-skew      fails at ss, +0.997 ns (listed); passes at tt and ff
+energy-scan-flush, reset-x     pass
+=============================  ==========================================================
+
+The early sign-off of the placed base (``--early``, as in CI) passed, and
+the routed checks that CI runs (sdc, constrained, macros, grid, slack) were
+run on the base with the pending list of commit 3837846.

@@ -4,20 +4,20 @@ fef,bench_lane_events_per_kcycle,500
 fef,bench_out_records_per_kcycle,1000
 fef,bench_workload_end_ns,33883
 fef,bench_workload_start_ns,837
-fef,cell_area_um2,1.10526e+06
+fef,cell_area_um2,1.10957e+06
 fef,core_area_um2,4.82283e+06
 fef,die_area_um2,4.91692e+06
-fef,excepted_endpoints,9882
+fef,excepted_endpoints,9982
 fef,exceptions,10
-fef,hold_slack_ns,0.027727
+fef,hold_slack_ns,0.052806
 fef,max_delays_ns,24
 fef,multicycles,3
 fef,period_ns,9.615
-fef,power_mw,172.08
-fef,setup_slack_ns,0.020171
-fef,synth_cells,89687
-fef,timed_endpoints,72858
-fef,wire_length_um,6.27138e+06
+fef,power_mw,170.854
+fef,setup_slack_ns,-0.622372
+fef,synth_cells,90713
+fef,timed_endpoints,73221
+fef,wire_length_um,6.10228e+06
 fef_energy,bench_cycles,43785
 fef_energy,bench_lane_events_per_kcycle,500
 fef_energy,bench_out_records_per_kcycle,1000
