@@ -119,6 +119,8 @@ energy-check-capture-skew      fails at ss, +0.997 ns (listed); passes at tt and
 energy-scan-flush, reset-x     pass
 =============================  ==========================================================
 
-The early sign-off of the placed base (``--early``, as in CI) passed, and
-the routed checks that CI runs (sdc, constrained, macros, grid, slack) were
-run on the base with the pending list of commit 3837846.
+The early sign-off of the placed base (``--early``, as in CI) passed. The
+routed checks that CI runs, less routing (sdc, constrained, macros, grid,
+slack), ended SIGNOFF PARTIAL on the base with the pending list of commit
+3837846: four passed and slack was open on its listed row. The whole ``make
+ci`` was not run by hand on this release.
