@@ -10,7 +10,7 @@ doc/interface.rst. This page is the implementation plan.
 The revision is an ECO on the base's routed database. Its RTL and bench
 changes are patches in ``eco/`` that make applies to a copy of the sources.
 The outline, pins, macro placement and power grid stay frozen, and the
-standard cells are placed anew. It is signed off with
+standard cells are placed anew. Its sign-off runs with
 ``signoff/fef_energy.toml``, which holds the base's limits and a
 ``[frozen]`` table.
 
