@@ -88,10 +88,11 @@ run, and was open on antenna (1,083 nets), slack (recovery -2.447 ns, setup
 -2.038 ns, hold -0.550 ns at ss), electrical (28 pins over slew), LVS
 (at least 1,000 shorts, 2,198 wires on the macros' inner met4) and routing
 (15 of 19 rule items). Its design, bench, coverage, mutants (the same four
-control survivors), equivalence and gatesim passed. Its bench took 70 s in
-all by sign-off's note. Its DRC had not finished when this record was
-written, and the project checks that follow it in ``make signoff`` had not
-run.
+control survivors), equivalence and gatesim passed, and its DRC with the
+kit's deck found 179,427 markers (open). Sign-off ended SIGNOFF FAIL
+fef_energy with 23 checks passed. Its bench took 70 s in all by sign-off's
+note. The project checks that follow in ``make signoff`` were run by hand
+before (below).
 
 .. code-block:: text
 

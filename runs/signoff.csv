@@ -23,17 +23,17 @@ fef_energy,bench_lane_events_per_kcycle,500
 fef_energy,bench_out_records_per_kcycle,1000
 fef_energy,bench_workload_end_ns,172897
 fef_energy,bench_workload_start_ns,139850
-fef_energy,cell_area_um2,1.24279e+06
+fef_energy,cell_area_um2,1.30566e+06
 fef_energy,core_area_um2,4.82283e+06
 fef_energy,die_area_um2,4.91692e+06
-fef_energy,excepted_endpoints,10486
+fef_energy,excepted_endpoints,10600
 fef_energy,exceptions,10
-fef_energy,hold_slack_ns,-0.603666
+fef_energy,hold_slack_ns,-0.549908
 fef_energy,max_delays_ns,24
 fef_energy,multicycles,3
 fef_energy,period_ns,9.615
-fef_energy,power_mw,168.66
-fef_energy,setup_slack_ns,-1.93603
-fef_energy,synth_cells,96856
-fef_energy,timed_endpoints,75408
-fef_energy,wire_length_um,8.29081e+06
+fef_energy,power_mw,174.783
+fef_energy,setup_slack_ns,-2.44737
+fef_energy,synth_cells,97352
+fef_energy,timed_endpoints,75778
+fef_energy,wire_length_um,9.59613e+06
