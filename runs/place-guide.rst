@@ -43,7 +43,7 @@ lanes' parked flags and the limit in the position block, whose newest
 position had been the repair's worst endpoint.
 
 Two changes then held the arrangement. Synthesis builds its operators as
-the reference's synthesis did (``synthesize -like`` with the reference's
+the reference's synthesis did (with the reference's
 recorded choices, tools/README.rst): with it the mended netlist has 1,050
 more cells than the reference, not 1,447. And the placement starts the
 16,525 flip-flops and clock gates where they stood in the reference's placed
