@@ -318,6 +318,18 @@ module fef_axi_regs
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic counter_rst_n;
+
+    // Copy the block reset for each lane's counters
+    // The copy is placed among the lane's counters, whose clock gates are open during reset, so
+    // that the reset reaches the gates within the cycle. It leaves reset with the block's copy.
+    fef_reset_stage u_counter_reset (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (counter_rst_n)
+    );
+
     for (genvar cause = 0; cause < CNT_ENERGY; cause++) begin : g_cause
       logic        counter_write;
       logic [31:0] written;
@@ -327,7 +339,7 @@ module fef_axi_regs
       assign written = merge_bytes(counter[lane][cause], hold_wdata, hold_wstrb);
 
       fef_register_bank #(.WIDTH(35), .USE_RESET(1'b1)) u_counter (
-        .clk (clk), .rst_n (block_rst_n), .scan_en (scan_en),
+        .clk (clk), .rst_n (counter_rst_n), .scan_en (scan_en),
         .enable (counter_write || pulse_q[lane][cause]),
         .d (counter_write ? {written_ones(written), written}
                           : {incremented_ones(counter[lane][cause]), increment(counter[lane][cause], ones)}),

@@ -51,16 +51,16 @@ diff -ruN a/rtl/fef_axi_regs.sv b/rtl/fef_axi_regs.sv
    // Counters
    // A write in the cycle of an increment wins, and the increment is lost.
    always_ff @(posedge clk or negedge block_rst_n) begin
-@@ -318,7 +331,7 @@
-   end
+@@ -330,7 +343,7 @@
+       .rst_n_out (counter_rst_n)
+     );
  
-   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 -    for (genvar cause = 0; cause < CNT_ENERGY; cause++) begin : g_cause
 +    for (genvar cause = 0; cause < CAUSES; cause++) begin : g_cause
        logic        counter_write;
        logic [31:0] written;
        logic [2:0]  ones;
-@@ -341,7 +354,6 @@
+@@ -353,7 +366,6 @@
    end
  
    // Read the addressed word
@@ -68,7 +68,7 @@ diff -ruN a/rtl/fef_axi_regs.sv b/rtl/fef_axi_regs.sv
    always_comb begin
      read_value = '0;
      case (hold_word)
-@@ -349,10 +361,11 @@
+@@ -361,10 +373,11 @@
        WORD_W'(1): read_value = 32'(neighbour_min);
        WORD_W'(2): read_value = 32'(hit_mult);
        WORD_W'(3): read_value = 32'(jitter_frac);
@@ -925,7 +925,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
  
    // motion vectors
    logic                              vector_accept;
-@@ -123,12 +124,13 @@
+@@ -127,12 +128,13 @@
    logic                              buffer_space;
  
    // counters
@@ -940,7 +940,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
  
    // Synchronize the resets
    fef_reset_sync u_core_reset_sync (
-@@ -408,6 +410,7 @@
+@@ -429,6 +431,7 @@
      .rst_n             (core_rst_n),
      .scan_en           (scan_en),
      .neighbour_min     (neighbour_min),
@@ -948,7 +948,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
      .pos_frame         (pos_frame),
      .pos_row           (pos_row),
      .live_valid        (live_valid),
-@@ -433,7 +436,8 @@
+@@ -454,7 +457,8 @@
      .count_coherent    (count_coherent),
      .count_window_full (count_window_full),
      .count_no_vector   (count_no_vector),
@@ -958,7 +958,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
    );
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_count
-@@ -442,6 +446,7 @@
+@@ -463,6 +467,7 @@
      assign count_pulse[lane][CNT_WINDOW_FULL] = count_window_full[lane];
      assign count_pulse[lane][CNT_NO_VECTOR] = count_no_vector[lane];
      assign count_pulse[lane][CNT_REFUSED] = count_refused[lane];
@@ -966,7 +966,7 @@ diff -ruN a/rtl/fef_top.sv b/rtl/fef_top.sv
    end
  
    // Output merge and buffer
-@@ -500,7 +505,8 @@
+@@ -521,7 +526,8 @@
      .count_pulse   (count_pulse),
      .neighbour_min (neighbour_min),
      .hit_mult      (hit_mult),
