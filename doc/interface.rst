@@ -64,17 +64,23 @@ Rules for the source of the lanes:
   position is late and passes unfiltered.
 - A pixel carries at most one event per frame.
 - A vector or an event is offered at least once in every three consecutive
-  frames. Frame tags compare modulo 8, read from -4 to +3, so after three
-  frames with neither, the next frame's tag would read as four frames behind
-  and the lane positions would not follow it.
+  frames, and no vector or event is offered more than three frames after
+  the newest frame accepted on any port (a vector, or an event that waits in
+  its lane included). Frame tags compare modulo 8, read from -4 to +3, so an
+  input four frames after the newest one that the block knows would read as
+  four frames behind it. The block holds its ports so that this rule also
+  keeps every input that it takes within three frames of its frame limit.
 
 A lane's ready is low while its direct-pass buffer is full, which is how a
 full output buffer holds the lanes. It is also low from the cycle after the
 lane accepts an event of a frame beyond the frame limit, two frames after the
 oldest frame still being judged (specification, "Frame limit"), until two
-cycles after the limit reaches that frame. Frames of any length are
-accepted in this way, and no record is lost while the block holds its
-sources.
+cycles after the limit reaches that frame. From the cycle after any port
+accepts an input beyond the limit until the limit reaches it, every lane's
+ready and ``att_ready`` are low, except for an input that was offered
+before, while no input waited, and lies within the limit. Frames of any
+length are accepted in this way, and no record is lost while the block
+holds its sources.
 
 Attitude port
 -------------
@@ -84,7 +90,8 @@ none. A vector is offered before the first event of its frame and only after
 every lane's last event of the previous frame has been accepted.
 ``att_ready`` is high whenever the core is out of reset, except from the
 cycle after it accepts a vector of a frame beyond the frame limit until the
-limit reaches that frame. Such a vector is written into the table at once,
+limit reaches that frame, and while a lane holds an event beyond the limit
+(see the lanes' ready above). Such a vector is written into the table at once,
 so events of its frame that are accepted after it use it. A vector for a tag
 that already holds one replaces it. A vector and an event of the same frame
 accepted in the same cycle: the event uses the vector.

@@ -89,7 +89,7 @@ to the greatest of its own value and the following bound:
 - the (frame, row) of the oldest event between the lane input register and
   the live insertion into the window, when there is one,
 - else the (frame, row) of the event at the lane input while ``valid`` is
-  high,
+  high, or the bound that the frame limit gives for it (see Frame limit),
 - else, for an idle lane, the block's newest position less ``MAX_LAG_ROWS``
   (2) rows, or the frame floor if that is later.
 
@@ -134,6 +134,16 @@ queue's frame share and the refusal ranges in use all lie from ``O - 1`` to
 - An accepted vector of a frame after the limit is written into the vector
   table at once. Its move of the newest position waits until the limit
   reaches its frame, and ``att_ready`` is low meanwhile.
+- While an event or a vector waits, every lane's ready and ``att_ready`` are
+  low as well, except for an input that was already waiting at its port in
+  a cycle in which nothing waited, and that lies within the limit. An input
+  offered while another one waits may lie up to six frames beyond the
+  limit (see the source rules in the interface description), where its tag
+  reads as a frame before the limit, so it is taken only once nothing waits
+  and its tag again lies within three frames of the limit. Such an input
+  bounds its lane's position at ``(L, 1038)``, where ``L`` is the limit of
+  the cycle before, because it lies at most ``MAX_LAG_ROWS`` rows before the
+  waiting input.
 - While an event or a vector waits, the newest position is set to the last
   row of the limit frame, ``(O + 2, 1039)``. A waiting event or vector of a
   later frame shows that every lane has passed the earlier frames, less the

@@ -25,6 +25,9 @@ module fef_lane
   input  logic                     limit_valid,
   input  logic [FRAME_W-1:0]       limit_frame,
   output logic                     parked,
+  output logic                     hold_next,
+  input  logic                     hold_inputs,
+  output logic                     input_clear,
 
   // position
   input  logic                     pos_valid,
@@ -99,6 +102,9 @@ module fef_lane
   logic               step0;
   logic               park_taken;
   logic               park_kept;
+  logic               wait_seen;
+  logic               clear_held;
+  logic               port_open;
 
   // first test stage
   logic               s1_valid;
@@ -356,11 +362,33 @@ module fef_lane
   end
 
   // Predict the stall and the parking, so that ready comes from a flop
-  // The limit never falls once it counts, so a prediction from this cycle's limit can only be
-  // early. Both cases are formed beside each other, and the handshake only chooses, which keeps
-  // the lane input's path to the flop short.
-  assign park_taken = limit_valid && frame_after(in_data[IN_FRAME_LSB +: FRAME_W], lane_limit_frame);
-  assign park_kept = (advance ? parked : s0_valid) && limit_valid && frame_after(s0_event.frame, lane_limit_frame);
+  // Both predictions read this cycle's limit, which the lane's copy holds in the next cycle,
+  // when parked reads it. Both cases are formed beside each other, and the handshake only
+  // chooses, which keeps the lane input's path short.
+  assign park_taken = limit_valid && frame_after(in_data[IN_FRAME_LSB +: FRAME_W], limit_frame);
+  assign park_kept = (advance ? parked : s0_valid) && limit_valid && frame_after(s0_event.frame, limit_frame);
+  assign hold_next = accept ? park_taken : park_kept;
+
+  // Note whether the input at the port was offered while no port held an input beyond the limit
+  // Only such an input is known to lie within three frames of the limit. Another one may lie
+  // four or more frames beyond it, which its tag can't tell, so it waits until nothing is held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_seen <= 1'b0;
+      clear_held <= 1'b0;
+    end else begin
+      wait_seen <= hold_inputs;
+      clear_held <= in_valid && !accept && input_clear;
+    end
+  end
+
+  assign input_clear = !wait_seen || clear_held;
+
+  // Open the port next cycle
+  // While any port holds an input beyond the limit, only a known input within the limit is taken.
+  assign port_open = !hold_inputs
+                  || (in_valid && !accept && input_clear
+                      && !(limit_valid && frame_after(in_data[IN_FRAME_LSB +: FRAME_W], limit_frame)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,7 +397,7 @@ module fef_lane
     end else begin
       direct_count <= direct_count_next;
       in_ready <= !(commit_valid_next && commit_direct_next && (direct_count_next == 2'd2))
-               && !(accept ? park_taken : park_kept);
+               && !hold_next && port_open;
     end
   end
 

@@ -18,18 +18,23 @@ module fef_position
   input  logic [LANES-1:0][FRAME_W-1:0]  accept_frame,
   input  logic [LANES-1:0][ROW_W-1:0]    accept_row,
 
-  // accepted motion vector
+  // motion vector at the attitude port, and its handshake
+  input  logic                           vector_offer,
   input  logic                           vector_accept,
   input  logic [FRAME_W-1:0]             vector_frame,
 
   // oldest open frame of each lane, and the lanes that hold an event beyond the limit
   input  logic [LANES-1:0][FRAME_W-1:0]  open_frame,
   input  logic [LANES-1:0]               lane_parked,
+  input  logic [LANES-1:0]               lane_hold_next,
+  input  logic [LANES-1:0]               input_clear,
 
   // frame limit, and a vector held back by it
   output logic                           limit_valid,
   output logic [FRAME_W-1:0]             limit_frame,
   output logic                           vector_wait,
+  output logic                           hold_inputs,
+  output logic                           attitude_open,
 
   // positions
   output logic [LANES-1:0]               pos_valid,
@@ -105,8 +110,12 @@ module fef_position
   logic [FRAME_W-1:0] open_earliest_q;
   logic [FRAME_W-1:0] limit_raw;
   logic [FRAME_W-1:0] limit_new;
+  logic               vector_wait_seen;
+  logic               vector_clear_held;
+  logic               vector_clear_now;
 
-  // A frame beyond the limit must wait. Every frame compared here lies within three of it.
+  // A frame beyond the limit must wait. Every frame compared here lies within three of it, but
+  // for an input offered while another port holds one beyond the limit, which is never taken.
   function automatic logic beyond(input logic [FRAME_W-1:0] frame);
     return limit_valid && frame_after(frame, limit_frame);
   endfunction
@@ -157,6 +166,27 @@ module fef_position
   end
 
   assign pending_beyond = pending_valid && beyond(pending_frame);
+
+  // Hold every port next cycle while any port holds an input beyond the limit
+  // An input offered meanwhile may lie up to three frames after the held one, six beyond the
+  // limit, where its tag reads as before it. Only an input offered before the hold and known to
+  // lie within the limit is still taken, so that no lane waits on itself.
+  assign hold_inputs = vector_wait || (|lane_hold_next);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_wait_seen <= 1'b0;
+      vector_clear_held <= 1'b0;
+    end else begin
+      vector_wait_seen <= hold_inputs;
+      vector_clear_held <= vector_offer && !vector_accept && vector_clear_now;
+    end
+  end
+
+  assign vector_clear_now = !vector_wait_seen || vector_clear_held;
+  assign attitude_open = !vector_wait
+                      && (!hold_inputs || (vector_offer && !vector_accept && vector_clear_now && !beyond(vector_frame)));
+
   assign apply_vector = (vector_q && !vector_beyond_q) || (pending_valid && !pending_beyond);
   assign apply_frame = pending_valid ? pending_frame : vector_frame_q;
 
@@ -310,10 +340,22 @@ module fef_position
     end
   end
 
+  // Bound a lane by an event offered during a hold two rows before the end of the previous limit
+  // The interface puts such an event no more than two rows before the held input, which lies
+  // beyond the limit of the cycle before, or after the held vector. Its tag alone may read four or
+  // more frames wrong.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      input_frame_q[lane] <= input_beyond[lane] ? limit_frame : input_frame[lane];
-      input_row_q[lane] <= input_beyond[lane] ? ROW_W'(ROWS_PER_FRAME - 1) : input_row[lane];
+      if (!input_clear[lane]) begin
+        input_frame_q[lane] <= limit_previous;
+        input_row_q[lane] <= ROW_W'(ROWS_PER_FRAME - 2);
+      end else if (input_beyond[lane]) begin
+        input_frame_q[lane] <= limit_frame;
+        input_row_q[lane] <= ROW_W'(ROWS_PER_FRAME - 1);
+      end else begin
+        input_frame_q[lane] <= input_frame[lane];
+        input_row_q[lane] <= input_row[lane];
+      end
     end
   end
 

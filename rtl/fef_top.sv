@@ -90,9 +90,13 @@ module fef_top
   // frame limit
   logic [LANES-1:0][FRAME_W-1:0]     open_frame;
   logic [LANES-1:0]                  lane_parked;
+  logic [LANES-1:0]                  lane_hold_next;
+  logic [LANES-1:0]                  input_clear;
   logic                              limit_valid;
   logic [FRAME_W-1:0]                limit_frame;
   logic                              vector_wait;
+  logic                              hold_inputs;
+  logic                              attitude_open;
 
   // lanes to the matcher
   logic [LANES-1:0]                  live_valid;
@@ -171,6 +175,9 @@ module fef_top
     .limit_valid      (limit_valid),
     .limit_frame      (limit_frame),
     .parked           (lane_parked[0]),
+    .hold_next        (lane_hold_next[0]),
+    .hold_inputs      (hold_inputs),
+    .input_clear      (input_clear[0]),
     .pos_valid        (pos_valid[0]),
     .pos_frame        (pos_frame[0]),
     .pos_row          (pos_row[0]),
@@ -221,6 +228,9 @@ module fef_top
     .limit_valid      (limit_valid),
     .limit_frame      (limit_frame),
     .parked           (lane_parked[1]),
+    .hold_next        (lane_hold_next[1]),
+    .hold_inputs      (hold_inputs),
+    .input_clear      (input_clear[1]),
     .pos_valid        (pos_valid[1]),
     .pos_frame        (pos_frame[1]),
     .pos_row          (pos_row[1]),
@@ -271,6 +281,9 @@ module fef_top
     .limit_valid      (limit_valid),
     .limit_frame      (limit_frame),
     .parked           (lane_parked[2]),
+    .hold_next        (lane_hold_next[2]),
+    .hold_inputs      (hold_inputs),
+    .input_clear      (input_clear[2]),
     .pos_valid        (pos_valid[2]),
     .pos_frame        (pos_frame[2]),
     .pos_row          (pos_row[2]),
@@ -321,6 +334,9 @@ module fef_top
     .limit_valid      (limit_valid),
     .limit_frame      (limit_frame),
     .parked           (lane_parked[3]),
+    .hold_next        (lane_hold_next[3]),
+    .hold_inputs      (hold_inputs),
+    .input_clear      (input_clear[3]),
     .pos_valid        (pos_valid[3]),
     .pos_frame        (pos_frame[3]),
     .pos_row          (pos_row[3]),
@@ -370,13 +386,18 @@ module fef_top
     .accept_valid  (accept_valid),
     .accept_frame  (accept_frame),
     .accept_row    (accept_row),
+    .vector_offer  (att_valid),
     .vector_accept (vector_accept),
     .vector_frame  (att_frame),
     .open_frame    (open_frame),
     .lane_parked   (lane_parked),
+    .lane_hold_next (lane_hold_next),
+    .input_clear   (input_clear),
     .limit_valid   (limit_valid),
     .limit_frame   (limit_frame),
     .vector_wait   (vector_wait),
+    .hold_inputs   (hold_inputs),
+    .attitude_open (attitude_open),
     .pos_valid     (pos_valid),
     .pos_frame     (pos_frame),
     .pos_row       (pos_row),
@@ -393,7 +414,7 @@ module fef_top
     .att_motion_x  (att_motion_x),
     .att_motion_y  (att_motion_y),
     .vector_accept (vector_accept),
-    .vector_wait   (vector_wait),
+    .attitude_open (attitude_open),
     .vector_clear  (vector_clear),
     .vector_valid  (vector_valid),
     .vector_x      (vector_x),

@@ -14,7 +14,7 @@ module fef_vector_table
   input  logic [MOTION_W-1:0]      att_motion_x,
   input  logic [MOTION_W-1:0]      att_motion_y,
   output logic                     vector_accept,
-  input  logic                     vector_wait,
+  input  logic                     attitude_open,
 
   // table
   input  logic [7:0]               vector_clear,
@@ -25,12 +25,12 @@ module fef_vector_table
 
   assign vector_accept = att_valid && att_ready;
 
-  // Accept vectors once the core is out of reset, but none while one waits for the frame limit
+  // Accept vectors once the core is out of reset, unless the frame limit holds the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       att_ready <= 1'b0;
     end else begin
-      att_ready <= !vector_wait;
+      att_ready <= attitude_open;
     end
   end
 
