@@ -245,8 +245,12 @@ the requirements, the plan and those documents.
        the newest position to the next flash. Before the fix the run lost 13
        records in frames 8 and 9. ``test=wrap +quiet_gap`` offers three
        frames with neither a vector nor an event, outside the interface, and
-       fails with 60 errors. Sign-off allows twelve bench runs, all passing,
-       so it runs as ``make bench-quiet-gap`` and stands as a listed miss.
+       runs as ``make bench-quiet-gap``, since sign-off allows twelve bench
+       runs. It failed with 60 errors, and with 16 once the frame limit
+       came, until the model also invalidated the vectors of the frames that
+       the newest position passes over, as the specification says (issue
+       24). It now passes on the RTL before and after the frame hold, and
+       the case stays outside the interface.
    * - C3
      - The group-energy revision adds about 74,700 um2 of placed cells to a
        band that is already at 0.76 of its rows.

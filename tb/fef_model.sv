@@ -236,7 +236,7 @@ package fef_model_pkg;
         error($sformatf("bench fault: vector of frame %0d sent with tag %0d", frame, tag));
       end
       if (!newest_valid || frame > newest_frame) begin
-        vector_valid[(frame + 4) & 7] = 0;
+        enter_frame(frame);
         newest_valid = 1;
         newest_frame = frame;
         newest_row = 0;
@@ -244,6 +244,16 @@ package fef_model_pkg;
       vector_valid[tag] = 1;
       vector_x[tag] = mx;
       vector_y[tag] = my;
+    endfunction
+
+    // Clear the vector four frames before the newest position's new frame, and the one four
+    // frames before each frame that it passes over.
+    function void enter_frame(int frame);
+      int first;
+      first = !newest_valid ? frame : (newest_frame >= frame - 7 ? newest_frame + 1 : frame - 7);
+      for (int h = first; h <= frame; h++) begin
+        vector_valid[(h + 4) & 7] = 0;
+      end
     endfunction
 
     // lane tests with the present registers and vectors
@@ -297,7 +307,7 @@ package fef_model_pkg;
 
       // invalidate the vector four frames old when the newest position enters a frame
       if (!newest_valid || frame > newest_frame) begin
-        vector_valid[(frame + 4) & 7] = 0;
+        enter_frame(frame);
       end
       e.result = lane_test(frame, e.gx, e.gy, e.patch);
       if (!newest_valid || raster(frame, e.row) > raster(newest_frame, newest_row)) begin

@@ -16,6 +16,7 @@ module fef_tb;
   localparam int OUT_LOW = 2;
 
   localparam int NO_RASTER = 32'h7fff_ffff;
+  localparam int MAX_LEAD_FRAMES = 3;
 
   typedef struct {
     logic [151:0] data;
@@ -135,9 +136,12 @@ module fef_tb;
   int lane_wait [LANES];
   int vector_gap;
   longint last_vector_cycle;
+  longint vector_cycle [int];
   frame_t att_offer;
   offer_t lane_offer [LANES];
   int newest_raster;
+  bit input_taken;
+  int newest_input_frame;
   int gen_hit_mult;
   int gen_jitter_frac;
   int last_frame;
@@ -301,6 +305,7 @@ module fef_tb;
   always @(negedge rst_n) begin
     core_reset_falls++;
     core_fall_cycle = cycle;
+    input_taken = 0;
     fall_axi_edge = axi_edges + 1;
     if (model != null) begin
       model.core_reset();
@@ -327,9 +332,22 @@ module fef_tb;
     return 0;
   endfunction
 
+  // An input may lie at most three frames after the newest frame taken on any port since the
+  // core reset. The +quiet_gap run leaves the interface on purpose, so its inputs go out as planned.
+  function automatic bit within_lead(int frame);
+    return !input_taken || quiet_gap || frame <= newest_input_frame + MAX_LEAD_FRAMES;
+  endfunction
+
+  function automatic void note_input(int frame);
+    if (!input_taken || frame > newest_input_frame) begin
+      newest_input_frame = frame;
+    end
+    input_taken = 1;
+  endfunction
+
   function automatic bit may_offer(int lane, offer_t offer, int pending [LANES]);
     int position;
-    if (!open_at.exists(offer.frame)) begin
+    if (!open_at.exists(offer.frame) || !within_lead(offer.frame)) begin
       return 0;
     end
     if (cycle < open_at[offer.frame] + offer.not_before) begin
@@ -395,7 +413,9 @@ module fef_tb;
     // attitude vector taken
     if (att_fire) begin
       model.accept_vector(int'(att_frame), int'($signed(att_motion_x)), int'($signed(att_motion_y)), att_offer.frame);
+      note_input(att_offer.frame);
       last_vector_cycle = cycle;
+      vector_cycle[att_offer.frame] = cycle;
       if (!open_at.exists(att_offer.frame)) begin
         open_at[att_offer.frame] = cycle;
       end
@@ -406,6 +426,7 @@ module fef_tb;
     for (int l = 0; l < LANES; l++) begin
       if (lane_fire[l]) begin
         void'(model.accept_event(l, lane_offer[l].frame, lane_offer[l].data, lane_offer[l].late, cycle));
+        note_input(lane_offer[l].frame);
         if (raster(lane_offer[l].frame, lane_offer[l].row) > newest_raster || newest_raster == NO_RASTER) begin
           newest_raster = raster(lane_offer[l].frame, lane_offer[l].row);
         end
@@ -450,9 +471,9 @@ module fef_tb;
       default: out_ready <= 1'b0;
     endcase
 
-    // next attitude vector: only after every lane's events of earlier frames
+    // next attitude vector: after every lane's events of earlier frames, and at most three frames after the newest input
     if (!att_valid || att_fire) begin
-      if (frame_queue.size() > 0 && !lanes_before(frame_queue[0].frame)) begin
+      if (frame_queue.size() > 0 && !lanes_before(frame_queue[0].frame) && (!frame_queue[0].send || within_lead(frame_queue[0].frame))) begin
         if (cycle >= last_vector_cycle + vector_gap) begin
           next_frame = frame_queue.pop_front();
           if (next_frame.send) begin
@@ -1229,6 +1250,7 @@ module fef_tb;
       frame_vector.delete();
       frame_motion_x.delete();
       frame_motion_y.delete();
+      vector_cycle.delete();
       last_frame = -1;
     endfunction
 
@@ -1246,7 +1268,8 @@ module fef_tb;
     // show what each lane waits to offer, for a run whose traffic stopped
     function void print_heads();
       offer_t head;
-      $display("  newest accepted raster %0d, next vector frame %0d", newest_raster, frame_queue.size() > 0 ? frame_queue[0].frame : -1);
+      $display("  newest accepted raster %0d, newest input frame %0d, next vector frame %0d", newest_raster, input_taken ? newest_input_frame : -1,
+        frame_queue.size() > 0 ? frame_queue[0].frame : -1);
       for (int l = 0; l < LANES; l++) begin
         if (lane_queue[l].size() == 0) begin
           $display("  lane %0d: nothing queued, valid %b ready %b", l, lane_valid[l], lane_ready[l]);
@@ -2888,13 +2911,297 @@ module fef_tb;
       settle(phase);
     endtask
 
-    // +only=skipped, stalled, overload or short runs one part
+    // two frames of radiation hits on every lane, which carry the positions past the last candidates
+    function void plan_hit_frames(int first_frame);
+      for (int f = first_frame; f < first_frame + 2; f++) begin
+        plan_frame(f, 1);
+        plan_clock(f);
+      end
+    endfunction
+
+    // Lane 1 takes events in frames f to f + 2, each with a vector of no motion, and one early in
+    // f + 5, which has none, so that the vector of f + 8 can come up to six frames beyond the frame
+    // limit. Every lane then takes eight events of f + 8, alternately passing and jitter under that
+    // vector, which must leave as coherent and be dropped as jitter.
+    task frames_apart_vector_ahead();
+      string phase;
+      int first;
+      int rows [3] = '{10, 500, 1000};
+      int row;
+      int coherent;
+      int jitter;
+      logic [31:0] value;
+      fef_event e;
+      phase = "vector up to six frames beyond the frame limit";
+      out_mode = OUT_HIGH;
+      new_phase(phase, 1, 0, 'h30, 'h200);
+      row_pace = 0;
+      vector_gap = 0;
+      first = 1;
+      for (int f = first; f < first + 3; f++) begin
+        plan_frame(f, 1, 0, 0);
+      end
+      for (int f = first + 3; f < first + 8; f++) begin
+        plan_frame(f, 0, 0, 0);
+      end
+      plan_frame(first + 8, 1, 600 + pick(1448), 600 + pick(1448));
+
+      // Lane 1 is alone up to frame f + 5. A window of 12 entries can refuse its copies while
+      // these frames last a few cycles, so its records of frames f to f + 2 may pass as window full.
+      model.deferred = 1;
+      for (int k = 0; k < 4; k++) begin
+        plan_pass(first, 1027 + 4 * k, 270 + 200 * k / 3, 1);
+        model.allow_window_full(1, first, 1027 + 4 * k);
+      end
+      for (int k = 0; k < 3; k++) begin
+        plan_pass(first + 1, rows[k], 300 + 60 * k);
+        model.allow_window_full(1, first + 1, rows[k]);
+      end
+      row = pick(3);
+      plan_pass(first + 2, row, 330 + pick(100));
+      model.allow_window_full(1, first + 2, row);
+      plan_pass(first + 5, 5 + pick(10), 300 + pick(150));
+
+      // every lane in frame f + 8, then two frames of radiation hits
+      for (int l = 0; l < LANES; l++) begin
+        for (int k = 0; k < 8; k++) begin
+          plan_placed(first + 8, 20 + 120 * k, l * LANE_COLUMNS + 20 + 25 * k, (k + l) % 2 == 0 ? KIND_PASS : KIND_JITTER);
+        end
+      end
+      plan_hit_frames(first + 9);
+      run_traffic(40000, phase);
+      wait_output_quiet(200);
+      settle(phase);
+
+      // check frame f + 8 against the kinds planned, and the jitter counters
+      coherent = 0;
+      jitter = 0;
+      for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+        e = model.events[i];
+        if (e.frame != first + 8) begin
+          continue;
+        end
+        if (((e.row - 20) / 120 + e.lane) % 2 == 1) begin
+          if (e.result != TEST_JITTER) begin
+            fail($sformatf("bench fault: %s planned as jitter has lane result %0d", model.describe(e), e.result));
+          end
+        end else if (e.seen && e.cause == CAUSE_COHERENT) begin
+          coherent++;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        read_ok(counter_address(l, COUNT_JITTER), value);
+        jitter += int'(value);
+      end
+      $display("cycle %0d: frame %0d put out %0d of its 16 passing events as coherent, and the jitter counters add up to %0d for its 16 jitter events",
+        cycle, first + 8, coherent, jitter);
+      if (jitter != 16 || coherent != 16) begin
+        fail($sformatf("vector beyond the frame limit: %0d of 16 passing events left as coherent, jitter counters add up to %0d of 16", coherent, jitter));
+      end
+    endtask
+
+    // Lanes 0 and 3 take 300 passing events each in frame f with the output held, which keeps
+    // the frame limit at f + 2, and single events of f + 3, f + 5 and f + 8 follow on lanes 1, 2,
+    // and 0 and 3, each offered once it lies at most three frames after the newest input taken.
+    // The output is released 3,000 cycles after lane 0's event of f + 8 is taken, or after 3,000
+    // cycles in which no input was taken, and two frames of radiation hits follow.
+    task frames_apart_events_ahead();
+      string phase;
+      int first;
+      int idle;
+      int opened;
+      int scanned;
+      int found;
+      int no_vector;
+      int lost;
+      int late;
+      longint progress;
+      longint marker;
+      longint taken_at;
+      longint start;
+      fef_event e;
+      phase = "events up to eight frames beyond the frame limit, output held";
+      out_mode = OUT_LOW;
+      new_phase(phase, 0, 0, 'h30, 'h200);
+      model.backpressure = 1;
+      row_pace = 0;
+      vector_gap = 0;
+      first = 5;
+      for (int f = first; f < first + 3; f++) begin
+        plan_frame(f, 1, 0, 0);
+      end
+      for (int f = first + 3; f <= first + 8; f++) begin
+        plan_frame(f, 0, 0, 0);
+      end
+      for (int k = 0; k < 300; k++) begin
+        plan_pass(first, k * ROWS / 300, 10 + (k * 7) % 230);
+        plan_pass(first, k * ROWS / 300, 3 * LANE_COLUMNS + 10 + (k * 7) % 230);
+      end
+      plan_pass(first + 3, 10, LANE_COLUMNS + 245);
+      plan_pass(first + 5, 10, 2 * LANE_COLUMNS + 245);
+      plan_pass(first + 8, 10, 245);
+      plan_pass(first + 8, 20, 3 * LANE_COLUMNS + 245);
+
+      // run with the output held until the release
+      idle = 0;
+      progress = -1;
+      taken_at = -1;
+      scanned = model.events.size();
+      opened = open_at.num();
+      start = cycle;
+      while (out_mode == OUT_LOW) begin
+        @(posedge clk);
+        marker = longint'(model.events.size()) + last_vector_cycle;
+        idle = marker == progress ? idle + 1 : 0;
+        progress = marker;
+        for (; scanned < model.events.size(); scanned++) begin
+          if (model.events[scanned].lane == 0 && model.events[scanned].frame == first + 8) begin
+            taken_at = model.events[scanned].cycle;
+          end
+        end
+        if (open_at.num() != opened) begin
+          opened = open_at.num();
+          report_progress(phase);
+        end
+        if (taken_at >= 0 && cycle >= taken_at + 3000) begin
+          $display("cycle %0d: output released 3000 cycles after lane 0 took its event of frame %0d", cycle, first + 8);
+          out_mode = OUT_HIGH;
+        end else if (idle >= 3000) begin
+          $display("cycle %0d: output released after 3000 cycles in which no input was taken, lane 0's event of frame %0d %s", cycle, first + 8,
+            choose(taken_at >= 0, "taken", "not yet taken"));
+          out_mode = OUT_HIGH;
+        end
+        if (cycle - start > 60000) begin
+          fail("events beyond the frame limit: output still held after 60000 cycles");
+          print_heads();
+          out_mode = OUT_HIGH;
+        end
+      end
+      plan_hit_frames(first + 9);
+      run_traffic(40000, phase);
+      wait_output_quiet(200);
+      settle(phase);
+
+      // every event of frames f + 3 to f + 8 must leave as no vector
+      found = 0;
+      no_vector = 0;
+      lost = 0;
+      late = 0;
+      for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+        e = model.events[i];
+        if (model.passes(e) && !e.seen) begin
+          lost++;
+        end
+        if (e.seen && e.cause == CAUSE_LATE) begin
+          late++;
+        end
+        if (e.frame <= first + 2 || e.frame > first + 8) begin
+          continue;
+        end
+        found++;
+        if (e.seen && e.cause == CAUSE_NO_VECTOR) begin
+          no_vector++;
+        end
+        $display("cycle %0d: lane %0d frame %0d row %0d taken at cycle %0d, %s", cycle, e.lane, e.frame, e.row, e.cycle,
+          e.seen ? $sformatf("left with cause %0d", e.cause) : "never left");
+      end
+      $display("cycle %0d: %0d of the %0d events of frames %0d to %0d left as no vector, %0d passing events never left, %0d left as late", cycle,
+        no_vector, found, first + 3, first + 8, lost, late);
+      if (found != 4 || no_vector != 4 || lost != 0 || late != 0) begin
+        fail($sformatf("events beyond the frame limit: %0d of %0d events left as no vector, %0d passing events never left, %0d left as late",
+          no_vector, found, lost, late));
+      end
+    endtask
+
+    // After the reset the vector of frame f is taken together with an event of f on each of two
+    // lanes. Two cycles later the vector of f + 1 is taken with lane 0's first event of f + 1,
+    // a jitter drop under it, and lane 0 offers a passing event of f + 1 right after, which
+    // must wait until the first has left the input register.
+    task frames_apart_parked_event();
+      string phase;
+      int first;
+      int lane;
+      int other;
+      int row;
+      int column;
+      int jitter;
+      longint start;
+      logic [31:0] value;
+      fef_event e;
+      fef_event parked;
+      fef_event next;
+      phase = "second event over a parked one after the first vector";
+      out_mode = OUT_HIGH;
+      new_phase(phase, 1, 0, 'h30, 'h200);
+      row_pace = 0;
+      vector_gap = 1;
+      first = 5;
+      plan_frame(first, 1);
+      plan_frame(first + 1, 1, 600 + pick(1448), -600 - pick(1448));
+      lane = pick(LANES);
+      other = (lane + 1 + pick(LANES - 1)) % LANES;
+      row = 40 + pick(900);
+      plan_pass(first, row, lane * LANE_COLUMNS + 10 + pick(230));
+      plan_pass(first, row, other * LANE_COLUMNS + 10 + pick(230));
+      row = 40 + pick(900);
+      column = 10 + pick(200);
+      plan_placed(first + 1, row, column, KIND_JITTER);
+      plan_pass(first + 1, row + pick(3), column + 5 + pick(30));
+      plan_hit_frames(first + 2);
+      run_traffic(20000, phase);
+      wait_output_quiet(200);
+      settle(phase);
+
+      // find the events and check the cycles that the case needs
+      start = vector_cycle.exists(first) ? vector_cycle[first] : -1;
+      parked = null;
+      next = null;
+      jitter = 0;
+      for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+        e = model.events[i];
+        if (e.frame == first && e.cycle != start) begin
+          fail($sformatf("second event over a parked one: lane %0d took its event of frame %0d at cycle %0d, the vector at %0d", e.lane, first, e.cycle, start));
+        end
+        if (e.lane == 0 && e.result == TEST_JITTER) begin
+          jitter++;
+        end
+        if (e.frame == first + 1 && e.lane == 0) begin
+          if (parked == null) begin
+            parked = e;
+          end else if (next == null) begin
+            next = e;
+          end
+        end
+      end
+      if (parked == null || next == null || !vector_cycle.exists(first + 1)) begin
+        fail("second event over a parked one: lane 0's events or the second vector were never taken");
+        return;
+      end
+      read_ok(counter_address(0, COUNT_JITTER), value);
+      $display("cycle %0d: vectors taken at cycles %0d and %0d, lane 0's events of frame %0d at %0d and %0d", cycle, start, vector_cycle[first + 1],
+        first + 1, parked.cycle, next.cycle);
+      $display("cycle %0d: lane 0's jitter counter reads %0d for %0d jitter drops, and its second event of frame %0d %s", cycle, value, jitter, first + 1,
+        next.seen ? $sformatf("left with cause %0d", next.cause) : "never left");
+      if (vector_cycle[first + 1] != start + 2 || parked.cycle != start + 2) begin
+        fail($sformatf("second event over a parked one: the vector of frame %0d and lane 0's first event came at cycles %0d and %0d, not %0d",
+          first + 1, vector_cycle[first + 1], parked.cycle, start + 2));
+      end
+      if (next.cycle == start + 3) begin
+        fail($sformatf("second event over a parked one: lane 0 took a second event at cycle %0d, the cycle after one beyond the frame limit", next.cycle));
+      end
+      if (parked.result != TEST_JITTER || value != 32'(jitter) || !next.seen || next.cause != CAUSE_COHERENT) begin
+        fail("second event over a parked one: lane 0's first event must be dropped and counted as jitter, and the second must leave as coherent");
+      end
+    endtask
+
+    // +only=skipped, stalled, overload, short, vector_ahead, events_ahead or parked_event runs one part
     task test_frames_apart();
       string only;
       if (!$value$plusargs("only=%s", only)) begin
         only = "";
       end
-      if (only != "" && only != "skipped" && only != "stalled" && only != "overload" && only != "short") begin
+      if (only != "" && only != "skipped" && only != "stalled" && only != "overload" && only != "short" && only != "vector_ahead" &&
+          only != "events_ahead" && only != "parked_event") begin
         fail($sformatf("unknown part %s of test frames_apart", only));
       end
       if (only == "" || only == "skipped") begin
@@ -2909,6 +3216,15 @@ module fef_tb;
       end
       if (only == "" || only == "short") begin
         frames_apart_short();
+      end
+      if (only == "" || only == "vector_ahead") begin
+        frames_apart_vector_ahead();
+      end
+      if (only == "" || only == "events_ahead") begin
+        frames_apart_events_ahead();
+      end
+      if (only == "" || only == "parked_event") begin
+        frames_apart_parked_event();
       end
     endtask
 
@@ -3674,6 +3990,8 @@ module fef_tb;
     flushed = 0;
     stall_cycles = 0;
     newest_raster = NO_RASTER;
+    input_taken = 0;
+    newest_input_frame = 0;
     last_frame = -1;
     row_pace = 0;
     s_axi_awvalid = 1'b0;
