@@ -162,10 +162,18 @@ foreach sram $srams {
     }
 }
 
+# Let a layout with faults end its incremental global routes
+# The revision's routes do not close, and its congestion stopped the second incremental route of
+# run signoff-hold. Its views are written for planning only.
+set incremental_args {}
+if {[info exists ::env(VIEWS_ALLOW_FAULTS)]} {
+    set incremental_args {-allow_congestion}
+}
+
 # Every change from here to the routing below falls inside one incremental global route, so that
 # the nets of moved pins, of new buffers and of cells that legalization moves are all routed
 # again. Buffers inserted before it once left a port net of run north-pins partly unrouted.
-global_route -start_incremental
+global_route -start_incremental {*}$incremental_args
 set moved_nets {}
 
 # Take out the fillers
@@ -316,7 +324,7 @@ foreach item $moved_nets {
         odb::dbWire_destroy [$item getWire]
     }
 }
-global_route -end_incremental
+global_route -end_incremental {*}$incremental_args
 detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 
 # Stop on a net left without wires
@@ -435,7 +443,7 @@ foreach pin [slow_clock_pins $clock_slew_target] {
         dict set resized [get_full_name $inst] $larger
     }
 }
-global_route -start_incremental
+global_route -start_incremental {*}$incremental_args
 set changed_nets {}
 
 # Take out the load gates that the setup repair left far from their nets' pins
@@ -555,7 +563,7 @@ foreach net $changed_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental
+global_route -end_incremental {*}$incremental_args
 detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 repair_antennas -ratio_margin 70
 detailed_placement
@@ -617,7 +625,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {[llength $faults] > 100} {
         break
     }
-    global_route -start_incremental
+    global_route -start_incremental {*}$incremental_args
     set changed_nets {}
     set antenna_buffers {}
     foreach name $faults {
@@ -654,7 +662,7 @@ for {set round 1} {$round <= 4} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental {*}$incremental_args
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
 if {[llength $faults]} {
