@@ -647,7 +647,14 @@ layout, the fixes, and the run that measured them.
        outputs' slack (doc/clock_tree.rst, runs eco-skew to
        eco-skew-balance). Setup passed at +0.020 ns in run eco-skew-balance;
        the whole sign-off of run signoff-closure passed with it
-       (SIGNOFF PASS). Closed, with a thin margin.
+       (SIGNOFF PASS). The frame limit's layout missed again by -0.622 ns
+       (run signoff-limit): the copy stood beside the core reset synchronizer,
+       where the place guide holds it, and reached the counters' gates along
+       the strip through 13 buffers. Each lane's
+       counters now take their reset from a copy of their own (commit
+       4cf1cf1), which the placer puts among them, and setup at ss passed
+       by +0.112 ns, a counter's clock gate, on the next layout (runs
+       counter-reset and signoff-hold). Closed, with a thin margin.
      - Runs route-mouths, north-pins, signoff-third, eco-skew-balance and
        signoff-closure; assertions
        ``no_pulse_in_block_reset``, ``block_release_order`` and

@@ -7,30 +7,27 @@ ten SRAM macros and a 300 x 300 um keep-out at its north-east corner. It runs
 on two clocks from one source, has one reset for each clock domain, and is
 tested by full scan in 16 chains. It comes in two revisions with the same
 outline, pins, pin order, macro placement and power grid. The base revision
-is the one to build the chip with. It is not signed off in this release (see
-below). The group-energy revision adds one test, but its layout does not
+is the one to build the chip with, and it is signed off (see below). The group-energy revision adds one test, but its layout does not
 route, so it is not signed off and only its boundary can be used for planning
 (see Group-energy revision).
 
-The figures come from run signoff-limit, ``make signoff`` in a clone of
-commit ca1c1e6 brought forward to commit 3837846 without a change of a layout
-input (runs/signoff-limit.rst), which built both revisions from synthesis to
-GDS and hand-off views and ran sign-off on each, then the project's own
-checks. Where a figure could not be measured again from its outputs, the text
-names the earlier run that gave it and says that it was not remeasured.
+The figures come from run signoff-hold, ``make signoff`` in a clone of
+commit 29b2b6b brought forward to commit 87a66a9, whose one change touches
+only the group-energy revision's layout (runs/signoff-hold.rst). It built
+both revisions from synthesis to GDS and hand-off views and ran sign-off on
+each, then the project's own checks. Where a figure could not be measured
+again from its outputs, the text names the earlier run that gave it and
+says that it was not remeasured.
 
-The base revision is not signed off. Its sign-off in run signoff-limit ended
-SIGNOFF FAIL with 27 checks passed. Setup at ss misses by -0.622 ns on 9
-endpoints, all in the register block (its reset copy into counters' clock
-gates, and counters' top-byte carries), and four register clock pins reach
-158.1 ps at tt against 150 ps. Both are listed in ``signoff/pending``. Hold
-at ff passes by +0.053 ns. No pin exceeds the 1 ns slew limit, and the
-macros' address and mask pins stay under 0.04 ns. DRC, LVS, routing, antennas,
-power and the static drop passed. The SRAM read paths are timed with the
-macro's typical view alone, and circuit simulation of the macro's read
+The base revision is signed off: its sign-off in run signoff-hold ended
+SIGNOFF PASS with 29 checks passed. Setup at ss passes by +0.112 ns, in the
+register block, and hold at ff by +0.030 ns. No pin exceeds the 1 ns slew
+limit, the macros' address and mask pins stay under 0.04 ns, and the worst
+register clock pin reaches 138.2 ps at tt against 150 ps. DRC, LVS, routing,
+antennas, power and the static drop pass. The SRAM read paths are timed with
+the macro's typical view alone, and circuit simulation of the macro's read
 estimates that it may not finish in time at the slow corner (see SRAM read
-access). Release 1.3 (run signoff-rounds) was signed off, on the netlist
-before the frame limit.
+access).
 
 Hand-off views
 --------------
@@ -155,10 +152,14 @@ Every ready of the block comes from a flop. A lane's ready and
 its direct-pass buffer is full (a full output buffer holds the lanes) and
 when it has accepted an event of a frame beyond the frame limit, and
 ``att_ready`` when it has accepted a vector beyond it (specification, "Frame
-limit"). At 1,000 frames per second with the output free and the stated
-load, the frame limit is not reached, so your sources need to hold only when
-the formatter holds ``out_ready`` low or the lanes are offered more than the
-stated load.
+limit"). While any port holds such an input, every other port's ready is
+low as well, except for an input that was already waiting before and lies
+within the limit, and your sources must keep to the interface's rule on
+how far ahead of the accepted inputs an input may lie (interface
+description, "Input record"). At 1,000 frames per second with the
+output free and the stated load, the frame limit is not reached, so your
+sources need to hold only when the formatter holds ``out_ready`` low or the
+lanes are offered more than the stated load.
 
 Bits 63 to 48 of ``out_data`` are constant zero, and bits 1 and 0 of
 ``s_axi_awaddr`` and ``s_axi_araddr`` are not read. ``scan_out`` follows the last
@@ -181,8 +182,11 @@ derates. ``make timing-report`` on the same layout gives 6.479 and 5.780 ns as
 the mean over all registers at ss. The flow balances the two trees to the same
 mean arrival at ss on its estimate after the clock tree (5.495 and 5.453 ns in
 the same build), but on the routed layout ``core_clk`` arrives 0.70 ns later
-than ``axi_clk`` at ss, 0.33 ns at tt and 0.20 ns at ff. Sign-off times the
-crossings with these arrivals, on top of the window below.
+than ``axi_clk`` at ss, 0.33 ns at tt and 0.20 ns at ff. On the layout of
+run signoff-hold sign-off's mean arrivals of ``core_clk`` and ``axi_clk``
+are 5.469 and 5.200 ns at ss, 0.27 ns apart (0.11 ns at tt, 0.07 ns at ff).
+Sign-off times the crossings with these arrivals, on top of the window
+below.
 
 ``axi_aclk`` must come from a divide-by-two of ``clk`` and rise on every other
 rising edge of ``clk``. At the block's pins it must rise 0 to 1.0 ns after the
@@ -554,8 +558,8 @@ block's registers, with the 0.3 ns uncertainty. At 9.234 ns it lies
 0.38 ns below the 9.615 ns period, so without the derate the block meets
 setup at ss, and a timer that checks the model's minimum period will not
 report ``clk``. Sign-off, with the 5% derate, passed on these paths by only
-+0.020 ns (run signoff-closure), and on the layout of run signoff-limit it
-misses by -0.622 ns in the register block. No model arc shows that margin,
++0.020 ns (run signoff-closure), and on the layout of run signoff-hold by
++0.112 ns in the register block. No model arc shows that margin,
 and the OCV of your chip's timing does not reach paths inside the model, so
 only the block's own sign-off covers it.
 ``make check-models`` times the netlist of each corner with the kit's
@@ -633,14 +637,14 @@ register stands beside the macro's pins, as every capture register does since
 commit 98a06b2. The macro's typical Liberty view gives 0.41 ns, and timing
 with it passes. On the layout of run signoff-closure the worst read path has
 +3.620 ns of setup slack at ss (output buffer, low macro, port 1) (``make
-timing-report``; not remeasured on the layout of run signoff-limit, whose
+timing-report``; not remeasured on the layout of run signoff-hold, whose
 sign-off passes every read path). The queues read on port 0, and their worst
 read had +3.719 ns at ss (lane 3, high macro). The view launches ``dout`` at
 the falling edge, so the timer's hold check of a read path passes on any
 layout. Instead, each capture register's clock may arrive at most 0.947 ns
 after the clock pin of the macro that feeds it, at every corner
-(doc/sram_read_access.rst). On the layout of run signoff-limit the worst skew
-is +0.541 ns at ss (lane 0, high macro), +0.318 ns at tt and +0.211 ns at ff
+(doc/sram_read_access.rst). On the layout of run signoff-hold the worst skew
+is +0.525 ns at ss (lane 3, high macro), +0.316 ns at tt and +0.211 ns at ff
 (lane 3, low macro) (``make check-capture-skew``).
 A circuit simulation of the kit's netlist of the macro tells a different
 story (doc/sram_read_access.rst):
@@ -763,9 +767,9 @@ Open points
 
 These affect the chip and are not yet settled:
 
-* The base passes sign-off in run signoff-closure by thin margins, +0.020 ns
-  of setup at ss inside the block and +0.028 ns of hold at ff at a lane
-  input. The slow corner's model gives a minimum period of 9.234 ns for
+* The base passes sign-off in run signoff-hold by thin margins, +0.112 ns
+  of setup at ss inside the block and +0.030 ns of hold at ff at
+  ``out_ready``. The slow corner's model gives a minimum period of 9.234 ns for
   ``clk`` and does not show how thin the setup margin is (Timing models).
 * The SRAM read may fail in slow silicon, although the read paths leave the
   macro about 4.1 ns (port 1) and 4.2 ns (port 0) of the 4.39 ns budget
@@ -777,7 +781,7 @@ These affect the chip and are not yet settled:
 * The late clock-to-output arcs of the models stand up to 13 ps above the
   early ones at ss, where timing reports give one arrival. The cause is not
   known (Timing models).
-* On the routed layout ``core_clk`` reaches its registers 0.70 ns later than
+* On the routed layout ``core_clk`` reaches its registers 0.27 ns later than
   ``axi_clk`` at ss, although the flow balances the two trees (Clocks).
 * The block holds no decoupling cells and no dynamic drop was analysed
   (Power).

@@ -55,3 +55,6 @@ energy-outline,0c4de17 (revision RTL; outline for 899714 um2; scratch),"engineer
 frame-limit,5604b50 and 2b5b55b (scratch copies; bench test=frames_apart),"bench, base and revision",-,-,-,-,-,-,frame-limit.rst
 place-guide,2b5b55b to 61fd1f7 (scratch copies; 15 cases),global route,-0.988 (best case),-4.09 (best case),-0.036 (best case),"351 after repair (best case), 397 reference",-,840246 (synthesized),place-guide.rst
 signoff-limit,ca1c1e6 to 3837846 (clean clone brought forward; layout inputs of ca1c1e6),"make signoff, both revisions",-0.622 (base ss),-2.883 (base),+0.053 (base ff),"351 after repair (base)",0 (base router and kit deck),839026 (base synthesized),signoff-limit.rst
+frame-hold,d9ddefe and 88b9fec (scratch copies; bench test=frames_apart parts vector_ahead, events_ahead, parked_event),"bench, base, revision and depth 12",-,-,-,-,-,-,frame-hold.rst
+counter-reset,4cf1cf1 and 88b9fec (working tree before comment edits; main build),"GDS and sign-off slack, electrical and clocks",+0.112 (setup ss),0,+0.030 (ff),"366 at global route",0 (router),841463 (synthesized),signoff-hold.rst
+signoff-hold,29b2b6b to 87a66a9 (clean clone; base layout the same DEF at both),"make signoff, both revisions (rest of the recipe by hand after the revision stopped)",+0.112 (base ss),0 (base),+0.030 (base ff),"366 at global route (base), 47513 (revision)",0 (base router and kit deck),841463 (base synthesized),signoff-hold.rst
