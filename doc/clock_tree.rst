@@ -93,10 +93,12 @@ signoff-closure  axi_clk     registers                94       5.728  5.780  5.9
 
 On the layout of run signoff-limit, with the frame limit, sign-off reads the
 mean arrival of ``core_clk`` at ss as 5.713 ns and its skew as 1.040 ns, by
-its own measure; ``make timing-report`` was not run on that layout.
+its own measure, and on that of run signoff-hold, with the frame hold, as
+5.469 ns and 0.745 ns; ``make timing-report`` was not run on either layout.
 
-The mean insertion of ``core_clk`` is 1.4 to 1.6 ns above the need derived
-above and its skew 0.6 to 0.8 ns. The farthest register is no farther than before
+In the runs of the table the mean insertion of ``core_clk`` was
+1.4 to 1.6 ns above the need derived above and its skew 0.6 to 0.8 ns; in
+run signoff-hold it is 0.6 ns above it, with 0.75 ns of skew. The farthest register is no farther than before
 (about 3.0 mm along the routes from the clock pin). Run tree-slew took the
 latest clock path apart: five ``clkbuf_8`` cells of its trunk drive 0.12 to
 0.27 pF of wire with slews up to 0.71 ns and take 3.6 ns of its 7.5 ns, and

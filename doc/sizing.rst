@@ -38,6 +38,10 @@ WINDOW_DEPTH      Matcher cells     Block cells      Source
                                                      frame limit, built like
                                                      c6b43b7's netlist (run
                                                      signoff-limit)
+32                                  90,751           synthesis of commit 88b9fec,
+                                                     frame hold and the
+                                                     counters' reset copies
+                                                     (run signoff-hold)
 40                73,067            99,059           trial synthesis of the block
 ================ ================= ================ =============================
 
@@ -98,7 +102,10 @@ The frame limit (commit 54523df) adds 1,026 cells and about 4,700 um\ :sup:`2`
 to that netlist when synthesis builds its operators as that of commit
 a1d8c93 did: 90,713 cells (+2.48%) and 54.18% by the floorplan check's count
 in run signoff-limit, so both the cell count and the floorplan check's
-utilization miss and stay listed.
+utilization miss and stay listed. The hold of every port at the limit and a
+reset copy for each lane's counters (commits 88b9fec and 4cf1cf1) add 38
+cells and 2,437 um\ :sup:`2`: 90,751 cells (+2.52%) and 54.34% in run
+signoff-hold.
 
 The netlist with the reset copy had 823,353 um\ :sup:`2` (run
 place-stability). The byte carries added 10,971 um\ :sup:`2` to it, and the
