@@ -299,8 +299,8 @@ Test mode and scan chains
 
 ``test_mode`` is 1 in scan test and 0 in use, and it is static in both. Each
 timed mode holds it by case analysis. It only switches the resets of the two
-synchronizers and of the register block's copy from their flops to the reset
-pins, so that the tester controls every reset. Change it only while both
+synchronizers and of the register block's copies from their flops to the
+reset pins, so that the tester controls every reset. Change it only while both
 resets are asserted, because it changes the reset source of every register.
 
 Shift needs ``test_mode`` and ``scan_en`` at 1, ``rst_n`` and ``axi_aresetn``
@@ -314,17 +314,16 @@ Change them no later than 20 ns before a rising clock edge.
 =================================  ============  ===========  =============
 Chains                             Clock         Flops each   Polarity
 =================================  ============  ===========  =============
-0, 1, 3, 4, 6, 7, 9 to 11, 13, 14  ``clk``       1,065        non-inverting
-2, 5, 8, 12                        ``clk``       1,064        non-inverting
+0, 1, 3, 4, 6 to 8, 10, 12 to 14  ``clk``       1,070        non-inverting
+2, 5, 9, 11                        ``clk``       1,069        non-inverting
 15                                 ``axi_aclk``  94           non-inverting
 =================================  ============  ===========  =============
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come
-from the chain trace of the routed netlist of run signoff-closure (``make
-scan-flush``, which then flushed every chain with no wrong or unknown bit),
-and the floorplan check of that run found the same lengths in its placed
-layout. The chains hold all 16,065 flops. The longest needs 1,065 shift
-cycles, or 42.6 us at 25 MHz.
+from the chain trace of the routed netlist of run signoff-hold (``make
+scan-flush``, which then flushed every chain with no wrong or unknown bit).
+The chains hold all 16,140 flops. The longest needs 1,070 shift cycles, or
+42.8 us at 25 MHz.
 
 ``scan_en`` is held by case analysis in each timed mode, at 0 in func and at 1
 in shift, so sign-off gives it no budget. It has a buffer tree of its own to
@@ -343,41 +342,38 @@ delay from its pin plus the hold time less the delay of ``scan_en`` from its
 pin. The latest change before the next edge is the largest, over the same, of
 the delay of ``scan_en`` plus the setup time less the clock's delay, counted
 back from that edge. A change of ``scan_en`` between the two meets hold and
-setup at every scan-enable pin. The table gives run scan-en-window, on the
-hand-off views of run signoff-rounds, whose layout is that of run
-signoff-closure.
+setup at every scan-enable pin. The table gives ``make scan-en-window`` on
+the hand-off views of run signoff-hold.
 
 ======  ==============  ==================  ===================  ====================  ===============
 Corner  Clock           Scan-enable pins    Reached after the    Earliest change       Latest change
                                             port (ns)            after an edge (ns)    before the next
                                                                                        edge (ns)
 ======  ==============  ==================  ===================  ====================  ===============
-ss      ``clk``         16,428              1.872 to 6.648       4.218                 1.098
-ss      ``axi_aclk``    97                  2.976 to 5.528       1.715                 0.492
-tt      ``clk``         16,428              1.007 to 3.564       2.336                 0.622
-tt      ``axi_aclk``    97                  1.645 to 3.099       1.057                 0.293
-ff      ``clk``         16,428              0.662 to 2.376       1.514                 0.412
-ff      ``axi_aclk``    97                  1.060 to 2.071       0.693                 0.136
+ss      ``clk``         16,503              1.447 to 5.898       3.367                 2.241
+ss      ``axi_aclk``    97                  3.434 to 5.879       1.244                 1.554
+tt      ``clk``         16,503              0.776 to 3.186       1.861                 1.213
+tt      ``axi_aclk``    97                  1.877 to 3.186       0.679                 0.793
+ff      ``clk``         16,503              0.509 to 2.123       1.203                 0.772
+ff      ``axi_aclk``    97                  1.230 to 2.087       0.454                 0.475
 ======  ==============  ==================  ===================  ====================  ===============
 
-Every bound of the block is set by ``clk``. At ss ``scan_en`` reaches
-``u_matcher.u_window3.g_entry[26].stored[29]`` 1.872 ns after its pin, and the
-clock reaches that flop through its entry's clock gate 6.437 ns after the
-clock pin, which sets the earliest change. The latest change is set by the
-clock gate of a drop counter (``u_regs.g_lane[3].g_cause[4].u_counter.u_gate``),
-which the clock reaches at 3.991 ns and ``scan_en`` at 4.625 ns. The bounds
+Every bound of the block is set by ``clk``. At ss the scan-enable pin of
+``u_matcher.u_window3.g_entry[15].stored[18]`` sets the earliest change, and
+the clock gate of a drop counter
+(``u_regs.g_lane[2].g_cause[6].u_counter.u_gate``) the latest. The bounds
 of ``axi_aclk`` stay inside those of ``clk`` even when ``axi_aclk`` rises
 1.0 ns after ``clk``, the latest that the clock window allows (see Clocks).
 
 The hand measurement on the layout of run route-pass11 gave 2.59 ns and
-2.35 ns at ss. On the signed-off layout the clock trees arrive about 1.9 ns
-later (mean 6.48 ns against 4.57 ns), so the earliest change has moved 1.63 ns
-later and the latest change 1.25 ns closer to the next edge. The inputs of
+2.35 ns at ss. On the layout of run signoff-closure the clock trees arrived
+about 1.9 ns later (mean 6.48 ns against 4.57 ns), so the earliest change had
+moved 1.63 ns later and the latest change 1.25 ns closer to the next edge. The inputs of
 that measurement were not kept, so it could not be repeated on its own layout.
 
 Change ``scan_en`` 10 ns after the rising edge of ``clk`` at the block's pins,
-a quarter of the period. At ss this lies 5.78 ns after the earliest change and
-28.90 ns before the latest, and the margins are larger at tt and ff. The
+a quarter of the period. At ss this lies 6.63 ns after the earliest change and
+27.76 ns before the latest, and the margins are larger at tt and ff. The
 margin must hold the skew between your ``clk`` and ``scan_en`` at the block's
 pins and the on-chip variation that the measurement leaves out. The
 window assumes the 40 ns tester clock at every edge, the capture edge
@@ -775,7 +771,7 @@ These affect the chip and are not yet settled:
   macro about 4.1 ns (port 1) and 4.2 ns (port 0) of the 4.39 ns budget
   (SRAM read access).
 * The ``scan_en`` window is measured outside sign-off, without derates or
-  uncertainty (run scan-en-window). No check fails when a later layout moves
+  uncertainty (run signoff-hold). No check fails when a later layout moves
   it, so run ``make scan-en-window`` on the views that you take (Test mode and
   scan chains).
 * The late clock-to-output arcs of the models stand up to 13 ps above the
