@@ -311,13 +311,13 @@ in shift. In test mode the resets reach every register directly, within the
 20 ns bound, with 8.98 ns to spare at ss (``rst_n``, run signoff-closure).
 Change them no later than 20 ns before a rising clock edge.
 
-=================================  ============  ===========  =============
-Chains                             Clock         Flops each   Polarity
-=================================  ============  ===========  =============
-0, 1, 3, 4, 6 to 8, 10, 12 to 14  ``clk``       1,070        non-inverting
-2, 5, 9, 11                        ``clk``       1,069        non-inverting
-15                                 ``axi_aclk``  94           non-inverting
-=================================  ============  ===========  =============
+==================================  ============  ===========  =============
+Chains                              Clock         Flops each   Polarity
+==================================  ============  ===========  =============
+0, 1, 3, 4, 6 to 8, 10, 12 to 14    ``clk``       1,070        non-inverting
+2, 5, 9, 11                         ``clk``       1,069        non-inverting
+15                                  ``axi_aclk``  94           non-inverting
+==================================  ============  ===========  =============
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come
 from the chain trace of the routed netlist of run signoff-hold (``make
@@ -685,7 +685,10 @@ the router rests, at 280,950 violations of the router's own count, and the
 engineering-change stage left 355,965. Its parasitics and views were extracted
 from that layout with the faults let through. Its sign-off ended FAIL in run
 signoff-closure and, with every miss listed in ``signoff/pending``, OPEN in run
-signoff-bench.
+signoff-bench. In run signoff-hold, placed from the base's register guide,
+its global route ended with 47,513 tracks of overflow, its router rested at
+446,528 violations and 543,073 after the engineering change, and its
+sign-off ended OPEN with every miss on a listed row.
 
 The revision comes close to fitting a slightly larger outline. Sized by the
 base's floorplan script for the revision's own synthesized area (899,714
@@ -730,28 +733,26 @@ chain lengths follow the placement and would change with it. Plan the chip
 with the base's views and treat the revision's timing as unknown.
 
 ================================  ===============================  ==================================
-Figure (run signoff-closure)      Base                             Group-energy revision
+Figure (run signoff-hold)         Base                             Group-energy revision
 ================================  ===============================  ==================================
 Die, pins, pin order, met5        as above                         no change (frozen check)
-Synthesized cells                 89,687                           96,856
-Utilization                       53.88%                           58.10%, planned at about 57%
-Scan flops and chains             16,065 in 16                     16,625 in 16, 14 of 1,102, one of
-                                                                   1,103 and 94 on ``axi_aclk``
-Placed overflow                   1 track                          42,607 tracks
-Overflow after tree and repair    393 tracks                       52,212 tracks
-Placed standard cells             113,788                          127,682
-Router's violations               0                                355,965
-Sign-off routing check            clean                            49,006 rule violations,
-                                                                   112,482 shorts
-DRC markers, LVS                  0, clean                         38,130, 2,408 shorts
-Setup at ss                       +0.020 ns                        -1.936 ns on 240 endpoints
-Hold at ff                        +0.028 ns                        -0.354 ns on 93 endpoints
-Pins over the 1 ns slew at ss     0                                82
-Antenna nets                      0                                1,187
+Synthesized cells                 90,751                           97,515
+Utilization                       54.34%                           58.17%, planned at about 57%
+Scan flops and chains             16,140 in 16                     16,700 in 16, 94 on ``axi_aclk``
+Placed overflow                   1 track                          21,591 tracks
+Overflow after tree and repair    366 tracks                       47,513 tracks
+Placed standard cells             115,312                          131,661
+Router's violations               0                                543,073
+Sign-off routing check            clean                            16 of 20 items fail
+DRC markers, LVS                  0, clean                         105,933, 1,755 shorts
+Setup at ss                       +0.112 ns                        -1.939 ns
+Hold at ff                        +0.030 ns                        -0.191 ns
+Pins over the 1 ns slew at ss     0                                60
+Antenna nets                      0                                1,177
 Scan flush, four-state reset      pass, pass                       pass, pass
-Power on the workload at tt       172.1 mW                         168.7 mW
-Static drop, ``VGND``             0.51%                            0.53%
-Sign-off                          PASS                             FAIL (OPEN in run signoff-bench)
+Power on the workload at tt       169.7 mW                         171.6 mW
+Static drop, ``VGND``             0.51%                            0.51%
+Sign-off                          PASS                             OPEN, every miss listed
 ================================  ===============================  ==================================
 
 The revision's timing, slew, power and drop figures rest on parasitics

@@ -78,9 +78,60 @@ caught.
 Group-energy revision
 ---------------------
 
-(see below)
+The revision is built with the base's scripts and placed from the base's
+register guide. Its global route ended with 47,513 tracks of overflow, and
+its router rested at 446,528 violations (543,073 after the engineering
+change), against 946,092 and 1,105,016 in run signoff-limit. Its
+engineering change first stopped on GRT-0232 in its second incremental
+global route; with commit 87a66a9 it ran through, left 1,270 pins over the
+antenna ratio as sign-off reads them, and the views were written with the
+faults let through. Its sign-off ended SIGNOFF OPEN fef_energy with 23
+checks passed, every miss on a listed row:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 692 s
+   OPEN  electrical   9 of 19 items passed, 952 s
+   OPEN  slack        37 of 45 items passed, 962 s
+   OPEN  clocks       13 of 16 items passed, 1711 s
+   OPEN  lvs          8 of 10 items passed, 2589 s
+   OPEN  routing      4 of 20 items passed, 2732 s
+   OPEN  drc          3 of 16 items passed, 4209 s
+   SIGNOFF OPEN fef_energy (not signed off): 23 passed; open: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: rebuilt, levels, faults, record
+
+Setup at ss is -1.939 ns (480 endpoints), recovery -0.678 ns (a lane's
+counter reset copy), hold -0.218 ns at ss and -0.191 ns at ff, 60 pins over
+the slew limit at ss, 1,177 antenna nets, port skew 0.751 ns, 89 clock pins
+over 150 ps at tt (178.4 ps), 105,933 DRC markers and 1,755 shorts. Its
+bench, coverage (99.56%, 98.92%), mutants (96.7%, 85%, the same survivors as
+the base), equivalence, gatesim, power (171.6 mW), drop (0.51%) and frozen
+outline pass. Its bench took 68 s by sign-off's figure. The pending rows
+now give these figures.
 
 Project checks
 --------------
 
-(see below)
+The project checks were run after the revision's layout, with the loop of
+``make signoff`` copied into a script, while the revision's sign-off ran.
+The base's engineering stage was first run again by make in the clone, since
+its key had changed with ``flow/eco.tcl``, and gave the same DEF.
+
+=============================  ==========================================================
+Check                          signoff-hold
+=============================  ==========================================================
+check-floorplan                fails on utilization alone, 54.34% (listed)
+check-cells                    fails: 90,751 cells, +2.52%, 54.34% (listed)
+check-capture-skew             pass: +0.525 ns at ss, +0.316 ns at tt, +0.211 ns at ff
+scan-flush, reset-x            pass: 16 chains, 16,140 flops; 11 outputs
+equiv                          proven, 38 s
+bench-quiet-gap                pass (its pending row went with commit 29b2b6b)
+energy-check-cells             fails: 97,515 cells, +3.34%, 58.17% (listed)
+energy-check-capture-skew      pass: +0.831 ns at ss, +0.430 ns at tt, +0.264 ns at ff
+energy-scan-flush, reset-x     pass
+=============================  ==========================================================
+
+``energy-check-capture-skew`` passed while ``signoff/pending`` still listed
+it, so the loop ended with a failure; the row is removed by commit d8f319e.
+``make scan-en-window`` on the base's hand-off views gave the window in
+doc/integration.rst. The whole ``make ci`` was not run by hand on this
+release.

@@ -4,36 +4,36 @@ fef,bench_lane_events_per_kcycle,500
 fef,bench_out_records_per_kcycle,1000
 fef,bench_workload_end_ns,33883
 fef,bench_workload_start_ns,837
-fef,cell_area_um2,1.10957e+06
+fef,cell_area_um2,1.10403e+06
 fef,core_area_um2,4.82283e+06
 fef,die_area_um2,4.91692e+06
-fef,excepted_endpoints,9982
+fef,excepted_endpoints,10004
 fef,exceptions,10
-fef,hold_slack_ns,0.052806
+fef,hold_slack_ns,0.030009
 fef,max_delays_ns,24
 fef,multicycles,3
 fef,period_ns,9.615
-fef,power_mw,170.854
-fef,setup_slack_ns,-0.622372
-fef,synth_cells,90713
-fef,timed_endpoints,73221
-fef,wire_length_um,6.10228e+06
+fef,power_mw,169.743
+fef,setup_slack_ns,0.112
+fef,synth_cells,90751
+fef,timed_endpoints,73294
+fef,wire_length_um,6.10304e+06
 fef_energy,bench_cycles,43785
 fef_energy,bench_lane_events_per_kcycle,500
 fef_energy,bench_out_records_per_kcycle,1000
 fef_energy,bench_workload_end_ns,172897
 fef_energy,bench_workload_start_ns,139850
-fef_energy,cell_area_um2,1.30566e+06
+fef_energy,cell_area_um2,1.26623e+06
 fef_energy,core_area_um2,4.82283e+06
 fef_energy,die_area_um2,4.91692e+06
-fef_energy,excepted_endpoints,10600
+fef_energy,excepted_endpoints,10624
 fef_energy,exceptions,10
-fef_energy,hold_slack_ns,-0.549908
+fef_energy,hold_slack_ns,-0.248547
 fef_energy,max_delays_ns,24
 fef_energy,multicycles,3
 fef_energy,period_ns,9.615
-fef_energy,power_mw,174.783
-fef_energy,setup_slack_ns,-2.44737
-fef_energy,synth_cells,97352
-fef_energy,timed_endpoints,75778
-fef_energy,wire_length_um,9.59613e+06
+fef_energy,power_mw,171.559
+fef_energy,setup_slack_ns,-1.93874
+fef_energy,synth_cells,97515
+fef_energy,timed_endpoints,75852
+fef_energy,wire_length_um,9.26363e+06
