@@ -142,8 +142,9 @@ queue's frame share and the refusal ranges in use all lie from ``O - 1`` to
   reads as a frame before the limit, so it is taken only once nothing waits
   and its tag again lies within three frames of the limit. Such an input
   bounds its lane's position at ``(L, 1038)``, where ``L`` is the limit of
-  the cycle before, because it lies at most ``MAX_LAG_ROWS`` rows before the
-  waiting input.
+  the cycle before, because the interface puts it at most ``MAX_LAG_ROWS``
+  rows before a waiting event, or in or after the frame of a waiting
+  vector.
 - While an event or a vector waits, the newest position is set to the last
   row of the limit frame, ``(O + 2, 1039)``. A waiting event or vector of a
   later frame shows that every lane has passed the earlier frames, less the
