@@ -21,6 +21,8 @@ layout is that of commit 87a66a9. The same DEF came from the main working
 copy's build of the same netlist (run counter-reset), which had passed
 sign-off's slack, electrical and clocks checks before this run.
 
+The sign-off lines of both revisions stand in runs/excerpts/signoff-hold.txt.
+
 Base
 ----
 
