@@ -58,7 +58,9 @@ Mutants, all and control                   96.7%, 85% (survivors below)        1
 Bench time (sign-off's figure)             38.7 s                              47 s
 =========================================  ==================================  ==================================
 
-The worst setup endpoint at ss is a counter's clock gate
+Commit 4cf1cf1's message gives +0.393 ns as the setup slack at ss of the
+partial run counter-reset; that figure is the recovery slack, and setup was
++0.112 ns there as here. The worst setup endpoint at ss is a counter's clock gate
 (``u_regs.request_low`` into ``u_regs.g_lane[3].g_cause[5].u_counter``'s
 gate), and the worst recovery the block's own reset copy into ``u_regs.ack``.
 Hold at ff (+0.030 ns, ``out_ready`` into the output buffer's skid entries
