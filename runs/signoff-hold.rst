@@ -137,5 +137,6 @@ energy-scan-flush, reset-x     pass
 ``energy-check-capture-skew`` passed while ``signoff/pending`` still listed
 it, so the loop ended with a failure; the row is removed by commit d8f319e.
 ``make scan-en-window`` on the base's hand-off views gave the window in
-doc/integration.rst. The whole ``make ci`` was not run by hand on this
-release.
+doc/integration.rst. ``.ci/run`` in a fresh clone of commit 5bf8bbf with
+an empty HOME passed all seven steps (``ci: 7 passed, 0 failed``) in
+39 min 37 s, and its final DEF is bit for bit that of this run.
