@@ -18,6 +18,11 @@ module fef_tb;
   localparam int NO_RASTER = 32'h7fff_ffff;
   localparam int MAX_LEAD_FRAMES = 3;
 
+  // first inputs after a reset
+  localparam int FIRST_VECTOR = 0;
+  localparam int FIRST_EVENT = 1;
+  localparam int FIRST_BOTH = 2;
+
   typedef struct {
     logic [151:0] data;
     int frame;
@@ -146,6 +151,8 @@ module fef_tb;
   int gen_jitter_frac;
   int last_frame;
   int row_pace;
+  bit quiet_frames_at_once;
+  bit offer_in_groups;
 
   // output side
   int out_mode;
@@ -345,6 +352,14 @@ module fef_tb;
     input_taken = 1;
   endfunction
 
+  // With offer_in_groups, the events of frames without a vector go out in groups. Their frames
+  // open before the lanes have taken the events of earlier frames, and the lag rule is left out
+  // among them, because events taken in the same cycle are not behind one another. A group is
+  // offered once every offer before it has been taken, and the lead rule bounds it.
+  function automatic bit in_group(int frame);
+    return offer_in_groups && frame_vector.exists(frame) && !frame_vector[frame];
+  endfunction
+
   function automatic bit may_offer(int lane, offer_t offer, int pending [LANES]);
     int position;
     if (!open_at.exists(offer.frame) || !within_lead(offer.frame)) begin
@@ -356,7 +371,7 @@ module fef_tb;
     if (offer.wait_newest >= 0 && newest_raster < offer.wait_newest) begin
       return 0;
     end
-    if (offer.late) begin
+    if (offer.late || in_group(offer.frame)) begin
       return 1;
     end
     position = raster(offer.frame, offer.row);
@@ -373,6 +388,8 @@ module fef_tb;
     bit att_fire;
     bit out_fire;
     bit in_reset_window;
+    bit open_more;
+    bit group_waiting;
     int pending [LANES];
     offer_t head;
     frame_t next_frame;
@@ -472,8 +489,13 @@ module fef_tb;
     endcase
 
     // next attitude vector: after every lane's events of earlier frames, and at most three frames after the newest input
+    // With quiet_frames_at_once a run of frames without a vector opens in one cycle, so that an
+    // event several frames on is offered as soon as the input before it is taken.
     if (!att_valid || att_fire) begin
-      if (frame_queue.size() > 0 && !lanes_before(frame_queue[0].frame) && (!frame_queue[0].send || within_lead(frame_queue[0].frame))) begin
+      open_more = 1;
+      while (open_more && frame_queue.size() > 0 && (!lanes_before(frame_queue[0].frame) || in_group(frame_queue[0].frame)) &&
+             (!frame_queue[0].send || within_lead(frame_queue[0].frame))) begin
+        open_more = 0;
         if (cycle >= last_vector_cycle + vector_gap) begin
           next_frame = frame_queue.pop_front();
           if (next_frame.send) begin
@@ -489,16 +511,21 @@ module fef_tb;
             if (rst_n && since_core_release > 8 && att_ready === 1'b1 && !att_fire && !open_at.exists(next_frame.frame)) begin
               open_at[next_frame.frame] = cycle;
             end
-          end else if (!open_at.exists(next_frame.frame)) begin
-            open_at[next_frame.frame] = cycle;
+          end else begin
+            if (!open_at.exists(next_frame.frame)) begin
+              open_at[next_frame.frame] = cycle;
+            end
+            open_more = quiet_frames_at_once;
           end
         end
       end
     end
 
     // next lane events
+    group_waiting = 0;
     for (int l = 0; l < LANES; l++) begin
       pending[l] = first_pending(l);
+      group_waiting |= lane_valid[l] && !lane_fire[l];
     end
     for (int l = 0; l < LANES; l++) begin
       if (lane_valid[l] && !lane_fire[l]) begin
@@ -509,7 +536,7 @@ module fef_tb;
         continue;
       end
       head = lane_queue[l][0];
-      if (!may_offer(l, head, pending)) begin
+      if (!may_offer(l, head, pending) || (in_group(head.frame) && group_waiting)) begin
         lane_wait[l] = 0;
         continue;
       end
@@ -1252,6 +1279,8 @@ module fef_tb;
       frame_motion_y.delete();
       vector_cycle.delete();
       last_frame = -1;
+      quiet_frames_at_once = 0;
+      offer_in_groups = 0;
     endfunction
 
     // running and settling
@@ -3194,14 +3223,253 @@ module fef_tb;
       end
     endtask
 
-    // +only=skipped, stalled, overload, short, vector_ahead, events_ahead or parked_event runs one part
+    // After a reset the first input is the vector of frame f, of no motion, or an event of f,
+    // which then has no vector, or that vector together with lane 1's event of f + 3. Events of
+    // the frames after f, which have no vector, follow on lanes 1, 2, 3, 0, 1 and so on, each
+    // step frames after the one before and offered in the cycle in which the input before it is
+    // taken. Grouped, every event up to three frames after the newest input goes out together,
+    // in the cycle in which the group before is taken. The frame limit must hold them from its
+    // first cycles. Two frames of radiation hits follow, and every event must leave once as no
+    // vector.
+    task frames_apart_after_reset(string phase, int first_input, int step, int count, bit grouped = 0);
+      int first;
+      int last;
+      int first_index;
+      int first_event;
+      int lane;
+      int idle;
+      int opened;
+      int no_vector;
+      int lost;
+      int late;
+      int lanes [$];
+      int frames [$];
+      int columns [$];
+      int groups [$];
+      int found [$];
+      bit offered;
+      bit stuck;
+      longint progress;
+      longint marker;
+      longint start;
+      longint vector_at;
+      longint first_at;
+      longint previous;
+      longint group_taken;
+      string first_name;
+      fef_event e;
+      out_mode = OUT_HIGH;
+      new_phase(phase, 1, 0, 'h30, 'h200);
+      row_pace = 0;
+      vector_gap = 0;
+      quiet_frames_at_once = 1;
+      offer_in_groups = grouped;
+      for (int l = 0; l < LANES; l++) begin
+        first_offer[l].delete();
+      end
+      first = 8 + pick(8);
+      last = first + step * count;
+      first_index = first_input == FIRST_EVENT ? 0 : 1;
+      plan_frame(first, first_input != FIRST_EVENT, 0, 0);
+      for (int f = first + 1; f <= last; f++) begin
+        plan_frame(f, 0, 0, 0);
+      end
+      // plan the chain, and number its groups
+      for (int k = 0; k <= count; k++) begin
+        lanes.push_back(k % LANES);
+        frames.push_back(first + step * k);
+        columns.push_back(lanes[k] * LANE_COLUMNS + 10 + pick(230));
+        groups.push_back(first_input == FIRST_BOTH && k == 1 ? 0 : grouped ? (step * k - 1) / MAX_LEAD_FRAMES + 1 : k);
+        if (k >= first_index) begin
+          plan_pass(frames[k], 10, columns[k]);
+        end
+      end
+
+      // Open the frames up to lane 1's event at once, so that the event goes out with the vector.
+      if (first_input == FIRST_BOTH) begin
+        for (int f = first; f <= frames[1]; f++) begin
+          open_at[f] = cycle;
+        end
+      end
+
+      // Put a hit on every fourth row, rotating over the lanes from lane 2, which also takes the
+      // second hit of the first frame. After the chain of events three frames apart, a limit that
+      // let the chain through stops every port at this order instead of losing an event.
+      for (int f = last + 1; f <= last + 2; f++) begin
+        plan_frame(f, 1);
+        for (int r = 0; r < ROWS; r += 4) begin
+          lane = f == last + 1 && r == 4 ? 2 : (r / 4 + 2) % LANES;
+          void'(plan_event(f, r, lane * LANE_COLUMNS + 100 + (r / 4) % 50, KIND_HIT));
+        end
+      end
+
+      // run until every input is taken, or stop once the offers have waited 20,000 cycles
+      idle = 0;
+      progress = -1;
+      stuck = 0;
+      opened = open_at.num();
+      start = cycle;
+      while (traffic_busy()) begin
+        @(posedge clk);
+        marker = longint'(model.events.size()) + longint'(vector_cycle.num());
+        offered = att_valid;
+        for (int l = 0; l < LANES; l++) begin
+          offered |= lane_valid[l];
+        end
+        idle = marker == progress && offered ? idle + 1 : 0;
+        progress = marker;
+        if (open_at.num() != opened) begin
+          opened = open_at.num();
+          report_progress(phase);
+        end
+        if (idle >= 20000 || cycle - start > 40000) begin
+          if (idle >= 20000) begin
+            fail($sformatf("%s: the block took no input for %0d cycles while inputs were offered", phase, idle));
+          end else begin
+            fail($sformatf("%s: traffic still queued after %0d cycles", phase, cycle - start));
+          end
+          print_heads();
+          $display("  attitude: valid %b ready %b", att_valid, att_ready);
+          for (int l = 0; l < LANES; l++) begin
+            lane_queue[l].delete();
+          end
+          frame_queue.delete();
+          stuck = 1;
+          break;
+        end
+      end
+      wait_output_quiet(200);
+      settle(phase);
+
+      // find the events of the case
+      for (int k = 0; k <= count; k++) begin
+        found.push_back(-1);
+        for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+          e = model.events[i];
+          if (k >= first_index && e.lane == lanes[k] && e.frame == frames[k] && e.row == 10 && e.column == columns[k]) begin
+            found[k] = i;
+          end
+        end
+      end
+
+      // check that the first inputs came first
+      vector_at = vector_cycle.exists(first) ? vector_cycle[first] : -1;
+      case (first_input)
+        FIRST_EVENT: begin
+          first_name = $sformatf("lane 0's event of frame %0d", first);
+          first_event = found[0];
+          first_at = found[0] >= 0 ? model.events[found[0]].cycle : -1;
+        end
+        FIRST_BOTH: begin
+          first_name = $sformatf("the vector of frame %0d and lane 1's event of frame %0d", first, frames[1]);
+          first_event = found[1];
+          first_at = vector_at;
+          if (found[1] < 0 || model.events[found[1]].cycle != vector_at) begin
+            fail($sformatf("%s: lane 1's event of frame %0d was taken at cycle %0d, not with the vector of frame %0d at %0d", phase, frames[1],
+              found[1] >= 0 ? model.events[found[1]].cycle : -1, first, vector_at));
+          end
+        end
+        default: begin
+          first_name = $sformatf("the vector of frame %0d", first);
+          first_event = -1;
+          first_at = vector_at;
+        end
+      endcase
+      if (first_at < 0) begin
+        fail($sformatf("%s: %s was never taken", phase, first_name));
+      end else begin
+        foreach (vector_cycle[f]) begin
+          if (f != first && vector_cycle[f] <= first_at) begin
+            fail($sformatf("%s: the vector of frame %0d came at cycle %0d, not after %s at %0d", phase, f, vector_cycle[f], first_name, first_at));
+          end
+        end
+        for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+          if (i != first_event && model.events[i].cycle <= first_at) begin
+            fail($sformatf("%s: lane %0d took an event of frame %0d at cycle %0d, not after %s at %0d", phase, model.events[i].lane,
+              model.events[i].frame, model.events[i].cycle, first_name, first_at));
+          end
+        end
+      end
+      $display("cycle %0d: %s taken at cycle %0d, the first input since rst_n fell at cycle %0d", cycle, first_name, first_at, core_fall_cycle);
+
+      // Check that each event was offered in the cycle in which the input or the group before it
+      // was wholly taken.
+      no_vector = 0;
+      previous = first_at;
+      group_taken = first_at;
+      for (int k = first_index; k <= count; k++) begin
+        if (k > first_index && groups[k] != groups[k - 1]) begin
+          previous = group_taken;
+        end
+        if (found[k] < 0) begin
+          $display("cycle %0d: lane %0d frame %0d row 10 never taken", cycle, lanes[k], frames[k]);
+          group_taken = -1;
+          continue;
+        end
+        e = model.events[found[k]];
+        if (groups[k] > 0 && previous >= 0 && (!first_offer[e.lane].exists(e.frame) || first_offer[e.lane][e.frame] != previous)) begin
+          fail($sformatf("%s: lane %0d's event of frame %0d was offered at cycle %0d, not as the inputs before it were taken at %0d", phase, e.lane,
+            e.frame, first_offer[e.lane].exists(e.frame) ? first_offer[e.lane][e.frame] : -1, previous));
+        end
+        if (group_taken >= 0 && e.cycle > group_taken) begin
+          group_taken = e.cycle;
+        end
+        if (e.seen && e.cause == CAUSE_NO_VECTOR) begin
+          no_vector++;
+        end
+        $display("cycle %0d: lane %0d frame %0d row 10 offered at cycle %0d, taken at cycle %0d, first input + %0d, %s", cycle, e.lane, e.frame,
+          first_offer[e.lane].exists(e.frame) ? first_offer[e.lane][e.frame] : -1, e.cycle, e.cycle - first_at,
+          e.seen ? $sformatf("left with cause %0d", e.cause) : "never left");
+      end
+      if (group_taken >= 0 && vector_cycle.exists(last + 1) && vector_cycle[last + 1] <= group_taken) begin
+        fail($sformatf("%s: the vector of frame %0d came at cycle %0d, before the last event", phase, last + 1, vector_cycle[last + 1]));
+      end
+
+      // every passing event of the phase must leave, and none as late
+      lost = 0;
+      late = 0;
+      for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
+        e = model.events[i];
+        if (model.passes(e) && !e.seen) begin
+          lost++;
+        end
+        if (e.seen && e.cause == CAUSE_LATE) begin
+          late++;
+        end
+      end
+      $display("cycle %0d: %0d of the %0d events of frames %0d to %0d left as no vector, %0d passing events never left, %0d left as late", cycle,
+        no_vector, count - first_index + 1, frames[first_index], last, lost, late);
+      if (no_vector != count - first_index + 1 || lost != 0 || late != 0) begin
+        fail($sformatf("%s: %0d of %0d events left as no vector, %0d passing events never left, %0d left as late", phase, no_vector,
+          count - first_index + 1, lost, late));
+      end
+
+      // Withdraw the offers that were never taken, in a core reset, so that the next phase starts
+      // without them.
+      if (stuck) begin
+        fork
+          core_reset(8);
+          begin
+            wait (!rst_n);
+            for (int l = 0; l < LANES; l++) begin
+              lane_valid[l] <= 1'b0;
+            end
+            att_valid <= 1'b0;
+          end
+        join
+      end
+    endtask
+
+    // +only=skipped, stalled, overload, short, vector_ahead, events_ahead, parked_event, reset_chain, reset_burst,
+    // reset_steps, reset_event_chain, reset_event_steps or reset_together runs one part
     task test_frames_apart();
       string only;
       if (!$value$plusargs("only=%s", only)) begin
         only = "";
       end
       if (only != "" && only != "skipped" && only != "stalled" && only != "overload" && only != "short" && only != "vector_ahead" &&
-          only != "events_ahead" && only != "parked_event") begin
+          only != "events_ahead" && only != "parked_event" && only != "reset_chain" && only != "reset_burst" && only != "reset_steps" &&
+          only != "reset_event_chain" && only != "reset_event_steps" && only != "reset_together") begin
         fail($sformatf("unknown part %s of test frames_apart", only));
       end
       if (only == "" || only == "skipped") begin
@@ -3225,6 +3493,24 @@ module fef_tb;
       end
       if (only == "" || only == "parked_event") begin
         frames_apart_parked_event();
+      end
+      if (only == "" || only == "reset_chain") begin
+        frames_apart_after_reset("events three frames apart after a reset", FIRST_VECTOR, 3, 4);
+      end
+      if (only == "" || only == "reset_burst") begin
+        frames_apart_after_reset("events a frame apart in groups after a reset", FIRST_VECTOR, 1, 8, 1);
+      end
+      if (only == "" || only == "reset_steps") begin
+        frames_apart_after_reset("events two frames apart after a reset", FIRST_VECTOR, 2, 6);
+      end
+      if (only == "" || only == "reset_event_chain") begin
+        frames_apart_after_reset("event first, then events three frames apart after a reset", FIRST_EVENT, 3, 4);
+      end
+      if (only == "" || only == "reset_event_steps") begin
+        frames_apart_after_reset("event first, then events two frames apart after a reset", FIRST_EVENT, 2, 6);
+      end
+      if (only == "" || only == "reset_together") begin
+        frames_apart_after_reset("vector and an event three frames on together after a reset", FIRST_BOTH, 3, 4);
       end
     endtask
 
@@ -3994,6 +4280,8 @@ module fef_tb;
     newest_input_frame = 0;
     last_frame = -1;
     row_pace = 0;
+    quiet_frames_at_once = 0;
+    offer_in_groups = 0;
     s_axi_awvalid = 1'b0;
     s_axi_awaddr = '0;
     s_axi_wvalid = 1'b0;
