@@ -147,19 +147,20 @@ Sign-off assumed a ``sky130_fd_sc_hd__buf_2`` driving each input and 10 fF on
 each output. The timing models take the slew and load that your netlist
 gives.
 
-Every ready of the block comes from a flop. A lane's ready and
-``att_ready`` can go low in functional use, not only in reset: a lane's when
-its direct-pass buffer is full (a full output buffer holds the lanes) and
-when it has accepted an event of a frame beyond the frame limit, and
+Every ready of the block comes from a flop. A lane's ready and ``att_ready``
+can go low in functional use, not only in reset: a lane's when its
+direct-pass buffer is full (a full output buffer holds the lanes) and when
+it has accepted an event of a frame beyond the frame limit, and
 ``att_ready`` when it has accepted a vector beyond it (specification, "Frame
-limit"). While any port holds such an input, every other port's ready is
-low as well, except for an input that was already waiting before and lies
-within the limit, and your sources must keep to the interface's rule on
-how far ahead of the accepted inputs an input may lie (interface
-description, "Input record"). At 1,000 frames per second with the
-output free and the stated load, the frame limit is not reached, so your
-sources need to hold only when the formatter holds ``out_ready`` low or the
-lanes are offered more than the stated load.
+limit"). While any port holds such an input, every other port's ready is low
+as well, except for an input that was already waiting before and lies within
+the limit, and your sources must keep to the interface's rules on how far
+ahead of the accepted inputs an input may lie, and how far apart the inputs
+offered before the first one after a reset is accepted may lie (interface
+description, "Input record"). At 1,000 frames per second with the output
+free and the stated load, the frame limit is not reached, so your sources
+need to hold only when the formatter holds ``out_ready`` low or the lanes
+are offered more than the stated load.
 
 Bits 63 to 48 of ``out_data`` are constant zero, and bits 1 and 0 of
 ``s_axi_awaddr`` and ``s_axi_araddr`` are not read. ``scan_out`` follows the last

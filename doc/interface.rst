@@ -64,23 +64,26 @@ Rules for the source of the lanes:
   position is late and passes unfiltered.
 - A pixel carries at most one event per frame.
 - A vector or an event is offered at least once in every three consecutive
-  frames, and no vector or event is offered more than three frames after
-  the newest frame accepted on any port (a vector, or an event that waits in
-  its lane included). Frame tags compare modulo 8, read from -4 to +3, so an
-  input four frames after the newest one that the block knows would read as
-  four frames behind it. The block holds its ports so that this rule also
-  keeps every input that it takes within three frames of its frame limit.
+  frames, and no vector or event is offered more than three frames after the
+  newest frame accepted on any port (a vector, or an event that waits in its
+  lane included). Until the first input after a reset is accepted, the
+  inputs offered in one cycle lie within three frames of each other. Frame
+  tags compare modulo 8, read from -4 to +3, so an input four frames after
+  the newest one that the block knows would read as four frames behind it.
+  The block holds its ports so that this rule also keeps every input that it
+  takes within three frames of its frame limit.
 
 A lane's ready is low while its direct-pass buffer is full, which is how a
 full output buffer holds the lanes. It is also low from the cycle after the
-lane accepts an event of a frame beyond the frame limit, two frames after the
-oldest frame still being judged (specification, "Frame limit"), until two
-cycles after the limit reaches that frame. From the cycle after any port
-accepts an input beyond the limit until the limit reaches it, every lane's
-ready and ``att_ready`` are low, except for an input that was offered
-before, while no input waited, and lies within the limit. Frames of any
-length are accepted in this way, and no record is lost while the block
-holds its sources.
+lane accepts an event of a frame beyond the frame limit, two frames after
+the oldest frame still being judged (specification, "Frame limit"), until
+two cycles after the limit reaches that frame. The limit counts from the
+cycle after the first inputs following a reset are accepted, at the latest of
+their frames. From the cycle after any port accepts an input beyond the
+limit until the limit reaches it, every lane's ready and ``att_ready`` are
+low, except for an input that was offered before, while no input waited, and
+lies within the limit. Frames of any length are accepted in this way, and no
+record is lost while the block holds its sources.
 
 Attitude port
 -------------

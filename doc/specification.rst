@@ -160,9 +160,11 @@ sources instead of losing records.
 
 The open frames are registered on their way to the limit, so the limit
 follows ``O`` about three cycles late, which only holds the inputs longer.
-The limit never falls. For eight cycles after the first position following
-a reset it stays in the newest position's frame, until the lanes' open
-frames have come through their registers.
+The limit never falls. From the cycle after the first inputs following a
+reset are accepted, it is the latest of their frames, so that an input
+accepted beyond it waits from then on, before the newest position has moved.
+It stays at that frame until eight cycles after the first position, when the
+lanes' open frames have come through their registers.
 
 Frame-delay queue
 -----------------

@@ -14,6 +14,7 @@ module fef_position
   input  logic [LANES-1:0]               input_valid,
   input  logic [LANES-1:0][FRAME_W-1:0]  input_frame,
   input  logic [LANES-1:0][ROW_W-1:0]    input_row,
+  input  logic [LANES-1:0]               input_ready,
   input  logic [LANES-1:0]               accept_valid,
   input  logic [LANES-1:0][FRAME_W-1:0]  accept_frame,
   input  logic [LANES-1:0][ROW_W-1:0]    accept_row,
@@ -110,6 +111,12 @@ module fef_position
   logic [FRAME_W-1:0] open_earliest_q;
   logic [FRAME_W-1:0] limit_raw;
   logic [FRAME_W-1:0] limit_new;
+  logic [LANES-1:0]   taken_q;
+  logic               first_now;
+  logic               first_seen;
+  logic [FRAME_W-1:0] first_frame;
+  logic [FRAME_W-1:0] first_frame_q;
+  logic [FRAME_W-1:0] limit_held;
   logic               vector_wait_seen;
   logic               vector_clear_held;
   logic               vector_clear_now;
@@ -118,6 +125,13 @@ module fef_position
   // for an input offered while another port holds one beyond the limit, which is never taken.
   function automatic logic beyond(input logic [FRAME_W-1:0] frame);
     return limit_valid && frame_after(frame, limit_frame);
+  endfunction
+
+  // A vector held back by the limit reads it from registers alone
+  // Such a vector was taken at least a cycle after the first inputs, when the limit no longer
+  // needs their compare.
+  function automatic logic beyond_held(input logic [FRAME_W-1:0] frame);
+    return first_seen && frame_after(frame, limit_held);
   endfunction
 
   // Take the newest accepted position
@@ -151,7 +165,7 @@ module fef_position
   // Hold a vector beyond the limit
   // The vector table takes the vector at once. Only its move of the newest position waits,
   // and the attitude port takes no other vector meanwhile.
-  assign vector_wait = (vector_accept && beyond(vector_frame)) || (pending_valid && beyond(pending_frame));
+  assign vector_wait = (vector_accept && beyond(vector_frame)) || (pending_valid && beyond_held(pending_frame));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,7 +179,7 @@ module fef_position
     end
   end
 
-  assign pending_beyond = pending_valid && beyond(pending_frame);
+  assign pending_beyond = pending_valid && beyond_held(pending_frame);
 
   // Hold every port next cycle while any port holds an input beyond the limit
   // An input offered meanwhile may lie up to three frames after the held one, six beyond the
@@ -208,7 +222,7 @@ module fef_position
   end
 
   assign held = pending_beyond || (|lane_parked_q);
-  assign held_target = '{valid: held, frame: pending_beyond ? limit_frame : limit_older, row: ROW_W'(ROWS_PER_FRAME - 1)};
+  assign held_target = '{valid: held, frame: pending_beyond ? limit_held : limit_older, row: ROW_W'(ROWS_PER_FRAME - 1)};
 
   // Take the latest of the events, the vector's (f, 0), the held target and the newest position
   // Every one of them lies within three frames of the others, which the compare reads
@@ -295,17 +309,62 @@ module fef_position
     end
   end
 
+  // Note the lanes' handshakes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_q <= '0;
+    end else begin
+      taken_q <= input_valid & input_ready;
+    end
+  end
+
+  // Take the latest frame of the first inputs after a reset
+  // The newest position takes these inputs only two to four cycles later, and an input taken
+  // meanwhile must already meet the limit. The first inputs lie within three frames of each
+  // other, so each one's frame is compared with all the others side by side.
+  always_comb begin
+    logic [LANES:0]              candidate_valid;
+    logic [LANES:0][FRAME_W-1:0] candidate_frame;
+    logic                        latest;
+    candidate_valid = {vector_q, taken_q};
+    candidate_frame = {vector_frame_q, input_frame_q};
+    first_frame = '0;
+    for (int candidate = 0; candidate <= LANES; candidate++) begin
+      latest = candidate_valid[candidate];
+      for (int other = 0; other <= LANES; other++) begin
+        if (other != candidate && candidate_valid[other] && frame_after(candidate_frame[other], candidate_frame[candidate])) begin
+          latest = 1'b0;
+        end
+      end
+      first_frame = first_frame | (latest ? candidate_frame[candidate] : '0);
+    end
+  end
+
+  assign first_now = !first_seen && (|taken_q || vector_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_seen <= 1'b0;
+      first_frame_q <= '0;
+    end else if (first_now) begin
+      first_seen <= 1'b1;
+      first_frame_q <= first_frame;
+    end
+  end
+
   // Limit the newest position to two frames after the oldest open frame
   // Everything still compared then lies between the frame before the oldest open frame and
-  // the limit, three frames apart at most, which the modulo compare reads correctly. For eight
-  // cycles after the first position, until the open frames have come through their registers,
-  // the limit is the newest position's own frame, which therefore stays put. Then the limit
-  // is the register, which has taken at least that frame, and it never falls.
+  // the limit, three frames apart at most, which the modulo compare reads correctly. From the
+  // cycle after the first inputs, the limit is their latest frame, which the newest position
+  // reaches and does not pass. Eight cycles after the first position, when the open frames
+  // have come through their registers, the limit is the register, which has taken at least
+  // that frame, and it never falls.
   assign limit_raw = open_earliest_q + FRAME_W'(2);
   assign limit_new = (open_valid_q && ((limit_raw - newest.frame) <= FRAME_W'(2))) ? limit_raw : newest.frame;
   assign settled = settle_count == 3'd7;
-  assign limit_frame = settled ? limit_reg : newest.frame;
-  assign limit_valid = newest.valid;
+  assign limit_held = settled ? limit_reg : first_frame_q;
+  assign limit_frame = first_seen ? limit_held : first_frame;
+  assign limit_valid = first_seen || first_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -383,6 +383,7 @@ module fef_top
                      lane1_data[IN_FRAME_LSB +: FRAME_W], lane0_data[IN_FRAME_LSB +: FRAME_W]}),
     .input_row     ({lane3_data[IN_ROW_LSB +: ROW_W], lane2_data[IN_ROW_LSB +: ROW_W],
                      lane1_data[IN_ROW_LSB +: ROW_W], lane0_data[IN_ROW_LSB +: ROW_W]}),
+    .input_ready   ({lane3_ready, lane2_ready, lane1_ready, lane0_ready}),
     .accept_valid  (accept_valid),
     .accept_frame  (accept_frame),
     .accept_row    (accept_row),
