@@ -248,8 +248,8 @@ the requirements, the plan and those documents.
        runs as ``make bench-quiet-gap``, since sign-off allows twelve bench
        runs. It failed with 60 errors, and with 16 once the frame limit
        came, until the model also invalidated the vectors of the frames that
-       the newest position passes over, as the specification says (issue
-       24). It now passes on the RTL before and after the frame hold, and
+       the newest position passes over, as the specification says (run
+       frame-hold). It now passes on the RTL before and after the frame hold, and
        the case stays outside the interface.
    * - C3
      - The group-energy revision adds about 74,700 um2 of placed cells to a

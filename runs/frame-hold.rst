@@ -7,7 +7,6 @@ scratch copies: a vector six frames after the frame limit
 (``vector_ahead``), lanes' events up to eight frames after it with the output
 held (``events_ahead``), and a lane's second event offered right after one
 that parks in the cycle in which the limit first counts (``parked_event``).
-They follow the cases of issue 24, parts 1 and 2.
 
 Before the mend
 ---------------
@@ -87,8 +86,8 @@ In ``parked_event`` lane 0 took its second event eight cycles after the
 first. The wrap run, which carries the frames-apart parts, grew from 100,473
 to 108,461 cycles.
 
-The issue's case B speaks of six events, and its steps offer four single
-events after the 600 of frame ``f``; the part checks those four. At
+The events-ahead case offers four single events after the 600 of frame
+``f``, and the part checks those four. At
 ``WINDOW_DEPTH`` 12 the three parts pass, and the whole wrap run fails with
 88 exact-outcome errors in older phases, as it does with the bench and RTL
 before this change. The revision's bench passes the three parts and wrap.
