@@ -22,6 +22,7 @@ module fef_tb;
   localparam int FIRST_VECTOR = 0;
   localparam int FIRST_EVENT = 1;
   localparam int FIRST_BOTH = 2;
+  localparam int FIRST_SPREAD = 3;
 
   typedef struct {
     logic [151:0] data;
@@ -153,6 +154,7 @@ module fef_tb;
   int row_pace;
   bit quiet_frames_at_once;
   bit offer_in_groups;
+  bit first_together;
 
   // output side
   int out_mode;
@@ -372,6 +374,12 @@ module fef_tb;
       return 0;
     end
     if (offer.late || in_group(offer.frame)) begin
+      return 1;
+    end
+
+    // Leave out the lag rule until the first input is taken, for a part whose first inputs all
+    // go out in one cycle and are taken together.
+    if (first_together && !input_taken) begin
       return 1;
     end
     position = raster(offer.frame, offer.row);
@@ -1281,6 +1289,7 @@ module fef_tb;
       last_frame = -1;
       quiet_frames_at_once = 0;
       offer_in_groups = 0;
+      first_together = 0;
     endfunction
 
     // running and settling
@@ -3224,18 +3233,20 @@ module fef_tb;
     endtask
 
     // After a reset the first input is the vector of frame f, of no motion, or an event of f,
-    // which then has no vector, or that vector together with lane 1's event of f + 3. Events of
-    // the frames after f, which have no vector, follow on lanes 1, 2, 3, 0, 1 and so on, each
-    // step frames after the one before and offered in the cycle in which the input before it is
-    // taken. Grouped, every event up to three frames after the newest input goes out together,
-    // in the cycle in which the group before is taken. The frame limit must hold them from its
-    // first cycles. Two frames of radiation hits follow, and every event must leave once as no
-    // vector.
+    // which then has no vector, or that vector together with lane 1's event of f + 3. Spread,
+    // lane 0's event of f and lane 1's event of f + 3 are the first inputs, and the chain goes
+    // on from f + 3. Events of the frames after f, which have no vector, follow on lanes 1, 2,
+    // 3, 0, 1 and so on, each step frames after the one before and offered in the cycle in
+    // which the input before it is taken. Grouped, every event up to three frames after the
+    // newest input goes out together, in the cycle in which the group before is taken. The frame
+    // limit must hold them from its first cycles. Two frames of radiation hits follow, and every
+    // event must leave once as no vector.
     task frames_apart_after_reset(string phase, int first_input, int step, int count, bit grouped = 0);
       int first;
       int last;
       int first_index;
       int first_event;
+      int second_event;
       int lane;
       int idle;
       int opened;
@@ -3268,25 +3279,33 @@ module fef_tb;
         first_offer[l].delete();
       end
       first = 8 + pick(8);
-      last = first + step * count;
-      first_index = first_input == FIRST_EVENT ? 0 : 1;
-      plan_frame(first, first_input != FIRST_EVENT, 0, 0);
+
+      // Give the spread inputs the tags 2 and 5
+      // A compare of the two that always read "not after" would take their OR, 7, as the latest
+      // frame, which lies two frames after f + 3 and would let f + 4 pass the limit.
+      if (first_input == FIRST_SPREAD) begin
+        first = 10;
+        first_together = 1;
+      end
+      last = first_input == FIRST_SPREAD ? first + MAX_LEAD_FRAMES + step * (count - 1) : first + step * count;
+      first_index = first_input == FIRST_EVENT || first_input == FIRST_SPREAD ? 0 : 1;
+      plan_frame(first, first_input == FIRST_VECTOR || first_input == FIRST_BOTH, 0, 0);
       for (int f = first + 1; f <= last; f++) begin
         plan_frame(f, 0, 0, 0);
       end
       // plan the chain, and number its groups
       for (int k = 0; k <= count; k++) begin
         lanes.push_back(k % LANES);
-        frames.push_back(first + step * k);
+        frames.push_back(first_input == FIRST_SPREAD && k > 0 ? first + MAX_LEAD_FRAMES + step * (k - 1) : first + step * k);
         columns.push_back(lanes[k] * LANE_COLUMNS + 10 + pick(230));
-        groups.push_back(first_input == FIRST_BOTH && k == 1 ? 0 : grouped ? (step * k - 1) / MAX_LEAD_FRAMES + 1 : k);
+        groups.push_back((first_input == FIRST_BOTH || first_input == FIRST_SPREAD) && k == 1 ? 0 : grouped ? (step * k - 1) / MAX_LEAD_FRAMES + 1 : k);
         if (k >= first_index) begin
           plan_pass(frames[k], 10, columns[k]);
         end
       end
 
-      // Open the frames up to lane 1's event at once, so that the event goes out with the vector.
-      if (first_input == FIRST_BOTH) begin
+      // Open the frames up to lane 1's event at once, so that the event goes out with the first input.
+      if (first_input == FIRST_BOTH || first_input == FIRST_SPREAD) begin
         for (int f = first; f <= frames[1]; f++) begin
           open_at[f] = cycle;
         end
@@ -3354,6 +3373,7 @@ module fef_tb;
 
       // check that the first inputs came first
       vector_at = vector_cycle.exists(first) ? vector_cycle[first] : -1;
+      second_event = -1;
       case (first_input)
         FIRST_EVENT: begin
           first_name = $sformatf("lane 0's event of frame %0d", first);
@@ -3367,6 +3387,16 @@ module fef_tb;
           if (found[1] < 0 || model.events[found[1]].cycle != vector_at) begin
             fail($sformatf("%s: lane 1's event of frame %0d was taken at cycle %0d, not with the vector of frame %0d at %0d", phase, frames[1],
               found[1] >= 0 ? model.events[found[1]].cycle : -1, first, vector_at));
+          end
+        end
+        FIRST_SPREAD: begin
+          first_name = $sformatf("lane 0's event of frame %0d and lane 1's event of frame %0d", first, frames[1]);
+          first_event = found[0];
+          second_event = found[1];
+          first_at = found[0] >= 0 ? model.events[found[0]].cycle : -1;
+          if (found[1] < 0 || model.events[found[1]].cycle != first_at) begin
+            fail($sformatf("%s: lane 1's event of frame %0d was taken at cycle %0d, not with lane 0's event of frame %0d at %0d", phase, frames[1],
+              found[1] >= 0 ? model.events[found[1]].cycle : -1, first, first_at));
           end
         end
         default: begin
@@ -3384,7 +3414,7 @@ module fef_tb;
           end
         end
         for (int i = model.epoch_first[model.epoch - 1]; i < model.events.size(); i++) begin
-          if (i != first_event && model.events[i].cycle <= first_at) begin
+          if (i != first_event && i != second_event && model.events[i].cycle <= first_at) begin
             fail($sformatf("%s: lane %0d took an event of frame %0d at cycle %0d, not after %s at %0d", phase, model.events[i].lane,
               model.events[i].frame, model.events[i].cycle, first_name, first_at));
           end
@@ -3425,6 +3455,21 @@ module fef_tb;
         fail($sformatf("%s: the vector of frame %0d came at cycle %0d, before the last event", phase, last + 1, vector_cycle[last + 1]));
       end
 
+      // Check that the event of f + 4, beyond the latest first input, was taken at once and held
+      // every port from the next cycle, so that the event of f + 5 offered meanwhile had to wait.
+      if (first_input == FIRST_SPREAD && first_at >= 0 && found[2] >= 0 && found[3] >= 0) begin
+        $display("cycle %0d: lane 2's event of frame %0d taken at first input + %0d, lane 3's event of frame %0d at first input + %0d", cycle,
+          frames[2], model.events[found[2]].cycle - first_at, frames[3], model.events[found[3]].cycle - first_at);
+        if (model.events[found[2]].cycle != first_at + 1) begin
+          fail($sformatf("%s: lane 2's event of frame %0d was taken at cycle %0d, not in the cycle after the first inputs at %0d", phase, frames[2],
+            model.events[found[2]].cycle, first_at));
+        end
+        if (model.events[found[3]].cycle <= model.events[found[2]].cycle + 1) begin
+          fail($sformatf("%s: lane 3's event of frame %0d was taken at cycle %0d, the cycle after lane 2's event of frame %0d beyond the frame limit %0d",
+            phase, frames[3], model.events[found[3]].cycle, frames[2], frames[1]));
+        end
+      end
+
       // every passing event of the phase must leave, and none as late
       lost = 0;
       late = 0;
@@ -3461,7 +3506,7 @@ module fef_tb;
     endtask
 
     // +only=skipped, stalled, overload, short, vector_ahead, events_ahead, parked_event, reset_chain, reset_burst,
-    // reset_steps, reset_event_chain, reset_event_steps or reset_together runs one part
+    // reset_steps, reset_event_chain, reset_event_steps, reset_together or reset_spread runs one part
     task test_frames_apart();
       string only;
       if (!$value$plusargs("only=%s", only)) begin
@@ -3469,7 +3514,7 @@ module fef_tb;
       end
       if (only != "" && only != "skipped" && only != "stalled" && only != "overload" && only != "short" && only != "vector_ahead" &&
           only != "events_ahead" && only != "parked_event" && only != "reset_chain" && only != "reset_burst" && only != "reset_steps" &&
-          only != "reset_event_chain" && only != "reset_event_steps" && only != "reset_together") begin
+          only != "reset_event_chain" && only != "reset_event_steps" && only != "reset_together" && only != "reset_spread") begin
         fail($sformatf("unknown part %s of test frames_apart", only));
       end
       if (only == "" || only == "skipped") begin
@@ -3511,6 +3556,9 @@ module fef_tb;
       end
       if (only == "" || only == "reset_together") begin
         frames_apart_after_reset("vector and an event three frames on together after a reset", FIRST_BOTH, 3, 4);
+      end
+      if (only == "" || only == "reset_spread") begin
+        frames_apart_after_reset("events of frames three apart together after a reset, then a frame apart", FIRST_SPREAD, 1, 6);
       end
     endtask
 
@@ -4282,6 +4330,7 @@ module fef_tb;
     row_pace = 0;
     quiet_frames_at_once = 0;
     offer_in_groups = 0;
+    first_together = 0;
     s_axi_awvalid = 1'b0;
     s_axi_awaddr = '0;
     s_axi_wvalid = 1'b0;
