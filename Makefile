@@ -63,9 +63,12 @@ $(FLOW_SRAM_VIEW): $(SRAM_VIEW)
 # Flow copy of the SRAM abstract
 # The kit's abstract gives no antenna values, so the router would not protect the nets into the
 # macros. The copy gives each input pin a gate area of 0.06 um2, so that antenna repair sees them.
-$(FLOW_SRAM_LEF): $(SRAM_LEF)
+# The copy is then checked, with the cells' abstract that the layout reads, for an input pin
+# without a gate area; the cells' abstract states one on each.
+$(FLOW_SRAM_LEF): $(SRAM_LEF) scripts/check_gate_areas.py
 	@mkdir -p $(dir $@)
 	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	$(PYTHON_EXE) scripts/check_gate_areas.py $@ $(CELL_LEF)
 
 # Floorplan
 floorplan: $(FLOW)/floorplan.odb
