@@ -271,8 +271,12 @@ the requirements, the plan and those documents.
        cause is the outline's size, which the lock holds, and not the
        floorplan's plan. That layout's engineering change ground in its
        antenna rounds and was stopped, and its timing was not closed.
+       Rebuilt on the current RTL, the revision's routing stage ended at
+       188,884 router violations with 486 nets over the antenna ratio by
+       sign-off's abstracts, with a gate area on every input pin, so its
+       antenna faults also follow from the outline (run energy-antenna).
      - Runs energy-place, energy-attempts, release, signoff-closure,
-       signoff-bench and energy-outline.
+       signoff-bench, energy-outline and energy-antenna.
    * - C4
      - The sizing record gave a stale floorplan limit, and depth 28 fits.
      - medium
