@@ -65,7 +65,8 @@ The four nets carry the same names in this build. On ``route.def`` one of
 them is over the ratio as sign-off reads it: the ``threshold_q[10]``
 register's input at 712.5 on met3. The other three read 12.2 to 292.2 on
 the measured layers, under 400. The engineering change, which reroutes
-these nets again, had not finished when this record was written, so the
+these nets again, ran for 14 minutes into its first route and was stopped
+at the session's time limit, so the
 run has no final layout or GDS of its own, and sign-off was not run on it.
 
 Cause and result
