@@ -30,7 +30,7 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) FLOW_SDC=$(SDC) FLOW_SRAM_LIB=$(FLOW_SRAM_VIEW) 
 	$(if $(FLOORPLAN_CELL_AREA),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)) \
 	$(if $(VIEWS_ALLOW_FAULTS),VIEWS_ALLOW_FAULTS=1)
 
-.PHONY: synth floorplan pdn place cts groute route eco final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report scan-en-window check-models check-capture-skew energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-check-capture-skew energy-doc-picture clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco closure final gds views check-cells scan-flush reset-x equiv bench-quiet-gap signoff signoff-run check-floorplan picture ci ci-function ci-early ci-routed doc-picture sram-read timing-report scan-en-window check-models check-capture-skew energy-src energy-synth energy-floorplan energy-pdn energy-place energy-cts energy-groute energy-route energy-eco energy-final energy-gds energy-views energy-check-cells energy-scan-flush energy-reset-x energy-check-capture-skew energy-doc-picture clean FORCE
 .DELETE_ON_ERROR:
 
 # Refresh a stage key
@@ -137,14 +137,28 @@ $(KEYS)/eco.key: $(FLOW)/route.odb $(FLOW_SCRIPTS) $(call stage_hooks,eco_setup 
 $(FLOW)/eco.odb: $(KEYS)/eco.key
 	$(call run_layout_stage,eco,$(FLOW)/route.odb)
 
+# Closure on the routed layout
+# The stage times the layout on parasitics that OpenROAD extracts as sign-off does, and mends
+# setup, recovery, slew and port skew by resizing cells and moving port registers' clock pins.
+closure: $(FLOW)/closure.odb
+
+$(KEYS)/closure.key: $(FLOW)/eco.odb $(FLOW_SCRIPTS) $(call stage_hooks,closure_layers) flow/closure.tcl flow/extract_spef.tcl $(SDC) FORCE
+	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
+
+$(FLOW)/closure.odb: $(KEYS)/closure.key
+	$(call run_layout_stage,closure,$(FLOW)/eco.odb)
+
 # Final layout and netlist
+# The final views are written from the closure stage, or from the stage that FINAL_STAGE names.
+# The group-energy revision, whose routes do not close, keeps the engineering change's layout.
+FINAL_STAGE ?= closure
 final: $(FLOW)/final.def
 
-$(KEYS)/final.key: $(FLOW)/eco.odb $(FLOW_SCRIPTS) flow/final.tcl flow/sram_drivers.tcl $(SDC) FORCE
+$(KEYS)/final.key: $(FLOW)/$(FINAL_STAGE).odb $(FLOW_SCRIPTS) flow/final.tcl flow/sram_drivers.tcl $(SDC) FORCE
 	$(call refresh_key,$(LAYOUT_TOOL_VERSION))
 
 $(FLOW)/final.def: $(KEYS)/final.key
-	$(call run_layout_stage,final,$(FLOW)/eco.odb)
+	$(call run_layout_stage,final,$(FLOW)/$(FINAL_STAGE).odb)
 
 # Layout stream
 # The kit's layouts replace the cells and macros of the DEF, and the pin shapes are copied to
@@ -464,7 +478,7 @@ ENERGY_STAGES := pdn place cts groute route eco final gds views
 # see the make command inside the call, and would leave it out of make -n and the job server.
 ENERGY_RTL = $(ENERGY_SRC)/rtl/fef_pkg.sv $$(filter-out %/fef_pkg.sv,$$(sort $$(wildcard $(ENERGY_SRC)/rtl/*.sv)))
 energy_make = $(MAKE) --no-print-directory FLOW=$(ENERGY_FLOW) ENERGY_BASE_FLOW=$(ENERGY_BASE_FLOW) \
-	RTL_FILES='$(ENERGY_RTL)' NETLIST_SIM_OUT=$(ENERGY)/netlist_sim VIEWS_ALLOW_FAULTS=1 -o $(ENERGY_FLOW)/floorplan.odb $(1)
+	RTL_FILES='$(ENERGY_RTL)' NETLIST_SIM_OUT=$(ENERGY)/netlist_sim VIEWS_ALLOW_FAULTS=1 FINAL_STAGE=eco -o $(ENERGY_FLOW)/floorplan.odb $(1)
 
 energy-synth: energy-src
 	+$(call energy_make,synth)
