@@ -129,8 +129,11 @@ set name_patterns {
     clock     {^clkbuf_\w+$}
     clock     {^(clk|axi_aclk)_balance\d*$}
     clock     {^skew\d+$}
+    clock     {^closure_skew\d+$}
     hold      {^hold\d+$}
+    hold      {^closure_hold\d+$}
     repair    {^(rebuffer|load_slew|max_cap|fanout|wire)\d+$}
+    repair    {^closure_repeater\d+$}
     rebuilt   {^remap\d+$}
     ports     {^(input|output)\d+$}
     ports     {^test_mode_buffer\d*$}
