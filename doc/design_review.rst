@@ -658,7 +658,14 @@ layout, the fixes, and the run that measured them.
        counters now take their reset from a copy of their own (commit
        4cf1cf1), which the placer puts among them, and setup at ss passed
        by +0.112 ns, a counter's clock gate, on the next layout (runs
-       counter-reset and signoff-hold). Closed, with a thin margin.
+       counter-reset and signoff-hold). On release 1.6's layout the reset
+       copy of lane 1's counters missed recovery by -0.539 ns (run
+       signoff-reset); the closure stage sized its path, and on the layout
+       of commit 2b14395 recovery at ss passes by +0.061 ns (run
+       base-closure). Setup there still misses at two of lane 2's counters'
+       clock-gate enables (-0.12 and -0.08 ns by the closure stage's
+       reading), beside the lanes' jitter logic, and is listed
+       (``fef:slack``). Open.
      - Runs route-mouths, north-pins, signoff-third, eco-skew-balance and
        signoff-closure; assertions
        ``no_pulse_in_block_reset``, ``block_release_order`` and

@@ -7,27 +7,34 @@ ten SRAM macros and a 300 x 300 um keep-out at its north-east corner. It runs
 on two clocks from one source, has one reset for each clock domain, and is
 tested by full scan in 16 chains. It comes in two revisions with the same
 outline, pins, pin order, macro placement and power grid. The base revision
-is the one to build the chip with, and it is signed off (see below). The group-energy revision adds one test, but its layout does not
-route, so it is not signed off and only its boundary can be used for planning
-(see Group-energy revision).
+is the one to build the chip with; its layout (commit 2b14395, run
+base-closure) is not signed off: setup at ss misses by -0.245 ns, listed
+(see below and Open points). The group-energy revision adds one test, but
+its layout does not route, so it is not signed off and only its boundary can
+be used for planning (see Group-energy revision).
 
-The figures come from run signoff-hold, ``make signoff`` in a clone of
-commit 29b2b6b brought forward to commit 87a66a9, whose one change touches
-only the group-energy revision's layout (runs/signoff-hold.rst). It built
-both revisions from synthesis to GDS and hand-off views and ran sign-off on
-each, then the project's own checks. Where a figure could not be measured
-again from its outputs, the text names the earlier run that gave it and
-says that it was not remeasured.
+The base's figures come from run base-closure, ``signoff run
+signoff/fef.toml --record`` on the layout of commit 2b14395, built by ``make
+gds views`` from an empty build folder, and the project's own checks on it
+(runs/base-closure.rst). The group-energy revision's figures come from run
+signoff-hold, ``make signoff`` in a clone of commit 29b2b6b brought forward
+to commit 87a66a9 (runs/signoff-hold.rst), on release 1.5's RTL. Where a
+figure was not measured again on the base's layout, the text names the
+earlier run that gave it.
 
-The base revision is signed off: its sign-off in run signoff-hold ended
-SIGNOFF PASS with 29 checks passed. Setup at ss passes by +0.112 ns, in the
-register block, and hold at ff by +0.030 ns. No pin exceeds the 1 ns slew
-limit, the macros' address and mask pins stay under 0.04 ns, and the worst
-register clock pin reaches 138.2 ps at tt against 150 ps. DRC, LVS, routing,
-antennas, power and the static drop pass. The SRAM read paths are timed with
-the macro's typical view alone, and circuit simulation of the macro's read
-estimates that it may not finish in time at the slow corner (see SRAM read
-access).
+The base's sign-off in run base-closure ended SIGNOFF FAIL with 27 checks
+passed. Setup at ss
+misses by -0.245 ns on 17 endpoints (1.727 ns in all), most in lanes 0 and
+1's jitter and hit logic, whose rows are full, and the rest at two of lane
+2's counters' clock gates, lanes 0 and 1's position clock gates and two
+lanes' ``in_ready`` registers; it is listed in ``signoff/pending``. Hold passes at every corner, by +0.001 ns at ff, and
+recovery by +0.061 ns at ss. No pin exceeds the 1 ns slew limit or its load
+limit, and the macros' address and mask pins stay under 0.04 ns (0.0378 ns
+at worst). Port skew passes at 0.314 ns, but 43 register clock pins reach up
+to 411.3 ps at tt against 150 ps, behind the closure stage's clock buffers
+(listed). DRC, LVS, routing, antennas, power and the static drop pass. The SRAM read paths are timed with the macro's typical view
+alone, and circuit simulation of the macro's read estimates that it may not
+finish in time at the slow corner (see SRAM read access).
 
 Hand-off views
 --------------
@@ -555,8 +562,9 @@ block's registers, with the 0.3 ns uncertainty. At 9.234 ns it lies
 0.38 ns below the 9.615 ns period, so without the derate the block meets
 setup at ss, and a timer that checks the model's minimum period will not
 report ``clk``. Sign-off, with the 5% derate, passed on these paths by only
-+0.020 ns (run signoff-closure), and on the layout of run signoff-hold by
-+0.112 ns in the register block. No model arc shows that margin,
++0.020 ns on that layout (run signoff-closure), and on the base's layout of
+run base-closure misses by -0.245 ns inside the block (listed). No model arc
+shows that margin or miss,
 and the OCV of your chip's timing does not reach paths inside the model, so
 only the block's own sign-off covers it.
 ``make check-models`` times the netlist of each corner with the kit's
@@ -734,26 +742,24 @@ chain lengths follow the placement and would change with it. Plan the chip
 with the base's views and treat the revision's timing as unknown.
 
 ================================  ===============================  ==================================
-Figure (run signoff-hold)         Base                             Group-energy revision
+Figure                            Base (run base-closure)          Revision (run signoff-hold)
 ================================  ===============================  ==================================
 Die, pins, pin order, met5        as above                         no change (frozen check)
-Synthesized cells                 90,751                           97,515
-Utilization                       54.34%                           58.17%, planned at about 57%
-Scan flops and chains             16,140 in 16                     16,700 in 16, 94 on ``axi_aclk``
-Placed overflow                   1 track                          21,591 tracks
-Overflow after tree and repair    366 tracks                       47,513 tracks
-Placed standard cells             115,312                          131,661
+Synthesized cells                 90,862                           97,515
+Utilization                       54.44%                           58.17%, planned at about 57%
+Scan flops and chains             16,148 in 16                     16,700 in 16, 94 on ``axi_aclk``
+Placed standard cells             114,035                          131,661
 Router's violations               0                                543,073
 Sign-off routing check            clean                            16 of 20 items fail
 DRC markers, LVS                  0, clean                         105,933, 1,755 shorts
-Setup at ss                       +0.112 ns                        -1.939 ns
-Hold at ff                        +0.030 ns                        -0.191 ns
+Setup at ss                       -0.245 ns (listed)               -1.939 ns
+Hold at ff                        +0.001 ns                        -0.191 ns
 Pins over the 1 ns slew at ss     0                                60
 Antenna nets                      0                                1,177
 Scan flush, four-state reset      pass, pass                       pass, pass
-Power on the workload at tt       169.7 mW                         171.6 mW
+Power on the workload at tt       173.0 mW                         171.6 mW
 Static drop, ``VGND``             0.51%                            0.51%
-Sign-off                          PASS                             OPEN, every miss listed
+Sign-off                          FAIL (clocks), slack listed      OPEN, every miss listed
 ================================  ===============================  ==================================
 
 The revision's timing, slew, power and drop figures rest on parasitics
@@ -765,10 +771,11 @@ Open points
 
 These affect the chip and are not yet settled:
 
-* The base passes sign-off in run signoff-hold by thin margins, +0.112 ns
-  of setup at ss inside the block and +0.030 ns of hold at ff at
-  ``out_ready``. The slow corner's model gives a minimum period of 9.234 ns for
-  ``clk`` and does not show how thin the setup margin is (Timing models).
+* The base is not signed off: in run base-closure setup at ss misses by
+  -0.245 ns on 17 endpoints inside the block, listed, and hold at ff passes
+  by +0.001 ns. A timing model does not show a miss inside the block: the
+  minimum period of 9.234 ns that Timing models gives was read from run
+  signoff-closure's slow model and not read again from this layout's views.
 * The SRAM read may fail in slow silicon, although the read paths leave the
   macro about 4.1 ns (port 1) and 4.2 ns (port 0) of the 4.39 ns budget
   (SRAM read access).

@@ -61,3 +61,4 @@ signoff-hold,29b2b6b to 87a66a9 (clean clone; base layout the same DEF at both),
 reset-limit,935a173 and ca1acd5 (clones; layouts 1 and A to F),"bench, global route and routing",-0.669 (F engineering change),-,-,"27 at global route (C)",31 pin faults before the engineering change (F),842957 (synthesized),reset-limit.rst
 signoff-reset,ca1acd5 (clone of layout F),"signoff run, project checks",-0.346 (setup ss; recovery -0.539),-8.885,+0.017 (ff),-,0 (router and kit deck),842957 (synthesized),reset-limit.rst
 energy-antenna,6b154ec (main working copy; layout inputs of 9fa87d8),"revision routing stage (engineering change unfinished), antenna probe",-2.508 (revision global route),-628.134 (global route),-0.437 (global route),45468 at global route (revision),"188,884 router (revision)",- (97670 cells synthesized),energy-antenna.rst
+base-closure,2b14395 (main working copy; layout F from an empty build folder),"closure stage, signoff run --record, project checks",-0.245 (setup ss; recovery +0.061),-1.727,+0.001 (ff),-,0 (router and kit deck),842957 (synthesized),base-closure.rst
