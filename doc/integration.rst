@@ -8,8 +8,9 @@ on two clocks from one source, has one reset for each clock domain, and is
 tested by full scan in 16 chains. It comes in two revisions with the same
 outline, pins, pin order, macro placement and power grid. The base revision
 is the one to build the chip with; its layout (commit 2b14395, run
-base-closure) is not signed off: setup at ss misses by -0.245 ns, listed
-(see below and Open points). The group-energy revision adds one test, but
+base-closure) is not signed off: setup at ss misses by -0.245 ns and 43
+register clock pins exceed the clock slew limit at tt, both listed (see below
+and Open points). The group-energy revision adds one test, but
 its layout does not route, so it is not signed off and only its boundary can
 be used for planning (see Group-energy revision).
 
@@ -642,15 +643,15 @@ register stands beside the macro's pins, as every capture register does since
 commit 98a06b2. The macro's typical Liberty view gives 0.41 ns, and timing
 with it passes. On the layout of run signoff-closure the worst read path has
 +3.620 ns of setup slack at ss (output buffer, low macro, port 1) (``make
-timing-report``; not remeasured on the layout of run signoff-hold, whose
-sign-off passes every read path). The queues read on port 0, and their worst
+timing-report``; not remeasured since; on the layout of run base-closure
+no read path is among the setup misses). The queues read on port 0, and their worst
 read had +3.719 ns at ss (lane 3, high macro). The view launches ``dout`` at
 the falling edge, so the timer's hold check of a read path passes on any
 layout. Instead, each capture register's clock may arrive at most 0.947 ns
 after the clock pin of the macro that feeds it, at every corner
-(doc/sram_read_access.rst). On the layout of run signoff-hold the worst skew
-is +0.525 ns at ss (lane 3, high macro), +0.316 ns at tt and +0.211 ns at ff
-(lane 3, low macro) (``make check-capture-skew``).
+(doc/sram_read_access.rst). On the layout of run base-closure the worst skew
+is +0.685 ns at ss, +0.398 ns at tt and +0.250 ns at ff, all at lane 0's high
+macro (``make check-capture-skew``).
 A circuit simulation of the kit's netlist of the macro tells a different
 story (doc/sram_read_access.rst):
 
@@ -772,8 +773,9 @@ Open points
 These affect the chip and are not yet settled:
 
 * The base is not signed off: in run base-closure setup at ss misses by
-  -0.245 ns on 17 endpoints inside the block, listed, and hold at ff passes
-  by +0.001 ns. A timing model does not show a miss inside the block: the
+  -0.245 ns on 17 endpoints inside the block, 43 register clock pins reach
+  up to 411.3 ps at tt against 150 ps, both listed, and hold at ff passes by
+  +0.001 ns. A timing model does not show a miss inside the block: the
   minimum period of 9.234 ns that Timing models gives was read from run
   signoff-closure's slow model and not read again from this layout's views.
 * The SRAM read may fail in slow silicon, although the read paths leave the
