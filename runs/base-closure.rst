@@ -157,8 +157,8 @@ buffers ahead of lane 0's and lane 1's jitter registers stand up to 120 um
 from their registers, and a clkbuf_1 drives that wire and the pin at up to
 411 ps at tt. Port skew, the other clock items, passes.
 
-A further trial
----------------
+Further trials
+--------------
 
 After the sign-off above, a trial of the stage (not committed; its script
 stands outside the repository) also loaded tt with the kit's nominal rules
@@ -168,13 +168,17 @@ setup -0.325 ns inside the block, hold +0.006 ns over ss, tt and ff, no pin
 over slew or load and port skew 0.314 ns, by its own reading. Its final
 layout held 9 nets whose metal did not reach all their pins (``net16729``,
 ``closure_skew41187``, ``closure_skew41195`` and six clock-tree nets), which
-the hand-off views' extraction refused (RCX-0577). They are nets on which
-the stage put a buffer and then took it back. The log's reading of the
-cause, not proven by a test: the insertion removes the net's routed wires
-(GRT-1347), and the stage routes again only the nets of the cells that it
-keeps. Its sign-off was stopped, and the layout of commit 2b14395
-stays the base. That layout holds no such net: sign-off's routing and LVS
-checks pass on it.
+the hand-off views' extraction refused (RCX-0577). Its sign-off was stopped. The log's first reading of the
+cause was that a buffer which the stage puts on a net and then takes back
+removes the net's routed wires (GRT-1347), while the stage routes again only
+the nets of the cells that it keeps. A second trial routed each such net
+again and put clkbuf_2 in place of clkbuf_1 ahead of the late registers. It
+ended at setup -0.229 ns, hold +0.007 ns over the three corners, no pin over
+slew or load and port skew 0.313 ns by its own reading, and left 8 of the
+same 9 nets partly unrouted, so that reading of the cause is wrong and the
+cause is not found. Neither trial is committed, and the layout of commit
+2b14395 stays the base. That layout holds no such net: its views' extraction
+finds no fault, and sign-off's routing and LVS checks pass on it.
 
 The project checks on this layout (``make`` targets, one after another):
 check-capture-skew, scan-flush (16 chains, 16,148 flops), reset-x (11
